@@ -5,8 +5,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 BUILD := build
 SYNTH := $(BUILD)/synth
 
-.PHONY: all
-all: lane-place
+.DEFAULT_GOAL := all
 
 # synthesis
 # The slow corner Liberty is unzipped under build at run time. SYNTH_VT lists the flavors that
@@ -27,12 +26,19 @@ $(SYNTH_LIB_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
 
 # SORT_BLOCK=N on the command line synthesizes a variant of the lane under its own name
 lane_netlist := $(SYNTH)/sfc_lane$(if $(SORT_BLOCK),_sb$(SORT_BLOCK))
+synth_scripts := flow/synth/libraries.tcl flow/synth/map.tcl flow/synth/delay.abc
 
-$(lane_netlist).v: flow/synth/sfc_lane.tcl flow/synth/libraries.tcl flow/synth/map.tcl flow/synth/delay.abc $(rtl) $(synth_libs)
+$(lane_netlist).stamp: FORCE
+	@scripts/stamp.sh $@ flow/synth/sfc_lane.tcl $(synth_scripts) $(rtl) -- $(SORT_BLOCK) $(SYNTH_VT) $(SYNTH_FLOP_VT) $(SYNTH_DELAY)
+
+$(SYNTH)/sfc_top.stamp: FORCE
+	@scripts/stamp.sh $@ flow/synth/sfc_top.tcl $(synth_scripts) $(rtl) -- $(SYNTH_VT) $(SYNTH_FLOP_VT) $(SYNTH_DELAY)
+
+$(lane_netlist).v: $(lane_netlist).stamp $(synth_libs)
 	SYNTH_OUT=$(lane_netlist) SORT_BLOCK=$(SORT_BLOCK) yosys -q -l $(lane_netlist).log -c flow/synth/sfc_lane.tcl
 	@cat $(lane_netlist).cells.txt
 
-$(SYNTH)/sfc_top.v: flow/synth/sfc_top.tcl flow/synth/libraries.tcl flow/synth/map.tcl flow/synth/delay.abc $(rtl) $(synth_libs)
+$(SYNTH)/sfc_top.v: $(SYNTH)/sfc_top.stamp $(synth_libs)
 	SYNTH_OUT=$(SYNTH)/sfc_top yosys -q -l $(SYNTH)/sfc_top.log -c flow/synth/sfc_top.tcl
 	@cat $(SYNTH)/sfc_top.cells.txt
 
@@ -42,6 +48,10 @@ synth-top: $(SYNTH)/sfc_top.v
 
 include flow/lane.mk
 include flow/top.mk
+
+# hand-off views of both levels: GDS, abstract, Liberty, netlist, SPEF and SDC
+.PHONY: all
+all: $(LANE)/6_final.gds lane-views $(TOP)/6_final.gds
 
 # continuous integration: the test command that the README names
 .PHONY: ci

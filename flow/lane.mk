@@ -1,24 +1,70 @@
 LANE := $(BUILD)/sfc_lane
-OPENROAD := openroad -exit -no_init -threads 8
+LANE_THREADS ?= 8
+OPENROAD := openroad -exit -no_init -threads $(LANE_THREADS)
+STAMP := scripts/stamp.sh
 
-lane_env := BLOCK=sfc_lane BUILD_DIR=$(LANE) MACROS=fakeram_256x64 SDC=constraints/sfc_lane_func.sdc
-lane_scripts := $(wildcard flow/lib/*.tcl flow/sfc_lane/*.tcl) constraints/sfc_lane_func.sdc
+lane_env := BLOCK=sfc_lane BUILD_DIR=$(LANE) MACROS=fakeram_256x64 SDC=constraints/sfc_lane_func.sdc THREADS=$(LANE_THREADS)
+lane_common := flow/lib/setup.tcl flow/lib/checks.tcl flow/sfc_lane/place.tcl constraints/sfc_lane_func.sdc
 
-$(LANE)/2_floorplan.odb: $(SYNTH)/sfc_lane.v $(lane_scripts)
+# Each stage has a stamp of its inputs' content, which changes only when they do.
+.PHONY: FORCE
+FORCE:
+
+$(LANE)/%.stamp: FORCE
+	@$(STAMP) $@ $(lane_$*_inputs)
+
+lane_2_floorplan_inputs := $(lane_common) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pdn.tcl \
+  $(wildcard flow/sfc_lane/floorplan.tcl flow/sfc_lane/macros.tcl flow/sfc_lane/pins.tcl flow/sfc_lane/pdn.tcl)
+lane_3_1_global_inputs := $(lane_common) flow/lib/global_place.tcl
+lane_3_place_inputs := $(lane_common) flow/lib/place.tcl
+lane_3_scan_inputs := $(lane_common) flow/lib/scan_stitch.tcl flow/lib/stitch.tcl flow/sfc_lane/scan.tcl
+lane_4_cts_inputs := $(lane_common) flow/lib/cts.tcl flow/lib/stitch.tcl
+lane_5_1_grt_inputs := $(lane_common) flow/lib/route.tcl
+lane_5_2_route_inputs := $(lane_common) flow/lib/detail_route.tcl
+lane_6_final_inputs := $(lane_common) flow/lib/finish.tcl
+
+$(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.stamp $(SYNTH)/sfc_lane.v
 	@mkdir -p $(LANE)
-	$(lane_env) DESIGN_IN=$< $(OPENROAD) -log $(LANE)/2_floorplan.log flow/lib/floorplan.tcl
+	$(lane_env) DESIGN_IN=$(SYNTH)/sfc_lane.v $(OPENROAD) -log $(LANE)/2_floorplan.log flow/lib/floorplan.tcl
 
-$(LANE)/3_1_global.odb: $(LANE)/2_floorplan.odb $(lane_scripts)
-	$(lane_env) DESIGN_IN=$< $(OPENROAD) -log $(LANE)/3_1_global.log flow/lib/global_place.tcl
+$(LANE)/3_1_global.odb: $(LANE)/3_1_global.stamp $(LANE)/2_floorplan.odb
+	$(lane_env) DESIGN_IN=$(LANE)/2_floorplan.odb $(OPENROAD) -log $(LANE)/3_1_global.log flow/lib/global_place.tcl
 
-$(LANE)/3_place.odb: $(LANE)/3_1_global.odb $(lane_scripts)
-	$(lane_env) DESIGN_IN=$< $(OPENROAD) -log $(LANE)/3_place.log flow/lib/place.tcl
+$(LANE)/3_place.odb: $(LANE)/3_place.stamp $(LANE)/3_1_global.odb
+	$(lane_env) DESIGN_IN=$(LANE)/3_1_global.odb $(OPENROAD) -log $(LANE)/3_place.log flow/lib/place.tcl
 
-.PHONY: lane-floorplan lane-place ci-lane
+# scan chains stitched in placement order
+$(LANE)/3_scan.odb: $(LANE)/3_scan.stamp $(LANE)/3_place.odb
+	$(lane_env) DESIGN_IN=$(LANE)/3_place.odb $(OPENROAD) -log $(LANE)/3_scan.log flow/lib/scan_stitch.tcl
+
+# clock tree and routing, timed at SS for setup and FF for hold
+$(LANE)/4_cts.odb: $(LANE)/4_cts.stamp $(LANE)/3_scan.odb
+	$(lane_env) CORNERS="SS FF" DESIGN_IN=$(LANE)/3_scan.odb $(OPENROAD) -log $(LANE)/4_cts.log flow/lib/cts.tcl
+
+$(LANE)/5_1_grt.odb: $(LANE)/5_1_grt.stamp $(LANE)/4_cts.odb
+	$(lane_env) CORNERS="SS FF" DESIGN_IN=$(LANE)/4_cts.odb $(OPENROAD) -log $(LANE)/5_1_grt.log flow/lib/route.tcl
+
+$(LANE)/5_2_route.odb: $(LANE)/5_2_route.stamp $(LANE)/5_1_grt.odb
+	$(lane_env) DESIGN_IN=$(LANE)/5_1_grt.odb $(OPENROAD) -log $(LANE)/5_2_route.log flow/lib/detail_route.tcl
+
+# fill, netlist, DEF, SPEF and SDC
+$(LANE)/6_final.odb: $(LANE)/6_final.stamp $(LANE)/5_2_route.odb
+	$(lane_env) CORNERS="SS FF" DESIGN_IN=$(LANE)/5_2_route.odb $(OPENROAD) -log $(LANE)/6_final.log flow/lib/finish.tcl
+
+$(LANE)/6_final.gds: $(LANE)/6_final.odb flow/gds.sh
+	bash flow/gds.sh $(LANE) sfc_lane fakeram_256x64
+
+.PHONY: lane-floorplan lane-place lane-scan lane-cts lane-route lane-final lane-gds
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-place: $(LANE)/3_place.odb
+lane-scan: $(LANE)/3_scan.odb
+lane-cts: $(LANE)/4_cts.odb
+lane-route: $(LANE)/5_2_route.odb
+lane-final: $(LANE)/6_final.odb
+lane-gds: $(LANE)/6_final.gds
 
 # CI builds the lane from synthesis through global placement, and every stage stops on its checks
+.PHONY: ci-lane
 ci-lane: $(LANE)/3_1_global.odb
 
 # Each case must stop the checks with its own message: an unconstrained endpoint, a constraint name

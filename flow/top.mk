@@ -1,41 +1,92 @@
 TOP := $(BUILD)/sfc_top
 VIEWS := $(BUILD)/lane_views
-TOP_OPENROAD := openroad -exit -no_init -threads 4
+TOP_THREADS ?= 8
+TOP_OPENROAD := openroad -exit -no_init -threads $(TOP_THREADS)
 
 # lane views for the top
-# The abstract and the Liberty come from the lane's placed database, one corner a session.
-lane_db := $(BUILD)/sfc_lane/3_place.odb
-view_inputs := $(lane_db) flow/lib/abstract.tcl constraints/sfc_lane_func.sdc
-view_env := DESIGN_IN=$(lane_db) SDC=constraints/sfc_lane_func.sdc
+# The abstract and the Liberty come from the routed lane with its extracted parasitics, one corner a
+# session. LANE_VIEW_SOURCE=3_scan takes them from the stitched placement instead, where the lane is
+# not routed (CI), with placement parasitics.
+LANE_VIEW_SOURCE ?= 6_final
+lane_db := $(LANE)/$(LANE_VIEW_SOURCE).odb
+view_spef := $(if $(filter 6_final,$(LANE_VIEW_SOURCE)),SPEF=$(LANE)/6_final.spef)
+view_env := DESIGN_IN=$(lane_db) SDC=constraints/sfc_lane_func.sdc $(view_spef)
+lane_views_inputs := flow/lib/abstract.tcl constraints/sfc_lane_func.sdc
 
-$(VIEWS)/sfc_lane.lef $(VIEWS)/sfc_lane_ss.lib &: $(view_inputs)
+$(VIEWS)/views.stamp: FORCE
+	@$(STAMP) $@ $(lane_views_inputs) -- $(LANE_VIEW_SOURCE)
+
+$(VIEWS)/sfc_lane.lef $(VIEWS)/sfc_lane_ss.lib &: $(VIEWS)/views.stamp $(lane_db)
 	@mkdir -p $(VIEWS)
 	$(view_env) CORNER=SS LIB_OUT=$(VIEWS)/sfc_lane_ss.lib LEF_OUT=$(VIEWS)/sfc_lane.lef \
-	  $(TOP_OPENROAD) -log $(VIEWS)/sfc_lane_ss.log flow/lib/abstract.tcl
+	  openroad -exit -no_init -threads 4 -log $(VIEWS)/sfc_lane_ss.log flow/lib/abstract.tcl
 
-$(VIEWS)/sfc_lane_%.lib: $(view_inputs)
+$(VIEWS)/sfc_lane_%.lib: $(VIEWS)/views.stamp $(lane_db)
 	@mkdir -p $(VIEWS)
 	$(view_env) CORNER=$(shell echo $* | tr a-z A-Z) LIB_OUT=$@ \
-	  $(TOP_OPENROAD) -log $(VIEWS)/sfc_lane_$*.log flow/lib/abstract.tcl
+	  openroad -exit -no_init -threads 4 -log $(VIEWS)/sfc_lane_$*.log flow/lib/abstract.tcl
 
 .PHONY: lane-views
 lane-views: $(VIEWS)/sfc_lane.lef $(VIEWS)/sfc_lane_ss.lib $(VIEWS)/sfc_lane_tt.lib $(VIEWS)/sfc_lane_ff.lib
 
-# top floorplan and placement
+# top stages
 top_views := $(VIEWS)/sfc_lane.lef $(VIEWS)/sfc_lane_ss.lib
+all_views := $(top_views) $(VIEWS)/sfc_lane_tt.lib $(VIEWS)/sfc_lane_ff.lib
 top_env := BLOCK=sfc_top BUILD_DIR=$(TOP) MACROS="fakeram_256x64 fakeram7_256x32" \
-  SDC=constraints/sfc_top_func.sdc BLOCK_VIEWS="$(top_views)"
-top_scripts := $(wildcard flow/lib/*.tcl flow/sfc_top/*.tcl) constraints/sfc_top_func.sdc
+  SDC=constraints/sfc_top_func.sdc BLOCK_VIEWS="$(top_views)" THREADS=$(TOP_THREADS)
+top_common := flow/lib/setup.tcl flow/lib/checks.tcl flow/sfc_top/place.tcl flow/sfc_top/settings.tcl \
+  constraints/sfc_top_func.sdc
 
-$(TOP)/2_floorplan.odb: $(SYNTH)/sfc_top.v $(top_views) $(top_scripts)
+$(TOP)/%.stamp: FORCE
+	@$(STAMP) $@ $(top_$*_inputs)
+
+top_2_floorplan_inputs := $(top_common) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pdn.tcl \
+  flow/lib/bumps.tcl flow/sfc_top/floorplan.tcl flow/sfc_top/macros.tcl flow/sfc_top/pins.tcl flow/sfc_top/pdn.tcl
+top_3_1_global_inputs := $(top_common) flow/lib/global_place.tcl
+top_3_place_inputs := $(top_common) flow/lib/place.tcl
+top_3_scan_inputs := $(top_common) flow/lib/scan_stitch.tcl flow/lib/stitch.tcl flow/sfc_top/scan.tcl
+top_4_cts_inputs := $(top_common) flow/lib/cts.tcl flow/lib/stitch.tcl
+top_5_1_grt_inputs := $(top_common) flow/lib/route.tcl
+top_5_2_route_inputs := $(top_common) flow/lib/detail_route.tcl
+top_6_final_inputs := $(top_common) flow/lib/finish.tcl
+
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.stamp $(SYNTH)/sfc_top.v $(top_views)
 	@mkdir -p $(TOP)
-	$(top_env) DESIGN_IN=$< $(TOP_OPENROAD) -log $(TOP)/2_floorplan.log flow/lib/floorplan.tcl
+	$(top_env) DESIGN_IN=$(SYNTH)/sfc_top.v $(TOP_OPENROAD) -log $(TOP)/2_floorplan.log flow/lib/floorplan.tcl
 
-$(TOP)/3_1_global.odb: $(TOP)/2_floorplan.odb $(top_scripts)
-	$(top_env) DESIGN_IN=$< $(TOP_OPENROAD) -log $(TOP)/3_1_global.log flow/lib/global_place.tcl
+$(TOP)/3_1_global.odb: $(TOP)/3_1_global.stamp $(TOP)/2_floorplan.odb
+	$(top_env) DESIGN_IN=$(TOP)/2_floorplan.odb $(TOP_OPENROAD) -log $(TOP)/3_1_global.log flow/lib/global_place.tcl
 
-$(TOP)/3_place.odb: $(TOP)/3_1_global.odb $(top_scripts)
-	$(top_env) DESIGN_IN=$< $(TOP_OPENROAD) -log $(TOP)/3_place.log flow/lib/place.tcl
+$(TOP)/3_place.odb: $(TOP)/3_place.stamp $(TOP)/3_1_global.odb
+	$(top_env) DESIGN_IN=$(TOP)/3_1_global.odb $(TOP_OPENROAD) -log $(TOP)/3_place.log flow/lib/place.tcl
+
+$(TOP)/3_scan.odb: $(TOP)/3_scan.stamp $(TOP)/3_place.odb
+	$(top_env) DESIGN_IN=$(TOP)/3_place.odb $(TOP_OPENROAD) -log $(TOP)/3_scan.log flow/lib/scan_stitch.tcl
+
+# The top's tree reads the lanes' insertion delay from all three timing views.
+$(TOP)/4_cts.odb: $(TOP)/4_cts.stamp $(TOP)/3_scan.odb $(all_views)
+	$(top_env) CORNERS="SS FF" DESIGN_IN=$(TOP)/3_scan.odb $(TOP_OPENROAD) -log $(TOP)/4_cts.log flow/lib/cts.tcl
+
+$(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.stamp $(TOP)/4_cts.odb
+	$(top_env) CORNERS="SS FF" DESIGN_IN=$(TOP)/4_cts.odb $(TOP_OPENROAD) -log $(TOP)/5_1_grt.log flow/lib/route.tcl
+
+$(TOP)/5_2_route.odb: $(TOP)/5_2_route.stamp $(TOP)/5_1_grt.odb
+	$(top_env) DESIGN_IN=$(TOP)/5_1_grt.odb $(TOP_OPENROAD) -log $(TOP)/5_2_route.log flow/lib/detail_route.tcl
+
+$(TOP)/6_final.odb: $(TOP)/6_final.stamp $(TOP)/5_2_route.odb
+	$(top_env) CORNERS="SS FF" DESIGN_IN=$(TOP)/5_2_route.odb $(TOP_OPENROAD) -log $(TOP)/6_final.log flow/lib/finish.tcl
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE)/6_final.gds flow/gds.sh
+	bash flow/gds.sh $(TOP) sfc_top fakeram_256x64 fakeram7_256x32 $(VIEWS)/sfc_lane.lef $(LANE)/6_final.gds
+
+.PHONY: top-floorplan top-place top-scan top-cts top-route top-final top-gds
+top-floorplan: $(TOP)/2_floorplan.odb
+top-place: $(TOP)/3_place.odb
+top-scan: $(TOP)/3_scan.odb
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_2_route.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
 
 # bump feed points for the IR analysis, entries of signoff's [power] table
 $(TOP)/power_sources.toml: $(TOP)/2_floorplan.odb flow/lib/bumps.tcl flow/sfc_top/sources.tcl
@@ -52,13 +103,21 @@ top-power-sources: $(TOP)/power_sources.toml
 CHECK_FLOORPLAN := openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan-lane check-floorplan-top check-floorplan-bad
-check-floorplan-lane: $(lane_db)
+check-floorplan-lane: $(LANE)/3_scan.odb
 	LEVEL=sfc_lane ODB=$< $(CHECK_FLOORPLAN)
 
-check-floorplan-top: $(TOP)/3_place.odb
+check-floorplan-top: $(TOP)/3_scan.odb
 	LEVEL=sfc_top ODB=$< $(CHECK_FLOORPLAN)
 
-check-floorplan-bad: $(TOP)/3_place.odb
+# the same targets on the final layouts
+.PHONY: check-final-lane check-final-top
+check-final-lane: $(LANE)/6_final.odb
+	LEVEL=sfc_lane ODB=$< $(CHECK_FLOORPLAN)
+
+check-final-top: $(TOP)/6_final.odb
+	LEVEL=sfc_top ODB=$< $(CHECK_FLOORPLAN)
+
+check-floorplan-bad: $(TOP)/3_scan.odb
 	@status=0; \
 	for case in tests/cases/floorplan/*.tcl; do \
 	  expected=$$(sed -n '1s/^# fails: //p' $$case); \

@@ -29,8 +29,8 @@ proc check {name body} {
 
 # targets of the specification
 set targets [dict create \
-  sfc_lane [dict create utilization {54.0 3.0} top_layer M6] \
-  sfc_top [dict create top_layer M7 keepout {40.0 0.55 0.50} channel 12.0 bridge_layers {M8 M9}]]
+  sfc_lane [dict create utilization {54.0 3.0} top_layer M6 chains 4 chain_spread 2.0 stitch 25.0] \
+  sfc_top [dict create top_layer M7 chains 16 chain_spread 2.0 keepout {40.0 0.55 0.50} channel 12.0 bridge_layers {M8 M9}]]
 if {![dict exists $targets $level]} {
   result 0 setup "no targets for level $level"
   finish
@@ -177,6 +177,99 @@ check "scan flops" {
     "$scan SDFH, [llength $plain] other flops [lrange $plain 0 2]"
 }
 
+# scan chains
+# Each chain is traced from its scan_in port through buffers to the next scan input, exactly one a
+# step, until it leaves through a port or a lane pin. Buffers and inverters on the way are followed, and
+# at the top the gate that holds scan_out low in mission mode.
+proc scan_targets {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend found [list cell $inst QN]
+      } elseif {[string match DLL* $master] && $pin eq "D"} {
+        lappend found [list cell $inst Q]
+      } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+        lappend found [list lane "[$inst getName]/$pin"]
+      } elseif {[string match BUF* $master] || [string match INV* $master] || [string match scan_out_gate* [$inst getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+check "scan chains" {
+  set lengths {}
+  set longest 0.0
+  set problems {}
+  set ends {}
+  set inputs [lsort -dictionary [lmap bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    $bterm getName
+  }]]
+  foreach name $inputs {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set length 0
+    set previous {}
+    set kinds {}
+    while {1} {
+      set targets [scan_targets $net]
+      if {[llength $targets] != 1} {
+        lappend problems "[$bterm getName] after $length cells reaches [llength $targets] scan inputs [lmap t $targets { expr {[lindex $t 0] eq "cell" ? [[lindex $t 1] getName] : [lindex $t 1]} }]"
+        break
+      }
+      lassign [lindex $targets 0] kind cell output
+      if {$kind ne "cell"} {
+        lappend ends "[$bterm getName]>$cell"
+        lappend kinds $kind
+        break
+      }
+      set here [list [um [expr {([[$cell getBBox] xMin] + [[$cell getBBox] xMax]) / 2}]] \
+                     [um [expr {([[$cell getBBox] yMin] + [[$cell getBBox] yMax]) / 2}]]]
+      if {$previous ne {}} {
+        set distance [expr {abs([lindex $here 0] - [lindex $previous 0]) + abs([lindex $here 1] - [lindex $previous 1])}]
+        set longest [expr {max($longest, $distance)}]
+      }
+      set previous $here
+      lappend kinds [[$cell getMaster] getName]
+      incr length
+      set net [[$cell findITerm $output] getNet]
+      if {$net eq "NULL" || $length > 100000} {
+        lappend problems "[$bterm getName] ends at [$cell getName]"
+        break
+      }
+    }
+    lappend lengths $length
+    if {$level eq "sfc_top" && [lindex $kinds end] eq "lane" && ![string match DLL* [lindex $kinds end-1]]} {
+      lappend problems "[$bterm getName] enters its lane without a lockup latch"
+    }
+  }
+  set limit [dict get $target chains]
+  set count [llength $lengths]
+  set spread [expr {$count > 0 ? ([tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]) * 100.0 / [tcl::mathfunc::max {*}$lengths] : 100.0}]
+  result [expr {$count == $limit && [llength $problems] == 0}] "scan chains" \
+    "$count of $limit chains traced, lengths [lsort -integer -unique $lengths] [lrange $problems 0 2]"
+  result [expr {$count > 0 && $spread <= [dict get $target chain_spread]}] "chain lengths" \
+    [format "segments within %.2f%% of each other, limit %.1f%%" $spread [dict get $target chain_spread]]
+  if {[dict exists $target stitch]} {
+    result [expr {$longest <= [dict get $target stitch]}] "scan stitches" \
+      [format "longest stitch %.1f um, limit %.1f um" $longest [dict get $target stitch]]
+  }
+}
+
 # macros face their logic
 check "macro orientation" {
   foreach inst $macros {
@@ -214,10 +307,11 @@ if {[dict exists $target utilization]} {
 check "pin sides" {
   if {$level eq "sfc_lane"} {
     # lane: north edge, input link and other inputs west, output link and other outputs east, clock in the middle
+    # The scan pins stand above the ends of their segments, so they are held to the north edge only.
     set middle [expr {($die_x0 + $die_x1) / 2}]
     set width [expr {$die_x1 - $die_x0}]
     set wrong {}
-    set sides {west 0 middle 0 east 0}
+    set sides {west 0 middle 0 east 0 scan 0}
     foreach bterm [$block getBTerms] {
       if {[$bterm getSigType] in {POWER GROUND}} continue
       set name [$bterm getName]
@@ -227,6 +321,9 @@ check "pin sides" {
       if {$name eq "clk"} {
         set part middle
         set ok [expr {abs($x - $middle) <= 0.05 * $width}]
+      } elseif {[string match scan_in* $name] || [string match scan_out* $name]} {
+        set part scan
+        set ok 1
       } elseif {[string match in_* $name] || ([$bterm getIoType] eq "INPUT" && ![string match out_* $name])} {
         set part west
         set ok [expr {$x < $middle}]
@@ -241,7 +338,7 @@ check "pin sides" {
       dict incr sides $part
     }
     result [expr {[llength $wrong] == 0}] "pin sides" \
-      "west [dict get $sides west], middle [dict get $sides middle], east [dict get $sides east], wrong [lrange $wrong 0 4]"
+      "west [dict get $sides west], middle [dict get $sides middle], east [dict get $sides east], scan [dict get $sides scan], wrong [lrange $wrong 0 4]"
   } else {
     # top: streams across the band on the west and east edges, test ports in the south channel's mouth
     set south_lanes [lsort -real -index 1 [lmap lane $lanes {

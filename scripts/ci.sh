@@ -77,13 +77,13 @@ step signoff_top signoff_function sfc_top
 step flow_lane make ci-lane
 step flow_lane_bad make test-lane-checks
 step early_lane early sfc_lane build/sfc_lane/3_1_global.odb
-step place_lane make lane-place
+step scan_lane make lane-scan
 step floorplan_lane make check-floorplan-lane
-step views_lane make lane-views
-step place_top make top-place
+step views_lane make lane-views LANE_VIEW_SOURCE=3_scan
+step scan_top make top-scan LANE_VIEW_SOURCE=3_scan
 step early_top early sfc_top build/sfc_top/3_1_global.odb
-miss floorplan_top "u_cnt1's logic centre lies east of its west pin edge" make check-floorplan-top
-step floorplan_bad make check-floorplan-bad
+step floorplan_top make check-floorplan-top LANE_VIEW_SOURCE=3_scan
+step floorplan_bad make check-floorplan-bad LANE_VIEW_SOURCE=3_scan
 
 echo
 [ $failed -eq 0 ] || echo "failed steps: ${failures[*]}"

@@ -23,19 +23,27 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {
 
 # constraints without the ports' driving cell
 # write_timing_model counts the driving cell into every arc, so the top would see it twice.
+# With a built tree the clock is propagated, and a routed lane is timed on its extracted parasitics.
+set ::clock_tree_built [info exists ::env(SPEF)]
 rename set_driving_cell set_driving_cell_ignored
 proc set_driving_cell {args} {}
 read_sdc $::env(SDC)
 rename set_driving_cell {}
 rename set_driving_cell_ignored set_driving_cell
 
-source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF)
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${name}_[string tolower $corner] -cell_name $name $::env(LIB_OUT)
 
 # abstract
-# A placed lane has no signal wires yet, so every layer it routes is blocked over its whole area first.
-if {[info exists ::env(LEF_OUT)]} {
+# A lane before routing has no signal wires yet, so every layer it routes is blocked over its whole
+# area first.
+if {[info exists ::env(LEF_OUT)] && ![info exists ::env(SPEF)]} {
   set top_layer [$block getMaxRoutingLayer]
   if {$top_layer < 1} {
     error "the lane database sets no top routing layer"
@@ -45,5 +53,7 @@ if {[info exists ::env(LEF_OUT)]} {
     if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_layer} continue
     odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
   }
+  write_abstract_lef -bloat_occupied_layers $::env(LEF_OUT)
+} elseif {[info exists ::env(LEF_OUT)]} {
   write_abstract_lef -bloat_occupied_layers $::env(LEF_OUT)
 }

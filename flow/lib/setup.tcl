@@ -15,28 +15,40 @@ foreach macro $::env(MACROS) {
   read_lef $platform/lef/$macro.lef
 }
 
-# slow corner
+# corners
 # The cells are read first, so that the session keeps their ps and fF; the macros' Liberty is in ns and pF.
+# Placement runs at the slow corner alone, and the stages from the clock tree on add the fast corner for
+# hold. SLVT is read for repair only; synthesis maps to RVT and LVT, which keeps SLVT far below its 25% share.
 source $platform/liberty_suppressions.tcl
-# SLVT is read for repair only; synthesis maps to RVT and LVT, which keeps SLVT far below its 25% share.
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $nldm/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS"}]
+if {[llength $corners] > 1} {
+  define_corners {*}[string tolower $corners]
+}
+foreach corner $corners {
+  set corner_flag [expr {[llength $corners] > 1 ? [list -corner [string tolower $corner]] : {}}]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty {*}$corner_flag [lindex [lsort [glob $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+    }
   }
-  read_liberty [glob $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
-}
-foreach macro $::env(MACROS) {
-  read_liberty $nldm/$macro.lib
-}
+  foreach macro $::env(MACROS) {
+    read_liberty {*}$corner_flag $nldm/$macro.lib
+  }
 
-# hardened blocks
-# A level built on a partition reads the partition's abstract and its slow-corner timing view.
+  # hardened blocks
+  # A level built on a partition reads the partition's abstract once and its timing view of each corner.
+  if {[info exists ::env(BLOCK_VIEWS)]} {
+    foreach view $::env(BLOCK_VIEWS) {
+      if {[file extension $view] eq ".lib"} {
+        read_liberty {*}$corner_flag [string map [list _ss.lib _[string tolower $corner].lib] $view]
+      }
+    }
+  }
+}
 if {[info exists ::env(BLOCK_VIEWS)]} {
   foreach view $::env(BLOCK_VIEWS) {
     if {[file extension $view] eq ".lef"} {
       read_lef $view
-    } else {
-      read_liberty $view
     }
   }
 }

@@ -9,6 +9,7 @@ foreach {name position} $lane_sites {
 
 # top macros, from the east edge westward, centred on the band
 set x $die_width
+set free_strips {}
 foreach {gap orientation prefix} [lreverse $macro_row] {
   set matches [lmap inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || ![string match $prefix.* [$inst getName]]} continue
@@ -21,6 +22,15 @@ foreach {gap orientation prefix} [lreverse $macro_row] {
   set x [expr {floor(($x - $gap - [um [$master getWidth]]) / $macro_grid + 1e-6) * $macro_grid}]
   set y [expr {($lane_height + $north_y - [um [$master getHeight]]) / 2}]
   place_ram [[lindex $matches 0] getName] $x $y $orientation
+
+  # Above and below a back-to-back pair the band is kept free of cells, so that each macro's logic
+  # stays in the channel that its pins face.
+  if {$gap == 0.0} {
+    set pair_x1 [expr {$x + [um [$master getWidth]] + $previous_width}]
+    set macro_y1 [expr {$y + [um [$master getHeight]]}]
+    lappend free_strips [list $x $lane_height $pair_x1 $y] [list $x $macro_y1 $pair_x1 $north_y]
+  }
+  set previous_width [um [$master getWidth]]
 }
 
 # keep-out
@@ -38,28 +48,36 @@ foreach layer $keepout_layers {
     [dbu $keepout_x0] [dbu $keepout_y0] [dbu $keepout_x1] [dbu $keepout_y1]
 }
 
-# rows under the keep-out
-# The rows are cut as well, because the M1 and M2 rails follow the rows and a routing blockage does not
-# stop the power grid.
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[um [$box yMax]] <= $keepout_y0 || [um [$box yMin]] >= $keepout_y1} continue
-  if {[um [$box xMax]] <= $keepout_x0 || [um [$box xMin]] >= $keepout_x1} continue
-  set row_site [$row getSite]
-  set step [$row_site getWidth]
-  set name [$row getName]
-  set origin_x [$box xMin]
-  set origin_y [$box yMin]
-  set end_x [$box xMax]
-  set orientation [$row getOrient]
-  odb::dbRow_destroy $row
-  set west_sites [expr {([dbu $keepout_x0] - $origin_x) / $step}]
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $row_site $origin_x $origin_y $orientation HORIZONTAL $west_sites $step
+# rows under the keep-out and beside back-to-back macros
+# The rows are cut, because the M1 and M2 rails follow the rows and a routing blockage does not stop
+# the power grid, and a placement blockage left taps off their rows.
+proc cut_rows {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [$box yMax]] <= $y0 || [um [$box yMin]] >= $y1} continue
+    if {[um [$box xMax]] <= $x0 || [um [$box xMin]] >= $x1} continue
+    set row_site [$row getSite]
+    set step [$row_site getWidth]
+    set name [$row getName]
+    set origin_x [$box xMin]
+    set origin_y [$box yMin]
+    set end_x [$box xMax]
+    set orientation [$row getOrient]
+    odb::dbRow_destroy $row
+    set west_sites [expr {([dbu $x0] - $origin_x) / $step}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $row_site $origin_x $origin_y $orientation HORIZONTAL $west_sites $step
+    }
+    set east_start [expr {$origin_x + (([dbu $x1] - $origin_x + $step - 1) / $step) * $step}]
+    set east_sites [expr {($end_x - $east_start) / $step}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $row_site $east_start $origin_y $orientation HORIZONTAL $east_sites $step
+    }
   }
-  set east_start [expr {$origin_x + (([dbu $keepout_x1] - $origin_x + $step - 1) / $step) * $step}]
-  set east_sites [expr {($end_x - $east_start) / $step}]
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $row_site $east_start $origin_y $orientation HORIZONTAL $east_sites $step
-  }
+}
+
+cut_rows $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1
+foreach strip $free_strips {
+  cut_rows {*}$strip
 }

@@ -1,0 +1,104 @@
+set design $::env(DESIGN_IN)
+source [file dirname [info script]]/setup.tcl
+source $block_dir/place.tcl
+source [file dirname [info script]]/stitch.tcl
+set block [ord::get_db_block]
+
+# clock wires on M5
+# The platform's clock wire estimate is 51 ohm/um, M5 has 19, and the tree is routed on M4 to M6.
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# macro clock pins
+# The tree builder puts macros on a tree of their own, clocked well before the flops. Their clock pins
+# leave the tree for its build and join the nearest leaf of the flops' tree after it.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [string match sfc_lane [$master getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq "clk"} {
+      lappend macro_clocks $iterm [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+}
+
+# tree
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+if {[info exists cts_extra]} {
+  source $cts_extra
+}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $cts_buffers -sink_clustering_enable \
+  -repair_clock_nets {*}[expr {[info exists cts_arguments] ? $cts_arguments : {}}]
+
+# macros onto the nearest leaf of their own clock
+foreach {iterm root} $macro_clocks {
+  set location [iterm_center $iterm]
+  set best {}
+  set best_distance 1e9
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    if {[buffered_from $net] ne $root} continue
+    set leaf 0
+    foreach load [$net getITerms] {
+      if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+        set leaf 1
+        break
+      }
+    }
+    if {!$leaf} continue
+    set distance [manhattan $location [inst_center [$driver getInst]]]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 70 "no clock leaf for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  utl::info FLW 71 [format "%s clock from %s, %.1f um away" [[$iterm getInst] getName] [$best getName] $best_distance]
+}
+
+# constraints after the tree
+# The SDC is read again, so that port budgets count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# timing repair
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15 -allow_setup_violations
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+set reports $build/4_cts.rpt
+file delete $reports
+foreach command {
+  {report_tns}
+  {report_wns}
+  {report_worst_slack -max}
+  {report_worst_slack -min}
+  {report_clock_skew}
+  {report_checks -path_delay max -group_path_count 10 -format end}
+  {report_checks -path_delay min -group_path_count 10 -format end}
+  {report_checks -path_delay max -fields {fanout cap slew} -digits 1}
+  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  report_design_area
+} {
+  tee -file $reports -append $command
+}
+write_db $build/4_cts.odb

@@ -1,0 +1,42 @@
+set design $::env(DESIGN_IN)
+source [file dirname [info script]]/setup.tcl
+source $block_dir/place.tcl
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# global routing
+# Every layer keeps a quarter of its tracks for the detailed router, as the platform sets.
+set_global_routing_layer_adjustment M2-$max_route_layer 0.25
+pin_access
+global_route -congestion_report_file $build/5_1_congestion.rpt -verbose
+
+# repair on global route parasitics
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 12 -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+set reports $build/5_1_grt.rpt
+file delete $reports
+foreach command {
+  {report_tns}
+  {report_wns}
+  {report_worst_slack -max}
+  {report_worst_slack -min}
+  {report_checks -path_delay max -group_path_count 10 -format end}
+  {report_checks -path_delay min -group_path_count 10 -format end}
+  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  report_design_area
+} {
+  tee -file $reports -append $command
+}
+write_db $build/5_1_grt.odb

@@ -1,0 +1,28 @@
+set design $::env(DESIGN_IN)
+source [file dirname [info script]]/setup.tcl
+source $block_dir/place.tcl
+source [file dirname [info script]]/stitch.tcl
+set block [ord::get_db_block]
+
+# chains
+source $block_dir/scan.tcl
+dict for {chain cells} $chains {
+  set longest [longest_stitch $cells]
+  utl::info FLW 64 [format "chain %d: %d cells, longest stitch %.1f um" $chain [llength $cells] $longest]
+}
+write_chains $build/scan_chains.txt $chains
+
+# port buffers and new nets
+# New cells stand where their neighbours are and are legalized with the rest.
+global_connect
+estimate_parasitics -placement
+buffer_ports
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+write_db $build/3_scan.odb

@@ -1,0 +1,90 @@
+# top segments
+# The top flops are cut into four groups of equal count, one a lane: west and east halves, each
+# split into its south and north halves. Each group is cut into four strips from west to east, one
+# for each of its lane's segments, in the order of that lane's scan pins. A strip runs from the far
+# side of the band towards its lane, and ends in a lockup latch beside the lane's pin. Where a strip
+# holds TCK flops, they come first and a lockup latch on TCK follows them.
+set band 4.32
+set lanes {
+  u_lane0 {west north}
+  u_lane1 {east north}
+  u_lane2 {west south}
+  u_lane3 {east south}
+}
+
+set flops [scan_flops $block]
+set clock_of {}
+foreach flop $flops {
+  set clock [clock_port [$flop findITerm CLK]]
+  if {$clock ni {clk jtag_tck}} {
+    utl::error FLW 63 "[$flop getName] is on no known clock ($clock)"
+  }
+  dict set clock_of $flop $clock
+}
+
+lassign [split_by $flops 0 2] west_flops east_flops
+set groups {}
+foreach {side half} [list west $west_flops east $east_flops] {
+  lassign [split_by $half 1 2] south north
+  dict set groups "$side south" $south
+  dict set groups "$side north" $north
+}
+
+set clk_net [[$block findBTerm clk] getNet]
+set tck_net [[$block findBTerm jtag_tck] getNet]
+set chains {}
+set longest 0.0
+foreach {lane place} $lanes {
+  set lane_inst [$block findInst $lane]
+  set lane_index [string index $lane end]
+  set strips [split_by [dict get $groups $place] 0 4]
+  set from [expr {[lindex $place 1] eq "south" ? "north" : "south"}]
+
+  # the lane's pins by x, so that each strip meets the nearest one
+  set pins [lsort -real -index 1 [lmap segment {0 1 2 3} {
+    list $segment [lindex [iterm_center [$lane_inst findITerm scan_in\[$segment\]]] 0]
+  }]]
+  foreach strip $strips pin $pins {
+    set segment [lindex $pin 0]
+    set chain [expr {4 * $lane_index + $segment}]
+    set tck_flops [lmap flop $strip { if {[dict get $clock_of $flop] ne "jtag_tck"} continue; set flop }]
+    set clk_flops [lmap flop $strip { if {[dict get $clock_of $flop] ne "clk"} continue; set flop }]
+    set cells {}
+    if {[llength $tck_flops] > 0} {
+      foreach flop [serpentine $tck_flops $band $from 1] {
+        lappend cells [list $flop flop jtag_tck]
+      }
+      set latch [new_cell $block DLLx1_ASAP7_75t_R scan_lockup_tck_$chain [inst_center [lindex $cells end 0]]]
+      [$latch findITerm CLK] connect $tck_net
+      lappend cells [list $latch lockup jtag_tck]
+    }
+    foreach flop [serpentine $clk_flops $band $from 1] {
+      lappend cells [list $flop flop clk]
+    }
+    set lane_pin [$lane_inst findITerm scan_in\[$segment\]]
+    set latch [new_cell $block DLLx1_ASAP7_75t_R scan_lockup_$chain [iterm_center $lane_pin]]
+    [$latch findITerm CLK] connect $clk_net
+    lappend cells [list $latch lockup clk]
+    dict set chains $chain $cells
+
+    # port to strip to latch to lane
+    set port_net [[$block findBTerm scan_in\[$chain\]] getNet]
+    $lane_pin disconnect
+    set tail [stitch $block $port_net $cells]
+    $lane_pin connect $tail
+  }
+}
+
+# scan outputs
+# Each lane's segment end reaches its port through a gate with scan_en, so that scan_out stays low in
+# mission mode.
+set scan_enable [[$block findBTerm scan_en] getNet]
+for {set chain 0} {$chain < 16} {incr chain} {
+  set lane_inst [$block findInst u_lane[expr {$chain / 4}]]
+  set lane_pin [$lane_inst findITerm scan_out\[[expr {$chain % 4}]\]]
+  set port_net [free_output_port $block scan_out\[$chain\]]
+  set gate [new_cell $block AND2x2_ASAP7_75t_R scan_out_gate_$chain [bterm_center [$block findBTerm scan_out\[$chain\]]]]
+  [$gate findITerm A] connect [$lane_pin getNet]
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $port_net
+}

@@ -1,0 +1,7 @@
+# fails: scan chains
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    [$inst findITerm SI] disconnect
+    break
+  }
+}
