@@ -467,8 +467,17 @@ module sfc_top (
     end
   end
 
+  // The check waits for the first core reset, since the flops above start in any state.
+  logic head_check_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (head_timing && !payload_out) begin
+    if (!core_rst_n) begin
+      head_check_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_check_armed && head_timing && !payload_out) begin
       assert (head_age < 5'd10) else $error("head latency: first payload beat not out within 10 cycles");
     end
   end
