@@ -57,7 +57,7 @@
       "+test=core_reset +seed=5",
       "+test=tms_reset +seed=6",
       "+test=both_resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_sweep +seed=8 +stuck_macro=u_lane2.u_ram1 +stuck_bit=37 +stuck_index=9",
+      "+test=reset_sweep +seed=8 +stuck_macro=u_ram0 +stuck_bit=32",
       "+test=reset_sweep +seed=11",
       "+test=tap +seed=9",
       "+test=bist +seed=10"

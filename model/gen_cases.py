@@ -257,6 +257,17 @@ def empty_runs_tile(rng, ndims, count):
                      pad_seed=rng.getrandbits(32))
 
 
+def flush_wait_tile(rng):
+    """Entry 19 ends a payload, a crd0 and a crd1 beat, and entry 20 opens one more segment at both levels."""
+    sizes = [3, 3, 3, 3, 2, 2, 3, 1, 1]
+    outer = distinct_values(rng, len(sizes), 0, 40)
+    cells = []
+    for index, size in enumerate(sizes):
+        middle = rng.getrandbits(16)
+        cells.extend(((outer[index], middle, inner), bf16(rng)) for inner in distinct_values(rng, size))
+    return build(rng, 3, (0, 1, 2), cells, outer[-1] + 1)
+
+
 def random_small(rng, ndims, perm, count):
     sizes = {1: [rng.choice([3, 40, 4096])], 2: [rng.choice([2, 9, 64]), rng.choice([5, 300, 4096])],
              3: [rng.choice([1, 3, 8]), rng.choice([2, 7, 16]), rng.choice([3, 50, 4096])]}[ndims]
@@ -285,6 +296,7 @@ def random_set(seed):
         for ndims in (1, 2, 3, 3):
             perm = rng.choice(PERMS[ndims])
             tiles.append(("random", random_small(rng, ndims, perm, rng.randint(2, 300))))
+        tiles.append(("flush waits", flush_wait_tile(rng)))
     else:
         for ndims in (1, 2, 3):
             for perm in PERMS[ndims]:
@@ -484,7 +496,8 @@ def all_sets():
         random_set(2),
         stalls(),
         errors(),
-        traffic("core_reset", 404, [(2, 300), (3, 2048), (2, 500), (2, 2048), (3, 700), (1, 200)]),
+        traffic("core_reset", 404, [(2, 300), (3, 2048), (2, 500), (2, 2048), (3, 700), (1, 200), (1, 2048),
+                                    (1, 600)]),
         traffic("tms_reset", 505, [(2, 400), (3, 300)]),
         traffic("both_resets", 606, [(3, 200), (2, 800), (1, 50)]),
         traffic("reset_sweep", 707, [(2, 100), (3, 150)]),

@@ -43,6 +43,7 @@ module sfc_tb;
   localparam logic [3:0] IR_CAPTURE = 4'b0101;
   localparam logic [19:0] ALL_MACROS = 20'hF_FFFF;
   localparam int BIST_WAIT_CYCLES = 2700;
+  localparam longint TILE_CYCLE_LIMIT = 6400;
 
   logic clk = 1'b0;
   logic rst_n;
@@ -238,6 +239,11 @@ module sfc_tb;
   longint tile_config_cycle [$];
   longint first_config_cycle = -1;
   longint last_trailer_cycle = 0;
+  longint tile_load_cycles [TILE_WORDS];
+  longint tile_total_cycles [TILE_WORDS];
+  longint tile_drain_cycles [TILE_WORDS];
+  longint first_payload_cycle = 0;
+  longint last_payload_cycle = 0;
   logic [127:0] captured [1:5][CAPTURE_DEPTH];
   int captured_count [1:5];
   int capture_phase = 0;
@@ -363,7 +369,14 @@ module sfc_tb;
     if (phase_of(kind) < capture_phase)
       fail($sformatf("tile %0d: beat of kind %0d after a later kind", inflight[0], kind));
     capture_phase = phase_of(kind);
+    if (kind == KIND_PAYLOAD) begin
+      if (captured_count[KIND_PAYLOAD] == 0)
+        first_payload_cycle = cycle;
+      last_payload_cycle = cycle;
+    end
     if (kind == KIND_TRAILER) begin
+      tile_total_cycles[inflight[0]] = cycle - tile_config_cycle[0];
+      tile_drain_cycles[inflight[0]] = captured_count[KIND_PAYLOAD] == 0 ? 0 : last_payload_cycle - first_payload_cycle;
       check_tile(inflight[0], data, tuser);
       void'(inflight.pop_front());
       void'(tile_config_cycle.pop_front());
@@ -398,6 +411,8 @@ module sfc_tb;
       if (first_config_cycle < 0)
         first_config_cycle = cycle;
     end
+    if (in_mem[index][131] && inflight.size() != 0)
+      tile_load_cycles[inflight[$]] = cycle - tile_accept_cycle[inflight[$]] + 1;
   endfunction
 
   always @(posedge clk) begin
@@ -568,9 +583,10 @@ module sfc_tb;
       if (edge_number == low_cycles) begin
         wait_until_ps(fall + low_cycles * period_ps);
         rst_n = 1'b1;
-        if (next_tile >= 0)
-          restart_feed(next_tile, 1);
       end
+      // the next tile follows once the ports have closed, because a beat taken before belongs to the lost tile
+      if (edge_number == (low_cycles < 3 ? 3 : low_cycles) && next_tile >= 0)
+        restart_feed(next_tile, 1);
     end
     ports_closed = 0;
     reset_window = 0;
@@ -911,6 +927,16 @@ module sfc_tb;
     start_with_resets();
     read_idcode("after reset");
     run_tiles(0, tile_count);
+    for (int tile = 0; tile < tile_count; tile++) begin
+      $display("tile %0d: load %0d cycles for %0d beats, payload beats over %0d cycles, %0d cycles in all", tile,
+               tile_load_cycles[tile], field(tile, IN_COUNT), tile_drain_cycles[tile], tile_total_cycles[tile]);
+      // the drain takes one entry a cycle, so the payload beats of a tile leave four cycles apart
+      if (tile_drain_cycles[tile] != 4 * longint'(field(tile, PAY_BEATS) - 1))
+        fail($sformatf("tile %0d: payload beats over %0d cycles, expected %0d at one entry a cycle", tile,
+                       tile_drain_cycles[tile], 4 * (field(tile, PAY_BEATS) - 1)));
+      if (tile_total_cycles[tile] > TILE_CYCLE_LIMIT)
+        fail($sformatf("tile %0d: %0d cycles, more than %0d", tile, tile_total_cycles[tile], TILE_CYCLE_LIMIT));
+    end
     $display("FIGURE tile_cycles %0d", (last_trailer_cycle - first_config_cycle) / longint'(tile_count));
   endtask
 
@@ -996,8 +1022,23 @@ module sfc_tb;
       fail($sformatf("BIST_CTRL reads %h after core resets, expected %h", previous, {pattern, 1'b0}));
     read_idcode("after core resets");
     run_tiles(5, 1);
-    if (tiles_aborted != 2)
-      fail($sformatf("%0d tiles aborted, expected 2", tiles_aborted));
+
+    // One-cycle pulses are shorter than the interface allows, but one settled edge must clear every flop.
+    // A 1-D tile loads at one beat a cycle, so eight pulses fall in each cycle of a lane's eight-entry block.
+    for (int phase = 0; phase < 8; phase++) begin
+      longint target;
+      target = accepted_beats + 100 + phase;
+      feed_tiles(6, 1);
+      wait_accepted(target, 20000);
+      tile_started[7] = 0;
+      core_reset_at(now_ps(), 1, 7);
+      wait_tiles(tiles_checked + 1, 20000);
+      if (tile_load_cycles[7] != longint'(field(7, IN_COUNT)))
+        fail($sformatf("tile 7 after a one-cycle reset: %0d beats took %0d cycles", field(7, IN_COUNT),
+                       tile_load_cycles[7]));
+    end
+    if (tiles_aborted != 10)
+      fail($sformatf("%0d tiles aborted, expected 10", tiles_aborted));
   endtask
 
   task automatic test_tms_reset();
@@ -1109,6 +1150,32 @@ module sfc_tb;
     read_status(status);
     if (status != 24'h0)
       fail($sformatf("BIST_STATUS reads %s after ones were shifted in", status_text(status)));
+
+    // a capture without shift keeps BIST_CTRL and loads the captured 0101 as the instruction
+    write_ctrl(1'b0, 20'h3C5A6, previous);
+    // Select-DR, Capture-DR, Exit1-DR, Update-DR, Run-Test/Idle
+    tck_cycle(1'b1, 1'b0, tdo);
+    tck_cycle(1'b0, 1'b0, tdo);
+    tck_cycle(1'b1, 1'b0, tdo);
+    tck_cycle(1'b1, 1'b0, tdo);
+    tck_cycle(1'b0, 1'b0, tdo);
+    write_ctrl(1'b0, '0, previous);
+    if (previous != {20'h3C5A6, 1'b0})
+      fail($sformatf("BIST_CTRL reads %h after a capture without shift, expected %h", previous, {20'h3C5A6, 1'b0}));
+    // Select-DR, Select-IR, Capture-IR, Exit1-IR, Update-IR, Run-Test/Idle
+    tck_cycle(1'b1, 1'b0, tdo);
+    tck_cycle(1'b1, 1'b0, tdo);
+    tck_cycle(1'b0, 1'b0, tdo);
+    tck_cycle(1'b1, 1'b0, tdo);
+    tck_cycle(1'b1, 1'b0, tdo);
+    tck_cycle(1'b0, 1'b0, tdo);
+    current_ir = IR_CAPTURE;
+    pattern = {test_draw(32'hFFFF_FFFF), test_draw(32'hFFFF_FFFF)};
+    dr_scan(40, pattern, value);
+    if (value[0] != 1'b0 || value[39:1] != pattern[38:0])
+      fail($sformatf("after an instruction capture without shift %h shifted out for %h, expected bypass",
+                     value[39:0], pattern[39:0]));
+
     read_idcode("after register accesses");
     $display("TAP: IDCODE, bypass, instruction capture, BIST_CTRL and BIST_STATUS checked");
     run_tiles(0, tile_count);
@@ -1410,9 +1477,28 @@ module sfc_tb;
 
   longint watchdog_ns;
 
+  // macros whose path ends in the suffix that the macro model matches at a name boundary
+  function automatic logic [19:0] stuck_macros(input string suffix);
+    logic [19:0] mask;
+    string path;
+    int start;
+    mask = '0;
+    for (int macro = 0; macro < 20; macro++) begin
+      if (macro < 16)
+        path = $sformatf("dut.u_lane%0d.u_ram%0d", macro / 4, macro % 4);
+      else
+        path = macro < 18 ? $sformatf("dut.u_cnt%0d", macro - 16) : $sformatf("dut.u_stg%0d", macro - 18);
+      start = path.len() - suffix.len();
+      if (start > 0 && path.substr(start, path.len() - 1) == suffix && path[start - 1] == ".")
+        mask[macro] = 1'b1;
+    end
+    if (mask == '0)
+      fail($sformatf("stuck macro %s names no memory", suffix));
+    return mask;
+  endfunction
+
   initial begin
     string stuck_macro;
-    int stuck_index;
     int phase_choice;
 
     void'($value$plusargs("test=%s", test_name));
@@ -1424,8 +1510,8 @@ module sfc_tb;
     gap_random = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
     ready_random = 32'h8765_4321 ^ (seed * 32'h85EB_CA6B);
     main_random = 32'h0BAD_F00D ^ (seed * 32'hC2B2_AE35);
-    if ($value$plusargs("stuck_index=%d", stuck_index))
-      stuck_mask[stuck_index] = 1'b1;
+    if ($value$plusargs("stuck_macro=%s", stuck_macro))
+      stuck_mask = stuck_macros(stuck_macro);
 
     // TCK phase against clk: a whole number of clk cycles plus a fraction that varies by seed
     phase_choice = int'(seed % 6);

@@ -135,6 +135,14 @@ def empty_tiles():
         assert all(b[0] == 0 for b in stream)
 
 
+def flush_wait_shape():
+    result = m.convert(gen_cases.flush_wait_tile(random.Random(6)))
+    assert result.mask == 0 and result.entries == 21
+    assert (result.n0, result.n1) == (9, 9) and result.ptr0 == list(range(10))
+    # entry 19 ends payload beat 4 and opens the eighth segment of both levels, entry 20 the ninth
+    assert result.ptr1[7:] == [19, 20, 21] and 19 % 4 == 3
+
+
 def errors_by_rule():
     rng = random.Random(3)
     tile = gen_cases.random_tile(rng, 2, (1, 0), 50)
@@ -263,7 +271,7 @@ def cases_up_to_date():
                 assert fresh.read() == committed.read(), f"tests/cases/{name} is stale"
 
 
-TESTS = [hand_example, csr_gap_order, empty_tiles, errors_by_rule, round_trip_and_windows,
+TESTS = [hand_example, csr_gap_order, empty_tiles, flush_wait_shape, errors_by_rule, round_trip_and_windows,
          checker_rejects_mutations, window_decoder_rejects_misorder, cases_up_to_date]
 
 
