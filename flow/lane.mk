@@ -6,50 +6,66 @@ STAMP := scripts/stamp.sh
 lane_env := BLOCK=sfc_lane BUILD_DIR=$(LANE) MACROS=fakeram_256x64 SDC=constraints/sfc_lane_func.sdc THREADS=$(LANE_THREADS)
 lane_common := flow/lib/setup.tcl flow/lib/checks.tcl flow/sfc_lane/place.tcl constraints/sfc_lane_func.sdc
 
-# Each stage has a stamp of its inputs' content, which changes only when they do.
+# Each stage has a stamp of its inputs' content, the previous stage's result among them, which
+# changes only when they do. A stage whose input is rebuilt unchanged is then not redone.
 .PHONY: FORCE
 FORCE:
 
 $(LANE)/%.stamp: FORCE
 	@$(STAMP) $@ $(lane_$*_inputs)
 
-lane_2_floorplan_inputs := $(lane_common) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pdn.tcl \
+$(LANE)/2_floorplan.stamp: $(SYNTH)/sfc_lane.v
+lane_2_floorplan_inputs := $(SYNTH)/sfc_lane.v $(lane_common) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pdn.tcl \
   $(wildcard flow/sfc_lane/floorplan.tcl flow/sfc_lane/macros.tcl flow/sfc_lane/pins.tcl flow/sfc_lane/pdn.tcl)
-lane_3_1_global_inputs := $(lane_common) flow/lib/global_place.tcl
-lane_3_place_inputs := $(lane_common) flow/lib/place.tcl
-lane_3_scan_inputs := $(lane_common) flow/lib/scan_stitch.tcl flow/lib/stitch.tcl flow/sfc_lane/scan.tcl
-lane_4_cts_inputs := $(lane_common) flow/lib/cts.tcl flow/lib/stitch.tcl
-lane_5_1_grt_inputs := $(lane_common) flow/lib/route.tcl
-lane_5_2_route_inputs := $(lane_common) flow/lib/detail_route.tcl
-lane_6_final_inputs := $(lane_common) flow/lib/finish.tcl
+$(LANE)/3_1_global.stamp: $(LANE)/2_floorplan.odb
+lane_3_1_global_inputs := $(LANE)/2_floorplan.odb $(lane_common) flow/lib/global_place.tcl
+$(LANE)/3_place.stamp: $(LANE)/3_1_global.odb
+lane_3_place_inputs := $(LANE)/3_1_global.odb $(lane_common) flow/lib/place.tcl
+$(LANE)/3_scan.stamp: $(LANE)/3_place.odb
+lane_3_scan_inputs := $(LANE)/3_place.odb $(lane_common) flow/lib/scan_stitch.tcl flow/lib/stitch.tcl flow/sfc_lane/scan.tcl
+$(LANE)/4_cts.stamp: $(LANE)/3_scan.odb
+lane_4_cts_inputs := $(LANE)/3_scan.odb $(lane_common) flow/lib/cts.tcl flow/lib/stitch.tcl
+$(LANE)/5_1_grt.stamp: $(LANE)/4_cts.odb
+lane_5_1_grt_inputs := $(LANE)/4_cts.odb $(lane_common) flow/lib/route.tcl
+$(LANE)/5_2_route.stamp: $(LANE)/5_1_grt.odb
+lane_5_2_route_inputs := $(LANE)/5_1_grt.odb $(lane_common) flow/lib/detail_route.tcl
+$(LANE)/5_3_eco.stamp: $(LANE)/5_2_route.odb
+lane_5_3_eco_inputs := $(LANE)/5_2_route.odb $(lane_common) flow/lib/extract.tcl flow/lib/eco.tcl
+$(LANE)/6_final.stamp: $(LANE)/5_3_eco.odb
+lane_6_final_inputs := $(LANE)/5_3_eco.odb $(lane_common) flow/lib/finish.tcl
 
-$(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.stamp $(SYNTH)/sfc_lane.v
+$(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.stamp
 	@mkdir -p $(LANE)
 	$(lane_env) DESIGN_IN=$(SYNTH)/sfc_lane.v $(OPENROAD) -log $(LANE)/2_floorplan.log flow/lib/floorplan.tcl
 
-$(LANE)/3_1_global.odb: $(LANE)/3_1_global.stamp $(LANE)/2_floorplan.odb
+$(LANE)/3_1_global.odb: $(LANE)/3_1_global.stamp
 	$(lane_env) DESIGN_IN=$(LANE)/2_floorplan.odb $(OPENROAD) -log $(LANE)/3_1_global.log flow/lib/global_place.tcl
 
-$(LANE)/3_place.odb: $(LANE)/3_place.stamp $(LANE)/3_1_global.odb
+$(LANE)/3_place.odb: $(LANE)/3_place.stamp
 	$(lane_env) DESIGN_IN=$(LANE)/3_1_global.odb $(OPENROAD) -log $(LANE)/3_place.log flow/lib/place.tcl
 
 # scan chains stitched in placement order
-$(LANE)/3_scan.odb: $(LANE)/3_scan.stamp $(LANE)/3_place.odb
+$(LANE)/3_scan.odb: $(LANE)/3_scan.stamp
 	$(lane_env) DESIGN_IN=$(LANE)/3_place.odb $(OPENROAD) -log $(LANE)/3_scan.log flow/lib/scan_stitch.tcl
 
 # clock tree and routing, timed at SS for setup and FF for hold
-$(LANE)/4_cts.odb: $(LANE)/4_cts.stamp $(LANE)/3_scan.odb
+$(LANE)/4_cts.odb: $(LANE)/4_cts.stamp
 	$(lane_env) CORNERS="SS FF" DESIGN_IN=$(LANE)/3_scan.odb $(OPENROAD) -log $(LANE)/4_cts.log flow/lib/cts.tcl
 
-$(LANE)/5_1_grt.odb: $(LANE)/5_1_grt.stamp $(LANE)/4_cts.odb
+$(LANE)/5_1_grt.odb: $(LANE)/5_1_grt.stamp
 	$(lane_env) CORNERS="SS FF" DESIGN_IN=$(LANE)/4_cts.odb $(OPENROAD) -log $(LANE)/5_1_grt.log flow/lib/route.tcl
 
-$(LANE)/5_2_route.odb: $(LANE)/5_2_route.stamp $(LANE)/5_1_grt.odb
+$(LANE)/5_2_route.odb: $(LANE)/5_2_route.stamp
 	$(lane_env) DESIGN_IN=$(LANE)/5_1_grt.odb $(OPENROAD) -log $(LANE)/5_2_route.log flow/lib/detail_route.tcl
 
 # fill, netlist, DEF, SPEF and SDC
-$(LANE)/6_final.odb: $(LANE)/6_final.stamp $(LANE)/5_2_route.odb
-	$(lane_env) CORNERS="SS FF" DESIGN_IN=$(LANE)/5_2_route.odb $(OPENROAD) -log $(LANE)/6_final.log flow/lib/finish.tcl
+# last setup misses by flavor swaps on the routed database, timed on its extracted parasitics
+$(LANE)/5_3_eco.odb: $(LANE)/5_3_eco.stamp
+	DESIGN_IN=$(LANE)/5_2_route.odb SPEF_OUT=$(LANE)/5_2_route.spef $(OPENROAD) -log $(LANE)/5_2_extract.log flow/lib/extract.tcl
+	$(lane_env) CORNERS="SS FF" SPEF_IN=$(LANE)/5_2_route.spef DESIGN_IN=$(LANE)/5_2_route.odb $(OPENROAD) -log $(LANE)/5_3_eco.log flow/lib/eco.tcl
+
+$(LANE)/6_final.odb: $(LANE)/6_final.stamp
+	$(lane_env) CORNERS="SS FF" DESIGN_IN=$(LANE)/5_3_eco.odb $(OPENROAD) -log $(LANE)/6_final.log flow/lib/finish.tcl
 
 $(LANE)/6_final.gds: $(LANE)/6_final.odb flow/gds.sh
 	bash flow/gds.sh $(LANE) sfc_lane fakeram_256x64

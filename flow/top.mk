@@ -13,15 +13,15 @@ view_spef := $(if $(filter 6_final,$(LANE_VIEW_SOURCE)),SPEF=$(LANE)/6_final.spe
 view_env := DESIGN_IN=$(lane_db) SDC=constraints/sfc_lane_func.sdc $(view_spef)
 lane_views_inputs := flow/lib/abstract.tcl constraints/sfc_lane_func.sdc
 
-$(VIEWS)/views.stamp: FORCE
-	@$(STAMP) $@ $(lane_views_inputs) -- $(LANE_VIEW_SOURCE)
+$(VIEWS)/views.stamp: FORCE $(lane_db)
+	@$(STAMP) $@ $(lane_views_inputs) $(lane_db) -- $(LANE_VIEW_SOURCE)
 
-$(VIEWS)/sfc_lane.lef $(VIEWS)/sfc_lane_ss.lib &: $(VIEWS)/views.stamp $(lane_db)
+$(VIEWS)/sfc_lane.lef $(VIEWS)/sfc_lane_ss.lib &: $(VIEWS)/views.stamp
 	@mkdir -p $(VIEWS)
 	$(view_env) CORNER=SS LIB_OUT=$(VIEWS)/sfc_lane_ss.lib LEF_OUT=$(VIEWS)/sfc_lane.lef \
 	  openroad -exit -no_init -threads 4 -log $(VIEWS)/sfc_lane_ss.log flow/lib/abstract.tcl
 
-$(VIEWS)/sfc_lane_%.lib: $(VIEWS)/views.stamp $(lane_db)
+$(VIEWS)/sfc_lane_%.lib: $(VIEWS)/views.stamp
 	@mkdir -p $(VIEWS)
 	$(view_env) CORNER=$(shell echo $* | tr a-z A-Z) LIB_OUT=$@ \
 	  openroad -exit -no_init -threads 4 -log $(VIEWS)/sfc_lane_$*.log flow/lib/abstract.tcl
@@ -40,41 +40,56 @@ top_common := flow/lib/setup.tcl flow/lib/checks.tcl flow/sfc_top/place.tcl flow
 $(TOP)/%.stamp: FORCE
 	@$(STAMP) $@ $(top_$*_inputs)
 
-top_2_floorplan_inputs := $(top_common) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pdn.tcl \
+$(TOP)/2_floorplan.stamp: $(SYNTH)/sfc_top.v $(top_views)
+top_2_floorplan_inputs := $(SYNTH)/sfc_top.v $(top_views) $(top_common) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pdn.tcl \
   flow/lib/bumps.tcl flow/sfc_top/floorplan.tcl flow/sfc_top/macros.tcl flow/sfc_top/pins.tcl flow/sfc_top/pdn.tcl
-top_3_1_global_inputs := $(top_common) flow/lib/global_place.tcl
-top_3_place_inputs := $(top_common) flow/lib/place.tcl
-top_3_scan_inputs := $(top_common) flow/lib/scan_stitch.tcl flow/lib/stitch.tcl flow/sfc_top/scan.tcl
-top_4_cts_inputs := $(top_common) flow/lib/cts.tcl flow/lib/stitch.tcl
-top_5_1_grt_inputs := $(top_common) flow/lib/route.tcl
-top_5_2_route_inputs := $(top_common) flow/lib/detail_route.tcl
-top_6_final_inputs := $(top_common) flow/lib/finish.tcl
+$(TOP)/3_1_global.stamp: $(TOP)/2_floorplan.odb
+top_3_1_global_inputs := $(TOP)/2_floorplan.odb $(top_common) flow/lib/global_place.tcl
+$(TOP)/3_place.stamp: $(TOP)/3_1_global.odb
+top_3_place_inputs := $(TOP)/3_1_global.odb $(top_common) flow/lib/place.tcl
+$(TOP)/3_scan.stamp: $(TOP)/3_place.odb
+top_3_scan_inputs := $(TOP)/3_place.odb $(top_common) flow/lib/scan_stitch.tcl flow/lib/stitch.tcl flow/sfc_top/scan.tcl
+$(TOP)/4_cts.stamp: $(TOP)/3_scan.odb $(all_views)
+top_4_cts_inputs := $(TOP)/3_scan.odb $(all_views) $(top_common) flow/lib/cts.tcl flow/lib/stitch.tcl
+$(TOP)/5_1_grt.stamp: $(TOP)/4_cts.odb
+top_5_1_grt_inputs := $(TOP)/4_cts.odb $(top_common) flow/lib/route.tcl
+$(TOP)/5_2_route.stamp: $(TOP)/5_1_grt.odb
+top_5_2_route_inputs := $(TOP)/5_1_grt.odb $(top_common) flow/lib/detail_route.tcl
+$(TOP)/5_3_eco.stamp: $(TOP)/5_2_route.odb
+top_5_3_eco_inputs := $(TOP)/5_2_route.odb $(top_common) flow/lib/extract.tcl flow/lib/eco.tcl
+$(TOP)/6_final.stamp: $(TOP)/5_3_eco.odb
+top_6_final_inputs := $(TOP)/5_3_eco.odb $(top_common) flow/lib/finish.tcl
 
-$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.stamp $(SYNTH)/sfc_top.v $(top_views)
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.stamp
 	@mkdir -p $(TOP)
 	$(top_env) DESIGN_IN=$(SYNTH)/sfc_top.v $(TOP_OPENROAD) -log $(TOP)/2_floorplan.log flow/lib/floorplan.tcl
 
-$(TOP)/3_1_global.odb: $(TOP)/3_1_global.stamp $(TOP)/2_floorplan.odb
+$(TOP)/3_1_global.odb: $(TOP)/3_1_global.stamp
 	$(top_env) DESIGN_IN=$(TOP)/2_floorplan.odb $(TOP_OPENROAD) -log $(TOP)/3_1_global.log flow/lib/global_place.tcl
 
-$(TOP)/3_place.odb: $(TOP)/3_place.stamp $(TOP)/3_1_global.odb
+$(TOP)/3_place.odb: $(TOP)/3_place.stamp
 	$(top_env) DESIGN_IN=$(TOP)/3_1_global.odb $(TOP_OPENROAD) -log $(TOP)/3_place.log flow/lib/place.tcl
 
-$(TOP)/3_scan.odb: $(TOP)/3_scan.stamp $(TOP)/3_place.odb
+$(TOP)/3_scan.odb: $(TOP)/3_scan.stamp
 	$(top_env) DESIGN_IN=$(TOP)/3_place.odb $(TOP_OPENROAD) -log $(TOP)/3_scan.log flow/lib/scan_stitch.tcl
 
 # The top's tree reads the lanes' insertion delay from all three timing views.
-$(TOP)/4_cts.odb: $(TOP)/4_cts.stamp $(TOP)/3_scan.odb $(all_views)
+$(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
 	$(top_env) CORNERS="SS FF" DESIGN_IN=$(TOP)/3_scan.odb $(TOP_OPENROAD) -log $(TOP)/4_cts.log flow/lib/cts.tcl
 
-$(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.stamp $(TOP)/4_cts.odb
+$(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.stamp
 	$(top_env) CORNERS="SS FF" DESIGN_IN=$(TOP)/4_cts.odb $(TOP_OPENROAD) -log $(TOP)/5_1_grt.log flow/lib/route.tcl
 
-$(TOP)/5_2_route.odb: $(TOP)/5_2_route.stamp $(TOP)/5_1_grt.odb
+$(TOP)/5_2_route.odb: $(TOP)/5_2_route.stamp
 	$(top_env) DESIGN_IN=$(TOP)/5_1_grt.odb $(TOP_OPENROAD) -log $(TOP)/5_2_route.log flow/lib/detail_route.tcl
 
-$(TOP)/6_final.odb: $(TOP)/6_final.stamp $(TOP)/5_2_route.odb
-	$(top_env) CORNERS="SS FF" DESIGN_IN=$(TOP)/5_2_route.odb $(TOP_OPENROAD) -log $(TOP)/6_final.log flow/lib/finish.tcl
+# last setup misses by flavor swaps on the routed database, timed on its extracted parasitics
+$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.stamp
+	DESIGN_IN=$(TOP)/5_2_route.odb SPEF_OUT=$(TOP)/5_2_route.spef $(TOP_OPENROAD) -log $(TOP)/5_2_extract.log flow/lib/extract.tcl
+	$(top_env) CORNERS="SS FF" SPEF_IN=$(TOP)/5_2_route.spef DESIGN_IN=$(TOP)/5_2_route.odb $(TOP_OPENROAD) -log $(TOP)/5_3_eco.log flow/lib/eco.tcl
+
+$(TOP)/6_final.odb: $(TOP)/6_final.stamp
+	$(top_env) CORNERS="SS FF" DESIGN_IN=$(TOP)/5_3_eco.odb $(TOP_OPENROAD) -log $(TOP)/6_final.log flow/lib/finish.tcl
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE)/6_final.gds flow/gds.sh
 	bash flow/gds.sh $(TOP) sfc_top fakeram_256x64 fakeram7_256x32 $(VIEWS)/sfc_lane.lef $(LANE)/6_final.gds

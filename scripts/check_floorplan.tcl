@@ -145,18 +145,27 @@ check "routing layers" {
       }
     }
   }
+  # Wires are read from a DEF of the database, since the Tcl interface gives no shapes of a wire.
   set wires 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
-      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $limit_number} {
-        incr wires
+  set def_file [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] check_floorplan_[pid].def]
+  write_def $def_file
+  set def [open $def_file]
+  set in_nets 0
+  while {[gets $def line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+      set in_nets 0
+    } elseif {$in_nets} {
+      foreach {- layer} [regexp -all -inline {(?:ROUTED|NEW) (M\d+)} $line] {
+        if {[[$tech findLayer $layer] getRoutingLevel] > $limit_number} {
+          incr wires
+        }
       }
     }
   }
+  close $def
+  file delete $def_file
   result [expr {[llength $high] == 0 && $wires == 0}] "signal layers" \
     "[llength $high] ports and $wires wire shapes above $limit [lrange $high 0 3]"
 }

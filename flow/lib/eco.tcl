@@ -6,71 +6,80 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# parasitics of the routed wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_eco_before.spef
+# parasitics of the routed wires, extracted in a session of their own
 foreach corner [string tolower $corners] {
-  read_spef -corner $corner $build/5_3_eco_before.spef
+  read_spef -corner $corner $::env(SPEF_IN)
 }
 tee -variable before {report_worst_slack -max}
 tee -variable before_hold {report_worst_slack -min}
 
-# Each net's pins and their cells' places, to find the nets that the repair touches.
-proc net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set entry {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend entry [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]
+# flavor swaps on the failing paths
+# Every threshold flavor of a cell has the same layout but its implant, so a swap needs no new wires.
+# On each path below the margin, the stage with the longest delay that has a faster flavor is swapped,
+# and the paths are timed again. repair_timing restricted to such moves crashed here.
+set margin 8.0
+proc faster_flavor {master} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $master]} {
+      return [string range $master 0 end-[string length $from]]$to
     }
-    dict set pins [$net getName] [lsort $entry]
   }
-  return $pins
-}
-set pins_before [net_pins $block]
-set masters_before {}
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  return ""
 }
 
-# repair
-# Only new and resized cells move: every other cell is locked while the placement is legalized.
-global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -allow_setup_violations
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+proc pin_arrival {pin} {
+  return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# rerouting the touched nets
-set touched 0
-dict for {name entry} [net_pins $block] {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $entry} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+set swaps 0
+for {set round 0} {$round < 40} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 500 -slack_max $margin]
+  if {[llength $ends] == 0} {
+    break
   }
-  incr touched
+  # The paths' pins are read out by name first, because later timing queries free the path objects.
+  set paths [lmap end $ends { lmap pin [[$end path] pins] { get_full_name $pin } }]
+  set path_count [llength $ends]
+  set chosen {}
+  foreach names $paths {
+    set best {}
+    set best_delay -1.0
+    set pins [lmap name $names { get_pins $name }]
+    # pins run from the endpoint back through the data path to the launching register, whose output ends the search
+    for {set index 1} {$index < [llength $pins] - 1} {incr index} {
+      set pin [lindex $pins $index]
+      set inst [get_cells -of_objects $pin]
+      if {[regexp {^(SDF|DFF|DLL|DHL|ICG|fakeram|sfc_lane)} [get_property $inst ref_name]]} {
+        break
+      }
+      if {[get_property $pin direction] ne "output"} continue
+      set delay [expr {[pin_arrival $pin] - [pin_arrival [lindex $pins [expr {$index + 1}]]]}]
+      set name [get_full_name $inst]
+      set faster [faster_flavor [get_property $inst ref_name]]
+      if {$faster ne "" && ![dict exists $chosen $name] && $delay > $best_delay} {
+        set best $name
+        set best_delay $delay
+        set best_cell $faster
+      }
+    }
+    if {$best ne {}} {
+      dict set chosen $best $best_cell
+    }
+  }
+  if {[dict size $chosen] == 0} {
+    break
+  }
+  dict for {name cell} $chosen {
+    replace_cell [get_cells $name] $cell
+    incr swaps
+  }
+  utl::info FLW 83 [format "round %d: %d paths below %.0f ps, %d swaps" $round $path_count $margin [dict size $chosen]]
 }
-utl::info FLW 80 "$touched nets rerouted"
-global_route -end_incremental -congestion_report_file $build/5_3_eco_congestion.rpt
-utl::info FLW 81 "before the repair: [string trim $before], [string trim $before_hold]"
 
-# The detailed route runs in a session of its own, since extraction leaves this one unfit for it.
-write_db $build/5_3_eco_grt.odb
+tee -variable after {report_worst_slack -max}
+tee -variable after_hold {report_worst_slack -min}
+utl::info FLW 81 "$swaps swaps; before: [string trim $before], [string trim $before_hold]; after: [string trim $after], [string trim $after_hold]"
+if {[sta::worst_slack_cmd min] < 0} {
+  utl::error FLW 82 "hold fails after the flavor swaps"
+}
+write_db $build/5_3_eco.odb

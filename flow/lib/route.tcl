@@ -25,6 +25,15 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
 
+# Legalizing the repair and rerouting its nets cost the lane 35 ps, so a second round follows on
+# the new routes.
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 12 -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair2.rpt
+estimate_parasitics -global_routing
+
 set reports $build/5_1_grt.rpt
 file delete $reports
 foreach command {
