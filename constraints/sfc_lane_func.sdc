@@ -40,5 +40,7 @@ set_output_delay {*}$outside -min 0 $link_outputs
 # constrained.
 set_input_delay {*}$outside 0 [get_ports {scan_in[*]}]
 set_false_path -from [get_ports {scan_in[*]}]
-# The top forces its scan_out ports low while scan_en is low, so the lane's scan_out is never captured.
-set_false_path -to [get_ports {scan_out[*]}]
+# scan_out meets the top's gate with scan_en, which holds it low in this mode, so it takes the link
+# budget only to stay constrained.
+set_output_delay {*}$outside -max 600 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

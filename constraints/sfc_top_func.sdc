@@ -72,7 +72,9 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 # scan ports
 # The tester holds scan_in steady in mission mode, and every scan flop selects D while scan_en is low,
 # so the SI check that the cell keeps in this mode times nothing real. The delay only keeps the port
-# constrained. scan_out is gated low by scan_en, so it needs no budget here.
+# constrained. scan_out is gated low by scan_en and keeps the shift budget only to stay constrained.
 set_input_delay {*}$core -max 2500 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_false_path -from [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 2500 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -40,8 +40,10 @@ top_common := flow/lib/setup.tcl flow/lib/checks.tcl flow/sfc_top/place.tcl flow
 $(TOP)/%.stamp: FORCE
 	@$(STAMP) $@ $(top_$*_inputs)
 
+# Floorplan and placement are redone when the lane's abstract changes. They read the lane's slow
+# view for timing-driven placement but are not redone for it alone; the tree and later stages are.
 $(TOP)/2_floorplan.stamp: $(SYNTH)/sfc_top.v $(top_views)
-top_2_floorplan_inputs := $(SYNTH)/sfc_top.v $(top_views) $(top_common) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pdn.tcl \
+top_2_floorplan_inputs := $(SYNTH)/sfc_top.v $(VIEWS)/sfc_lane.lef $(top_common) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pdn.tcl \
   flow/lib/bumps.tcl flow/sfc_top/floorplan.tcl flow/sfc_top/macros.tcl flow/sfc_top/pins.tcl flow/sfc_top/pdn.tcl
 $(TOP)/3_1_global.stamp: $(TOP)/2_floorplan.odb
 top_3_1_global_inputs := $(TOP)/2_floorplan.odb $(top_common) flow/lib/global_place.tcl
@@ -50,7 +52,7 @@ top_3_place_inputs := $(TOP)/3_1_global.odb $(top_common) flow/lib/place.tcl
 $(TOP)/3_scan.stamp: $(TOP)/3_place.odb
 top_3_scan_inputs := $(TOP)/3_place.odb $(top_common) flow/lib/scan_stitch.tcl flow/lib/stitch.tcl flow/sfc_top/scan.tcl
 $(TOP)/4_cts.stamp: $(TOP)/3_scan.odb $(all_views)
-top_4_cts_inputs := $(TOP)/3_scan.odb $(all_views) $(top_common) flow/lib/cts.tcl flow/lib/stitch.tcl
+top_4_cts_inputs := $(TOP)/3_scan.odb flow/lib/shift_hold.tcl constraints/sfc_top_shift.sdc $(all_views) $(top_common) flow/lib/cts.tcl flow/lib/stitch.tcl
 $(TOP)/5_1_grt.stamp: $(TOP)/4_cts.odb
 top_5_1_grt_inputs := $(TOP)/4_cts.odb $(top_common) flow/lib/route.tcl
 $(TOP)/5_2_route.stamp: $(TOP)/5_1_grt.odb
@@ -75,7 +77,8 @@ $(TOP)/3_scan.odb: $(TOP)/3_scan.stamp
 
 # The top's tree reads the lanes' insertion delay from all three timing views.
 $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
-	$(top_env) CORNERS="SS FF" DESIGN_IN=$(TOP)/3_scan.odb $(TOP_OPENROAD) -log $(TOP)/4_cts.log flow/lib/cts.tcl
+	$(top_env) CORNERS="SS FF" DESIGN_IN=$(TOP)/3_scan.odb $(TOP_OPENROAD) -log $(TOP)/4_1_cts.log flow/lib/cts.tcl
+	$(top_env) CORNERS="SS FF" SDC=constraints/sfc_top_shift.sdc DESIGN_IN=$(TOP)/4_1_cts.odb DESIGN_OUT=$@ $(TOP_OPENROAD) -log $(TOP)/4_cts.log flow/lib/shift_hold.tcl
 
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.stamp
 	$(top_env) CORNERS="SS FF" DESIGN_IN=$(TOP)/4_cts.odb $(TOP_OPENROAD) -log $(TOP)/5_1_grt.log flow/lib/route.tcl

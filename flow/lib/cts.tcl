@@ -74,7 +74,7 @@ report_clock_latency
 
 # timing repair
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
@@ -85,7 +85,7 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
-set reports $build/4_cts.rpt
+set reports $build/4_1_cts.rpt
 file delete $reports
 foreach command {
   {report_tns}
@@ -101,4 +101,4 @@ foreach command {
 } {
   tee -file $reports -append $command
 }
-write_db $build/4_cts.odb
+write_db $build/4_1_cts.odb

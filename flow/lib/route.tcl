@@ -16,7 +16,7 @@ global_route -congestion_report_file $build/5_1_congestion.rpt -verbose
 # repair on global route parasitics
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 12 -allow_setup_violations

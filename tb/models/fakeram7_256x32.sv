@@ -41,7 +41,8 @@ module fakeram7_256x32 (
     if (text.substr(start, text.len() - 1) != suffix) begin
       return 1'b0;
     end
-    return start == 0 || text[start - 1] == ".";
+    // a netlist flattened for simulation may prefix each instance name with "u_"
+    return start == 0 || text[start - 1] == "." || text[start - 1] == "_";
   endfunction
 
   // +stuck_macro=<path suffix> +stuck_bit=<n> sticks one read bit of one instance at 1, so that a
