@@ -58,11 +58,11 @@ all: $(LANE)/6_final.gds lane-views $(TOP)/6_final.gds
 ci:
 	bash scripts/ci.sh
 
-# small layout pictures of the placed levels for runs/
+# small layout pictures of the routed levels for runs/
 .PHONY: pictures
-pictures: $(BUILD)/sfc_lane/3_place.odb $(BUILD)/sfc_top/3_place.odb
+pictures: $(LANE)/6_final.odb $(TOP)/6_final.odb
 	@mkdir -p $(BUILD)/pictures
 	for level in sfc_lane sfc_top; do \
-	  ODB=$(BUILD)/$$level/3_place.odb DUMP=$(BUILD)/pictures/$$level.txt openroad -exit -no_init -threads 2 scripts/layout_dump.tcl > $(BUILD)/pictures/$$level.log && \
-	  python3 scripts/layout_picture.py $(BUILD)/pictures/$$level.txt runs/$${level}_placed.png 600 || exit 1; \
+	  ODB=$(BUILD)/$$level/6_final.odb DUMP=$(BUILD)/pictures/$$level.txt openroad -exit -no_init -threads 2 scripts/layout_dump.tcl > $(BUILD)/pictures/$$level.log && \
+	  python3 scripts/layout_picture.py $(BUILD)/pictures/$$level.txt runs/$${level}_routed.png 600 || exit 1; \
 	done

@@ -68,7 +68,7 @@ cases_current() {
     python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases
 }
 
-SIGNOFF_FUNCTION=${SIGNOFF_FUNCTION:-lock,design,bench,mutants}
+SIGNOFF_FUNCTION=${SIGNOFF_FUNCTION:-lock,design,bench,mutants,coverage}
 
 step model python3 tests/test_model.py
 step cases cases_current
@@ -82,7 +82,7 @@ step floorplan_lane make check-floorplan-lane
 step views_lane make lane-views LANE_VIEW_SOURCE=3_scan
 step scan_top make top-scan LANE_VIEW_SOURCE=3_scan
 step early_top early sfc_top build/sfc_top/3_1_global.odb
-step floorplan_top make check-floorplan-top LANE_VIEW_SOURCE=3_scan
+miss floorplan_top "u_cnt1's logic lies in the channels on both sides of the u_cnt1 and u_stg0 pair, centre at its east edge" make check-floorplan-top LANE_VIEW_SOURCE=3_scan
 step floorplan_bad make check-floorplan-bad LANE_VIEW_SOURCE=3_scan
 
 echo

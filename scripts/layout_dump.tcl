@@ -17,6 +17,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     box $out macro [$inst getBBox]
+  } elseif {[string match FILLER* [$master getName]]} {
+    continue
   } elseif {[string match TAP* [$master getName]]} {
     box $out tap [$inst getBBox]
   } else {

@@ -23,14 +23,11 @@ foreach {gap orientation prefix} [lreverse $macro_row] {
   set y [expr {($lane_height + $north_y - [um [$master getHeight]]) / 2}]
   place_ram [[lindex $matches 0] getName] $x $y $orientation
 
-  # Above and below a back-to-back pair the band is kept free of cells, so that each macro's logic
-  # stays in the channel that its pins face.
-  if {$gap == 0.0} {
-    set pair_x1 [expr {$x + [um [$master getWidth]] + $previous_width}]
-    set macro_y1 [expr {$y + [um [$master getHeight]]}]
-    lappend free_strips [list $x $lane_height $pair_x1 $y] [list $x $macro_y1 $pair_x1 $north_y]
-  }
-  set previous_width [um [$master getWidth]]
+  # Above and below each macro the band is kept free of cells, so that its logic stays in the
+  # channel that its pins face.
+  set macro_x1 [expr {$x + [um [$master getWidth]]}]
+  set macro_y1 [expr {$y + [um [$master getHeight]]}]
+  lappend free_strips [list $x $lane_height $macro_x1 $y] [list $x $macro_y1 $macro_x1 $north_y]
 }
 
 # keep-out
