@@ -25,9 +25,11 @@ set outside [at_mean_arrival clk]
 
 # scan segments
 # scan_in comes from a lockup latch at the top, which opens at the falling edge, and scan_out passes the
-# top's scan_en gate to a port with a 2.5 ns budget. Both fit in 60% of the period outside.
+# top's scan_en gate to a port with a 2.5 ns budget. Both fit in 60% of the period outside. The latch
+# output cannot change before the falling edge at 2.5 ns, so the earliest arrival is 2.0 ns, which
+# leaves 0.5 ns for the difference between the top's latch clock and the lane's mean arrival.
 set_input_delay {*}$outside -max 3000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 2000 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 

@@ -33,6 +33,12 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 # lane port budgets
 # Every lane port is registered inside the lane and meets a register slice or
 # a BIST flop at the top, so 60% of the period is given to the top's side.
+# The scan inputs come from the top's lockup latches, which change only after the falling edge in shift.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [2.0, 3.0]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

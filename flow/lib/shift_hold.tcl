@@ -9,6 +9,10 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# The enable is left free: a clock gate whose SE is held at 1 passes no edge in the timer, which
+# left the flops behind the gates, first flops of some segments among them, untimed here.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 15 -allow_setup_violations
 detailed_placement
