@@ -1,0 +1,14 @@
+name,figure,value
+sfc_lane,bench_tile_cycles,5616
+sfc_lane,cell_area_um2,3700.52
+sfc_lane,core_area_um2,11573.6
+sfc_lane,die_area_um2,12064.7
+sfc_lane,excepted_endpoints,76
+sfc_lane,exceptions,6
+sfc_lane,hold_slack_ns,0.005538
+sfc_lane,period_ns,1
+sfc_lane,power_mw,14.8957
+sfc_lane,setup_slack_ns,0.014046
+sfc_lane,synth_cells,23910
+sfc_lane,timed_endpoints,19006
+sfc_lane,wire_length_um,130392
