@@ -48,10 +48,11 @@ synth-top: $(SYNTH)/sfc_top.v
 
 include flow/lane.mk
 include flow/top.mk
+include flow/gates.mk
 
 # hand-off views of both levels: GDS, abstract, Liberty, netlist, SPEF and SDC
 .PHONY: all
-all: $(LANE)/6_final.gds lane-views $(TOP)/6_final.gds
+all: $(LANE)/6_final.gds lane-views $(TOP)/6_final.gds top-views
 
 # continuous integration: the test command that the README names
 .PHONY: ci

@@ -14,11 +14,16 @@ foreach vt {RVT LVT SLVT} {
     read_liberty [lindex [lsort [glob $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
   }
 }
+# Memories have the platform's view, and a hardened block its own view of the same corner.
 foreach master [lsort -unique [lmap inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   [$inst getMaster] getName
 }]] {
-  read_liberty $nldm/$master.lib
+  if {[file exists $nldm/$master.lib]} {
+    read_liberty $nldm/$master.lib
+  } else {
+    read_liberty $::env(BLOCK_LIB_DIR)/${master}_[string tolower $corner].lib
+  }
 }
 
 # constraints without the ports' driving cell

@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# Runs every bad input under tests/cases/gates and requires each to fail with the message named in
+# its first line (# fails: TEXT).
+set -uo pipefail
+
+gates=${GATES_DIR:-build/gates}
+top=${GATES_TOP:-build/sfc_top/6_final.v}
+lane=${GATES_LANE:-build/sfc_lane/6_final.v}
+description=${GATES_DOC:-doc/test}/scan_chains.json
+bad=$gates/bad
+mkdir -p "$bad"
+missed=0
+
+report() {
+  local case=$1 log=$2 expected=$3 status=$4
+  local line
+  line=$(grep -F -m1 -- "$expected" "$log")
+  if [ "$status" -eq 0 ]; then
+    echo "MISS $case: passed"
+    missed=$((missed + 1))
+  elif [ -z "$line" ]; then
+    echo "MISS $case: failed, but without '$expected' (see $log)"
+    missed=$((missed + 1))
+  else
+    echo "ok   $case: $line"
+  fi
+}
+
+for case_file in tests/cases/gates/*; do
+  case=$(basename "${case_file%.*}")
+  expected=$(sed -n '1s/^# fails: //p' "$case_file")
+  if [ -z "$expected" ]; then
+    echo "MISS $case: no '# fails:' line"
+    missed=$((missed + 1))
+    continue
+  fi
+  folder=$bad/$case
+  mkdir -p "$folder"
+  case $case_file in
+    *.edit)
+      python3 scripts/netlist_edit.py --description "$description" --edit "$case_file" \
+        --top "$top" "$folder/sfc_top.v" --lane "$lane" "$folder/sfc_lane.v" > "$folder/edit.log" 2>&1 || {
+        echo "MISS $case: the edit could not be applied"; cat "$folder/edit.log"; missed=$((missed + 1)); continue; }
+      python3 scripts/scan_description.py --top "$folder/sfc_top.v" --lane "$folder/sfc_lane.v" \
+        --chains-out "$folder/scan_chains.json" --tap-out "$folder/tap_registers.json" > "$folder/run.log" 2>&1
+      report "$case" "$folder/run.log" "$expected" $?
+      ;;
+    *.expect)
+      cp "$gates/expect/scan_expect.txt" "$folder/scan_expect.txt"
+      while read -r chain delta flip; do
+        awk -v chain="$chain" -v delta="$delta" -v flip="$flip" \
+          '$1 == chain { $2 += delta; $3 = ($3 + flip) % 2 } { print }' "$folder/scan_expect.txt" > "$folder/edited.txt"
+        mv "$folder/edited.txt" "$folder/scan_expect.txt"
+      done < <(grep -v '^#' "$case_file")
+      GATES_DIR=$gates GATES_TOP=$top GATES_LANE=$lane bash scripts/gates_sim.sh scan_shift "bad_$case" \
+        "+expect=$folder/scan_expect.txt" > "$folder/run.log" 2>&1
+      report "$case" "$gates/scan_shift/bad_$case.log" "$expected" $?
+      ;;
+    *.args)
+      bench=$(echo "$case" | sed -E 's/^(scan_shift|bist|four_state)_.*/\1/')
+      read -r -a plusargs < <(grep -v '^#' "$case_file")
+      GATES_DIR=$gates GATES_TOP=$top GATES_LANE=$lane bash scripts/gates_sim.sh "$bench" "bad_$case" \
+        "${plusargs[@]}" > "$folder/run.log" 2>&1
+      report "$case" "$gates/$bench/bad_$case.log" "$expected" $?
+      ;;
+  esac
+done
+
+if [ $missed -ne 0 ]; then
+  echo "FAIL $missed bad inputs were not caught"
+  exit 1
+fi
+echo "PASS every bad input failed"
