@@ -54,6 +54,11 @@ include flow/gates.mk
 .PHONY: all
 all: $(LANE)/6_final.gds lane-views $(TOP)/6_final.gds top-views
 
+# the full sign-off: every level rebuilt to GDS, signoff at both levels and the project's own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff_all.sh
+
 # continuous integration: the test command that the README names
 .PHONY: ci
 ci:

@@ -1,7 +1,7 @@
 Sailing-SFC integration notes
 =============================
 
-Sailing-SFC (``sfc_top``) is a hard block of 308 x 192 um in ASAP7 that
+Sailing-SFC (``sfc_top``) is a hard block of 307.8 x 223.29 um in ASAP7 that
 converts sparse tensor tiles between compressed formats at 1.0 GHz. The sparse
 tensor accelerator carries two instances, one for each tensor DMA pair. The
 read DMA feeds the block's read stream and the write DMA takes its write
@@ -26,7 +26,7 @@ block routes signals on M1 to M7 and carries its power grid on M8 and M9, so it
 leaves no tracks for chip signals over it.
 
 The block keeps a 40 x 40 um area free for the chip's thermal sensor and
-process monitor at its thermal hot spot, from (149.4, 76) to (189.4, 116). The
+process monitor at its thermal hot spot, from (149.29, 91.645) to (189.29, 131.645). The
 area has no cells of the block and no routing of the block below M8. The
 block's M8 and M9 power straps cross it.
 
@@ -106,13 +106,13 @@ Power and bumps
 
 The block is fed from bumps on one 50 um grid shared by both rails, with VDD
 and VSS alternating. The chip's bump map must place a bump of the given rail
-on each of the block's 24 sites, with pads 16 um wide.
+on each of the block's 30 sites, with pads 16 um wide.
 
 =============  ====================================================
 item           value
 =============  ====================================================
-sites          x = 29 + 50i (i = 0 to 5), y = 21 + 50k (k = 0 to 3)
-rail           VDD where i + k is even, VSS elsewhere, 12 of each
+sites          x = 28.9 + 50i (i = 0 to 5), y = 11.645 + 50k (k = 0 to 4)
+rail           VDD where i + k is even, VSS elsewhere, 15 of each
 supply layers  M8 and M9 straps, fed from the bumps
 macro power    57.6 mW, an estimate from the macros' typical views
 =============  ====================================================
@@ -126,19 +126,21 @@ chip's bump network comes on top of it and is the chip's to budget.
 Hand-off views
 --------------
 
-The design hands over the following views of ``sfc_top``. None of them is
-built yet. They will be built from the final routed database, and every
-figure in them that rests on the SRAM macros' typical-only views is marked as
-an estimate.
+``make`` builds the views from the final routed databases of both levels.
+Figures in them that rest on the SRAM macros' typical-only views are
+estimates. Paths are under ``build/``, which is not part of the repository.
 
-==================================  ===========================================================  =============
-view                                content                                                      state
-==================================  ===========================================================  =============
-GDS                                 full layout of the top with its four lanes                   not built yet
-LEF abstract                        outline, pins, blockages, keep-out and the M8 and M9 grid    not built yet
-Liberty, SS, TT and FF              port timing at 0.63 V 100 C, 0.70 V 25 C and 0.77 V 0 C      not built yet
-scan-inserted netlists              ``sfc_top`` and ``sfc_lane``                                 not built yet
-SPEF                                parasitics of the routed top and lanes                       not built yet
-SDC                                 constraints of the ports in ``func`` and ``shift``           not built yet
-chain and TAP register description  chain lengths and polarity, instruction and register layout  not built yet
-==================================  ===========================================================  =============
+==================================  ===========================================================  ==========================================
+view                                content                                                      built as
+==================================  ===========================================================  ==========================================
+GDS                                 full layout of the top with its four lanes                   ``sfc_top/6_final.gds``
+LEF abstract                        outline, pins and blockages of the top                       ``top_views/sfc_top.lef``
+Liberty, SS, TT and FF              port timing of the top, one corner a session                 ``top_views/sfc_top_{ss,tt,ff}.lib``
+scan-inserted netlists              ``sfc_top`` and ``sfc_lane``                                 ``sfc_top/6_final.v``, ``sfc_lane/6_final.v``
+SPEF                                parasitics of the routed top and lane (OpenRCX)              ``sfc_top/6_final.spef``, ``sfc_lane/6_final.spef``
+SDC                                 constraints of the ports in ``func`` and ``shift``           ``constraints/sfc_top_{func,shift}.sdc``
+chain and TAP register description  chain lengths, polarity and cells, instructions, registers   ``doc/test/`` (``make gates-description``)
+==================================  ===========================================================  ==========================================
+
+The lane's own views (abstract, Liberty at SS, TT and FF, GDS) are in
+``lane_views/`` and ``sfc_lane/6_final.gds``; the top is built on them.

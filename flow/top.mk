@@ -127,23 +127,6 @@ top-gds: $(TOP)/6_final.gds
 $(TOP)/power_sources.toml: $(TOP)/2_floorplan.odb flow/lib/bumps.tcl flow/sfc_top/sources.tcl
 	ODB=$< SOURCES=$@ $(TOP_OPENROAD) -log $(TOP)/power_sources.log flow/sfc_top/sources.tcl
 
-# the top's own views for the chip, from the routed top with its extracted parasitics
-TOP_VIEWS := $(BUILD)/top_views
-top_view_env := DESIGN_IN=$(TOP)/6_final.odb SDC=constraints/sfc_top_func.sdc SPEF=$(TOP)/6_final.spef BLOCK_LIB_DIR=$(VIEWS)
-
-$(TOP_VIEWS)/sfc_top.lef $(TOP_VIEWS)/sfc_top_ss.lib &: $(TOP)/6_final.odb $(all_views) flow/lib/abstract.tcl
-	@mkdir -p $(TOP_VIEWS)
-	$(top_view_env) CORNER=SS LIB_OUT=$(TOP_VIEWS)/sfc_top_ss.lib LEF_OUT=$(TOP_VIEWS)/sfc_top.lef \
-	  openroad -exit -no_init -threads 4 -log $(TOP_VIEWS)/sfc_top_ss.log flow/lib/abstract.tcl
-
-$(TOP_VIEWS)/sfc_top_%.lib: $(TOP)/6_final.odb $(all_views) flow/lib/abstract.tcl
-	@mkdir -p $(TOP_VIEWS)
-	$(top_view_env) CORNER=$(shell echo $* | tr a-z A-Z) LIB_OUT=$@ \
-	  openroad -exit -no_init -threads 4 -log $(TOP_VIEWS)/sfc_top_$*.log flow/lib/abstract.tcl
-
-.PHONY: top-views
-top-views: $(TOP_VIEWS)/sfc_top.lef $(TOP_VIEWS)/sfc_top_ss.lib $(TOP_VIEWS)/sfc_top_tt.lib $(TOP_VIEWS)/sfc_top_ff.lib
-
 .PHONY: top-floorplan top-place top-power-sources
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb

@@ -1,11 +1,11 @@
 Runs
 ====
 
-Every run below was made from the commit named in its record. Timing is at
-the SS corner (0.63 V, 100 C) with ideal clocks, placement parasitics, 5%
-OCV on cells and nets, the macros' 10% derate and the 30 ps setup
-uncertainty, with scan flops and clock gates in. No level has a clock tree
-or routing yet, so hold, overflow and DRC are not measured.
+Every run below was made from the commit named in its record. Setup is at
+the SS corner (0.63 V, 100 C) and hold at FF, with 5% OCV on cells and nets,
+the macros' 10% derate and the 30 ps setup and 10 ps hold uncertainty. The
+placement rows have ideal clocks and placement parasitics; the routed rows
+have propagated clocks and extracted parasitics.
 
 =========================  ==========  =================  ========  ========  ==========  ========  =====  ====================
 run                        level       stage reached      WNS (ps)  TNS (ps)  hold        overflow  DRC    area (um2, util)
@@ -16,10 +16,15 @@ lane global placement      sfc_lane    global place       -39       -2,400    no
 top global placement       sfc_top     global place       -66.7     -53,449   not run     not run   n/a    56,719 (83%, lanes in)
 top placement              sfc_top     detailed place     +14.7     0         not run     not run   n/a    56,719 (83%, lanes in)
 bench, first full run      sfc_top     RTL simulation     n/a       n/a       n/a         n/a       n/a    8 of 15 items
+lane, first route          sfc_lane    routed, ECO        +8.9      0         +9.0        0         0      6,560 (57%)
+lane, second route         sfc_lane    sign-off PASS      +14.0     0         +5.5        0         0      6,560 (57%)
+top, routed                sfc_top     sign-off FAIL      +133.7    0         -16.3 shift 0         6      57,176 (83%, lanes in)
 =========================  ==========  =================  ========  ========  ==========  ========  =====  ====================
 
 Records: `first synthesis <first_synthesis.rst>`_, `lane placement <lane_placement.rst>`_,
-`top placement <top_placement.rst>`_, `bench head latency <bench_head_latency.rst>`_.
+`top placement <top_placement.rst>`_, `bench head latency <bench_head_latency.rst>`_,
+`lane routing <lane_route.rst>`_, `lane sign-off <signoff_lane.rst>`_,
+`top routing and sign-off <top_route.rst>`_.
 
 CI on a clean clone
 -------------------

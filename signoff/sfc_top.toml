@@ -61,3 +61,45 @@ output_ns = [0.0, 2.5]
 name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 2.5]
+
+# scan lockup latches, transparent while their clock is low, one before each lane segment and one
+# after the TCK flops of a segment
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between the top's scan segments and the lanes, and between TCK and clk flops"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tuser[3]"]
+reason = "beat kinds 1 to 6 need three bits, and bit 3 of the write stream's tuser is zero on every beat (interface specification, write stream)"
+
+# clock-domain crossings between clk and TCK
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_done", "bist_run_lost", "tap_req"]
+reason = "BIST handshake: the run request into clk, and done and run-lost into TCK, each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.meta", "u_tap.u_sync.meta"]
+reason = "the core reset is synchronized on assertion and release into clk, and its state reaches TCK through the status synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_bist_ctrl.part", "u_bist_ctrl.top_fail", "u_lane*.bist_fail"]
+to = ["u_tap.fail_copy"]
+reason = "the fail flags change only while a run is in progress and are copied into TCK after done has passed its synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["lane_bist_sel"]
+to = ["u_bist_ctrl.part", "u_lane*.bist_sel"]
+reason = "BIST_CTRL's select is written in TCK before the run request, which reaches clk through a synchronizer, and holds during the run"
+
+[[crossing]]
+scheme = "static"
+from = ["tap_select"]
+to = ["u_bist_ctrl.part", "u_cnt0.bist_ce", "u_cnt1.bist_ce", "u_stg0.bist_ce", "u_stg1.bist_ce"]
+reason = "the macro select is written in TCK before the run request, which reaches clk through a synchronizer, and holds during the run"

@@ -1,0 +1,71 @@
+Top clock tree, routing and sign-off
+====================================
+
+The top was rebuilt from its synthesis (after the head-latency assertion
+change, which moved ABC's mapping) to GDS with ``make top-gds``
+(OpenROAD 26Q2, 8 threads) on the abstract and Liberty of the routed lane.
+Floorplan, placement and stitching took 6 minutes, the tree 10, global
+routing with two rounds of repair 18, and detailed routing 1 hour 40 minutes.
+
+Scan
+----
+
+The 8,245 top flops are cut into four groups of equal count (west and east
+halves, each split into south and north) and each group into four strips
+that end at its lane's scan pins. 16 top segments of 516 to 518 cells,
+lockup latches included, meet lane segments of 1,145 flops, so every chain
+holds 1,660 or 1,661 scan flops (0.06%). ``make gates-description`` traced
+the same order in the final netlists, and ``make gates-scan`` shifted four
+patterns and a load through all 16 chains of the final netlists of both
+levels in Icarus (compile 12 s, run 384 s)::
+
+   PASS 16 chains, 26565 scan flops, lengths 1660 to 1661 (0.06%)
+   PASS scan_shift good (compile 12 s, run 384 s)
+
+Clock tree
+----------
+
+The top's registers see 194 to 458 ps of insertion at SS (263 ps of skew,
+flops behind the BIST clock gate earliest), and the lanes' clock pins about
+173 ps, to which the lanes add 150 to 234 ps of their own (their timing
+views' clock tree paths). The tree and its repair took 1,300 hold buffers,
+the shift hold repair 274 more.
+
+Timing
+------
+
+=======================  =============  =============
+figure                   setup (ps)     hold (ps)
+=======================  =============  =============
+after the tree           -0.3           +10.3
+global route, repaired   +5.1           +12.1
+routed, extracted        +15.3          +9.4
+=======================  =============  =============
+
+The ECO stage found no path below its 8 ps margin. Global routing uses 20.9%
+of the M2 to M7 resources with no overflow (405,565 um). The detailed router
+ended with 6 M5 spacing markers between signal wires and VDD on the north
+edge of the south lanes (y 81.718 um), after 64 iterations.
+
+Sign-off
+--------
+
+``signoff run signoff/sfc_top.toml -j 10 --record`` ran on the final layout.
+Its failures, each in ``signoff/pending``:
+
+- structure: the 18 lockup latches and the constant ``m_axis_tuser[3]`` were
+  not listed (entries added to the configuration after the run);
+- crossings: 177 crossings between clk and TCK had no entry (entries added
+  after the run);
+- constrained: clk to TCK paths into two SI pins have no bound in func;
+- electrical: the 16 ``scan_out`` ports have no buffer after their gates;
+- slack: hold in shift misses by 16.3 ps at SS at one scan input;
+- routing: the 6 router markers above;
+- macros: the top was placed on the abstract of the lane's first route, and
+  the final abstract differs in obstructions on the threshold implant layers;
+- equiv and rtl: the lanes' scan inputs, rewired by stitching, count as
+  differing macro inputs, and the rtl check finds 286 registers and
+  ``jtag_tdo`` differing from the RTL over random cycles, not yet explained.
+
+Passing, among others: placement, grid, parasitics, corners, bench (16 of 16),
+coverage, gatesim, power, clocks, sdc, lvs and ir.
