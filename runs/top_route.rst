@@ -54,9 +54,10 @@ Sign-off
 Its failures, each in ``signoff/pending``:
 
 - structure: the 18 lockup latches and the constant ``m_axis_tuser[3]`` were
-  not listed (entries added to the configuration after the run);
-- crossings: 177 crossings between clk and TCK had no entry (entries added
-  after the run);
+  not listed, and crossings: 177 crossings between clk and TCK had no entry.
+  With the entries added to the configuration, ``signoff run
+  signoff/sfc_top.toml --only structure,crossings`` passes both
+  (7 of 7 items each), so they are not in the pending list;
 - constrained: clk to TCK paths into two SI pins have no bound in func;
 - electrical: the 16 ``scan_out`` ports have no buffer after their gates;
 - slack: hold in shift misses by 16.3 ps at SS at one scan input;

@@ -69,7 +69,7 @@ Open:
   flops to go unknown are `avail_a` and `fetch_a` in the lane's run merge.
   Two-state runs from random starts pass, so this may be pessimism of the
   gate models or a dependence on the power-up state; it is not settled.
-- The top's sign-off run failed structure, crossings, constrained, electrical, slack, routing, macros, equiv and rtl; each item stands in `signoff/pending` with its figure. The entries for lockup latches, the constant `m_axis_tuser[3]` and the clk to TCK crossings were added to `signoff/sfc_top.toml` after that run and have not been run in full. The flat timing, clock tree, Vt share and peak power scripts were not run on the final databases.
+- The top's sign-off run failed structure, crossings, constrained, electrical, slack, routing, macros, equiv and rtl. Structure and crossings pass since the lockup latches, the constant `m_axis_tuser[3]` and the clk to TCK crossings are listed in `signoff/sfc_top.toml` (`signoff run signoff/sfc_top.toml --only structure,crossings`, after the full run); every other item stands in `signoff/pending` with its figure. The flat timing, clock tree, Vt share and peak power scripts were not run on the final databases.
 - The top's own logic is 45,233 synthesized cells against an estimate of
   15,000, so the total is about 141,000 rather than 111,000. Clock gates on
   the lane FIFOs, slices and decoder windows are the planned cure.
