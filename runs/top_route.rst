@@ -50,8 +50,15 @@ edge of the south lanes (y 81.718 um), after 64 iterations.
 Sign-off
 --------
 
-``signoff run signoff/sfc_top.toml -j 10 --record`` ran on the final layout.
-Its failures, each in ``signoff/pending``:
+``signoff run signoff/sfc_top.toml -j 10 --record`` ran on the final layout
+in 23 minutes, most of it in the DRC deck (143 of the die's 713 windows)::
+
+   SIGNOFF FAIL sfc_top (not signed off): 21 passed; failed: equiv, rtl, structure, crossings, macros, routing, slack, electrical, constrained; not applicable: frozen, antenna, rebuilt, record
+
+Its figures: setup slack +12.3 ps and hold slack -16.3 ps over both modes and
+all corners, power 91.1 mW on the workload, die 68,729 um2, IR drop 1.36%
+(VSS) and 1.33% (VDD) against the top's share of 1.9%. Its failures, in
+``signoff/pending`` unless said otherwise:
 
 - structure: the 18 lockup latches and the constant ``m_axis_tuser[3]`` were
   not listed, and crossings: 177 crossings between clk and TCK had no entry.
@@ -69,4 +76,29 @@ Its failures, each in ``signoff/pending``:
   ``jtag_tdo`` differing from the RTL over random cycles, not yet explained.
 
 Passing, among others: placement, grid, parasitics, corners, bench (16 of 16),
-coverage, gatesim, power, clocks, sdc, lvs and ir.
+coverage, mutants, gatesim, power, clocks, sdc, lvs, ir, drc, levels (on the
+lane's passing run) and faults.
+
+Gate-level BIST
+---------------
+
+``make gates-bist`` ran March C- on all 20 macros through the TAP in the
+final netlists of both levels (Icarus, zero-delay cell models with 10 ps on
+flop outputs)::
+
+   PASS bist: fail flags 00000 as expected
+   PASS bist good (compile 10 s, run 223 s)
+   PASS bist: fail flags 00200 as expected
+   PASS bist stuck_macro9 (compile 14 s, run 285 s)
+
+Four-state simulation
+---------------------
+
+``make gates-four-state`` (Icarus, final netlists of both levels) fails, and
+stays in as a listed miss::
+
+   FAIL tile: s_axis_tready unknown in 2161 of 2203 cycles, first at 1525.0 ns
+   FAIL tile: m_axis_tvalid unknown in 2163 of 2203 cycles, first at 1523.0 ns
+   FAIL tile: m_axis_tlast unknown in 2203 of 2203 cycles, first at 1483.0 ns
+   FAIL tile: m_axis_tuser unknown in 2203 of 2203 cycles, first at 1483.0 ns
+   FAIL four_state: 7 errors in 3542 cycles

@@ -27,21 +27,21 @@ macros rest on their typical-only views with a 10% derate and are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, lane | 1.0 GHz at SS | setup +14.0 ps (SS), hold +5.5 ps (FF), both modes | runs/signoff_lane.rst |
-| clock, top | 1.0 GHz at SS | func setup +133.7 ps (SS), hold +9.4 ps (FF); shift hold -16.3 ps at one scan input (SS), a miss | runs/top_route.rst |
-| sign-off verdict | SIGNOFF PASS at every level | lane PASS; top not passed (failures in `signoff/pending`) | runs/signoff_lane.rst, runs/top_route.rst |
+| clock, top | 1.0 GHz at SS | setup +12.3 ps (worst of both modes and corners), func hold +9.4 ps (FF); shift hold -16.3 ps at one scan input (SS), a miss | runs/top_route.rst |
+| sign-off verdict | SIGNOFF PASS at every level | lane PASS; top FAIL, 21 checks passed and 9 failed (each in `signoff/pending`) | runs/signoff_lane.rst, runs/top_route.rst |
 | tile of 2,048 entries | about 5,600 cycles, at most 6,400 | 5,616 cycles (`bench_tile_cycles`) | lane sign-off, bench run test=workload |
 | head latency | 10 cycles | asserted on every bench run, no failure | runs/bench_head_latency.rst |
 | cells per lane | about 24,000 | 23,910 synthesized, 26,444 placed | runs/signoff_lane.rst |
 | cells in all | about 111,000 | 47,960 placed at the top and 26,444 in each lane, 153,736 in all (no taps or fill) | runs/top_route.rst |
 | lane utilization | 54% | 56.7% (`utilisation_pct`) | runs/signoff_lane.rst |
 | lane outline | about 148 x 66 um | 147.96 x 81.54 um | runs/signoff_lane.rst |
-| top outline | about 308 x 192 um, 1.6:1 | 307.8 x 223.29 um, 68,728 um2 | runs/top_placement.rst |
+| top outline | about 308 x 192 um, 1.6:1 | 307.8 x 223.29 um, 68,729 um2 (`die_area_um2`) | runs/top_route.rst |
 | channels between lanes | at most 12 um | 11.88 um | `make check-final-top` |
 | SLVT share | at most 25% | 0.44% (lane), 0.79% (top), 0.55% in all, counted on the final databases | runs/top_route.rst |
 | scan chains | 16, within 2%, stitches in a lane at most 25 um | 16 chains of 1,660 or 1,661 cells (0.06%), longest lane stitch 23.5 um | runs/top_route.rst |
 | IR drop | 0.5% lane, 1.9% top (shares of 3% at 1.25 x peak) | lane 0.25%; top 1.36% (VSS), 1.33% (VDD) | runs/signoff_lane.rst, runs/top_route.rst |
-| DRC, LVS | no error beyond a stock block's | lane 0 and clean; top 6 router markers (M5 spacing), LVS clean | runs/signoff_lane.rst, runs/top_route.rst |
-| BIST of all 20 macros through the TAP, final netlist | pass | see Status | runs/top_route.rst |
+| DRC, LVS | no error beyond a stock block's | lane 0 and clean; top DRC deck clean (143 of 713 windows), 6 router markers (M5 spacing), LVS clean | runs/signoff_lane.rst, runs/top_route.rst |
+| BIST of all 20 macros through the TAP, final netlist | pass | pass, fail flags 00000; a stuck bit in macro 9 gives 00200 (`make gates-bist`) | runs/top_route.rst |
 | scan shift through all 16 chains, final netlist | pass | pass (`make gates-scan`, 16 chains, 26,565 scan flops) | runs/top_route.rst |
 | four-state simulation, no control output unknown after reset | pass | fails (see Status) | runs/top_route.rst |
 | coverage | 90% of lines and branches | top 99.8% and 99.6%, lane 100% and 100% | `signoff run --only coverage` |
