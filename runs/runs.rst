@@ -29,18 +29,19 @@ Records: `first synthesis <first_synthesis.rst>`_, `lane placement <lane_placeme
 CI on a clean clone
 -------------------
 
-``bash .ci/run`` on a fresh clone of the commit before this record, with an
-empty home folder, ended with ``13 passed, 0 failed`` and one listed miss
-(the top floorplan check) in about 18 minutes.
+``bash .ci/run`` on a fresh clone of commit 6f6a45a, with an empty home
+folder, ended with ``13 passed, 0 failed`` and one listed miss (the top
+floorplan check) in about 17 minutes. The later commits change only
+``README.md`` and ``runs/``.
 
 ==================  ========  ==================  ========
 step                time (s)  step                time (s)
 ==================  ========  ==================  ========
-model               2         place_lane          20
+model               1         scan_lane           28
 cases               2         floorplan_lane      1
-signoff_lane        99        views_lane          30
-signoff_top         188       place_top           466
-flow_lane           118       early_top           43
-flow_lane_bad       51        floorplan_top       miss
-early_lane          23        floorplan_bad       24
+signoff_lane        114       views_lane          21
+signoff_top         161       scan_top            394
+flow_lane           170       early_top           32
+flow_lane_bad       34        floorplan_top       miss
+early_lane          16        floorplan_bad       27
 ==================  ========  ==================  ========
