@@ -49,6 +49,7 @@ synth-top: $(SYNTH)/sfc_top.v
 include flow/lane.mk
 include flow/top.mk
 include flow/gates.mk
+include flow/sta.mk
 
 # hand-off views of both levels: GDS, abstract, Liberty, netlist, SPEF and SDC
 .PHONY: all

@@ -102,3 +102,33 @@ stays in as a listed miss::
    FAIL tile: m_axis_tlast unknown in 2203 of 2203 cycles, first at 1483.0 ns
    FAIL tile: m_axis_tuser unknown in 2203 of 2203 cycles, first at 1483.0 ns
    FAIL four_state: 7 errors in 3542 cycles
+
+Flat timing, clock trees, Vt share and peak power
+-------------------------------------------------
+
+On copies of the final netlists and SPEF of both levels (``make sta-flat
+sta-clocks sta-vt sta-power``, sta 3.1.0, 2 threads):
+
+=======  ======  ==========  ==========================
+mode     corner  setup (ps)  hold (ps)
+=======  ======  ==========  ==========================
+func     SS      +14.0       +36.5
+func     FF      +244.4      -3.4 (7 endpoints)
+shift    SS      +460.9      -23.4 (1 endpoint)
+shift    FF      +660.5      -14.1 (12 endpoints)
+=======  ======  ==========  ==========================
+
+The func FF misses are on run store inputs inside lanes 3 and 1, which meet
+hold by 5.5 ps timed alone, so flat timing is 8.9 ps worse there. In shift,
+``scan_in[5]`` misses into its first flop, and at FF TCK to clk paths miss
+at D pins of scan flops, which are not sampled while SE is 1; the shift SDC
+has no exception for them yet. The clocks reach the top's registers at
+386 ps on average at SS (334 to 421 ps) and the lanes' registers at 367 to
+387 ps; TCK arrives about 270 ps before clk. SLVT is 0.4% of the lane's
+cells, 0.8% of the top's and 0.6% in all.
+
+Power at TT and 1.0 GHz from gate-level activity (Verilator SAIF, 100% of
+pins): the workload takes 92.40 mW and BIST on all 20 macros 86.03 mW with
+the macros at the specification's estimates, so the workload is the peak
+and the IR budget at the workload's power holds. Weighted by how often each
+macro is enabled, BIST is the larger (85.92 against 48.03 mW).

@@ -37,6 +37,11 @@ step scan_shift make gates-scan
 step bist make gates-bist
 step four_state make gates-four-state
 step gates_bad make gates-bad
+step flat_timing make sta-flat
+step clock_tree make sta-clocks
+step vt_share make sta-vt
+step power_peak make sta-power
+step sta_bad make sta-bad
 
 echo
 if [ ${#failed[@]} -gt 0 ]; then

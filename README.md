@@ -37,13 +37,15 @@ macros rest on their typical-only views with a 10% derate and are estimates.
 | lane outline | about 148 x 66 um | 147.96 x 81.54 um | runs/signoff_lane.rst |
 | top outline | about 308 x 192 um, 1.6:1 | 307.8 x 223.29 um, 68,729 um2 (`die_area_um2`) | runs/top_route.rst |
 | channels between lanes | at most 12 um | 11.88 um | `make check-final-top` |
-| SLVT share | at most 25% | 0.44% (lane), 0.79% (top), 0.55% in all, counted on the final databases | runs/top_route.rst |
+| SLVT share | at most 25% | 0.4% (lane), 0.8% (top), 0.6% in all (`make sta-vt`) | runs/top_route.rst |
 | scan chains | 16, within 2%, stitches in a lane at most 25 um | 16 chains of 1,660 or 1,661 cells (0.06%), longest lane stitch 23.5 um | runs/top_route.rst |
 | IR drop | 0.5% lane, 1.9% top (shares of 3% at 1.25 x peak) | lane 0.25%; top 1.36% (VSS), 1.33% (VDD) | runs/signoff_lane.rst, runs/top_route.rst |
 | DRC, LVS | no error beyond a stock block's | lane 0 and clean; top DRC deck clean (143 of 713 windows), 6 router markers (M5 spacing), LVS clean | runs/signoff_lane.rst, runs/top_route.rst |
 | BIST of all 20 macros through the TAP, final netlist | pass | pass, fail flags 00000; a stuck bit in macro 9 gives 00200 (`make gates-bist`) | runs/top_route.rst |
 | scan shift through all 16 chains, final netlist | pass | pass (`make gates-scan`, 16 chains, 26,565 scan flops) | runs/top_route.rst |
 | four-state simulation, no control output unknown after reset | pass | fails (see Status) | runs/top_route.rst |
+| flat timing of the top with the four routed lanes | setup and hold met at SS and FF | setup met everywhere; hold -3.4 ps (func FF), -23.4 ps (shift SS), -14.1 ps (shift FF), misses | `make sta-flat`, runs/top_route.rst |
+| peak power | workload or BIST on all 20 macros, the larger | workload 92.40 mW against BIST 86.03 mW at TT, macros at the specification's estimates | `make sta-power`, runs/top_route.rst |
 | coverage | 90% of lines and branches | top 99.8% and 99.6%, lane 100% and 100% | `signoff run --only coverage` |
 
 ## Status
@@ -69,7 +71,7 @@ Open:
   flops to go unknown are `avail_a` and `fetch_a` in the lane's run merge.
   Two-state runs from random starts pass, so this may be pessimism of the
   gate models or a dependence on the power-up state; it is not settled.
-- The top's sign-off run failed structure, crossings, constrained, electrical, slack, routing, macros, equiv and rtl. Structure and crossings pass since the lockup latches, the constant `m_axis_tuser[3]` and the clk to TCK crossings are listed in `signoff/sfc_top.toml` (`signoff run signoff/sfc_top.toml --only structure,crossings`, after the full run); every other item stands in `signoff/pending` with its figure. The flat timing, clock tree, Vt share and peak power scripts were not run on the final databases.
+- The top's sign-off run failed structure, crossings, constrained, electrical, slack, routing, macros, equiv and rtl. Structure and crossings pass since the lockup latches, the constant `m_axis_tuser[3]` and the clk to TCK crossings are listed in `signoff/sfc_top.toml` (`signoff run signoff/sfc_top.toml --only structure,crossings`, after the full run); every other item stands in `signoff/pending` with its figure. Flat timing (`make sta-flat`) misses hold in three of four sessions, in the lanes' run store inputs (8.9 ps worse than block-alone) and at one scan input; some shift misses are on D pins of scan flops, which SE at 1 does not sample, and have no exception yet.
 - The top's own logic is 45,233 synthesized cells against an estimate of
   15,000, so the total is about 141,000 rather than 111,000. Clock gates on
   the lane FIFOs, slices and decoder windows are the planned cure.
@@ -106,7 +108,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 |---|---|
 | `make ci` | the test command: model self-test, case check, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane flow through global placement and its bad-input cases, `signoff run --early` at both levels, placement and scan stitching of both levels and the floorplan and chain checks with their bad inputs |
 | `make` | both levels to GDS, with their netlists, DEF, SPEF and SDC in `build/LEVEL/6_final.*`, the lane's abstract and Liberty at SS, TT and FF in `build/lane_views` and the top's in `build/top_views` |
-| `make signoff` | `make`, then `signoff run` at the lane and the top, the floorplan checks on the final layouts and the project's own gate-level checks (chains, scan shift, BIST, four-state); the flat timing, clock tree, Vt share and peak power scripts are not in the repository yet |
+| `make signoff` | `make`, then `signoff run` at the lane and the top, the floorplan checks on the final layouts and the project's own gate-level checks (chains, scan shift, BIST, four-state); then flat timing, clock trees, Vt share and peak power (`make sta-...`) |
 | `make lane-place`, `make lane-scan`, `make lane-cts`, `make lane-route`, `make lane-final`, `make lane-gds` | one stage of the lane and those before it (`top-...` for the top) |
 | `make check-floorplan-lane`, `make check-floorplan-top` | floorplan, scan chain and routing-layer targets on the stitched placement; `check-final-...` on the final layout |
 | `make gates-description`, `gates-scan`, `gates-bist`, `gates-four-state`, `gates-bad` | the chain and TAP description and the gate-level benches on the final netlists, and their bad inputs |
