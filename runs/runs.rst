@@ -29,10 +29,10 @@ Records: `first synthesis <first_synthesis.rst>`_, `lane placement <lane_placeme
 CI on a clean clone
 -------------------
 
-``bash .ci/run`` on a fresh clone of commit 6f6a45a, with an empty home
+``bash .ci/run`` on a fresh clone of commit 281e394, with an empty home
 folder, ended with ``13 passed, 0 failed`` and one listed miss (the top
 floorplan check) in about 17 minutes. The later commits change only
-``README.md`` and ``runs/``.
+``runs/``. The step times below are from the run on 6f6a45a.
 
 ==================  ========  ==================  ========
 step                time (s)  step                time (s)
