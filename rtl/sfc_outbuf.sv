@@ -50,6 +50,7 @@ module sfc_outbuf (
   logic [127:0] incoming_data;
   logic [2:0]   incoming_kind;
   logic         stream_load;
+  logic         stream_take;
   logic [127:0] stream_data;
   logic [2:0]   stream_kind;
 
@@ -138,9 +139,20 @@ module sfc_outbuf (
     end
   end
 
+  assign stream_take = stream_load & ((skid_count != 2'd0) | incoming);
+
   always_ff @(posedge clk) begin
-    if (stream_load & ((skid_count != 2'd0) | incoming)) begin
+    if (stream_take) begin
       m_axis_tdata <= stream_data;
+    end
+  end
+
+  // tlast and tuser are control outputs, so they are known from the reset on
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axis_tuser <= '0;
+      m_axis_tlast <= 1'b0;
+    end else if (stream_take) begin
       m_axis_tuser <= {(stream_kind == KIND_TRAILER) ? stream_data[51:48] : 4'h0, 1'b0, stream_kind};
       m_axis_tlast <= (stream_kind == KIND_TRAILER);
     end

@@ -92,7 +92,7 @@ module sfc_recompress (
   logic [127:0] crd1_beat;
   logic         pointer_valid;
   logic [127:0] pointer_beat;
-  logic [2:0]   pointer_kind;
+  logic         pointer_level;
   logic         trailer_valid;
   logic [127:0] trailer_beat;
 
@@ -470,10 +470,10 @@ module sfc_recompress (
   always_ff @(posedge clk) begin
     if (capture_valid & capture_odd) begin
       pointer_beat <= {capture_masked, capture_low};
-      pointer_kind <= capture_level ? KIND_PTR1 : KIND_PTR0;
+      pointer_level <= capture_level;
     end else if (capture_valid & capture_final_word) begin
       pointer_beat <= {64'h0, capture_masked};
-      pointer_kind <= capture_level ? KIND_PTR1 : KIND_PTR0;
+      pointer_level <= capture_level;
     end
   end
 
@@ -515,7 +515,7 @@ module sfc_recompress (
       beat_kind = KIND_CRD1;
     end else if (pointer_valid) begin
       beat_data = pointer_beat;
-      beat_kind = pointer_kind;
+      beat_kind = pointer_level ? KIND_PTR1 : KIND_PTR0;
     end else begin
       beat_data = trailer_beat;
       beat_kind = KIND_TRAILER;

@@ -210,6 +210,10 @@ module sfc_run_merge #(
       out_valid <= 1'b0;
       out_last <= 1'b0;
       dest_pair <= 1'b1;
+      // Each pass start loads the fetch pointers. The reset is there for gate simulation, where
+      // the lowest bit's next state reads its own unknown output.
+      fetch_a <= '0;
+      fetch_b <= '0;
     end else begin
       // the first read of a pass waits a cycle only if the previous pass's last write goes to the same macro
       settle <= pass_done & ~final_pass & (entries <= 10'd256);

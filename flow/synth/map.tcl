@@ -1,7 +1,9 @@
 set out $::env(SYNTH_OUT)
 
 hierarchy -check -top $top
-synth -top $top -flatten -noabc
+# State machines keep their RTL encoding, because the RTL comparison found the recoded TAP and
+# decoder states no partner.
+synth -top $top -flatten -noabc -nofsm
 opt -purge
 
 # register names
