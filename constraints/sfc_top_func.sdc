@@ -71,10 +71,14 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
 # scan ports
 # The tester holds scan_in steady in mission mode, and every scan flop selects D while scan_en is low,
-# so the SI check that the cell keeps in this mode times nothing real. The delay only keeps the port
-# constrained. scan_out is gated low by scan_en and keeps the shift budget only to stay constrained.
+# so the SI check that the cell keeps in this mode times nothing real. The RTL comparison proves with
+# scan_en low that scan_in reaches no register. The delay only keeps the port constrained. Each segment
+# starts with its TCK flops, so scan_in also crosses into tck, and that crossing keeps a bound of the
+# shift budget. scan_out is gated low by scan_en and keeps the shift budget only to stay constrained.
 set_input_delay {*}$core -max 2500 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks clk]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks tck]
+set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks tck]
 set_output_delay {*}$core -max 2500 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

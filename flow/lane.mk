@@ -26,7 +26,7 @@ lane_3_scan_inputs := $(LANE)/3_place.odb $(lane_common) flow/lib/scan_stitch.tc
 $(LANE)/4_cts.stamp: $(LANE)/3_scan.odb
 lane_4_cts_inputs := $(LANE)/3_scan.odb flow/lib/shift_hold.tcl constraints/sfc_lane_shift.sdc $(lane_common) flow/lib/cts.tcl flow/lib/stitch.tcl
 $(LANE)/5_1_grt.stamp: $(LANE)/4_cts.odb
-lane_5_1_grt_inputs := $(LANE)/4_cts.odb $(lane_common) flow/lib/route.tcl
+lane_5_1_grt_inputs := $(LANE)/4_cts.odb $(lane_common) flow/lib/route.tcl flow/lib/shift_hold.tcl constraints/sfc_lane_shift.sdc
 $(LANE)/5_2_route.stamp: $(LANE)/5_1_grt.odb
 lane_5_2_route_inputs := $(LANE)/5_1_grt.odb $(lane_common) flow/lib/detail_route.tcl
 $(LANE)/5_3_eco.stamp: $(LANE)/5_2_route.odb
@@ -54,7 +54,10 @@ $(LANE)/4_cts.odb: $(LANE)/4_cts.stamp
 	$(lane_env) CORNERS="SS FF" SDC=constraints/sfc_lane_shift.sdc DESIGN_IN=$(LANE)/4_1_cts.odb DESIGN_OUT=$@ $(OPENROAD) -log $(LANE)/4_cts.log flow/lib/shift_hold.tcl
 
 $(LANE)/5_1_grt.odb: $(LANE)/5_1_grt.stamp
-	$(lane_env) CORNERS="SS FF" DESIGN_IN=$(LANE)/4_cts.odb $(OPENROAD) -log $(LANE)/5_1_grt.log flow/lib/route.tcl
+	$(lane_env) CORNERS="SS FF" DESIGN_IN=$(LANE)/4_cts.odb DESIGN_OUT=$(LANE)/5_1_grt_func.odb SEGMENTS_OUT=$(LANE)/5_1_grt_func.segs \
+	  $(OPENROAD) -log $(LANE)/5_1_grt.log flow/lib/route.tcl
+	$(lane_env) CORNERS="SS FF" SDC=constraints/sfc_lane_shift.sdc DESIGN_IN=$(LANE)/5_1_grt_func.odb SEGMENTS_IN=$(LANE)/5_1_grt_func.segs \
+	  DESIGN_OUT=$@ $(OPENROAD) -log $(LANE)/5_1_grt_shift.log flow/lib/shift_hold.tcl
 
 $(LANE)/5_2_route.odb: $(LANE)/5_2_route.stamp
 	$(lane_env) DESIGN_IN=$(LANE)/5_1_grt.odb $(OPENROAD) -log $(LANE)/5_2_route.log flow/lib/detail_route.tcl

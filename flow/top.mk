@@ -1,6 +1,7 @@
 TOP := $(BUILD)/sfc_top
 VIEWS := $(BUILD)/lane_views
-TOP_THREADS ?= 8
+# The top runs alone once the lanes are built, and its detailed route takes most of the build.
+TOP_THREADS ?= 12
 TOP_OPENROAD := openroad -exit -no_init -threads $(TOP_THREADS)
 
 # lane views for the top
@@ -54,7 +55,7 @@ top_3_scan_inputs := $(TOP)/3_place.odb $(top_common) flow/lib/scan_stitch.tcl f
 $(TOP)/4_cts.stamp: $(TOP)/3_scan.odb $(all_views)
 top_4_cts_inputs := $(TOP)/3_scan.odb flow/lib/shift_hold.tcl constraints/sfc_top_shift.sdc $(all_views) $(top_common) flow/lib/cts.tcl flow/lib/stitch.tcl
 $(TOP)/5_1_grt.stamp: $(TOP)/4_cts.odb
-top_5_1_grt_inputs := $(TOP)/4_cts.odb $(top_common) flow/lib/route.tcl
+top_5_1_grt_inputs := $(TOP)/4_cts.odb $(top_common) flow/lib/route.tcl flow/lib/shift_hold.tcl constraints/sfc_top_shift.sdc
 $(TOP)/5_2_route.stamp: $(TOP)/5_1_grt.odb
 top_5_2_route_inputs := $(TOP)/5_1_grt.odb $(top_common) flow/lib/detail_route.tcl
 $(TOP)/5_3_eco.stamp: $(TOP)/5_2_route.odb
@@ -81,7 +82,10 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
 	$(top_env) CORNERS="SS FF" SDC=constraints/sfc_top_shift.sdc DESIGN_IN=$(TOP)/4_1_cts.odb DESIGN_OUT=$@ $(TOP_OPENROAD) -log $(TOP)/4_cts.log flow/lib/shift_hold.tcl
 
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.stamp
-	$(top_env) CORNERS="SS FF" DESIGN_IN=$(TOP)/4_cts.odb $(TOP_OPENROAD) -log $(TOP)/5_1_grt.log flow/lib/route.tcl
+	$(top_env) CORNERS="SS FF" DESIGN_IN=$(TOP)/4_cts.odb DESIGN_OUT=$(TOP)/5_1_grt_func.odb SEGMENTS_OUT=$(TOP)/5_1_grt_func.segs \
+	  $(TOP_OPENROAD) -log $(TOP)/5_1_grt.log flow/lib/route.tcl
+	$(top_env) CORNERS="SS FF" SDC=constraints/sfc_top_shift.sdc DESIGN_IN=$(TOP)/5_1_grt_func.odb SEGMENTS_IN=$(TOP)/5_1_grt_func.segs \
+	  DESIGN_OUT=$@ $(TOP_OPENROAD) -log $(TOP)/5_1_grt_shift.log flow/lib/shift_hold.tcl
 
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.stamp
 	$(top_env) DESIGN_IN=$(TOP)/5_1_grt.odb $(TOP_OPENROAD) -log $(TOP)/5_2_route.log flow/lib/detail_route.tcl

@@ -30,8 +30,10 @@ lef = "build/lane_views/sfc_lane.lef"
 gds = "build/sfc_lane/6_final.gds"
 lib = { slow = "build/lane_views/sfc_lane_ss.lib", typical = "build/lane_views/sfc_lane_tt.lib", fast = "build/lane_views/sfc_lane_ff.lib" }
 
+# Stitching rewires each lane's scan inputs to a lockup latch. With scan_en low they reach only
+# unselected SI pins inside the lane, which the lane's own RTL comparison covers, so they are held.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"

@@ -19,7 +19,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 12 -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
@@ -28,7 +28,7 @@ estimate_parasitics -global_routing
 # Legalizing the repair and rerouting its nets cost the lane 35 ps, so a second round follows on
 # the new routes.
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 12 -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair2.rpt
@@ -48,4 +48,5 @@ foreach command {
 } {
   tee -file $reports -append $command
 }
-write_db $build/5_1_grt.odb
+write_db $::env(DESIGN_OUT)
+write_global_route_segments $::env(SEGMENTS_OUT)

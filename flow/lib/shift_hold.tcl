@@ -13,11 +13,24 @@ set_propagated_clock [all_clocks]
 # The enable is left free: a clock gate whose SE is held at 1 passes no edge in the timer, which
 # left the flops behind the gates, first flops of some segments among them, untimed here.
 unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 15 -allow_setup_violations
-detailed_placement
+
+# After global routing the repair runs again on the routes, because the tree's latencies moved by up
+# to 30 ps there and a scan input missed hold at sign-off.
+if {[info exists ::env(SEGMENTS_IN)]} {
+  read_global_route_segments $::env(SEGMENTS_IN)
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin 15 -allow_setup_violations
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/5_1_congestion_shift.rpt
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin 15 -allow_setup_violations
+  detailed_placement
+  estimate_parasitics -placement
+}
 check_placement -verbose
-estimate_parasitics -placement
 report_worst_slack -min
 report_worst_slack -max
 write_db $::env(DESIGN_OUT)

@@ -18,4 +18,4 @@ place_pin_row [list bist_req {*}[bus bist_sel 4]] [expr {73.98 - 2.0 - 5 * $pitc
 place_pin_row clk 73.98 $pitch
 set x [place_pin_row [list bist_done {*}[bus bist_fail 4]] [expr {73.98 + 2.0}] $pitch]
 place_pin_row [bus scan_out 4] [expr {$x + 2.0}] $pitch
-place_pin_row [list out_ready out_valid out_last {*}[bus out_data 64]] [expr {145.96 - 67 * $pitch}] $pitch
+place_pin_row [list out_ready out_valid out_last {*}[bus out_data 64]] [expr {145.96 - 74 * $pitch}] $pitch

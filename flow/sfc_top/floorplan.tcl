@@ -1,5 +1,4 @@
 source [file dirname [info script]]/settings.tcl
-set_thread_count 4
 
 set block [ord::get_db_block]
 proc um {dbu} { return [ord::dbu_to_microns $dbu] }

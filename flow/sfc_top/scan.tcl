@@ -77,14 +77,20 @@ foreach {lane place} $lanes {
 
 # scan outputs
 # Each lane's segment end reaches its port through a gate with scan_en, so that scan_out stays low in
-# mission mode.
+# mission mode, and a port buffer after the gate.
 set scan_enable [[$block findBTerm scan_en] getNet]
 for {set chain 0} {$chain < 16} {incr chain} {
   set lane_inst [$block findInst u_lane[expr {$chain / 4}]]
   set lane_pin [$lane_inst findITerm scan_out\[[expr {$chain % 4}]\]]
   set port_net [free_output_port $block scan_out\[$chain\]]
-  set gate [new_cell $block AND2x2_ASAP7_75t_R scan_out_gate_$chain [bterm_center [$block findBTerm scan_out\[$chain\]]]]
+  set location [bterm_center [$block findBTerm scan_out\[$chain\]]]
+  set gate [new_cell $block AND2x2_ASAP7_75t_R scan_out_gate_$chain $location]
+  set buffer [new_cell $block BUFx4_ASAP7_75t_R scan_out_buffer_$chain $location]
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
   [$gate findITerm A] connect [$lane_pin getNet]
   [$gate findITerm B] connect $scan_enable
-  [$gate findITerm Y] connect $port_net
+  [$gate findITerm Y] connect $gated
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $port_net
+  $buffer setDoNotTouch 1
 }
