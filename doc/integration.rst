@@ -16,9 +16,9 @@ Placement and pins
 =====  ==========================================  =====================================
 edge   ports                                       place (um from the lower left corner)
 =====  ==========================================  =====================================
-west   ``s_axis_*`` (134 pins)                     y 66 to 126
-east   ``m_axis_*`` (139 pins)                     y 66 to 126
-south  ``clk``, ``rst_n``, ``jtag_*``, ``scan_*``  x 148 to 160 (40 pins)
+west   ``s_axis_*`` (134 pins)                     y 86.1 to 137.1
+east   ``m_axis_*`` (139 pins)                     y 85.1 to 138.1
+south  ``clk``, ``rst_n``, ``jtag_*``, ``scan_*``  x 150.2 to 157.6 (40 pins)
 =====  ==========================================  =====================================
 
 The read DMA should sit west of the block and the write DMA east of it. The

@@ -288,7 +288,11 @@ port                 dir    width  function
 Both links are valid/ready. A lane takes at most 512 entries a tile and
 writes them in ascending key order, followed by one transfer with
 ``out_last``. A lane with no entries writes the ``last`` transfer alone. The
-lane accepts the next tile's entries only after its ``out_last`` transfer.
+lane starts on the next tile's entries only after its ``out_last`` transfer.
+``in_ready`` is a flop, so one transfer can still be accepted in the cycle
+after the end marker, and the lane holds it for the next tile. The top never
+sends one there, since the next tile's first entry comes through the front
+end only after the trailer has left.
 
 A lane starts a BIST run on a rise of ``bist_req`` after it has seen
 ``bist_req`` low since its reset, and only while idle. ``bist_done`` rises at

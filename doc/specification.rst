@@ -399,26 +399,34 @@ by ``scan_en`` at the top, so it is low and constant in ``func``.
 Floorplan
 ---------
 
-The top is 308 x 192 um, about 1.6:1. Coordinates are in micrometres from the
-lower left corner.
+The top is 307.8 x 223.29 um (68,729 um2), about 1.38:1. Coordinates are in
+micrometres from the lower left corner.
 
-==========  ======================================  ===========
-object      area                                    orientation
-==========  ======================================  ===========
-lane SW     (0, 0) to (148, 66)                     R0
-lane SE     (160, 0) to (308, 66)                   R0
-lane NW     (0, 126) to (148, 192)                  MX
-lane NE     (160, 126) to (308, 192)                MX
-top band    (0, 66) to (308, 126)
-keep-out    (149.4, 76) to (189.4, 116)
-channels    x 148 to 160, above and below the band
-clock root  (154, 0)
-==========  ======================================  ===========
+==========  ========================================  ===========
+object      area                                      orientation
+==========  ========================================  ===========
+lane SW     (0, 0) to (147.96, 81.54)                 R0
+lane SE     (159.84, 0) to (307.8, 81.54)             R0
+lane NW     (0, 141.696) to (147.96, 223.236)         MX
+lane NE     (159.84, 141.696) to (307.8, 223.236)     MX
+top band    (0, 81.54) to (307.8, 141.696)
+keep-out    (149.29, 91.645) to (189.29, 131.645)
+``u_cnt0``  (210.816, 90.72) to (219.176, 132.72)     MY
+``u_cnt1``  (239.328, 90.72) to (247.688, 132.72)     R0
+``u_stg0``  (247.968, 90.72) to (264.688, 132.72)     MY
+``u_stg1``  (284.688, 90.72) to (301.408, 132.72)     R0
+channels    x 147.96 to 159.84, above and below the band
+clock root  (153.8, 0)
+==========  ========================================  ===========
 
-A lane is 148 x 66 um with its pins on its north edge, inputs at the west end,
-outputs at the east end and the clock in the middle. The south lanes are placed
-R0 and the north lanes MX, so every lane's pins face the band and the inputs
-stay at the west end. The 12 um channels separate the lanes of each row.
+A lane is 147.96 x 81.54 um with its pins on its north edge on M5, inputs at the
+west end, outputs at the east end and the clock in the middle. The pins keep
+clear of the top's M5 straps, which pass every 5.4 um from 0.3 to 0.612 um into
+each step. The south lanes are placed R0 and the north lanes MX, so every
+lane's pins face the band and the inputs stay at the west end. The 11.88 um
+channels separate the lanes of each row. The lane is taller than the 66 um
+first planned, because its four macros and the sorter did not fit 66 um at the
+planned utilization.
 
 The band holds all top logic. ``sfc_front`` and ``sfc_decoder`` fill its west
 part, and ``sfc_merge4``, ``sfc_recompress``, ``sfc_outbuf`` and the four top
@@ -436,9 +444,9 @@ because a routing blockage does not stop the power grid. M8 and M9 bridge it.
 =====  ==========================================  =====================================================
 edge   ports                                       place
 =====  ==========================================  =====================================================
-west   ``s_axis_*`` (134 pins)                     band, y 66 to 126
-east   ``m_axis_*`` (139 pins)                     band, y 66 to 126
-south  ``clk``, ``rst_n``, ``jtag_*``, ``scan_*``  mouth of the SW to SE channel, x 148 to 160 (40 pins)
+west   ``s_axis_*`` (134 pins)                     band, y 86.1 to 137.1
+east   ``m_axis_*`` (139 pins)                     band, y 85.1 to 138.1
+south  ``clk``, ``rst_n``, ``jtag_*``, ``scan_*``  mouth of the SW to SE channel, x 150.2 to 157.6 (40 pins)
 =====  ==========================================  =====================================================
 
 The clock root is at the channel mouth. The trunk rises in the channel into the
@@ -458,8 +466,8 @@ are its M6 straps. The top adds M7 straps everywhere but over the keep-out,
 dropping vias onto the lanes' M6 pins, and M8 and M9 straps fed from the bumps.
 
 Both rails share one bump grid at a 50 um pitch, with VDD and VSS alternating.
-The block has 24 sites at x = 29 + 50i (i = 0 to 5) and y = 21 + 50k (k = 0 to
-3). A site is VDD when i + k is even and VSS otherwise, 12 of each. Every pad
+The block has 30 sites at x = 28.9 + 50i (i = 0 to 5) and y = 11.645 + 50k
+(k = 0 to 4). A site is VDD when i + k is even and VSS otherwise, 15 of each. Every pad
 is 16 um wide, and M9 straps of both rails pass under every pad. The IR
 analysis takes its ``power.sources`` from this site list, one point on every
 M9 strap of the site's rail under the pad, since a single point a bump
@@ -517,9 +525,9 @@ cells, one lane       24,000      at ``SORT_BLOCK`` = 8
 cells, top            15,000
 cells, placed in all  111,000     4 x 24,000 + 15,000 (39,000 unique)
 macro area            13,343 um2  18 x 702.24 + 2 x 351.12
-lane area             9,768 um2   148 x 66
+lane area             9,768 um2   148 x 66 (built 12,065 um2, 147.96 x 81.54)
 lane utilization      54%         (cells + macros) / lane area
-top area              59,136 um2  308 x 192
+top area              59,136 um2  308 x 192 (built 68,729 um2, 307.8 x 223.29)
 ====================  ==========  ===================================
 
 Utilization counts the cells and the macros over the partition's area. A lane
@@ -528,10 +536,13 @@ may average 0.103 um2. That is the planned mix of small gates (0.04 to
 0.13 um2) and SDFH flops (0.36 um2). The first synthesis replaces the average.
 
 The top is two lane rows and the band, 66 + 60 + 66 = 192 um tall and
-148 + 12 + 148 = 308 um wide. The band's height is set by the keep-out and its
-clearances, 40 + 10 + 10 = 60 um, not by the top's cells. The top's cells
-(about 1,550 um2 at the same average) and macros (2,107 um2) fill about 20% of
-the band and channels outside the keep-out.
+148 + 12 + 148 = 308 um wide as planned, and 81.54 + 60.156 + 81.54 =
+223.29 um by 147.96 + 11.88 + 147.96 = 307.8 um as built. The band's height is
+set by the keep-out and its clearances, 40 + 10 + 10 = 60 um, not by the top's
+cells. The top's cells were planned at about 1,550 um2 and with the macros
+(2,107 um2) would fill about 20% of the band and channels outside the
+keep-out. The built top has about three times the planned cells, and its cells
+and macros fill most of the band.
 
 Each 10 um gap beside the keep-out carries two lane links of 67 wires, 134 in
 all, on M4 and M6, which offer 208 and 156 tracks across it. The south channel

@@ -45,6 +45,11 @@ module sfc_tb;
   localparam int BIST_WAIT_CYCLES = 2700;
   localparam longint TILE_CYCLE_LIMIT = 6400;
 
+  // The workload tiles are held to their exact totals, because a lane that loses one cycle in a merge
+  // pass shows nowhere else. The totals are those that +test=workload printed (signoff run
+  // signoff/sfc_top.toml --only design,bench) and must be taken again whenever the cases are generated.
+  localparam longint WORKLOAD_CYCLES [4] = '{5338, 6055, 5578, 5487};
+
   logic clk = 1'b0;
   logic rst_n;
   logic [127:0] s_axis_tdata = '0;
@@ -927,6 +932,9 @@ module sfc_tb;
     start_with_resets();
     read_idcode("after reset");
     run_tiles(0, tile_count);
+    if (tile_count != $size(WORKLOAD_CYCLES))
+      fail($sformatf("the workload cases hold %0d tiles, and exact totals are given for %0d", tile_count,
+                     $size(WORKLOAD_CYCLES)));
     for (int tile = 0; tile < tile_count; tile++) begin
       $display("tile %0d: load %0d cycles for %0d beats, payload beats over %0d cycles, %0d cycles in all", tile,
                tile_load_cycles[tile], field(tile, IN_COUNT), tile_drain_cycles[tile], tile_total_cycles[tile]);
@@ -936,6 +944,9 @@ module sfc_tb;
                        tile_drain_cycles[tile], 4 * (field(tile, PAY_BEATS) - 1)));
       if (tile_total_cycles[tile] > TILE_CYCLE_LIMIT)
         fail($sformatf("tile %0d: %0d cycles, more than %0d", tile, tile_total_cycles[tile], TILE_CYCLE_LIMIT));
+      if (tile_total_cycles[tile] != WORKLOAD_CYCLES[tile])
+        fail($sformatf("tile %0d: %0d cycles, expected exactly %0d", tile, tile_total_cycles[tile],
+                       WORKLOAD_CYCLES[tile]));
     end
     $display("FIGURE tile_cycles %0d", (last_trailer_cycle - first_config_cycle) / longint'(tile_count));
   endtask
