@@ -76,6 +76,34 @@ for {set round 0} {$round < 40} {incr round} {
   utl::info FLW 83 [format "round %d: %d paths below %.0f ps, %d swaps" $round $path_count $margin [dict size $chosen]]
 }
 
+# slew
+# A driver over its slew limit gets a faster flavor too. The constant m_axis_tuser[3] left a buffer by
+# the tie cell at the south edge, 150 um from its port.
+for {set round 0} {$round < 3} {incr round} {
+  tee -quiet -variable violators {report_check_types -max_slew -violators}
+  set drivers {}
+  foreach line [split $violators "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      set faster [faster_flavor [get_property $inst ref_name]]
+      if {$faster ne ""} {
+        dict set drivers [get_full_name $inst] $faster
+      }
+    }
+  }
+  if {[dict size $drivers] == 0} {
+    break
+  }
+  dict for {name cell} $drivers {
+    replace_cell [get_cells $name] $cell
+    incr swaps
+    utl::info FLW 84 "$name to $cell for its slew"
+  }
+}
+
 tee -variable after {report_worst_slack -max}
 tee -variable after_hold {report_worst_slack -min}
 utl::info FLW 81 "$swaps swaps; before: [string trim $before], [string trim $before_hold]; after: [string trim $after], [string trim $after_hold]"
