@@ -61,6 +61,40 @@ proc overlaps {a b} {
   lassign $b bx0 by0 bx1 by1
   return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
+
+# Signal wires are walked point by point: each segment between two points of a path, and each
+# via, counts if it reaches into the box on a layer below the given level.
+proc wire_points_inside {wire box lowest} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set count 0
+  set previous {}
+  set level 0
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == 12} break
+    if {$opcode <= 3} {
+      set level [[$decoder getLayer] getRoutingLevel]
+      set previous {}
+    } elseif {$opcode == 4 || $opcode == 5} {
+      lassign [$decoder getPoint] x y
+      set here [list [um $x] [um $y]]
+      set from [expr {$previous eq {} ? $here : $previous}]
+      set segment [list [expr {min([lindex $from 0], [lindex $here 0])}] [expr {min([lindex $from 1], [lindex $here 1])}] \
+        [expr {max([lindex $from 0], [lindex $here 0])}] [expr {max([lindex $from 1], [lindex $here 1])}]]
+      if {$level < $lowest && [overlaps $segment $box]} {
+        incr count
+      }
+      set previous $here
+    } elseif {$opcode == 6 || $opcode == 7} {
+      set via [expr {$opcode == 7 ? [$decoder getTechVia] : [[$decoder getVia] getTechVia]}]
+      if {$via ne "NULL"} {
+        set level [[$via getBottomLayer] getRoutingLevel]
+      }
+    }
+  }
+  return $count
+}
 set die [box_um [$block getDieArea]]
 lassign $die die_x0 die_y0 die_x1 die_y1
 
@@ -509,13 +543,7 @@ if {$level eq "sfc_top"} {
       if {[$net getSigType] in {POWER GROUND}} continue
       set wire [$net getWire]
       if {$wire eq "NULL"} continue
-      foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
-        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < $lowest_bridge &&
-            [overlaps [list [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]] $want]} {
-          incr below
-        }
-      }
+      incr below [wire_points_inside $wire $want $lowest_bridge]
     }
     result [expr {$below == 0}] "keep-out wiring" "$below shapes below [lindex $bridge 0] inside it"
     set bridged 1

@@ -9,6 +9,22 @@ set_propagated_clock [all_clocks]
 # Filler cells alone: decap cells placed after routing can break spacing to the wires.
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
+
+# global_connect passes over dont-touch cells (the top's scan_out port buffers), so their supply
+# pins are joined here.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} continue
+  foreach pin {VDD VSS} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+      $inst setDoNotTouch 0
+      $iterm connect [$block findNet $pin]
+      $iterm setSpecial
+      $inst setDoNotTouch 1
+    }
+  }
+}
 check_placement -verbose
 
 # The database and DEF are written before extraction, which drops the router's patches.
