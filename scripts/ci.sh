@@ -9,7 +9,6 @@ mkdir -p "$out"
 passed=0
 failed=0
 failures=()
-misses=0
 
 step() {
     local name=$1
@@ -24,21 +23,6 @@ step() {
         failures+=("$name")
         echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
         tail -n 15 "$log" | sed 's/^/    /'
-    fi
-}
-
-# a listed miss: the step must still fail, with its reason printed; a pass means the list is stale
-miss() {
-    local name=$1 reason=$2
-    shift 2
-    local log="$out/$name.log"
-    if "$@" >"$log" 2>&1; then
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL $name passed but is listed as a miss; remove it from the list"
-    else
-        misses=$((misses + 1))
-        echo "MISS $name (listed: $reason), see $log"
     fi
 }
 
@@ -82,11 +66,10 @@ step floorplan_lane make check-floorplan-lane
 step views_lane make lane-views LANE_VIEW_SOURCE=3_scan
 step scan_top make top-scan LANE_VIEW_SOURCE=3_scan
 step early_top early sfc_top build/sfc_top/3_1_global.odb
-miss floorplan_top "u_cnt1's logic lies in the channels on both sides of the u_cnt1 and u_stg0 pair, centre at its east edge" make check-floorplan-top LANE_VIEW_SOURCE=3_scan
+step floorplan_top make check-floorplan-top LANE_VIEW_SOURCE=3_scan
 step floorplan_bad make check-floorplan-bad LANE_VIEW_SOURCE=3_scan
 
 echo
 [ $failed -eq 0 ] || echo "failed steps: ${failures[*]}"
-[ $misses -eq 0 ] || echo "listed misses: $misses"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
