@@ -19,29 +19,32 @@ bench, first full run      sfc_top     RTL simulation     n/a       n/a       n/
 lane, first route          sfc_lane    routed, ECO        +8.9      0         +9.0        0         0      6,560 (57%)
 lane, second route         sfc_lane    sign-off PASS      +14.0     0         +5.5        0         0      6,560 (57%)
 top, routed                sfc_top     sign-off FAIL      +133.7    0         -16.3 shift 0         6      57,176 (83%, lanes in)
+lane, rebuilt (make)       sfc_lane    sign-off PASS      +14.9     0         +10.4       0         0      6,568 (57%)
+top, rebuilt (make)        sfc_top     sign-off PASS      +17.6     0         +3.9        0         0      57,055 (83%, lanes in)
 =========================  ==========  =================  ========  ========  ==========  ========  =====  ====================
 
 Records: `first synthesis <first_synthesis.rst>`_, `lane placement <lane_placement.rst>`_,
 `top placement <top_placement.rst>`_, `bench head latency <bench_head_latency.rst>`_,
 `lane routing <lane_route.rst>`_, `lane sign-off <signoff_lane.rst>`_,
-`top routing and sign-off <top_route.rst>`_.
+`top routing and sign-off <top_route.rst>`_, `last RTL changes <rtl_changes.rst>`_,
+`rebuilt design and its sign-off <signoff_rebuilt.rst>`_.
 
 CI on a clean clone
 -------------------
 
-``bash .ci/run`` on a fresh clone of commit 281e394, with an empty home
-folder, ended with ``13 passed, 0 failed`` and one listed miss (the top
-floorplan check) in about 17 minutes. The later commits change only
-``runs/``. The step times below are from the run on 6f6a45a.
+``bash .ci/run`` on a fresh clone of commit 7dab76e, with an empty home
+folder, ended with ``14 passed, 0 failed`` in about 14 minutes. The later
+commits change only the documents, ``runs/``, the generated chain
+description and ``signoff/pending``.
 
 ==================  ========  ==================  ========
 step                time (s)  step                time (s)
 ==================  ========  ==================  ========
-model               1         scan_lane           28
-cases               2         floorplan_lane      1
-signoff_lane        114       views_lane          21
-signoff_top         161       scan_top            394
-flow_lane           170       early_top           32
-flow_lane_bad       34        floorplan_top       miss
-early_lane          16        floorplan_bad       27
+model               1         scan_lane           31
+cases               1         floorplan_lane      1
+signoff_lane        83        views_lane          28
+signoff_top         132       scan_top            351
+flow_lane           90        early_top           28
+flow_lane_bad       35        floorplan_top       3
+early_lane          17        floorplan_bad       28
 ==================  ========  ==================  ========
