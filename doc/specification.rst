@@ -482,7 +482,7 @@ M5 and M6 straps that the top feeds along their whole length. The project's
 power script runs both the workload and the BIST activity and uses the larger.
 
 The macros alone draw 16 x 3.0 + 2 x 3.0 + 2 x 1.8 = 57.6 mW, about
-1 W/mm2 over the block's 0.059 mm2.
+0.84 W/mm2 over the block's 0.069 mm2.
 
 Port timing
 -----------

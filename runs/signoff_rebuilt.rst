@@ -159,5 +159,19 @@ them. The other failing endpoints were not traced. Taking the reference from
 the top's registers alone in the flat script is the cure, and it was not
 made.
 
-The peak power step (``make sta-power``) had not finished when this record
-was written.
+Peak power (``make sta-power``, TT, gate-level activity of the workload and
+of a BIST run on all 20 macros, final netlists and SPEF)::
+
+   peak: workload, 92.73 mW (workload 92.73 mW, BIST on all 20 macros 86.33 mW, macros at the estimate)
+   note: with the macros by accessed, the bist is the larger
+
+With each macro counted only in the cycles in which it is accessed, BIST
+draws 86.22 mW against the workload's 48.37 mW. The decision rests on the
+specification's macro estimates (3.0 and 1.8 mW a macro), since the macros'
+views carry no access-dependent power.
+
+``make signoff`` ended after 97 minutes with::
+
+   failed: floorplan_lane flat_timing
+
+Both are listed in ``signoff/pending``, with the figures above.

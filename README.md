@@ -47,7 +47,7 @@ and are estimates.
 | scan shift through all 16 chains, final netlist | pass | pass, 16 chains, 26,539 scan flops, 1,821 shift edges | `make gates-scan` |
 | four-state simulation, no control output unknown after reset | pass | pass, no unknown control output in 1,586 cycles after the reset | `make gates-four-state` |
 | flat timing of the top with the four routed lanes | setup and hold met at SS and FF | setup met everywhere (+14.9 ps func SS); hold met at func SS, missed by 0.7 ps (func FF, shift FF) and 14.5 ps (shift SS), each worst path from a port (see Status) | `make sta-flat` |
-| peak power | workload or BIST on all 20 macros, the larger | the run on the rebuilt layouts had not finished when this was written; the previous layouts gave workload 92.40 mW against BIST 86.03 mW at TT (`runs/top_route.rst`) | `make sta-power` |
+| peak power | workload or BIST on all 20 macros, the larger | workload 92.73 mW against BIST on all 20 macros 86.33 mW at TT, macros at the specification's estimates, so the workload is the peak; with the macros weighted by access BIST is the larger (86.22 against 48.37 mW) | `make sta-power` |
 | coverage | 90% of lines and branches | top 99.8% and 99.6%, lane 100% and 100% | sign-off coverage |
 
 ## Status
