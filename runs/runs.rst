@@ -32,10 +32,10 @@ Records: `first synthesis <first_synthesis.rst>`_, `lane placement <lane_placeme
 CI on a clean clone
 -------------------
 
-``bash .ci/run`` on a fresh clone of commit 7dab76e, with an empty home
-folder, ended with ``14 passed, 0 failed`` in about 14 minutes. The later
-commits change only the documents, ``runs/``, the generated chain
-description and ``signoff/pending``.
+``bash .ci/run`` on a fresh clone of commit 293fb52, with an empty home
+folder, ended with ``14 passed, 0 failed`` in about 14 minutes, as it did on
+7dab76e. The later commit changes only ``runs/``. The step times below are
+from the run on 7dab76e.
 
 ==================  ========  ==================  ========
 step                time (s)  step                time (s)
