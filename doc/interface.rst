@@ -159,6 +159,21 @@ decoder holds the payload beat while they pass. A run of empty rows or fibres
 of any length converts normally. For a 1-D tile with no entries the
 configuration beat carries ``tlast``.
 
+Rate
+~~~~
+
+The block takes one read beat a cycle as long as the decoder keeps up with
+the stream. The decoder reads two values of the row or fibre pointers
+(``ptr0`` of a 2-D tile, ``ptr1`` of a 3-D tile) and one value of the slice
+pointers (``ptr0`` of a 3-D tile) a cycle, empty rows and fibres included. It
+labels the entries of a payload beat in one cycle, or in two when three or
+four of them are the first entry of a row or fibre. A tile whose rows or
+fibres all hold two entries or more, and whose slices are fewer than its
+beats, is therefore read at one beat a cycle, and a 3-D tile takes about 18
+cycles more than its beat count. On tiles with shorter rows or fibres
+``s_axis_tready`` is low for part of the load. One entry in every row of a
+2-D tile gives about 0.6 beats a cycle.
+
 Write stream
 ------------
 

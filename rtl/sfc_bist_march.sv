@@ -71,6 +71,9 @@ module sfc_bist_march #(
   // the sequencer and flags run only around a run
   assign gate_enable = active | tail | (req & armed);
 
+  // closed gate outside a run, from the request to done
+  assert property (@(posedge clk) disable iff (!rst_n) !(active | tail | (req & !done)) |-> !gate_enable);
+
   sfc_clock_gate u_gate (
     .clk       (clk),
     .enable    (gate_enable),

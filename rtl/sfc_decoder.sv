@@ -29,6 +29,9 @@ module sfc_decoder (
   localparam logic [1:0] FIELD_MIDDLE = 2'd2;
   localparam logic [1:0] FIELD_INNER = 2'd3;
 
+  localparam int HOLD_DEPTH = 3;
+  localparam int QUEUE_DEPTH = 5;
+
   // tile state
   logic         active;
   logic         ending;
@@ -82,57 +85,62 @@ module sfc_decoder (
   logic         payload_space;
 
   // source arrays
-  logic [127:0]          hold_word;
-  logic                  hold_valid;
-  logic [1:0][7:0][15:0] segment_word;
-  logic [1:0]            segment_count;
-  logic                  segment_write;
-  logic [1:0][7:0][15:0] slice_word;
-  logic [1:0]            slice_count;
-  logic                  slice_write;
-  logic [1:0][7:0][15:0] coord_word;
-  logic [1:0]            coord_count;
-  logic                  coord_write;
-  logic [12:0]           coord_low;
-  logic [12:0]           coord_next;
+  logic [HOLD_DEPTH-1:0][127:0] hold_word;
+  logic [1:0]                   hold_count;
+  logic [1:0]                   hold_write;
+  logic [1:0]                   hold_read;
+  logic                         hold_valid;
+  logic [127:0]                 hold_head;
+  logic [1:0][7:0][15:0]        segment_word;
+  logic [1:0]                   segment_count;
+  logic                         segment_write;
+  logic [1:0][7:0][15:0]        slice_word;
+  logic [1:0]                   slice_count;
+  logic                         slice_write;
+  logic [1:0][7:0][15:0]        coord_word;
+  logic [1:0]                   coord_count;
+  logic                         coord_write;
+  logic [12:0]                  coord_low;
+  logic [12:0]                  coord_next;
 
   // segment pointer walk (ptr0 of 2-D, ptr1 of 3-D)
-  logic [15:0]  segment_index;
-  logic         segment_read_done;
-  logic         segment_load;
-  logic         segment_bypass;
-  logic         segment_free;
-  logic         read_valid;
-  logic [15:0]  read_value;
-  logic         read_last;
-  logic         read_nonempty;
-  logic         read_bad;
-  logic [15:0]  segment_value;
-  logic [15:0]  value_before;
-  logic         value_last;
-  logic         value_first;
-  logic         slice_ahead0;
-  logic         slice_ahead1;
-  logic         walk_moved;
-  logic         slice_moved;
-  logic [16:0]  walk_count;
-  logic [15:0]  walk_index;
-  logic [15:0]  walk_prev;
-  logic         walk_first;
-  logic         walk_done;
-  logic         walk_bad;
-  logic         walk_take;
-  logic         walk_push_ok;
-  logic         segment_wait;
+  logic [15:0]      segment_index;
+  logic             segment_read_done;
+  logic             segment_load;
+  logic             segment_bypass;
+  logic             segment_free;
+  logic [1:0]       read_valid;
+  logic [1:0][15:0] read_value;
+  logic [1:0]       read_last;
+  logic [1:0]       read_nonempty;
+  logic [1:0]       read_bad;
+  logic [1:0][15:0] segment_value;
+  logic [15:0]      value_before;
+  logic [1:0]       value_last;
+  logic             value_first;
+  logic [17:0]      slice_gap;
+  logic [3:0]       slice_ahead;
+  logic [1:0]       walk_moved;
+  logic             slice_moved;
+  logic [16:0]      walk_count;
+  logic [15:0]      walk_index;
+  logic [15:0]      walk_index_next;
+  logic [1:0]       walk_step;
+  logic             walk_first;
+  logic             walk_done;
+  logic             walk_bad;
+  logic [1:0]       walk_take;
+  logic [1:0]       walk_push_ok;
+  logic             segment_wait;
 
   // coordinate lookup (crd1 of 3-D)
-  logic [12:0]  coord_beat;
-  logic         coord_ok;
-  logic         coord_lost;
-  logic         coord_free;
-  logic         coord_evict;
-  logic         coord_pop;
-  logic [15:0]  coord_value;
+  logic [1:0][12:0] coord_beat;
+  logic [1:0]       coord_ok;
+  logic             coord_lost;
+  logic             coord_free;
+  logic             coord_evict;
+  logic             coord_pop;
+  logic [1:0][15:0] coord_value;
 
   // slice pointer walk (ptr0 of 3-D)
   logic [15:0]  slice_read_index;
@@ -154,18 +162,20 @@ module sfc_decoder (
   logic         slice_force;
   logic         slice_bad;
   logic         slice_take;
-  logic         slice_ok;
-  logic         floor_ok;
+  logic [1:0]   slice_ok;
+  logic [1:0]   floor_ok;
 
   // segment queue
-  logic [2:0][11:0] queue_end;
-  logic [2:0][15:0] queue_outer;
-  logic [2:0][15:0] queue_middle;
-  logic [1:0]       queue_count;
-  logic [1:0]       queue_write;
-  logic             queue_push;
-  logic             queue_pop;
-  logic [15:0]      push_outer;
+  logic [QUEUE_DEPTH-1:0][11:0] queue_end;
+  logic [QUEUE_DEPTH-1:0][15:0] queue_outer;
+  logic [QUEUE_DEPTH-1:0][15:0] queue_middle;
+  logic [2:0]                   queue_count;
+  logic [QUEUE_DEPTH-1:0]       queue_write_at;
+  logic [1:0]                   queue_push;
+  logic [1:0]                   queue_pop;
+  logic                         pop0;
+  logic                         pop1;
+  logic [1:0][15:0]             push_outer;
 
   // labels
   logic [8:0]        group;
@@ -176,10 +186,13 @@ module sfc_decoder (
   logic              pending_any;
   logic [3:0]        below0;
   logic [3:0]        below1;
+  logic [3:0]        below2;
   logic              have0;
   logic              have1;
+  logic              have2;
   logic [3:0]        take0;
   logic [3:0]        take1;
+  logic [3:0]        take2;
   logic [1:0]        last_slot;
   logic              covered;
   logic              label_advance;
@@ -271,7 +284,7 @@ module sfc_decoder (
   assign to_segment = (tile_ndims == 2'd2 & beat_kind == KIND_PTR0) | (three_levels & beat_kind == KIND_PTR1);
   assign to_slice = three_levels & beat_kind == KIND_PTR0;
   assign to_coord = three_levels & beat_kind == KIND_CRD1;
-  assign payload_space = !hold_valid | join_fire;
+  assign payload_space = hold_count != 2'(HOLD_DEPTH) | join_fire;
 
   always_comb begin
     beat_ready = 1'b1;
@@ -290,7 +303,7 @@ module sfc_decoder (
   // array storage
   always_ff @(posedge clk) begin
     if (accept & working & to_payload)
-      hold_word <= beat_data;
+      hold_word[hold_write] <= beat_data;
     if (accept & working & to_segment)
       segment_word[segment_write] <= beat_data;
     if (accept & working & to_slice)
@@ -301,7 +314,9 @@ module sfc_decoder (
 
   always_ff @(posedge clk) begin
     if (!rst_n | start) begin
-      hold_valid <= 1'b0;
+      hold_count <= 2'd0;
+      hold_write <= 2'd0;
+      hold_read <= 2'd0;
       segment_count <= 2'd0;
       segment_write <= 1'b0;
       slice_count <= 2'd0;
@@ -312,9 +327,10 @@ module sfc_decoder (
       coord_next <= 13'd1;
     end else begin
       if (accept & working & to_payload)
-        hold_valid <= 1'b1;
-      else if (join_fire)
-        hold_valid <= 1'b0;
+        hold_write <= hold_write == 2'(HOLD_DEPTH - 1) ? 2'd0 : hold_write + 2'd1;
+      if (join_fire)
+        hold_read <= hold_read == 2'(HOLD_DEPTH - 1) ? 2'd0 : hold_read + 2'd1;
+      hold_count <= hold_count + {1'b0, accept & working & to_payload} - {1'b0, join_fire};
 
       if (accept & working & to_segment)
         segment_write <= !segment_write;
@@ -334,29 +350,47 @@ module sfc_decoder (
     end
   end
 
-  // segment pointer read, one value a cycle
+  assign hold_valid = hold_count != 2'd0;
+  assign hold_head = hold_word[hold_read];
+
+  // segment pointer read, an aligned pair of values a cycle
   // an arriving beat goes straight to the read register when no older beat waits, to save a cycle of latency
   assign segment_bypass = segment_count == 2'd0;
-  assign segment_load = working & pointer_mode & !segment_read_done & (!segment_bypass | (accept & to_segment)) & (!read_valid | walk_take);
-  assign segment_free = segment_load & (segment_index[2:0] == 3'd7 | segment_index == segment_length);
-  assign segment_value = segment_bypass ? beat_data[16 * segment_index[2:0] +: 16] : segment_word[segment_index[3]][segment_index[2:0]];
+  assign segment_load = working & pointer_mode & !segment_read_done & (!segment_bypass | (accept & to_segment)) & (!read_valid[0] | walk_take[0]) & (!read_valid[1] | walk_take[1]);
+  assign segment_free = segment_load & (segment_index[2:1] == 2'd3 | value_last[0] | value_last[1]);
+
+  always_comb begin
+    for (int j = 0; j < 2; j++)
+      segment_value[j] = segment_bypass ? beat_data[16 * {segment_index[2:1], 1'(j)} +: 16] : segment_word[segment_index[3]][{segment_index[2:1], 1'(j)}];
+  end
 
   // the checks of a value are made as it is read, against the value before it
-  assign value_before = read_valid ? read_value : walk_prev;
-  assign value_last = segment_index == segment_length;
+  assign value_last[0] = segment_index == segment_length;
+  assign value_last[1] = {segment_index[15:1], 1'b1} == segment_length;
   assign value_first = segment_index == 16'd0;
 
+  // the pair is read only when the walk frees both slots, and a second value left alone moves to the first slot
   always_ff @(posedge clk) begin
     if (!rst_n | start) begin
       segment_index <= 16'd0;
       segment_read_done <= 1'b0;
-      read_valid <= 1'b0;
+      read_valid <= 2'b00;
     end else if (segment_load) begin
-      segment_index <= segment_index + 16'd1;
-      segment_read_done <= value_last;
-      read_valid <= 1'b1;
-    end else if (walk_take) begin
-      read_valid <= 1'b0;
+      segment_index <= segment_index + 16'd2;
+      segment_read_done <= value_last[0] | value_last[1];
+      read_valid <= {!value_last[0], 1'b1};
+    end else if (walk_take[0] & !walk_take[1] & read_valid[1]) begin
+      read_valid <= 2'b01;
+    end else if (walk_take[0]) begin
+      read_valid <= 2'b00;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      value_before <= 16'd0;
+    end else if (segment_load) begin
+      value_before <= segment_value[1];
     end
   end
 
@@ -364,59 +398,81 @@ module sfc_decoder (
     if (segment_load) begin
       read_value <= segment_value;
       read_last <= value_last;
-      read_nonempty <= !value_first & segment_value != value_before;
-      read_bad <= value_first ? segment_value != 16'd0 : (segment_value < value_before | segment_value > {4'd0, nnz} | (value_last & segment_value != {4'd0, nnz}));
+      read_nonempty[0] <= !value_first & segment_value[0] != value_before;
+      read_nonempty[1] <= segment_value[1] != segment_value[0];
+      read_bad[0] <= value_first ? segment_value[0] != 16'd0 : (segment_value[0] < value_before | segment_value[0] > {4'd0, nnz} | (value_last[0] & segment_value[0] != {4'd0, nnz}));
+      read_bad[1] <= segment_value[1] < segment_value[0] | segment_value[1] > {4'd0, nnz} | (value_last[1] & segment_value[1] != {4'd0, nnz});
+    end else if (walk_take[0] & !walk_take[1]) begin
+      read_value[0] <= read_value[1];
+      read_last[0] <= read_last[1];
+      read_nonempty[0] <= read_nonempty[1];
+      read_bad[0] <= read_bad[1];
     end
   end
 
-  // non-empty segments to the queue
-  assign walk_bad = read_valid & read_bad;
+  // non-empty segments to the queue, up to two a cycle
+  assign walk_bad = read_valid[0] & read_bad[0];
 
-  assign coord_beat = walk_index[15:3];
-  assign coord_ok = (coord_beat == coord_low & coord_count != 2'd0) | (coord_beat == coord_next & coord_count == 2'd2);
-  assign coord_lost = coord_beat < coord_low;
-  assign coord_value = coord_word[walk_index[3]][walk_index[2:0]];
+  assign coord_beat[0] = walk_index[15:3];
+  assign coord_beat[1] = walk_index_next[15:3];
+  assign coord_lost = coord_beat[0] < coord_low;
+  assign coord_value[0] = coord_word[walk_index[3]][walk_index[2:0]];
+  assign coord_value[1] = coord_word[walk_index_next[3]][walk_index_next[2:0]];
 
-  // the slice compare is registered and may lag the slice walk by a cycle, which only delays a push
-  assign slice_ok = slice_valid & (walk_moved ? slice_ahead1 : slice_ahead0);
-  assign floor_ok = walk_index >= slice_floor;
+  always_comb begin
+    for (int j = 0; j < 2; j++)
+      coord_ok[j] = (coord_beat[j] == coord_low & coord_count != 2'd0) | (coord_beat[j] == coord_next & coord_count == 2'd2);
+  end
+
+  // The slice compare is registered and may lag the slice walk by a cycle, which only delays a push.
+  // slice_ahead[m] holds slice_end >= walk_count + m of the cycle before.
+  assign slice_gap = {2'd0, slice_end} - {1'b0, walk_count};
 
   always_ff @(posedge clk) begin
-    slice_ahead0 <= {1'b0, slice_end} >= walk_count;
-    slice_ahead1 <= {1'b0, slice_end} > walk_count;
-    walk_moved <= walk_take;
+    for (int m = 0; m < 4; m++)
+      slice_ahead[m] <= !slice_gap[17] & slice_gap[16:0] >= 17'(m);
+    walk_moved <= walk_step;
     slice_moved <= slice_take;
   end
 
-  assign walk_push_ok = queue_count != 2'd3 & (!three_levels | (slice_ok & coord_ok));
-  assign walk_take = working & read_valid & !read_bad & (!read_nonempty | walk_push_ok);
+  assign slice_ok[0] = slice_valid & slice_ahead[walk_moved];
+  assign slice_ok[1] = slice_valid & slice_ahead[walk_moved + 2'd1];
+  assign floor_ok[0] = walk_index >= slice_floor;
+  assign floor_ok[1] = walk_index_next >= slice_floor;
+
+  // the second value waits for the first slot when its own order checks would fail
+  assign walk_push_ok[0] = queue_count != 3'(QUEUE_DEPTH) & (!three_levels | (slice_ok[0] & coord_ok[0]));
+  assign walk_push_ok[1] = queue_count < (read_nonempty[0] ? 3'(QUEUE_DEPTH - 1) : 3'(QUEUE_DEPTH)) & (!three_levels | (slice_ok[1] & coord_ok[1] & floor_ok[1]));
+  assign walk_take[0] = working & read_valid[0] & !read_bad[0] & (!read_nonempty[0] | walk_push_ok[0]);
+  assign walk_take[1] = walk_take[0] & read_valid[1] & !read_bad[1] & (!read_nonempty[1] | walk_push_ok[1]);
+  assign walk_step = walk_take[1] ? 2'd2 : {1'b0, walk_take[0]};
   assign queue_push = walk_take & read_nonempty;
-  assign segment_wait = !read_valid & segment_count == 2'd0 & !segment_read_done;
+  assign segment_wait = !read_valid[0] & segment_count == 2'd0 & !segment_read_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_count <= 17'd0;
       walk_index <= 16'hffff;
-      walk_prev <= 16'd0;
+      walk_index_next <= 16'd0;
       walk_first <= 1'b1;
       walk_done <= 1'b1;
     end else if (start) begin
       walk_count <= 17'd0;
       walk_index <= 16'hffff;
-      walk_prev <= 16'd0;
+      walk_index_next <= 16'd0;
       walk_first <= 1'b1;
       walk_done <= !(config_ndims[1] & beat_error == 2'b00);
-    end else if (walk_take) begin
-      walk_count <= walk_count + 17'd1;
-      walk_index <= walk_index + 16'd1;
-      walk_prev <= read_value;
+    end else if (walk_take[0]) begin
+      walk_count <= walk_take[1] ? walk_count + 17'd2 : walk_count + 17'd1;
+      walk_index <= walk_take[1] ? walk_index_next + 16'd1 : walk_index_next;
+      walk_index_next <= walk_take[1] ? walk_index_next + 16'd2 : walk_index_next + 16'd1;
       walk_first <= 1'b0;
-      walk_done <= read_last;
+      walk_done <= walk_take[1] ? read_last[1] : read_last[0];
     end
   end
 
   // a coordinate beat is released once the walk has passed it, or evicted while the walk waits for a pointer beat
-  assign coord_free = coord_count != 2'd0 & !walk_first & coord_low < coord_beat;
+  assign coord_free = coord_count != 2'd0 & !walk_first & coord_low < coord_beat[0];
   assign coord_evict = working & beat_valid & to_coord & coord_count == 2'd2 & segment_wait;
   assign coord_pop = working & (coord_free | coord_evict);
 
@@ -482,33 +538,44 @@ module sfc_decoder (
   end
 
   // segment queue, head first
-  assign push_outer = three_levels ? slice_index : walk_index;
-  assign queue_write = queue_count - {1'b0, queue_pop};
+  assign push_outer[0] = three_levels ? slice_index : walk_index;
+  assign push_outer[1] = three_levels ? slice_index : walk_index_next;
+
+  // the write slots are decoded from the count for each number of pops, so that the late pops only select
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      queue_write_at[i] = pop1 ? queue_count == 3'(i + 2) : (pop0 ? queue_count == 3'(i + 1) : queue_count == 3'(i));
+  end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
-      if (queue_push & queue_write == 2'(i)) begin
-        queue_end[i] <= read_value[11:0];
-        queue_outer[i] <= push_outer;
-        queue_middle[i] <= coord_value;
-      end else if (queue_pop & i < 2) begin
-        queue_end[i] <= queue_end[(i + 1) % 3];
-        queue_outer[i] <= queue_outer[(i + 1) % 3];
-        queue_middle[i] <= queue_middle[(i + 1) % 3];
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_push[0] & queue_write_at[i]) begin
+        queue_end[i] <= read_value[0][11:0];
+        queue_outer[i] <= push_outer[0];
+        queue_middle[i] <= coord_value[0];
+      end else if (queue_push[1] & (queue_push[0] ? i != 0 & queue_write_at[(i + QUEUE_DEPTH - 1) % QUEUE_DEPTH] : queue_write_at[i])) begin
+        queue_end[i] <= read_value[1][11:0];
+        queue_outer[i] <= push_outer[1];
+        queue_middle[i] <= coord_value[1];
+      end else if (pop0) begin
+        queue_end[i] <= pop1 ? queue_end[(i + 2) % QUEUE_DEPTH] : queue_end[(i + 1) % QUEUE_DEPTH];
+        queue_outer[i] <= pop1 ? queue_outer[(i + 2) % QUEUE_DEPTH] : queue_outer[(i + 1) % QUEUE_DEPTH];
+        queue_middle[i] <= pop1 ? queue_middle[(i + 2) % QUEUE_DEPTH] : queue_middle[(i + 1) % QUEUE_DEPTH];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n | start)
-      queue_count <= 2'd0;
+      queue_count <= 3'd0;
     else
-      queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+      queue_count <= queue_count + {2'd0, queue_push[0]} + {2'd0, queue_push[1]} - {1'b0, queue_pop};
   end
 
-  // labels of one payload beat, each entry from the head segment or the one after it
-  assign have0 = queue_count != 2'd0;
-  assign have1 = queue_count[1];
+  // labels of one payload beat, each entry from one of the three head segments
+  assign have0 = queue_count != 3'd0;
+  assign have1 = queue_count >= 3'd2;
+  assign have2 = queue_count >= 3'd3;
   assign label_active = groups_left != 10'd0;
   assign pending_any = pending != 4'd0;
   assign last_slot = group_final ? final_slot : 2'd3;
@@ -517,21 +584,25 @@ module sfc_decoder (
     for (int k = 0; k < 4; k++) begin
       below0[k] = {1'b0, group, 2'(k)} < queue_end[0];
       below1[k] = {1'b0, group, 2'(k)} < queue_end[1];
+      below2[k] = {1'b0, group, 2'(k)} < queue_end[2];
     end
   end
 
   assign take0 = pending & {4{have0}} & below0;
   assign take1 = pending & {4{have1}} & ~below0 & below1;
-  assign covered = !pointer_mode | !pending_any | (have0 & below0[last_slot]) | (have1 & below1[last_slot]);
+  assign take2 = pending & {4{have2}} & ~below1 & below2;
+  assign covered = !pointer_mode | !pending_any | (have0 & below0[last_slot]) | (have1 & below1[last_slot]) | (have2 & below2[last_slot]);
   assign out_free = !out_valid | join_fire;
   assign label_advance = working & label_active & covered & out_free;
-  assign queue_pop = working & label_active & pointer_mode & pending_any & have0 & !below0[last_slot];
+  assign pop0 = working & label_active & pointer_mode & pending_any & have0 & !below0[last_slot];
+  assign pop1 = pop0 & have1 & !below1[last_slot];
+  assign queue_pop = {pop0 & pop1, pop0 & !pop1};
   assign label_progress = label_active & ((pointer_mode & pending_any & have0) | ((!pointer_mode | !pending_any) & out_free));
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      label_outer[k] = take0[k] ? queue_outer[0] : (take1[k] ? queue_outer[1] : part_outer[k]);
-      label_middle[k] = take0[k] ? queue_middle[0] : (take1[k] ? queue_middle[1] : part_middle[k]);
+      label_outer[k] = take0[k] ? queue_outer[0] : (take1[k] ? queue_outer[1] : (take2[k] ? queue_outer[2] : part_outer[k]));
+      label_middle[k] = take0[k] ? queue_middle[0] : (take1[k] ? queue_middle[1] : (take2[k] ? queue_middle[2] : part_middle[k]));
     end
   end
 
@@ -552,7 +623,7 @@ module sfc_decoder (
         group_final <= groups_left == 10'd2;
         pending <= groups_left == 10'd2 ? final_mask : 4'b1111;
       end else if (working & label_active) begin
-        pending <= pending & ~(take0 | take1);
+        pending <= pending & ~(take0 | take1 | take2);
       end
       if (label_advance)
         out_valid <= 1'b1;
@@ -582,10 +653,10 @@ module sfc_decoder (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      entry[k] = {key_field(field2, out_outer[k], out_middle[k], hold_word[32 * k + 16 +: 16]),
-                  key_field(field1, out_outer[k], out_middle[k], hold_word[32 * k + 16 +: 16]),
-                  key_field(field0, out_outer[k], out_middle[k], hold_word[32 * k + 16 +: 16]),
-                  hold_word[32 * k +: 16]};
+      entry[k] = {key_field(field2, out_outer[k], out_middle[k], hold_head[32 * k + 16 +: 16]),
+                  key_field(field1, out_outer[k], out_middle[k], hold_head[32 * k + 16 +: 16]),
+                  key_field(field0, out_outer[k], out_middle[k], hold_head[32 * k + 16 +: 16]),
+                  hold_head[32 * k +: 16]};
     end
   end
 
@@ -619,11 +690,11 @@ module sfc_decoder (
 
   // no progress, no lane holding an entry and a waiting or ended stream mean a broken order
   // the registered slice compare settles in the cycle after either walk moves, which counts as progress
-  assign progress = walk_moved | slice_moved | accept | segment_load | walk_take | slice_load | slice_take | coord_pop | label_progress | join_fire;
+  assign progress = walk_moved != 2'd0 | slice_moved | accept | segment_load | walk_take[0] | slice_load | slice_take | coord_pop | label_progress | join_fire;
   assign blocked = (beat_valid & !beat_ready) | (last_seen & !done_all);
   assign stuck = working & !progress & lane_valid == 4'd0 & blocked;
 
-  assign order_fault = working & (stuck_seen | (accept & beat_kind != KIND_CONFIG & beat_error[1]) | (read_valid & !walk_bad & three_levels & read_nonempty & (coord_lost | !floor_ok)));
+  assign order_fault = working & (stuck_seen | (accept & beat_kind != KIND_CONFIG & beat_error[1]) | (read_valid[0] & !walk_bad & three_levels & read_nonempty[0] & (coord_lost | !floor_ok[0])));
   assign pointer_fault = working & (walk_bad | slice_bad);
 
   always_ff @(posedge clk) begin

@@ -79,3 +79,78 @@ commit de230a4).
 The fix for ``read_index`` depends on how synthesis maps the counter. A
 later synthesis could fold a wrap into a reset again, and only the
 four-state run would show it.
+
+Read stream rate of the decoder
+-------------------------------
+
+The workload run of the top's bench (``signoff run signoff/sfc_top.toml
+--only design,bench``) met the old tile goal but not the specification's goal
+of 5,700 cycles on every tile::
+
+   tile 1: load 1310 cycles for 744 beats, payload beats over 2044 cycles, 6055 cycles in all
+   FIGURE tile_cycles 5616
+
+Tile 1 is a 3-D tile with 907 fibres of 2.3 entries on average. The decoder
+walked one value of the fibre pointers a cycle, so the walk alone needed about
+907 cycles for 744 beats. Its labels took entries from the two head segments
+of the segment queue and released one segment a cycle, so a payload beat whose
+entries lay in more than two fibres took a cycle for every further fibre. The
+decoder also held a single payload beat. The pointer beats that follow a
+payload beat pass the windows, but its entries waited about 3 cycles for the
+walk and the labels, and the next payload beat stalled the stream while they
+waited. Tile 0, whose 256 rows hold 8 entries each, loaded in 601 cycles for
+546 beats.
+
+The decoder now holds three payload beats in a ring, which covers the 3
+cycles. The segment walk reads an aligned pair of pointer values a cycle and
+takes up to two of them, the second only if its own slice, coordinate and
+floor checks pass, so an order or pointer error is still reported on the value
+that holds it. The segment queue holds five segments and takes two pushes a
+cycle, and the labels take entries from the three head segments and release
+up to two a cycle. The registered slice compare covers the offsets 0 to 3 of
+the walk count. To keep the new control off the carry chains, the walk's
+counters select precomputed sums, and the queue decodes its write slots from
+the count for each number of pops.
+
+The same change adds a concurrent assertion to ``sfc_bist_march``: the BIST
+clock gate's enable is low outside a run, which lasts from the request to
+done. It passes in every run of both benches. It fires on the mutant of the
+lane's arming condition (``armed`` set while the request stays high after a
+run) in an RTL simulation of ``+test=bist +seed=10`` with the mutation made in
+lane 1 by hand, 5,131 ns into the run. Sign-off's mutants check simulates a
+Yosys netlist that carries no assertions, so the mutant still survives there.
+
+========================================  ===============  ===============
+figure                                    before           after
+========================================  ===============  ===============
+tile 0 (2-D, 256 rows), load / total      601 / 5,338      546 / 5,283
+tile 1 (3-D, 907 fibres), load / total    1,310 / 6,055    795 / 5,537
+tile 2 (2-D, 600 rows), load / total      855 / 5,578      589 / 5,312
+tile 3 (3-D, 320 fibres), load / total    746 / 5,487      618 / 5,359
+``FIGURE tile_cycles``                    5,616            5,374
+top cells after synthesis                 45,572           49,693
+decoder cells, synthesized alone          10,971           15,297
+decoder's worst path in the top, SS       850.8 ps         902.8 ps
+decoder's worst path alone, SS            878.1 ps         921.2 ps
+lines / branches covered (top)            99.8% / 99.6%    99.8% / 99.6%
+mutants caught (top), all / control       29 of 30, 20/20  29 of 30, 20/20
+========================================  ===============  ===============
+
+The tile figures come from the workload run before and after the change, and
+the bench's exact totals were taken again from it. ``--only
+design,bench,coverage,mutants`` passed for the top, and ``--only
+design,bench`` for the lane. The cells come from ``flow/synth/sfc_top.tcl`` on
+both RTL versions and from the same mapping run on the decoder alone. The
+paths were timed with OpenSTA on those netlists at SS with an ideal 1.0 ns
+clock, the top with its mission mode constraints and the decoder alone with
+its inputs 100 ps after the clock. The decoder's unit testbench passes and
+gained a check that the 256-row and 256-fibre tiles load at one beat a cycle,
+which fails on the old RTL (619 cycles for 546 beats).
+
+Two limits are not met. The decoder's worst path is about 50 ps deeper than
+before, with 38.5 ps of slack in the top's synthesis and 21.2 ps alone. The
+worst paths are the segment read index, whose load now waits for the walk's
+second value, the queue's write slots and, in the top, the unchanged slice
+walk, which moved from 866.6 to 902.8 ps with the mapping. The top's cells rise
+by 4,121, mostly the two extra payload beats, the pair read and the wider
+queue. Neither placement nor the netlist simulations were run on the change.

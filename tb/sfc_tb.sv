@@ -48,7 +48,7 @@ module sfc_tb;
   // The workload tiles are held to their exact totals, because a lane that loses one cycle in a merge
   // pass shows nowhere else. The totals are those that +test=workload printed (signoff run
   // signoff/sfc_top.toml --only design,bench) and must be taken again whenever the cases are generated.
-  localparam longint WORKLOAD_CYCLES [4] = '{5338, 6055, 5578, 5487};
+  localparam longint WORKLOAD_CYCLES [4] = '{5283, 5537, 5312, 5359};
 
   logic clk = 1'b0;
   logic rst_n;

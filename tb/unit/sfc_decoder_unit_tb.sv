@@ -7,6 +7,7 @@ module sfc_decoder_unit_tb;
   localparam int CRD1 = 3;
   localparam int PTR1 = 4;
   localparam int MAX_TILES = 4096;
+  localparam int RATE_LATENCY = 20;
 
   logic         clk = 1'b0;
   logic         rst_n;
@@ -455,6 +456,16 @@ module sfc_decoder_unit_tb;
     end
   endtask
 
+  // a tile whose rows or fibres hold several entries each is read at one beat a cycle
+  function automatic void check_rate(string name, int beats);
+    longint cycles;
+    cycles = tile_end[tiles_done - 1] - tile_start[tiles_done - 1];
+    if (cycles > beats + RATE_LATENCY) begin
+      $display("FAIL %s: %0d cycles for %0d beats", name, cycles, beats);
+      failures++;
+    end
+  endfunction
+
   task automatic throttle();
     while (tiles_built - tiles_done > 3)
       @(posedge clk);
@@ -462,6 +473,7 @@ module sfc_decoder_unit_tb;
 
   initial begin
     int seed;
+    int beats;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
@@ -480,13 +492,17 @@ module sfc_decoder_unit_tb;
 
     // cycle figures, no stalls
     good_tile(2, 2048, 256, 0, 1, 0);
+    beats = tile_beats.size();
     queue_tile(0, 1);
     wait_idle(20000);
     $display("FIGURE csr_2048_256_rows %0d", tile_end[tiles_done - 1] - tile_start[tiles_done - 1]);
+    check_rate("csr_2048_256_rows", beats);
     good_tile(3, 2048, 16, 256, 1, 0);
+    beats = tile_beats.size();
     queue_tile(0, 1);
     wait_idle(20000);
     $display("FIGURE coo3_2048_16_slices_256_fibres %0d", tile_end[tiles_done - 1] - tile_start[tiles_done - 1]);
+    check_rate("coo3_2048_16_slices_256_fibres", beats);
     good_tile(3, 2048, 64, 1024, 1, 3);
     queue_tile(0, 1);
     wait_idle(20000);
