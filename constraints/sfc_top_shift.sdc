@@ -22,8 +22,18 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set test [at_mean_arrival tck]
+
+# port reference
+# Port delays count from the top register nearest the mean clock arrival of the top's own registers.
+# Flat timing, where the lanes' registers would move that mean, names the same registers in
+# port_reference_pins, as the top's own timing on the lanes' views chose them.
+if {[info exists ::port_reference_pins]} {
+  set core [list -clock clk -reference_pin [get_pins [dict get $::port_reference_pins clk]]]
+  set test [list -clock tck -reference_pin [get_pins [dict get $::port_reference_pins tck]]]
+} else {
+  set core [at_mean_arrival clk]
+  set test [at_mean_arrival tck]
+}
 
 # scan chains
 set_input_delay {*}$core -max 2500 [get_ports {scan_in[*]}]

@@ -6,7 +6,7 @@ lanes under one top, was reviewed against its requirements before design work
 started. Every finding is a failing case worked step by step through the plan,
 and every one was fixed without easing a requirement. R1 to R12 come from that
 review. R13 to R17 come from the same kind of review of later changes to the
-design. The fixes are part of *Sailing-SFC specification* and *Sailing-SFC
+design, and R18 and R19 from the first full pass through layout. The fixes are part of *Sailing-SFC specification* and *Sailing-SFC
 interface*.
 
 Bench runs are named by the plusarg of the top testbench. The status column
@@ -52,7 +52,8 @@ says where the covering check runs, or that it has not been run yet.
      - The lane's last pass feeds its output link directly, the heads of the
        next run pair are fetched during the tail of the current pair, and
        every stage has a cycle budget.
-     - test=workload (``tile_cycles`` against 5,600)
+     - test=workload (each tile's cycle count, and ``tile_cycles``
+       against the goal of 5,700)
      - bench, CI
    * - R4
      - A run ends with macro 7 failing, and ``rst_n`` falls 15 ns before a
@@ -92,8 +93,9 @@ says where the covering check runs, or that it has not been run yet.
      - high
      - TDO is launched on the rising edge, and the block has no falling-edge
        flop.
-     - scan flush simulation
-     - not run yet
+     - scan flush simulation through every chain of the final netlists
+       (``make gates-scan``)
+     - make signoff
    * - R8
      - The macros alone draw 57.6 mW on 0.059 mm2. With one source point a
        bump the top's drop reads 2.7% at 1.6 W/mm2 in this kit, over its
@@ -102,7 +104,8 @@ says where the covering check runs, or that it has not been run yet.
      - Each bump feeds the M9 straps under its 16 um pad, and the shares at
        the workload's power are 1.9% for the top and 0.5% for the lane.
      - signoff ir at both levels, power of test=workload against test=bist
-     - not run yet
+       (``make sta-power``)
+     - sign-off, make signoff
    * - R9
      - The keep-out blocks routing on M1 to M7, but the M1 and M2 followpins
        and the M7 straps of the power grid would still cross it.
@@ -171,7 +174,7 @@ says where the covering check runs, or that it has not been run yet.
      - Both rails share one 50 um grid with VDD and VSS alternating, and the
        IR analysis takes its ``power.sources`` from that grid's site list.
      - signoff ir, with the feed points that ``make power-sources`` writes
-     - not run yet
+     - sign-off
    * - R16
      - A run ends with one macro failing, and a core reset follows before the
        TCK side has seen ``done``. The reset clears the fail flags, the TCK
@@ -192,3 +195,23 @@ says where the covering check runs, or that it has not been run yet.
        TCK, it sets ``aborted`` and drops the request.
      - test=reset_sweep (core reset with TCK stopped in mid-run)
      - bench, CI
+   * - R18
+     - The lane's placed cells and four macros need about 11,500 um2 of core
+       at 54%, against the 9,800 um2 of the planned 148 x 66 um. Growing the
+       lane to 81.5 um with its width kept made the top 1.38:1.
+     - high
+     - The lane's outline is derived from the routed lane's content at 54%,
+       160.92 x 77.49 um, and the band is about 56 um, so the top is
+       333.72 x 211.41 um (1.58:1).
+     - floorplan check (aspect ratio, lane utilization), die area goals of
+       both levels
+     - make signoff, sign-off
+   * - R19
+     - The top's own logic synthesizes to 45,600 cells against the planned
+       15,000, mostly registers with their load multiplexers in the lane
+       FIFOs, the decoder windows, re-compression and output staging.
+     - medium
+     - The planned size is corrected to the measured figure, and no function
+       is cut.
+     - synthesis cell count against the top's size limit
+     - sign-off

@@ -27,11 +27,13 @@ configuration beat and checks every beat against the beat order of
 *Sailing-SFC interface*, section Beat order. ``sfc_decoder`` keeps a window of
 two beats of each source array, expands the pointers into coordinates, reorders
 them into the target's order and forms 64-bit entries (48-bit key, BF16 value).
-It takes one beat a cycle and sends up to four entries a cycle, entry ``e`` to
-lane ``e mod 4``. A payload beat is preceded in the stream only by the pointer
-beats that its first entry needs. The decoder holds the payload beat while the
-pointer beats that its later entries need pass through the window, so a run of
-empty rows or fibres of any length never fills the window.
+It sends up to four entries a cycle, entry ``e`` to lane ``e mod 4``. A payload
+beat is preceded in the stream only by the pointer beats that its first entry
+needs. The decoder holds up to three payload beats while the pointer beats that
+their later entries need pass through the window, so a run of empty rows or
+fibres of any length never fills the window. It walks two values of the row or
+fibre pointer array a cycle and labels a payload beat from up to three rows or
+fibres in one cycle. The rate that this gives is derived under Tile cycles.
 
 Each lane takes one entry a cycle. The block sorter collects ``SORT_BLOCK``
 entries, sorts them in a pipelined bitonic network and writes the sorted block
@@ -134,7 +136,8 @@ total             6,066  5,557  5,053
 Load
    One beat is taken a cycle. The configuration beat, the 512 payload beats
    and the source array beats give 1 + 512 + 231 = 744 cycles. A 2-D tile of
-   256 rows carries 33 ``ptr0`` beats and loads in 546 cycles.
+   256 rows carries 33 ``ptr0`` beats and loads in 546 cycles. The rate holds
+   as long as the decoder keeps up with the stream, which is limited below.
 
 Block sort
    After the last entry reaches a lane, its last block still needs the collect
@@ -167,6 +170,53 @@ Pointer read-out
 Fill
    The entry path into the lanes takes 6 cycles, the head path through the top
    back end 10 and the trailer about 9 more.
+
+The decoder's load rate has four limits, and the load takes at least the
+longest of them:
+
+=================================================  ===========================
+limit                                              cycles
+=================================================  ===========================
+read stream                                        1 a beat
+segment walk (``ptr0`` of 2-D, ``ptr1`` of 3-D)    1/2 a pointer value
+slice walk (``ptr0`` of 3-D)                       1 a pointer value
+labels                                             1 a payload beat, 2 when three or four of its entries start a row or fibre
+=================================================  ===========================
+
+An entry starts a row or fibre when it is the first entry of it, and empty
+rows and fibres count as pointer values. The stream keeps one beat a cycle
+when every limit stays within the beat count, for example on a 2-D tile whose
+rows all hold two entries or more, and on a 3-D tile whose fibres all do and
+whose slices are fewer than its beats. The hold of three payload beats covers
+the 3 cycles from a pointer beat that follows a payload beat to the entries of
+that beat, so the pointer beats that the later entries of a payload beat need
+cost no cycle.
+
+The limits also apply over short stretches of the stream, because the decoder
+holds only three payload beats and the segment queue holds five rows or
+fibres. A payload beat that needs a second label cycle therefore costs the
+stream a cycle unless the beats around it leave slack, and a lost cycle is not
+made up later. The committed workload tiles (``signoff run
+signoff/sfc_top.toml --only design,bench``, workload run) load as follows:
+
+====  ========================  =====  ===========  ============
+tile  source                    beats  load cycles  total cycles
+====  ========================  =====  ===========  ============
+0     2-D, 256 rows             546    546          5,283
+1     3-D, 907 fibres           744    795          5,537
+2     2-D, 600 rows             589    589          5,312
+3     3-D, 320 fibres           600    618          5,359
+====  ========================  =====  ===========  ============
+
+Tile 1 averages 2.3 entries a fibre, and 82 of its payload beats start three
+fibres or more and take a second label cycle. Tile 3 has no such beat and
+still takes 18 cycles more than its beat count, as does the 3-D tile of 256
+fibres in the decoder's unit testbench. The difference is consistent with a
+single wait at the start of a 3-D tile, where the first payload beat waits for
+both pointer walks, but it was not traced. The limiting case is one entry in
+every row or fibre. A 2-D tile of 2,048 rows with one entry each (770 beats) loads in
+1,289 cycles in the decoder's unit testbench, against 1,025 for the segment walk
+and 1,024 for the labels alone.
 
 The budget is 5,600 cycles at B = 8, and the accepted range gives at most
 about 6,100 cycles, within the goal of 6,400. The workload run measures the
@@ -399,41 +449,55 @@ by ``scan_en`` at the top, so it is low and constant in ``func``.
 Floorplan
 ---------
 
-The top is 307.8 x 223.29 um (68,729 um2), about 1.38:1. Coordinates are in
+The top is 333.72 x 211.41 um (70,551 um2), 1.58:1. Coordinates are in
 micrometres from the lower left corner.
 
 ==========  ========================================  ===========
 object      area                                      orientation
 ==========  ========================================  ===========
-lane SW     (0, 0) to (147.96, 81.54)                 R0
-lane SE     (159.84, 0) to (307.8, 81.54)             R0
-lane NW     (0, 141.696) to (147.96, 223.236)         MX
-lane NE     (159.84, 141.696) to (307.8, 223.236)     MX
-top band    (0, 81.54) to (307.8, 141.696)
-keep-out    (149.29, 91.645) to (189.29, 131.645)
-``u_cnt0``  (210.816, 90.72) to (219.176, 132.72)     MY
-``u_cnt1``  (239.328, 90.72) to (247.688, 132.72)     R0
-``u_stg0``  (247.968, 90.72) to (264.688, 132.72)     MY
-``u_stg1``  (284.688, 90.72) to (301.408, 132.72)     R0
-channels    x 147.96 to 159.84, above and below the band
-clock root  (153.8, 0)
+lane SW     (0, 0) to (160.92, 77.49)                 R0
+lane SE     (172.8, 0) to (333.72, 77.49)             R0
+lane NW     (0, 133.92) to (160.92, 211.41)           MX
+lane NE     (172.8, 133.92) to (333.72, 211.41)       MX
+top band    (0, 77.49) to (333.72, 133.92)
+keep-out    (163.546, 85.705) to (203.546, 125.705)
+``u_cnt0``  (236.736, 84.672) to (245.096, 126.672)   MY
+``u_cnt1``  (265.248, 84.672) to (273.608, 126.672)   R0
+``u_stg0``  (273.888, 84.672) to (290.608, 126.672)   MY
+``u_stg1``  (310.608, 84.672) to (327.328, 126.672)   R0
+channels    x 160.92 to 172.8, above and below the band
+clock root  (166.75, 0)
 ==========  ========================================  ===========
 
-A lane is 147.96 x 81.54 um with its pins on its north edge on M5, inputs at the
-west end, outputs at the east end and the clock in the middle. The pins keep
-clear of the top's M5 straps, which pass every 5.4 um from 0.3 to 0.612 um into
-each step. The south lanes are placed R0 and the north lanes MX, so every
-lane's pins face the band and the inputs stay at the west end. The 11.88 um
-channels separate the lanes of each row. The lane is taller than the 66 um
-first planned, because its four macros and the sorter did not fit 66 um at the
-planned utilization.
+A lane is 160.92 x 77.49 um with its pins on its north edge on M5, inputs at the
+west end, outputs at the east end and the clock in the middle. The south lanes
+are placed R0 and the north lanes MX, so every lane's pins face the band and
+the inputs stay at the west end. The 11.88 um channels separate the lanes of
+each row.
+
+The top's M5 straps repeat every 5.4 um, with the VDD strap from 0.432 to
+0.552 um and the VSS strap from 0.624 to 0.744 um into each step. The east
+lanes stand 172.8 um from the west lanes, 32 strap steps and 400 steps of the
+0.432 um macro grid, so all four lanes see the straps at the same place in
+their own frame. Every lane pin on M5, the scan pins included, keeps 0.1 um
+clear of both straps, that is outside 0.332 to 0.844 um of each step in the
+lane's frame. The lane's pin placement and its scan stitching take this rule
+from the same figures as the top's grid, and the floorplan check reads the
+straps and the pins back.
+
+Inside the lane the data flow runs from the input pins at the west end of the
+north edge into the block sorter, which fills the west part of the lane from
+edge to edge. The sorter writes the run store, four macros in a row on the
+south edge of the east part, each ping-pong pair facing a 12 um channel with
+its pin edges. The merge unit reads the run store from the band above the
+macros and drives the output pins at the east end of the north edge.
 
 The band holds all top logic. ``sfc_front`` and ``sfc_decoder`` fill its west
 part, and ``sfc_merge4``, ``sfc_recompress``, ``sfc_outbuf`` and the four top
 macros its east part, with the macro pins facing the logic that drives them.
 ``sfc_tap`` and ``sfc_bist_ctrl`` sit west of the keep-out near the channel
-mouth. The output buses of NW and SW run east in the 10 um gaps above and below
-the keep-out, and so do the decoder's buses to the inputs of NE and SE.
+mouth. The output buses of NW and SW run east in the 8.2 um gaps above and
+below the keep-out, and so do the decoder's buses to the inputs of NE and SE.
 
 The keep-out (40 x 40 um, centred at 55% of the width and half the height) is
 reserved for the chip's thermal sensor and process monitor at the thermal hot
@@ -444,15 +508,15 @@ because a routing blockage does not stop the power grid. M8 and M9 bridge it.
 =====  ==========================================  =====================================================
 edge   ports                                       place
 =====  ==========================================  =====================================================
-west   ``s_axis_*`` (134 pins)                     band, y 86.1 to 137.1
-east   ``m_axis_*`` (139 pins)                     band, y 85.1 to 138.1
-south  ``clk``, ``rst_n``, ``jtag_*``, ``scan_*``  mouth of the SW to SE channel, x 150.2 to 157.6 (40 pins)
+west   ``s_axis_*`` (134 pins)                     band, y 80.2 to 131.2
+east   ``m_axis_*`` (139 pins)                     band, y 79.2 to 132.2
+south  ``clk``, ``rst_n``, ``jtag_*``, ``scan_*``  mouth of the SW to SE channel, x 163.1 to 170.6 (40 pins)
 =====  ==========================================  =====================================================
 
 The clock root is at the channel mouth. The trunk rises in the channel into the
-gap below the keep-out and branches west and east to x = 74 and x = 234, the
+gap below the keep-out and branches west and east to x = 80.46 and x = 253.26, the
 columns of the lane clock pins, which lie symmetric about the die's centre.
-Each branch rises to the middle of the band and splits north and south, 30 um
+Each branch rises to the middle of the band and splits north and south, 28 um
 each way, to the pins of the two lanes above and below it.
 
 Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
@@ -466,8 +530,8 @@ are its M6 straps. The top adds M7 straps everywhere but over the keep-out,
 dropping vias onto the lanes' M6 pins, and M8 and M9 straps fed from the bumps.
 
 Both rails share one bump grid at a 50 um pitch, with VDD and VSS alternating.
-The block has 30 sites at x = 28.9 + 50i (i = 0 to 5) and y = 11.645 + 50k
-(k = 0 to 4). A site is VDD when i + k is even and VSS otherwise, 15 of each. Every pad
+The block has 28 sites at x = 16.86 + 50i (i = 0 to 6) and y = 30.705 + 50k
+(k = 0 to 3). A site is VDD when i + k is even and VSS otherwise, 14 of each. Every pad
 is 16 um wide, and M9 straps of both rails pass under every pad. The IR
 analysis takes its ``power.sources`` from this site list, one point on every
 M9 strap of the site's rail under the pad, since a single point a bump
@@ -482,7 +546,7 @@ M5 and M6 straps that the top feeds along their whole length. The project's
 power script runs both the workload and the BIST activity and uses the larger.
 
 The macros alone draw 16 x 3.0 + 2 x 3.0 + 2 x 1.8 = 57.6 mW, about
-0.84 W/mm2 over the block's 0.069 mm2.
+0.82 W/mm2 over the block's 0.071 mm2.
 
 Port timing
 -----------
@@ -518,34 +582,42 @@ every corner.
 Sizes and margins
 -----------------
 
-====================  ==========  ===================================
+====================  ==========  =============================================
 item                  planned     derivation
-====================  ==========  ===================================
-cells, one lane       24,000      at ``SORT_BLOCK`` = 8
-cells, top            15,000
-cells, placed in all  111,000     4 x 24,000 + 15,000 (39,000 unique)
+====================  ==========  =============================================
+cells, one lane       24,000      at ``SORT_BLOCK`` = 8 (23,949 synthesized)
+cells, top            15,000      corrected to the 45,600 synthesized
+cells, placed in all  111,000     corrected to about 157,000
 macro area            13,343 um2  18 x 702.24 + 2 x 351.12
-lane area             9,768 um2   148 x 66 (built 12,065 um2, 147.96 x 81.54)
-lane utilization      54%         (cells + macros) / lane area
-top area              59,136 um2  308 x 192 (built 68,729 um2, 307.8 x 223.29)
-====================  ==========  ===================================
+lane area             9,768 um2   148 x 66, built 160.92 x 77.49 (12,470 um2)
+lane utilization      54%         placed cells and macros over the lane's core
+top area              59,136 um2  308 x 192, built 333.72 x 211.41 (70,551 um2)
+====================  ==========  =============================================
 
-Utilization counts the cells and the macros over the partition's area. A lane
-at 54% holds 5,275 um2, of which its macros take 2,809 um2, so its 24,000 cells
-may average 0.103 um2. That is the planned mix of small gates (0.04 to
-0.13 um2) and SDFH flops (0.36 um2). The first synthesis replaces the average.
+Utilization is the area of the placed cells and the macros over the core,
+measured on the routed lane. The placed cells include the scan flops, the
+clock tree, the repair and hold buffers and the spare cells. Tap cells and
+fill are left out. The first full pass put 6,568 um2 of cells and macros in
+the routed lane: 3,378 um2 of logic and scan flops, 206 um2 of hold buffers,
+175 um2 of clock tree and 2,809 um2 in the four macros. With about 40 um2 of
+spare cells, 54% needs a core of 12,240 um2. The core is 159.84 um wide, so
+that a row of two lanes with an 11.88 um channel puts the east lane 32 strap
+steps from the west lane, and 76.41 um (283 rows) high, with 0.54 um from the
+core to the die edge. The lane is therefore 160.92 x 77.49 um (12,470 um2).
+The first plan of 148 x 66 um had a core too small for the lane's cells at
+54%, and the first full pass kept the width and grew the lane to 81.54 um,
+which made the top 1.38:1.
 
-The top is two lane rows and the band, 66 + 60 + 66 = 192 um tall and
-148 + 12 + 148 = 308 um wide as planned, and 81.54 + 60.156 + 81.54 =
-223.29 um by 147.96 + 11.88 + 147.96 = 307.8 um as built. The band's height is
-set by the keep-out and its clearances, 40 + 10 + 10 = 60 um, not by the top's
-cells. The top's cells were planned at about 1,550 um2 and with the macros
-(2,107 um2) would fill about 20% of the band and channels outside the
-keep-out. The built top has about three times the planned cells, and its cells
-and macros fill most of the band.
+The top is two lane rows and the band, 77.49 + 56.43 + 77.49 = 211.41 um tall
+and 160.92 + 11.88 + 160.92 = 333.72 um wide, 1.58:1. The band's height is set
+by the keep-out and its clearances, 40 + 8.2 + 8.2 = 56.4 um, rounded to the
+macro grid, and not by the top's cells. The top's cells were planned at about
+1,550 um2 and with the macros (2,107 um2) would fill about 20% of the band and
+channels outside the keep-out. The built top has about three times the planned
+cells, and its cells and macros fill most of the band.
 
-Each 10 um gap beside the keep-out carries two lane links of 67 wires, 134 in
-all, on M4 and M6, which offer 208 and 156 tracks across it. The south channel
+Each 8.2 um gap beside the keep-out carries two lane links of 67 wires, 134 in
+all, on M4 and M6, which offer 170 and 128 tracks across it. The south channel
 carries the 40 south-edge signals and the clock trunk on the vertical layers,
 with 250 tracks of M5 across its 12 um. The north channel carries no bus, and it
 keeps the lanes and their clock pins symmetric about the die's centre.

@@ -15,14 +15,14 @@ $(LANE)/%.stamp: FORCE
 	@$(STAMP) $@ $(lane_$*_inputs)
 
 $(LANE)/2_floorplan.stamp: $(SYNTH)/sfc_lane.v
-lane_2_floorplan_inputs := $(SYNTH)/sfc_lane.v $(lane_common) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pdn.tcl \
+lane_2_floorplan_inputs := $(SYNTH)/sfc_lane.v $(lane_common) flow/lib/floorplan.tcl flow/lib/straps.tcl flow/lib/scan.tcl flow/lib/pdn.tcl \
   $(wildcard flow/sfc_lane/floorplan.tcl flow/sfc_lane/macros.tcl flow/sfc_lane/pins.tcl flow/sfc_lane/pdn.tcl)
 $(LANE)/3_1_global.stamp: $(LANE)/2_floorplan.odb
 lane_3_1_global_inputs := $(LANE)/2_floorplan.odb $(lane_common) flow/lib/global_place.tcl
 $(LANE)/3_place.stamp: $(LANE)/3_1_global.odb
-lane_3_place_inputs := $(LANE)/3_1_global.odb $(lane_common) flow/lib/place.tcl
+lane_3_place_inputs := $(LANE)/3_1_global.odb $(lane_common) flow/lib/place.tcl flow/lib/spares.tcl flow/lib/stitch.tcl
 $(LANE)/3_scan.stamp: $(LANE)/3_place.odb
-lane_3_scan_inputs := $(LANE)/3_place.odb $(lane_common) flow/lib/scan_stitch.tcl flow/lib/stitch.tcl flow/sfc_lane/scan.tcl
+lane_3_scan_inputs := $(LANE)/3_place.odb $(lane_common) flow/lib/straps.tcl flow/lib/scan_stitch.tcl flow/lib/stitch.tcl flow/sfc_lane/scan.tcl
 $(LANE)/4_cts.stamp: $(LANE)/3_scan.odb
 lane_4_cts_inputs := $(LANE)/3_scan.odb flow/lib/shift_hold.tcl constraints/sfc_lane_shift.sdc $(lane_common) flow/lib/cts.tcl flow/lib/stitch.tcl
 $(LANE)/5_1_grt.stamp: $(LANE)/4_cts.odb

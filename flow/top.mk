@@ -44,12 +44,12 @@ $(TOP)/%.stamp: FORCE
 # Floorplan and placement are redone when the lane's abstract changes. They read the lane's slow
 # view for timing-driven placement but are not redone for it alone; the tree and later stages are.
 $(TOP)/2_floorplan.stamp: $(SYNTH)/sfc_top.v $(top_views)
-top_2_floorplan_inputs := $(SYNTH)/sfc_top.v $(VIEWS)/sfc_lane.lef $(top_common) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pdn.tcl \
+top_2_floorplan_inputs := $(SYNTH)/sfc_top.v $(VIEWS)/sfc_lane.lef $(top_common) flow/lib/floorplan.tcl flow/lib/straps.tcl flow/lib/scan.tcl flow/lib/pdn.tcl \
   flow/lib/bumps.tcl flow/sfc_top/floorplan.tcl flow/sfc_top/macros.tcl flow/sfc_top/pins.tcl flow/sfc_top/pdn.tcl
 $(TOP)/3_1_global.stamp: $(TOP)/2_floorplan.odb
 top_3_1_global_inputs := $(TOP)/2_floorplan.odb $(top_common) flow/lib/global_place.tcl
 $(TOP)/3_place.stamp: $(TOP)/3_1_global.odb
-top_3_place_inputs := $(TOP)/3_1_global.odb $(top_common) flow/lib/place.tcl
+top_3_place_inputs := $(TOP)/3_1_global.odb $(top_common) flow/lib/place.tcl flow/lib/spares.tcl flow/lib/stitch.tcl flow/sfc_top/macro_logic.tcl
 $(TOP)/3_scan.stamp: $(TOP)/3_place.odb
 top_3_scan_inputs := $(TOP)/3_place.odb $(top_common) flow/lib/scan_stitch.tcl flow/lib/stitch.tcl flow/sfc_top/scan.tcl
 $(TOP)/4_cts.stamp: $(TOP)/3_scan.odb $(all_views)

@@ -29,8 +29,10 @@ proc check {name body} {
 
 # targets of the specification
 set targets [dict create \
-  sfc_lane [dict create utilization {54.0 3.0} top_layer M6 chains 4 chain_spread 2.0 stitch 25.0] \
-  sfc_top [dict create top_layer M7 chains 16 chain_spread 2.0 keepout {40.0 0.55 0.50} channel 12.0 bridge_layers {M8 M9}]]
+  sfc_lane [dict create utilization {54.0 1.0} top_layer M6 chains 4 chain_spread 2.0 stitch 25.0 facing_margin 2.0 \
+    spares 0.8] \
+  sfc_top [dict create top_layer M7 chains 16 chain_spread 2.0 keepout {40.0 0.55 0.50} channel 12.0 bridge_layers {M8 M9} \
+    aspect {1.55 1.65} facing_margin 2.0 spares 0.8]]
 if {![dict exists $targets $level]} {
   result 0 setup "no targets for level $level"
   finish
@@ -205,6 +207,25 @@ check "routing layers" {
 }
 
 # scan flops
+# Spare flops are plain flops with every input on their cluster's tie cell.
+proc tied_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 check "scan flops" {
   set scan 0
   set plain {}
@@ -212,7 +233,7 @@ check "scan flops" {
     set name [[$inst getMaster] getName]
     if {[string match SDFH* $name]} {
       incr scan
-    } elseif {[string match DFF* $name] || [string match SDF* $name]} {
+    } elseif {([string match DFF* $name] || [string match SDF* $name]) && ![tied_spare $inst]} {
       lappend plain "[$inst getName] ($name)"
     }
   }
@@ -321,10 +342,12 @@ check "macro orientation" {
     lassign [logic_center $inst] x y cells
     set middle_x [expr {($x0 + $x1) / 2}]
     set middle_y [expr {($y0 + $y1) / 2}]
-    set facing [dict get [list west [expr {$x < $middle_x}] east [expr {$x > $middle_x}] \
-      south [expr {$y < $middle_y}] north [expr {$y > $middle_y}]] $side]
-    result $facing "macro orientation" [format "%s %s, pins %s, logic centre %.1f %.1f of %d cells" \
-      [$inst getName] [$inst getOrient] $side $x $y $cells]
+    set margin [dict get [list west [expr {$middle_x - $x}] east [expr {$x - $middle_x}] \
+      south [expr {$middle_y - $y}] north [expr {$y - $middle_y}]] $side]
+    set least [dict get $target facing_margin]
+    result [expr {$margin >= $least}] "macro orientation" \
+      [format "%s %s, pins %s, logic centre %.1f %.1f of %d cells, %.1f um to the pin side of the middle (at least %.1f)" \
+      [$inst getName] [$inst getOrient] $side $x $y $cells $margin $least]
   }
 }
 
@@ -334,15 +357,17 @@ if {[dict exists $target utilization]} {
     lassign [dict get $target utilization] goal tolerance
     set core [box_um [$block getCoreArea]]
     set core_area [expr {([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] - [lindex $core 1])}]
+    # placed cells, scan flops, tree, repair buffers and spares included, and macros; taps and fill left out
     set area 0.0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
-      if {[$master getType] in {CORE_SPACER} || [string match FILLER* [$master getName]]} continue
+      if {[$master getType] in {CORE_SPACER} || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
       set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
     set percent [expr {100.0 * $area / $core_area}]
     result [expr {abs($percent - $goal) <= $tolerance}] "utilization" \
-      [format "%.1f%% of the core, target %.0f%% +-%.0f points" $percent $goal $tolerance]
+      [format "%.1f%% of the core (%.0f of %.0f um2, taps and fill left out), target %.0f%% +-%.0f points" \
+      $percent $area $core_area $goal $tolerance]
   }
 }
 
@@ -427,8 +452,105 @@ check "pin sides" {
   }
 }
 
+# spare cells
+# About 1% of the placed cells in tied clusters, with clusters in every quarter of the core.
+check "spare cells" {
+  set spares 0
+  set untied {}
+  set cells 0
+  set quarters {}
+  lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+    incr cells
+    if {![string match spare_* [$inst getName]] || [string match TIELO* [$master getName]]} continue
+    incr spares
+    if {![tied_spare $inst]} {
+      lappend untied [$inst getName]
+    }
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    dict set quarters [expr {$x0 + $x1 > $core_x0 + $core_x1}],[expr {$y0 + $y1 > $core_y0 + $core_y1}] 1
+  }
+  set share [expr {$cells ? 100.0 * $spares / $cells : 0.0}]
+  set least [dict get $target spares]
+  result [expr {$share >= $least && [llength $untied] == 0 && [dict size $quarters] == 4}] "spare cells" \
+    [format "%d spare cells, %.2f%% of %d (at least %.1f%%), %d with an untied input %s, in %d quarters of the core" \
+    $spares $share $cells $least [llength $untied] [lrange $untied 0 2] [dict size $quarters]]
+}
+
+# lane pins and the top's M5 straps
+# Every lane pin on M5 must lie outside the columns of the top's straps, which straps.tcl gives in the
+# lane's own frame. At the top the straps themselves are read back and must stand at those columns.
+source $root/flow/lib/straps.tcl
+check "pins clear of straps" {
+  set offending {}
+  set pins 0
+  set origins [expr {$level eq "sfc_top" ? [lmap lane $lanes { list $lane [um [[$lane getBBox] xMin]] }] : [list [list {} 0.0]]}]
+  foreach origin $origins {
+    lassign $origin lane lane_x0
+    set terms [expr {$lane eq {} ? [$block getBTerms] : [$lane getITerms]}]
+    foreach term $terms {
+      if {[$term getSigType] in {POWER GROUND}} continue
+      set on_m5 0
+      if {$lane eq {}} {
+        foreach pin [$term getBPins] {
+          foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getName] eq "M5"} { set on_m5 1 }
+          }
+        }
+      } else {
+        foreach mpin [[$term getMTerm] getMPins] {
+          foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M5"} { set on_m5 1 }
+          }
+        }
+      }
+      if {!$on_m5} continue
+      incr pins
+      lassign [box_um [$term getBBox]] x0 y0 x1 y1
+      set x [expr {($x0 + $x1) / 2 - $lane_x0}]
+      if {abs($lane_x0 - $strap_step * round($lane_x0 / $strap_step)) > 0.001 || ![clear_of_straps $x]} {
+        lappend offending [format "%s %.3f" [expr {$lane eq {} ? [$term getName] : "[$lane getName]/[[$term getMTerm] getName]"}] $x]
+      }
+    }
+  }
+  result [expr {$pins > 0 && [llength $offending] == 0}] "pins clear of straps" \
+    [format "%d M5 pins, %d in a strap column (%.3f to %.3f um of each %.1f um step) %s" \
+    $pins [llength $offending] $strap_window_start $strap_window_end $strap_step [lrange $offending 0 3]]
+
+  if {$level eq "sfc_top"} {
+    set straps 0
+    set misplaced {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} continue
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDX] != [dbu $strap_width]} continue
+          incr straps
+          set phase [expr {fmod([um [$box xMin]], $strap_step)}]
+          set expected [expr {[$net getSigType] eq "POWER" ? $strap_vdd_x : $strap_vss_x}]
+          if {abs($phase - $expected) > 0.001} {
+            lappend misplaced [format "%s %.3f" [$net getName] [um [$box xMin]]]
+          }
+        }
+      }
+    }
+    result [expr {$straps > 0 && [llength $misplaced] == 0}] "strap columns" \
+      "$straps M5 strap pieces, [llength $misplaced] off their columns [lrange $misplaced 0 3]"
+  }
+}
+
 # lanes: rows, orientation and channels
 if {$level eq "sfc_top"} {
+  check "aspect ratio" {
+    lassign [dict get $target aspect] low high
+    lassign [box_um [$block getDieArea]] x0 y0 x1 y1
+    set ratio [expr {($x1 - $x0) / ($y1 - $y0)}]
+    result [expr {$ratio >= $low && $ratio <= $high}] "aspect ratio" \
+      [format "%.2f x %.2f um, %.3f:1, target %.2f to %.2f" [expr {$x1 - $x0}] [expr {$y1 - $y0}] $ratio $low $high]
+  }
+
   check "lane orientation" {
     set middle [expr {($die_y0 + $die_y1) / 2}]
     foreach lane $lanes {

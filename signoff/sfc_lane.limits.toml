@@ -25,3 +25,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.01, 0.15]
+
+# outline: the lane's placed cells and its four run store macros at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12700

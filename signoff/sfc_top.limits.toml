@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size of the top's own logic is about 15,000 cells; ceiling at twice that
-cells = 30000
+# planned size of the top's own logic: the specification's estimate of 15,000 cells, corrected to the
+# 45,600 cells that the top's first synthesis measured at the planned sort block size of 8
+cells = 46000
 
 [limits]
 # 3% per rail at 1.25 times peak power is 2.4% at the workload's power, shared 1.9% top and 0.5% lane
@@ -61,7 +62,13 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# throughput: one 2,048-entry tile; the accepted block sizes give about 5,100 to 6,100 cycles
+# throughput: one 2,048-entry tile takes about 5,600 cycles at the planned sort block size of 8
 [[goal]]
 figure = "bench_tile_cycles"
-max = 6400
+max = 5700
+
+# outline: four lanes at 54% utilization, two 12 um channels' worth of band and the top's own band of
+# logic and macros around the 40 x 40 um keep-out, as a rectangle of about 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 71500

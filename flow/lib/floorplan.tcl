@@ -12,14 +12,14 @@ proc place_ram {name x y orientation} {
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
 }
 
+source [file dirname [info script]]/straps.tcl
+
 # Pins of one group sit on the north edge from x onwards, one every pitch um, on M5 tracks.
 proc place_pin_row {pins x pitch} {
   set top [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] yMax]]
   set x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
   foreach pin $pins {
-    # The top's M5 straps pass the lane's edge every 5.4 um (0.3 to 0.612 um into each step). A pin
-    # wire beside them broke the M5 spacing at the top, so pins keep 0.1 um clear of them.
-    while {[set step [expr {fmod($x, 5.4)}]] >= 0.2 && $step <= 0.72} {
+    while {![clear_of_straps $x]} {
       set x [expr {$x + $pitch}]
     }
     place_pin -pin_name $pin -layer M5 -location [list $x [expr {$top - 0.12}]] -pin_size {0.024 0.24}

@@ -11,6 +11,13 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
+source [file dirname [info script]]/stitch.tcl
+set block [ord::get_db_block]
+source [file dirname [info script]]/spares.tcl
+if {[file exists $block_dir/macro_logic.tcl]} {
+  source $block_dir/macro_logic.tcl
+}
+
 # legal placement
 # Legalization moves cells by up to a few um, so a second round of repair follows on the legal
 # placement and is legalized in turn.

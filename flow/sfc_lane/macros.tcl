@@ -14,10 +14,11 @@ if {[llength $rams] != 4} {
   utl::error FLW 10 "expected four run store macros, found [llength $rams]"
 }
 
+set core [[ord::get_db_block] getCoreArea]
 set width 16.72
 set channel 12.0
-set bottom 1.08
-set east [expr {146.88 - $width}]
+set bottom [expr {ceil([ord::dbu_to_microns [$core yMin]] / 0.432 - 1e-6) * 0.432}]
+set east [expr {floor(([ord::dbu_to_microns [$core xMax]] - $width) / 0.432 + 1e-6) * 0.432}]
 lassign $rams ram0 ram1 ram2 ram3
 place_ram $ram3 [expr {$east}] $bottom R0
 place_ram $ram2 [expr {$east - $channel - $width}] $bottom MY

@@ -1,3 +1,5 @@
+source [file dirname [info script]]/../lib/straps.tcl
+
 # lane segments
 # The flops are cut into four strips of equal count from west to east, one a segment, and each strip
 # is taken in bands from the north edge southwards. The scan input pins are then moved above the
@@ -19,7 +21,8 @@ foreach strip [split_by $flops 0 4] {
 }
 
 # scan pins above the segment ends
-# Each pin goes to the free M5 track nearest above its flop, at least one pin pitch from any other pin.
+# Each pin goes to the free M5 track nearest above its flop, at least one pin pitch from any other pin
+# and clear of the top's straps.
 set die_top [um [[$block getDieArea] yMax]]
 set taken {}
 foreach bterm [$block getBTerms] {
@@ -38,7 +41,7 @@ proc free_track {x taken} {
           break
         }
       }
-      if {$clear && $track > 1.0} {
+      if {$clear && $track > 1.0 && [clear_of_straps $track]} {
         return $track
       }
     }

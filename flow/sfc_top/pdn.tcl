@@ -1,11 +1,12 @@
 source [file dirname [info script]]/../lib/bumps.tcl
+source [file dirname [info script]]/../lib/straps.tcl
 
 # top grid
 # M5 to M7 stop at the keep-out's routing blockages, and only M8 and M9 cross it.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_step -offset $strap_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 straps alternate every 5.4 um. Their offset keeps every strap clear of the lanes' side edges,

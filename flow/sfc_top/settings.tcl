@@ -3,7 +3,7 @@
 # logic, so it follows the lane's abstract.
 set lane_gap 12.0
 set macro_grid 0.432
-set band_height 60.0
+set band_height 56.0
 
 # lanes by row, west to east
 set lane_sites {

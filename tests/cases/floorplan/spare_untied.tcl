@@ -1,0 +1,3 @@
+# fails: spare cells
+set spare [$block findInst spare_0_nand2x1_8]
+[$spare findITerm A] disconnect
