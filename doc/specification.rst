@@ -475,12 +475,12 @@ are placed R0 and the north lanes MX, so every lane's pins face the band and
 the inputs stay at the west end. The 11.88 um channels separate the lanes of
 each row.
 
-The top's M5 straps repeat every 5.4 um, with the VDD strap from 0.432 to
-0.552 um and the VSS strap from 0.624 to 0.744 um into each step. The east
+The top's M5 straps repeat every 5.4 um, with the VSS strap from 0.24 to
+0.36 um and the VDD strap from 0.432 to 0.552 um into each step. The east
 lanes stand 172.8 um from the west lanes, 32 strap steps and 400 steps of the
 0.432 um macro grid, so all four lanes see the straps at the same place in
 their own frame. Every lane pin on M5, the scan pins included, keeps 0.1 um
-clear of both straps, that is outside 0.332 to 0.844 um of each step in the
+clear of both straps, that is outside 0.14 to 0.652 um of each step in the
 lane's frame. The lane's pin placement and its scan stitching take this rule
 from the same figures as the top's grid, and the floorplan check reads the
 straps and the pins back.
