@@ -55,3 +55,31 @@ output_ns = [0.0, 3.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# lane-level bench at the lane's own ports
+[[extra_bench]]
+top = "sfc_lane_tb"
+files = ["tb/sfc_lane_tb.sv"]
+plusargs = [
+  "+test=random +seed=1",
+  "+test=random +seed=2",
+  "+test=random +seed=3",
+  "+test=stalls +seed=4",
+  "+test=edges +seed=5",
+  "+test=reset +seed=6",
+  "+test=reset +seed=7",
+  "+test=bist +seed=8",
+  "+test=bist_stuck +seed=9 +stuck_macro=u_ram0 +stuck_bit=0",
+  "+test=bist_stuck +seed=10 +stuck_macro=u_ram1 +stuck_bit=63",
+  "+test=bist_stuck +seed=11 +stuck_macro=u_ram2 +stuck_bit=17",
+  "+test=bist_stuck +seed=12 +stuck_macro=u_ram3 +stuck_bit=40",
+]
+
+# committed hand-off views against the ones just built (make views copies them)
+[[rebuilt]]
+committed = "views/sfc_lane.lef"
+built = "build/handoff/sfc_lane/sfc_lane.lef"
+
+[[rebuilt]]
+committed = "views/sfc_lane_*.lib"
+built = "build/handoff/sfc_lane/sfc_lane_*.lib"

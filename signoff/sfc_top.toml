@@ -105,3 +105,12 @@ scheme = "static"
 from = ["tap_select"]
 to = ["u_bist_ctrl.part", "u_cnt0.bist_ce", "u_cnt1.bist_ce", "u_stg0.bist_ce", "u_stg1.bist_ce"]
 reason = "the macro select is written in TCK before the run request, which reaches clk through a synchronizer, and holds during the run"
+
+# committed hand-off views against the ones just built (make views copies them)
+[[rebuilt]]
+committed = "views/sfc_top.lef"
+built = "build/handoff/sfc_top/sfc_top.lef"
+
+[[rebuilt]]
+committed = "views/sfc_top_*.lib"
+built = "build/handoff/sfc_top/sfc_top_*.lib"
