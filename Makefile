@@ -50,10 +50,11 @@ include flow/lane.mk
 include flow/top.mk
 include flow/gates.mk
 include flow/sta.mk
+include flow/handoff.mk
 
 # hand-off views of both levels: GDS, abstract, Liberty, netlist, SPEF and SDC
 .PHONY: all
-all: $(LANE)/6_final.gds lane-views $(TOP)/6_final.gds top-views
+all: $(LANE)/6_final.gds lane-views $(TOP)/6_final.gds top-views handoff
 
 # the full sign-off: every level rebuilt to GDS, signoff at both levels and the project's own checks
 .PHONY: signoff

@@ -1,34 +1,67 @@
 Sailing-SFC integration notes
 =============================
 
-Sailing-SFC (``sfc_top``) is a hard block of 307.8 x 223.29 um in ASAP7 that
-converts sparse tensor tiles between compressed formats at 1.0 GHz. The sparse
-tensor accelerator carries two instances, one for each tensor DMA pair. The
-read DMA feeds the block's read stream and the write DMA takes its write
-stream. The block's TAP joins the chip's TAP chain. This note gives what the
-chip must provide and what the block hands over. The port-level behaviour is
-specified in *Sailing-SFC interface*, and the block's floorplan, clocking and
-power grid in *Sailing-SFC specification*.
+Sailing-SFC (``sfc_top``) is a hard block in ASAP7 that converts sparse tensor
+tiles between compressed formats at 1.0 GHz. It holds four hardened lane
+partitions (``sfc_lane``) and four SRAM macros of its own. The sparse tensor
+accelerator carries two instances, one for each tensor DMA pair. The read DMA
+feeds the block's read stream and the write DMA takes its write stream. The
+block's TAP joins the chip's TAP chain. The port-level behaviour is specified
+in *Sailing-SFC interface*, and the block's floorplan, clocking and power grid
+in *Sailing-SFC specification*.
 
-Placement and pins
-------------------
+The tables included below are generated from the final layouts by ``make
+integration-tables`` and name their generator and source in their first line.
+The copies in this revision were generated from the layout of the rebuilt
+design, before the spare cells and the present floorplan, and must be
+regenerated from the final layout together with this text's figures.
 
-=====  ==========================================  =====================================
-edge   ports                                       place (um from the lower left corner)
-=====  ==========================================  =====================================
-west   ``s_axis_*`` (134 pins)                     y 86.1 to 137.1
-east   ``m_axis_*`` (139 pins)                     y 85.1 to 138.1
-south  ``clk``, ``rst_n``, ``jtag_*``, ``scan_*``  x 150.2 to 157.6 (40 pins)
-=====  ==========================================  =====================================
+Outline and pins
+----------------
 
-The read DMA should sit west of the block and the write DMA east of it. The
-block routes signals on M1 to M7 and carries its power grid on M8 and M9, so it
-leaves no tracks for chip signals over it.
+The block is a rectangle, and its core fills the die. The read stream's
+pins are on the west edge, the write stream's on the east edge, and clock,
+reset, TAP and scan pins on the south edge. The read DMA should sit west of
+the block and the write DMA east of it.
+
+.. include:: integration/sfc_top_layout.rst
+
+.. include:: integration/sfc_top_pins.rst
+
+Keep-out and layers
+-------------------
 
 The block keeps a 40 x 40 um area free for the chip's thermal sensor and
-process monitor at its thermal hot spot, from (149.29, 91.645) to (189.29, 131.645). The
-area has no cells of the block and no routing of the block below M8. The
-block's M8 and M9 power straps cross it.
+process monitor at its thermal hot spot (the blockages in the outline table).
+The area has a placement blockage and a routing blockage on M1 to M7, and the
+rows under it are cut, so it holds no cells and no routing of the block below
+M8. The block's M8 and M9 power straps cross it.
+
+The block routes signals on M2 to M7 and carries its bump straps on M8 and M9.
+No layer over the block is free for chip signals, because M8 and M9 carry the
+power grid at a 5 um strap pitch.
+
+.. include:: integration/sfc_top_layers.rst
+
+Bumps and power
+---------------
+
+The block is fed from bumps on one 50 um grid shared by both rails, with VDD
+and VSS in a checkerboard. The chip's bump map must place a bump of the given
+rail on each site, with pads 16 um wide. Each pad feeds three M9 straps of its
+own rail, and the sign-off's IR analysis feeds each rail at three points along
+each of these straps (the ``[power]`` table in ``signoff/sfc_top_power.toml``,
+written by ``make power-sources`` from ``flow/lib/bumps.tcl``).
+
+.. include:: integration/sfc_top_bumps.rst
+
+The specification's limit on static IR drop is 3% per rail at 1.25 times the
+peak power, measured from the bumps, split into 1.9% for the top and 0.5% for
+the lanes. The lane is analysed alone from its M6 pin shapes and the top from
+the bump feed points. Any drop in the package or the chip's bump network
+comes on top of these and is the chip's to budget.
+
+.. include:: integration/power.rst
 
 Clocks
 ------
@@ -36,34 +69,56 @@ Clocks
 ``clk`` is the core clock at 1.0 GHz and enters at the south edge, where the
 block's clock root sits. ``jtag_tck`` runs at up to 50 MHz and is asynchronous
 to ``clk``. TCK may be stopped in mission mode. A BIST run needs both clocks,
-and its result is read through the TAP.
+and its result is read through the TAP. The insertion delays below come from
+``make sta-clocks``, which times both levels with propagated clocks on their
+extracted parasitics.
 
-Core reset
-----------
+.. include:: integration/clocks.rst
+
+The port budgets of *Sailing-SFC specification* count from the clock edge at
+one reference register of the top, the register nearest the mean arrival of
+the top's own registers. An input budget is the time from that edge to the
+signal at the pin, and an output budget the time from the pin to the next
+edge there. The chip's clock tree must therefore place the arrival of its own
+launching and capturing registers at the block's ``clk`` pin plus the mean
+latency above, within the chip's own skew margin. The Liberty views contain
+the insertion delay, so the chip's timing needs no separate latency for the
+block.
+
+Resets
+------
 
 ``rst_n`` is active low and asynchronous to ``clk`` in both directions. The
 block synchronizes its assertion and its release, so the chip's reset may come
 from any domain. ``clk`` must run while ``rst_n`` is low, and the reset must
 last at least 3 ``clk`` cycles.
 
-Three ``clk`` edges after ``rst_n`` falls, ``s_axis_tready`` and
-``m_axis_tvalid`` fall from a ``clk`` flop, even with a write beat pending. The
-tile in progress is lost. The read DMA must start its next transfer with a
-configuration beat, and the write DMA must discard a tile that stops without
-``tlast``. The ports may open again 4 edges after the release.
+============================  ================================================================
+time                          what the DMAs see
+============================  ================================================================
+edge 3 after ``rst_n`` falls  ``s_axis_tready`` and ``m_axis_tvalid`` fall, from a ``clk`` flop, even with a write beat pending
+during the reset              both ports closed; the tile in progress is lost with its output
+4 edges after the release     the ports may open again; the block waits for a configuration beat
+============================  ================================================================
 
-The core reset does not reset the TAP, its registers or the fail flags of the
-BIST. A BIST run in progress is aborted and reported as aborted. The chip needs
-no order between the core reset and the TAP reset.
+The read DMA must start its next transfer with a configuration beat, and the
+write DMA must discard a tile that stops without ``tlast``. A beat accepted
+before the ports close belongs to the tile that the reset aborts.
+
+The TAP has no TRST and is reset by five rising edges of TCK with TMS high,
+from any state including its unknown state after power-up. The TMS reset
+leaves the streams alone unless a BIST run is in progress, which it drops and
+aborts, and the read stream opens again once the request has fallen. The core
+reset does not reset the TAP, its registers or the fail flags of the BIST. A
+BIST run in progress during a core reset is aborted and reported as aborted.
+The chip needs no order between the two resets.
 
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 and has no TRST, so it must sit on a chain that
-the chip resets with TMS. Five rising edges of TCK with TMS high reset it from
-any state, including its unknown state after power-up. Its instruction and
-register layout is given in *Sailing-SFC interface*, section Test access port,
-and in the chain and TAP register description.
+The TAP follows IEEE 1149.1 and must sit on a chain that the chip resets with
+TMS. Its instructions and registers are given in the chain and TAP register
+description, which is generated from the final netlists and the TAP's RTL.
 
 ====================  ========================================================
 item                  value
@@ -82,7 +137,7 @@ the chip's boundary, so the chip's TAP chain must retime the chain's output
 with a falling-edge flop at its own TDO pin. Between this TAP and the next TAP
 on the chip, TDO connects to TDI directly, and the next TAP samples it on the
 rising edge, which is the edge that the block's 10 ns output budget is timed
-against. The retiming flop is needed only at the chip's TDO pin.
+against.
 
 Scan
 ----
@@ -92,55 +147,69 @@ tester raises ``scan_en`` to shift and drives ``clk`` and ``jtag_tck`` in phase
 at up to 200 MHz, so the chip must give the tester a path to both clock pins
 with matched delay. Scan inputs and outputs have budgets of 2.5 ns against that
 5 ns clock at the block's pins. ``scan_out`` is low while ``scan_en`` is low.
+No functional output is held during shift, so the chip must keep the DMAs
+from acting on the stream ports while ``scan_en`` is high.
 
 Every chain passes through the top and one lane, with lockup latches between
 clock trees, and both of its ends are timed against the rising edge. The
-chains invert, because the block's scan flops have an inverting output. The
-chain and TAP register description gives each chain's length and polarity.
+chains invert, because the block's scan flops have an inverting output.
 Capture cycles exercise mission paths, which are timed at 1.0 GHz on ``clk``
 and 50 MHz on TCK, so a capture pulse on ``jtag_tck`` must come at least 20 ns
 after the previous one.
 
-Power and bumps
----------------
+Spare cells
+-----------
 
-The block is fed from bumps on one 50 um grid shared by both rails, with VDD
-and VSS alternating. The chip's bump map must place a bump of the given rail
-on each of the block's 30 sites, with pads 16 um wide.
+Both levels carry clusters of spare cells on an even grid over the core, for
+a later functional fix in metal alone. Each cluster ties its inputs low
+through a tie cell of its own and leaves its outputs open. The spare flops
+are plain flops and are on no scan chain.
 
-=============  ====================================================
-item           value
-=============  ====================================================
-sites          x = 28.9 + 50i (i = 0 to 5), y = 11.645 + 50k (k = 0 to 4)
-rail           VDD where i + k is even, VSS elsewhere, 15 of each
-supply layers  M8 and M9 straps, fed from the bumps
-macro power    57.6 mW, an estimate from the macros' typical views
-=============  ====================================================
+.. include:: integration/sfc_top_spares.rst
 
-The specification's limit on static IR drop is 3% per rail at 1.25 times the
-peak power, measured from the bumps. The block's share is 2.4% at the
-workload's power, which is its peak, split 1.9% for the top and 0.5% for the
-lanes. Any drop in the package or the
-chip's bump network comes on top of it and is the chip's to budget.
+.. include:: integration/sfc_lane_spares.rst
+
+Timing models
+-------------
+
+The top's Liberty views (``sfc_top_ss.lib``, ``sfc_top_tt.lib``,
+``sfc_top_ff.lib``) are written from the routed top with its extracted
+parasitics and propagated clocks, one corner a session, in ``func`` mode.
+Every arc includes the block's own clock insertion delay, and no driving cell
+is counted into the input arcs, so the chip's timing applies its own drivers
+and loads at the block's pins. The models cover mission mode only. Shift
+timing across the block's boundary must be done with the scan-inserted
+netlist, the SPEF and the ``shift`` SDC.
+
+The lane's views (``sfc_lane.lef`` and ``sfc_lane_{ss,tt,ff}.lib``) are those
+that the top is built and signed off on. The chip needs them only to time the
+top hierarchically from its netlist, with each ``u_lane`` instance as a cell
+of the lane's view of the same corner. The SRAM macros have a typical view
+only, which the SS and FF sessions also read with a 10% derate, so figures
+near the macros in the SS and FF views are estimates.
+
+The kit has one extraction rule set and no RC corners, so each level has one
+SPEF, which serves SS, TT and FF alike.
 
 Hand-off views
 --------------
 
-``make`` builds the views from the final routed databases of both levels.
-Figures in them that rest on the SRAM macros' typical-only views are
-estimates. Paths are under ``build/``, which is not part of the repository.
+``make handoff`` collects the views of both levels in ``build/handoff/``,
+which is not part of the repository, with a manifest (``manifest.json`` and
+``manifest.txt``) that names each file's generator, size and checksum and the
+commit of the tree, with any uncommitted files. ``make views`` copies the LEF
+and Liberty views into ``views/``, where the sign-off of each level compares
+them with the ones just built.
 
-==================================  ===========================================================  ==========================================
-view                                content                                                      built as
-==================================  ===========================================================  ==========================================
-GDS                                 full layout of the top with its four lanes                   ``sfc_top/6_final.gds``
-LEF abstract                        outline, pins and blockages of the top                       ``top_views/sfc_top.lef``
-Liberty, SS, TT and FF              port timing of the top, one corner a session                 ``top_views/sfc_top_{ss,tt,ff}.lib``
-scan-inserted netlists              ``sfc_top`` and ``sfc_lane``                                 ``sfc_top/6_final.v``, ``sfc_lane/6_final.v``
-SPEF                                parasitics of the routed top and lane (OpenRCX)              ``sfc_top/6_final.spef``, ``sfc_lane/6_final.spef``
-SDC                                 constraints of the ports in ``func`` and ``shift``           ``constraints/sfc_top_{func,shift}.sdc``
-chain and TAP register description  chain lengths, polarity and cells, instructions, registers   ``doc/test/`` (``make gates-description``)
-==================================  ===========================================================  ==========================================
-
-The lane's own views (abstract, Liberty at SS, TT and FF, GDS) are in
-``lane_views/`` and ``sfc_lane/6_final.gds``; the top is built on them.
+==================================  ======================================================  ==========================================
+view                                content                                                 file in ``build/handoff/LEVEL/``
+==================================  ======================================================  ==========================================
+GDS                                 full layout, the top with its four lanes                ``LEVEL.gds``
+LEF abstract                        outline, pins and blockages                             ``LEVEL.lef``
+Liberty, SS, TT and FF              port timing, one corner a session                       ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+scan-inserted netlist               the final netlist                                       ``LEVEL.v``
+SPEF                                parasitics of the routed level, for every corner        ``LEVEL.spef``
+SDC                                 port constraints of ``func`` and ``shift``              ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+post-route SDC                      the ``func`` constraints as the flow applied them       ``LEVEL_route.sdc``
+chain and TAP register description  chains, instructions, registers and the BIST procedure  ``doc/test/`` (``make gates-description``)
+==================================  ======================================================  ==========================================

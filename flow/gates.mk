@@ -12,17 +12,23 @@ gates-description:
 	@mkdir -p $(GATES)
 	python3 scripts/scan_description.py --top $(GATES_TOP) --lane $(GATES_LANE) \
 	  --chains-out $(GATES_DOC)/scan_chains.json --tap-out $(GATES_DOC)/tap_registers.json \
-	  --bench-dir $(GATES)/expect \
+	  --rst-out $(GATES_DOC)/description.rst --bench-dir $(GATES)/expect \
 	  --intended sfc_top=$(GATES_TOP_LIST) sfc_lane=$(GATES_LANE_LIST) \
 	  > $(GATES)/description.log; status=$$?; cat $(GATES)/description.log; exit $$status
 
 gates-scan: gates-description
 	$(gates_env) bash scripts/gates_sim.sh scan_shift good +expect=$(GATES)/expect/scan_expect.txt
 
-# a clean run, then a stuck bit in macro 9 (lane 2, run store 1), which must be the only flag
+# a clean run, then a stuck bit in run store 1 of lane 2, whose flag the description names and which
+# must be the only flag
+STUCK_MACRO := u_lane2.u_ram1.u_macro
+flag_of := import json, sys; print(*[flag["flag"] for flag in json.load(open(sys.argv[1]))["bist"]["fail_flags"] if flag["instance"] == sys.argv[2]])
+
 gates-bist: gates-description
 	$(gates_env) bash scripts/gates_sim.sh bist good
-	$(gates_env) bash scripts/gates_sim.sh bist stuck_macro9 +stuck_macro=u_lane2.u_ram1.u_macro +stuck_bit=17 +expect_fail=9
+	flag=$$(python3 -c '$(flag_of)' $(GATES_DOC)/tap_registers.json $(STUCK_MACRO)); \
+	  if [ -z "$$flag" ]; then echo "FAIL bist: the description names no fail flag of $(STUCK_MACRO)"; exit 1; fi; \
+	  $(gates_env) bash scripts/gates_sim.sh bist stuck_flag$$flag +stuck_macro=$(STUCK_MACRO) +stuck_bit=17 +expect_fail=$$flag
 
 gates-four-state: gates-description
 	$(gates_env) bash scripts/gates_sim.sh four_state good

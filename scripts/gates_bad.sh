@@ -7,6 +7,7 @@ gates=${GATES_DIR:-build/gates}
 top=${GATES_TOP:-build/sfc_top/6_final.v}
 lane=${GATES_LANE:-build/sfc_lane/6_final.v}
 description=${GATES_DOC:-doc/test}/scan_chains.json
+registers=${GATES_DOC:-doc/test}/tap_registers.json
 bad=$gates/bad
 mkdir -p "$bad"
 missed=0
@@ -55,6 +56,40 @@ for case_file in tests/cases/gates/*; do
       GATES_DIR=$gates GATES_TOP=$top GATES_LANE=$lane bash scripts/gates_sim.sh scan_shift "bad_$case" \
         "+expect=$folder/scan_expect.txt" > "$folder/run.log" 2>&1
       report "$case" "$gates/scan_shift/bad_$case.log" "$expected" $?
+      ;;
+    *.description)
+      bench=$(echo "$case" | sed -E 's/^(scan_shift|bist|four_state)_.*/\1/')
+      python3 scripts/description_edit.py --edit "$case_file" --chains "$description" "$folder/scan_chains.json" \
+        --tap "$registers" "$folder/tap_registers.json" > "$folder/edit.log" 2>&1 &&
+      python3 scripts/scan_description.py --bench-only --chains-out "$folder/scan_chains.json" \
+        --tap-out "$folder/tap_registers.json" --bench-dir "$folder/expect" >> "$folder/edit.log" 2>&1 || {
+        echo "MISS $case: the edit could not be applied"; cat "$folder/edit.log"; missed=$((missed + 1)); continue; }
+      plusargs=()
+      [ "$bench" = scan_shift ] && plusargs=("+expect=$folder/expect/scan_expect.txt")
+      GATES_DIR=$gates GATES_TOP=$top GATES_LANE=$lane GATES_EXPECT=$folder/expect bash scripts/gates_sim.sh "$bench" \
+        "bad_$case" "${plusargs[@]}" > "$folder/run.log" 2>&1
+      report "$case" "$gates/$bench/bad_$case.log" "$expected" $?
+      ;;
+    *.rtl)
+      mkdir -p "$folder/rtl"
+      cp rtl/*.sv "$folder/rtl/"
+      python3 - "$case_file" "$folder/rtl" > "$folder/edit.log" 2>&1 <<'EDIT' || {
+import sys
+case_file, folder = sys.argv[1:]
+for line in open(case_file):
+    if line.startswith("#") or not line.strip():
+        continue
+    name, old, new = line.rstrip("\n").split("|")
+    path = f"{folder}/{name}"
+    text = open(path).read()
+    if text.count(old) != 1:
+        sys.exit(f"'{old}' is not in {name} exactly once")
+    open(path, "w").write(text.replace(old, new))
+EDIT
+        echo "MISS $case: the edit could not be applied"; cat "$folder/edit.log"; missed=$((missed + 1)); continue; }
+      python3 scripts/scan_description.py --top "$top" --lane "$lane" --rtl "$folder/rtl" \
+        --chains-out "$folder/scan_chains.json" --tap-out "$folder/tap_registers.json" > "$folder/run.log" 2>&1
+      report "$case" "$folder/run.log" "$expected" $?
       ;;
     *.args)
       bench=$(echo "$case" | sed -E 's/^(scan_shift|bist|four_state)_.*/\1/')

@@ -11,6 +11,7 @@ CHAINS = 16
 SEGMENTS = 4
 LANE_MODULE = "sfc_lane"
 SPREAD_LIMIT = 0.02
+SPARE_PREFIX = "spare_"
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 
@@ -528,6 +529,9 @@ def describe(top, lane, library):
         top_flops = {name for name in owner if not name.startswith("u_lane")}
         for module, names, label in ((top, top_flops, ""), (lane, on_chains, "sfc_lane ")):
             for cell, (master, _) in module.cells.items():
+                # spare flops are plain flops with tied inputs, left off the chains on purpose
+                if cell.startswith(SPARE_PREFIX):
+                    continue
                 if kind(library, master) == "flop" and cell not in names:
                     errors.append(f"scan flop {label}{cell} is on no chain")
                 elif kind(library, master) == "other" and re.match(r"(SDF|DFF)", library.base(master)):
@@ -748,6 +752,233 @@ def tap_description(manual):
     }
 
 
+# facts of the RTL
+
+def rtl_text(path):
+    try:
+        with open(path) as handle:
+            return re.sub(r"//.*", "", handle.read())
+    except OSError as error:
+        raise NetlistError(f"cannot read {path}: {error.strerror}")
+
+
+def rtl_search(text, pattern, what, path):
+    match = re.search(pattern, text, re.S)
+    if not match:
+        raise NetlistError(f"{path} does not show {what}")
+    return match
+
+
+def check_tap_rtl(tap, rtl_dir):
+    """The manual's TAP figures against the TAP's RTL; returns the mismatches."""
+    path = os.path.join(rtl_dir, "sfc_tap.sv")
+    text = rtl_text(path)
+    errors = []
+    codes = {entry["name"]: entry["code"] for entry in tap["instructions"]}
+    for name in ("IDCODE", "BIST_CTRL", "BIST_STATUS"):
+        match = rtl_search(text, rf"localparam\s+logic\s+\[3:0\]\s+IR_{name}\s*=\s*4'b([01]+)", f"IR_{name}", path)
+        if match.group(1) != codes.get(name):
+            errors.append(f"{name} is {match.group(1)} in the RTL and {codes.get(name)} in the manual")
+    idcode = int(rtl_search(text, r"localparam\s+logic\s+\[31:0\]\s+IDCODE\s*=\s*32'h([0-9A-Fa-f_]+)",
+                            "the IDCODE value", path).group(1).replace("_", ""), 16)
+    registers = {register["name"]: register for register in tap["registers"]}
+    if f"0x{idcode:08X}" != registers["IDCODE"]["capture"]:
+        errors.append(f"IDCODE is 0x{idcode:08X} in the RTL and {registers['IDCODE']['capture']} in the manual")
+    capture = rtl_search(text, r"CAPTURE_IR\)\s*begin\s*ir_shift\s*<=\s*\d+'b([01]+)", "the IR capture", path).group(1)
+    if capture != tap["instruction_register"]["capture"]:
+        errors.append(f"the IR captures {capture} in the RTL and {tap['instruction_register']['capture']} in the manual")
+    history = int(rtl_search(text, r"logic\s+\[(\d+):0\]\s+tms_history", "the TMS history", path).group(1)) + 1
+    if history + 1 != tap["reset"]["tms_high_cycles"]:
+        errors.append(f"the RTL resets the TAP after {history + 1} TMS edges, the manual after "
+                      f"{tap['reset']['tms_high_cycles']}")
+    reset_ir = rtl_search(text, r"if\s*\(tap_reset\)\s*begin\s*ir\s*<=\s*IR_(\w+)", "the instruction after reset", path)
+    if reset_ir.group(1) != tap["reset"]["instruction"]:
+        errors.append(f"Test-Logic-Reset selects {reset_ir.group(1)} in the RTL")
+    for name, signal in (("BIST_CTRL", "ctrl"), ("BIST_STATUS", "status")):
+        msb = int(rtl_search(text, rf"logic\s+\[(\d+):0\]\s+{signal}\s*;", f"the width of {signal}", path).group(1))
+        top_bit = int(rtl_search(text, rf"IR_{name}:\s*dr_shifted\[(\d+)\]\s*=\s*jtag_tdi", f"the TDI bit of {name}",
+                                 path).group(1))
+        if msb + 1 != registers[name]["length"] or top_bit != msb:
+            errors.append(f"{name} is {msb + 1} bits in the RTL (TDI enters bit {top_bit}), "
+                          f"{registers[name]['length']} in the manual")
+    # status fields, most significant first in the concatenation
+    parts = [part.strip() for part in rtl_search(text, r"assign\s+status\s*=\s*\{(.*?)\};", "the status word",
+                                                 path).group(1).split(",")]
+    widths = {"fail_copy": 20}
+    names = {"fail_copy": "fail", "~rst_n_sync": "core_in_reset", "aborted": "aborted", "finished": "done",
+             "bist_req & ~finished": "busy"}
+    bit = 0
+    fields = {field["name"]: field for field in registers["BIST_STATUS"]["fields"]}
+    for part in reversed(parts):
+        width = widths.get(part, 1)
+        name = names.get(part)
+        field = fields.get(name)
+        if field is None or (field["msb"], field["lsb"]) != (bit + width - 1, bit):
+            errors.append(f"BIST_STATUS bits {bit + width - 1}:{bit} hold '{part}' in the RTL, which the manual "
+                          f"does not place there")
+        bit += width
+    fields = {field["name"]: field for field in registers["BIST_CTRL"]["fields"]}
+    select = rtl_search(text, r"assign\s+bist_select\s*=\s*ctrl\[(\d+):(\d+)\]", "the select field", path)
+    if (fields.get("select", {}).get("msb"), fields.get("select", {}).get("lsb")) != \
+            (int(select.group(1)), int(select.group(2))):
+        errors.append("BIST_CTRL select is not where the RTL takes it")
+    if not re.search(r"assign\s+raise\s*=\s*ctrl_update\s*&\s*dr_shift\[0\]", text) or fields["run"]["lsb"] != 0:
+        errors.append("BIST_CTRL run is not bit 0 in the RTL")
+    return errors
+
+
+def macro_map(rtl_dir, top, lane):
+    """Fail flag of each macro, from the BIST enables and the lanes' flag ports in the RTL."""
+    top_path = os.path.join(rtl_dir, "sfc_top.sv")
+    lane_path = os.path.join(rtl_dir, "sfc_lane.sv")
+    top_text = rtl_text(top_path)
+    lane_text = rtl_text(lane_path)
+    instance = r"(sfc_sram_256x(?:32|64))\s+(\w+)\s*\((.*?)\);"
+    lane_enables = {}
+    for master, name, body in re.findall(instance, lane_text, re.S):
+        match = re.search(r"\.bist_ce\s*\(bist_ce\[(\d+)\]\)", body)
+        if match:
+            lane_enables[int(match.group(1))] = (master, name)
+    top_enables = {}
+    for master, name, body in re.findall(instance, top_text, re.S):
+        match = re.search(r"\.bist_ce\s*\(bist_ce\[(\d+)\]\)", body)
+        if match:
+            top_enables[int(match.group(1))] = (master, name)
+    flags = []
+    for p in range(CHAINS // SEGMENTS):
+        match = rtl_search(top_text, rf"sfc_lane\s+u_lane{p}\s*\((.*?)\);", f"u_lane{p}", top_path)
+        span = rtl_search(match.group(1), r"\.bist_fail\s*\(lane_bist_fail\[(\d+):(\d+)\]\)",
+                          f"the fail flags of u_lane{p}", top_path)
+        low = int(span.group(2))
+        for j in sorted(lane_enables):
+            master, name = lane_enables[j]
+            flags.append({"flag": low + j, "instance": f"u_lane{p}.{name}.u_macro",
+                          "memory": f"run store memory {j} of lane {p}"})
+    for k in sorted(top_enables):
+        master, name = top_enables[k]
+        memory = (f"segment counter memory {name[-1]}" if "cnt" in name else
+                  f"output staging memory {name[-1]} ({('low', 'high')[int(name[-1])]} half)")
+        flags.append({"flag": 16 + k, "instance": f"{name}.u_macro", "memory": memory})
+    if sorted(flag["flag"] for flag in flags) != list(range(20)):
+        raise NetlistError("the RTL does not give one fail flag to each of the 20 macros")
+    for flag in flags:
+        module = lane if flag["instance"].startswith("u_lane") else top
+        name = flag["instance"].split(".", 1)[1] if flag["instance"].startswith("u_lane") else flag["instance"]
+        if name not in module.cells:
+            raise NetlistError(f"the final netlist has no macro {flag['instance']}")
+        flag["macro"] = module.cells[name][0]
+    return sorted(flags, key=lambda flag: flag["flag"])
+
+
+def march(rtl_dir):
+    path = os.path.join(rtl_dir, "sfc_bist_march.sv")
+    with open(path) as handle:
+        text = handle.read()
+    elements = rtl_search(text, r"elements 0 to (\d+): ([^\n]*)", "the march elements", path)
+    listed = [element.strip() for element in elements.group(2).split(",")]
+    if len(listed) != int(elements.group(1)) + 1:
+        raise NetlistError(f"{path} lists {len(listed)} march elements, not {int(elements.group(1)) + 1}")
+    last = int(rtl_search(text, r"last_op\s*=\s*\(element\s*==\s*3'd(\d+)\)", "the last element", path).group(1))
+    if last != len(listed) - 1:
+        raise NetlistError(f"{path} ends the march after element {last}, not after {len(listed) - 1}")
+    words = 2 ** (int(rtl_search(text, r"logic\s+\[(\d+):0\]\s+count;", "the address counter", path).group(1)) + 1)
+    operations = sum(len(re.findall(r"\b[rw][01]\b", element)) for element in listed)
+    return {"algorithm": "March C-", "elements": listed, "words": words, "operations_per_word": operations,
+            "clk_cycles": operations * words}
+
+
+def ir_scan_cycles(tap):
+    return 4 + tap["instruction_register"]["length"] + 2
+
+
+def dr_scan_cycles(length):
+    return 3 + length + 2
+
+
+def bist_procedure(tap, flags, run, manual):
+    """The run as the tester applies it, with the cycle counts of the benches' TAP tasks."""
+    with open(manual) as handle:
+        flat = " ".join(handle.read().split())
+    wait = re.search(r"wait at least ([\d,]+) ``clk`` cycles plus (\d+) TCK cycles", flat)
+    fall = re.search(r"``done`` falls again within (\d+) TCK cycles", flat)
+    if not wait or not fall:
+        raise NetlistError("the interface manual does not give the BIST wait")
+    wait_clk = int(wait.group(1).replace(",", ""))
+    if wait_clk <= run["clk_cycles"]:
+        raise NetlistError(f"the manual's wait of {wait_clk} clk cycles is not longer than the march "
+                           f"({run['clk_cycles']} cycles)")
+    registers = {register["name"]: register for register in tap["registers"]}
+    ir = tap["instruction_register"]["length"]
+    codes = {entry["name"]: entry["code"] for entry in tap["instructions"]}
+    ctrl = registers["BIST_CTRL"]["length"]
+    status = registers["BIST_STATUS"]["length"]
+    done_bit = next(field["lsb"] for field in registers["BIST_STATUS"]["fields"] if field["name"] == "done")
+    steps = [
+        {"step": "TMS reset", "tck": tap["reset"]["tms_high_cycles"] + 1, "clk": 0,
+         "action": f"{tap['reset']['tms_high_cycles']} TCK edges with TMS high, one with TMS low to Run-Test/Idle"},
+        {"step": "core reset", "tck": 0, "clk": 3,
+         "action": "rst_n low for at least 3 clk cycles, then high; clk runs throughout"},
+        {"step": "select BIST_CTRL", "tck": ir_scan_cycles(tap), "clk": 0,
+         "action": f"IR scan of {codes['BIST_CTRL']} from Run-Test/Idle back to Run-Test/Idle"},
+        {"step": "start", "tck": dr_scan_cycles(ctrl), "clk": 0,
+         "action": f"DR scan of {ctrl} bits with run = 1 and select = 0 (every macro), or the macros' bits set"},
+        {"step": "wait", "tck": int(wait.group(2)), "clk": wait_clk,
+         "action": f"the march takes {run['clk_cycles']} clk cycles ({run['operations_per_word']} operations on each "
+                   f"of {run['words']} words); the request crosses to clk and the result back to TCK"},
+        {"step": "select BIST_STATUS", "tck": ir_scan_cycles(tap), "clk": 0,
+         "action": f"IR scan of {codes['BIST_STATUS']}"},
+        {"step": "read", "tck": dr_scan_cycles(status), "clk": 0,
+         "action": f"DR scan of {status} bits, repeated until done (bit {done_bit}) is set"},
+        {"step": "select BIST_CTRL", "tck": ir_scan_cycles(tap), "clk": 0,
+         "action": f"IR scan of {codes['BIST_CTRL']}"},
+        {"step": "release", "tck": dr_scan_cycles(ctrl) + int(fall.group(1)), "clk": 0,
+         "action": f"DR scan with run = 0; done falls within {fall.group(1)} TCK cycles and the macros return to "
+                   f"the datapath"},
+    ]
+    passing = 1 << done_bit
+    return {"march": run, "steps": steps,
+            "expected_status": {"pass": f"0x{passing:06X}",
+                                "rule": "busy 0, done 1, aborted 0, core_in_reset 0, fail flag k in bit k + 4 "
+                                        "set only for a failing macro k"},
+            "fail_flags": flags}
+
+
+def functional_outputs(top, library):
+    """Where each mission-mode output is driven from, which decides what it does during shift."""
+    sources = {}
+    for port, direction in top.ports.items():
+        if direction != "output" or port in ("scan_out",):
+            continue
+        for bit in top.bits(port):
+            source, _ = source_port(top, library, top.find(bit), False)
+            if source is None or "." not in source:
+                label = "constant" if source and source.startswith("const_") else "other"
+            else:
+                cell = source.split(".", 1)[0]
+                label = {"flop": "scan flop", "latch": "latch"}.get(kind(library, top.cells[cell][0]), "logic")
+            sources.setdefault(port, {}).setdefault(label, 0)
+            sources[port][label] += 1
+    return sources
+
+
+def chain_segments(chain):
+    """Runs of flops on one level and clock, with the lockup latch that closes each."""
+    segments = []
+    for position, name, clock, _, _ in chain["cells"]:
+        level = "sfc_lane" if name.startswith("u_lane") else "sfc_top"
+        if segments and segments[-1]["level"] == level and segments[-1]["clock"] == clock \
+                and segments[-1]["last"] == position - 1 and not any(
+                    latch["after_position"] == position - 1 for latch in chain["lockup_latches"]):
+            segments[-1]["last"] = position
+            continue
+        segments.append({"level": level, "clock": clock, "edge": "rising", "first": position, "last": position})
+    for segment in segments:
+        latch = next((latch for latch in chain["lockup_latches"] if latch["after_position"] == segment["last"]), None)
+        segment["lockup_after"] = None if latch is None else {"name": latch["name"], "clock": latch["clock"],
+                                                              "transparent": "clock low"}
+    return segments
+
+
 # output
 
 def write_json(path, note, body):
@@ -756,12 +987,28 @@ def write_json(path, note, body):
         handle.write('{"generated": ' + json.dumps(note) + ",\n" + text[2:] + "\n")
 
 
-def write_chain_json(path, note, chains, netlists):
+def shift_setup(sdc):
+    text = rtl_text(sdc)
+    periods = dict((port, float(period)) for period, port in
+                   re.findall(r"create_clock\s+-name\s+\w+\s+-period\s+([\d.]+)\s+\[get_ports\s+(\w+)\]", text))
+    if set(periods) != {"clk", "jtag_tck"} or len(set(periods.values())) != 1:
+        raise NetlistError(f"{sdc} does not give clk and jtag_tck one shift period")
+    enable = re.search(r"set_case_analysis\s+([01])\s+\[get_ports\s+scan_en\]", text)
+    if not enable:
+        raise NetlistError(f"{sdc} does not hold scan_en")
+    period_ns = periods["clk"] / 1000
+    return {"scan_en": int(enable.group(1)), "clocks": ["clk", "jtag_tck"], "period_ns": period_ns,
+            "frequency_mhz": round(1000 / period_ns, 3), "clocks_in_phase": True, "capture_edge": "rising",
+            "scan_out_in_mission": 0}
+
+
+def write_chain_json(path, note, chains, netlists, shift, outputs):
     lengths = [chain["length"] for chain in chains]
     lines = ['{"generated": ' + json.dumps(note) + ",",
              ' "design": "sfc_top",',
              ' "netlists": ' + json.dumps(netlists) + ",",
-             ' "shift": {"scan_en": 1, "clocks": ["clk", "jtag_tck"], "period_ns": 5.0, "clocks_in_phase": true},',
+             ' "shift": ' + json.dumps(shift) + ",",
+             ' "functional_outputs_in_shift": ' + json.dumps(outputs) + ",",
              f' "chain_count": {len(chains)},',
              f' "shortest": {min(lengths)},',
              f' "longest": {max(lengths)},',
@@ -778,22 +1025,42 @@ def write_chain_json(path, note, chains, netlists):
         handle.write("\n".join(lines) + "\n")
 
 
-def write_bench_files(directory, chains, tap):
-    """Expectations in forms that the gate-level benches read."""
+def read_description(chains_path, tap_path):
+    try:
+        with open(chains_path) as handle:
+            chains = json.load(handle)
+        with open(tap_path) as handle:
+            tap = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise NetlistError(f"cannot read the description: {error}")
+    return chains, tap
+
+
+def write_bench_files(directory, description, tap):
+    """Expectations in forms that the gate-level benches read, taken from the description files alone."""
     os.makedirs(directory, exist_ok=True)
+    chains = description["chains"]
+    fields = description["cell_fields"]
+    if len(chains) != CHAINS:
+        raise NetlistError(f"the description holds {len(chains)} chains, not {CHAINS}")
     with open(os.path.join(directory, "scan_expect.txt"), "w") as handle:
         for chain in chains:
             handle.write(f"{chain['chain']} {chain['length']} {int(chain['inverting'])}\n")
     with open(os.path.join(directory, "scan_cells.svh"), "w") as handle:
         handle.write("// generated by scripts/scan_description.py\n")
         for chain in chains:
-            for position, name, _, load_inversion, _ in chain["cells"]:
+            if len(chain["cells"]) != chain["length"]:
+                raise NetlistError(f"chain {chain['chain']} lists {len(chain['cells'])} cells for length "
+                                   f"{chain['length']}")
+            for entry in chain["cells"]:
+                cell = dict(zip(fields, entry))
+                name = cell["name"]
                 if name.startswith("u_lane"):
-                    lane, cell = name.split(".", 1)
-                    path = f"dut.{lane}.\\{cell} .QN"
+                    lane, inner = name.split(".", 1)
+                    path = f"dut.{lane}.\\{inner} .QN"
                 else:
                     path = f"dut.\\{name} .QN"
-                handle.write(f"check_cell({chain['chain']}, {position}, {load_inversion}, {path});\n")
+                handle.write(f"check_cell({chain['chain']}, {cell['position']}, {cell['load_inversion']}, {path});\n")
     registers = {register["name"]: register for register in tap["registers"]}
     codes = {entry["name"]: entry["code"] for entry in tap["instructions"]}
     with open(os.path.join(directory, "tap_registers.svh"), "w") as handle:
@@ -811,22 +1078,220 @@ def write_bench_files(directory, chains, tap):
                 label = f"{name}_{field['name'].upper()}"
                 handle.write(f"localparam int {label}_MSB = {field['msb']};\n")
                 handle.write(f"localparam int {label}_LSB = {field['lsb']};\n")
+        bist = tap["bist"]
+        wait = next(step for step in bist["steps"] if step["step"] == "wait")
+        handle.write(f"localparam int MACROS = {len(bist['fail_flags'])};\n")
+        handle.write(f"localparam int BIST_WAIT_CYCLES = {wait['clk']};\n")
+        handle.write(f"localparam int BIST_WAIT_TCK = {wait['tck']};\n")
+        handle.write(f"localparam logic [BIST_STATUS_LENGTH-1:0] BIST_STATUS_PASS = "
+                     f"{registers['BIST_STATUS']['length']}'h{bist['expected_status']['pass'][2:]};\n")
+
+
+def rst_table(header, rows):
+    columns = list(zip(*([header] + rows)))
+    widths = [max(len(str(value)) for value in column) for column in columns]
+    border = "  ".join("=" * width for width in widths)
+    lines = [border, "  ".join(str(value).ljust(width) for value, width in zip(header, widths)).rstrip(), border]
+    for row in rows:
+        lines.append("  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip())
+    lines.append(border)
+    return "\n".join(lines)
+
+
+def literal(text):
+    return f"``{text}``"
+
+
+def write_rst(path, description, tap, chains_name, tap_name):
+    shift = description["shift"]
+    chains = description["chains"]
+    netlists = description["netlists"]
+    registers = {register["name"]: register for register in tap["registers"]}
+    bist = tap["bist"]
+    out = []
+    out.append(f".. generated by scripts/scan_description.py (make gates-description) from "
+               f"{netlists['sfc_top']} and {netlists['sfc_lane']}")
+    out.append("")
+    out.append("Chain and TAP register description")
+    out.append("==================================")
+    out.append("")
+    out.append(f"``sfc_top`` has {description['chain_count']} scan chains and an IEEE 1149.1 TAP without TRST. "
+               f"This chapter and the two files beside it ({literal(chains_name)} and {literal(tap_name)}) are "
+               f"generated together. The chains are traced in the final netlists of both levels, and the TAP "
+               f"figures are read from *Sailing-SFC interface*, section Test access port, and checked against "
+               f"the TAP's RTL. The complete order of the cells of every chain is given in {literal(chains_name)} "
+               f"only, because it runs to {sum(chain['length'] for chain in chains)} entries.")
+    out.append("")
+    out.append("Shift")
+    out.append("-----")
+    out.append("")
+    out.append(f"The tester holds ``scan_en`` at {shift['scan_en']} and drives ``clk`` and ``jtag_tck`` in phase "
+               f"with a period of {shift['period_ns']:g} ns ({shift['frequency_mhz']:g} MHz). Every scan flop is "
+               f"an SDFH, which shifts on the rising edge of its clock and has an inverting output. A lockup "
+               f"latch is transparent while its clock is low and adds no shift cycle, so the shift length of a "
+               f"chain is its number of scan flops. ``scan_out`` is gated with ``scan_en`` and reads "
+               f"{shift['scan_out_in_mission']} in mission mode.")
+    out.append("")
+    out.append("No functional output is held during shift. Every output follows the cells that drive it, and "
+               "the shift constraints leave the functional outputs unstrobed, so the chip must ignore them "
+               "while ``scan_en`` is high. The drivers found in the netlist are:")
+    out.append("")
+    rows = []
+    for port, sources in sorted(description["functional_outputs_in_shift"].items()):
+        rows.append([literal(port), ", ".join(f"{count} from {label}" for label, count in sorted(sources.items()))])
+    out.append(rst_table(["output", "bits driven"], rows))
+    out.append("")
+    out.append("Chains")
+    out.append("------")
+    out.append("")
+    out.append(f"The chains are {description['shortest']} to {description['longest']} flops long. Chain ``k`` "
+               f"runs from ``scan_in[k]`` through the top, a lockup latch and segment ``k mod 4`` of lane "
+               f"``u_lane(k / 4)`` to ``scan_out[k]``.")
+    out.append("")
+    rows = []
+    for chain in chains:
+        latches = ", ".join(f"{latch['name']} ({latch['clock']}, after {latch['after_position']})"
+                            for latch in chain["lockup_latches"])
+        rows.append([chain["chain"], f"{chain['scan_in']} / {chain['scan_out']}", chain["length"],
+                     "inverting" if chain["inverting"] else "non-inverting",
+                     f"{chain['top_flops']} + {chain['lane_flops']} ({chain['lane']}.{chain['lane_segment']})",
+                     latches])
+    out.append(rst_table(["chain", "ports", "length", "polarity", "top + lane flops", "lockup latches"], rows))
+    out.append("")
+    out.append("Each chain is made of segments, runs of flops on one level and one clock, all shifting on the "
+               "rising edge. Positions count from 0 at ``scan_in``.")
+    out.append("")
+    rows = []
+    for chain in chains:
+        names = {entry[0]: entry[1] for entry in chain["cells"]}
+        for segment in chain["segments"]:
+            latch = segment["lockup_after"]
+            rows.append([chain["chain"], segment["level"], segment["clock"],
+                         f"{segment['first']} to {segment['last']}", literal(names[segment["first"]]),
+                         literal(names[segment["last"]]), literal(latch["name"]) if latch else ""])
+    out.append(rst_table(["chain", "level", "clock", "positions", "first cell", "last cell", "lockup latch after"],
+                         rows))
+    out.append("")
+    out.append(f"The bit applied to ``scan_in`` before shift edge ``n`` of a load of ``length`` edges ends in the "
+               f"flop at position ``length - n``. The flop captures that bit exclusive-or its ``load_inversion``, "
+               f"and ``scan_out`` shows the captured value exclusive-or its ``unload_inversion``. The fields of "
+               f"every cell entry in {literal(chains_name)} are {', '.join(description['cell_fields'])}.")
+    out.append("")
+    out.append("Test access port")
+    out.append("----------------")
+    out.append("")
+    ir = tap["instruction_register"]
+    out.append(f"The instruction register is {ir['length']} bits and captures ``{ir['capture']}``. "
+               f"{tap['reset']['tms_high_cycles']} rising edges of TCK with TMS high reach Test-Logic-Reset, "
+               f"which selects {tap['reset']['instruction']}. Every register shifts least significant bit first, "
+               f"and an unlisted code selects the {tap['other_codes']['register']} register.")
+    out.append("")
+    rows = [[entry["name"], literal(entry["code"]), entry["register"], entry["length"]]
+            for entry in tap["instructions"]]
+    out.append(rst_table(["instruction", "code", "register", "length"], rows))
+    out.append("")
+    for name in ("IDCODE", "BYPASS", "BIST_CTRL", "BIST_STATUS"):
+        register = registers[name]
+        out.append(name)
+        out.append("~" * len(name))
+        out.append("")
+        capture = register["capture"]
+        out.append(f"{register['length']} bits, {register['access']}, captures {capture}. "
+                   f"A TMS reset clears the register." if name == "BIST_CTRL" else
+                   f"{register['length']} bits, {register['access']}, captures {capture}.")
+        out.append("")
+        rows = []
+        for field in register["fields"]:
+            bits = f"{field['msb']}:{field['lsb']}" if field["msb"] != field["lsb"] else str(field["lsb"])
+            rows.append([bits, field["name"], field.get("value", field.get("reset", "")), field.get("meaning", "")])
+        out.append(rst_table(["bits", "field", "value after TMS reset" if name.startswith("BIST") else "value",
+                              "meaning"], rows))
+        out.append("")
+    out.append("BIST procedure")
+    out.append("--------------")
+    out.append("")
+    run = bist["march"]
+    out.append(f"The selected macros run {run['algorithm']} in parallel ({', '.join(run['elements'])}), "
+               f"{run['operations_per_word']} operations on each of {run['words']} words, which is "
+               f"{run['clk_cycles']} ``clk`` cycles. The TCK counts below are those of an IR or DR scan from "
+               f"Run-Test/Idle back to Run-Test/Idle.")
+    out.append("")
+    rows = [[number + 1, step["step"], step["tck"], step["clk"], step["action"]]
+            for number, step in enumerate(bist["steps"])]
+    out.append(rst_table(["step", "name", "TCK cycles", "clk cycles", "action"], rows))
+    out.append("")
+    out.append(f"A passing run reads BIST_STATUS {bist['expected_status']['pass']} ({bist['expected_status']['rule']}). "
+               f"The fail flags belong to the macros as follows.")
+    out.append("")
+    rows = [[flag["flag"], flag["flag"] + 4, literal(flag["instance"]), flag["macro"], flag["memory"]]
+            for flag in bist["fail_flags"]]
+    out.append(rst_table(["flag", "status bit", "instance", "macro", "memory"], rows))
+    out.append("")
+    out.append("Gate-level tests")
+    out.append("----------------")
+    out.append("")
+    out.append("The benches in ``tb/gates`` run on the same netlists with Icarus, the cell models of the kit and "
+               "the project's macro models. They take the chain order, the instruction codes, the field "
+               "positions, the BIST wait and the fail flags' macros from the two description files, through "
+               "expectation files that the generator writes from those files alone, so a wrong description fails "
+               "a run. The cell models are derived at run time by ``scripts/gates_models.py``, which adds the LVT "
+               "and SLVT names, drops the timing sections and gives every flop and latch output a delay of 10 ps "
+               "so that clock-tree buffers of zero delay cause no race.")
+    out.append("")
+    out.append(rst_table(["make target", "bench", "check"], [
+        ["``gates-description``", "none", "the tracing, the TAP figures against the RTL and the macro map"],
+        ["``gates-scan``", "``scan_shift_tb``", "alternating, walking-one, walking-zero and random bits through all "
+         "16 chains, each ``scan_out`` against its length and polarity, and every flop after the load against "
+         "its position and ``load_inversion``"],
+        ["``gates-bist``", "``bist_tb``", "IR capture, IDCODE and a March C- run on all 20 macros with no fail "
+         "flag, then a stuck read bit in ``u_lane2.u_ram1.u_macro``, whose flag must be the only one set"],
+        ["``gates-four-state``", "``four_state_tb``", "no unknown control output after both resets, through idle "
+         "cycles, an IDCODE read and a small tile"],
+        ["``gates-bad``", "all", "every bad input under ``tests/cases/gates`` fails with its named message, "
+         "among them a description with one chain's cells reversed, one with a wrong BIST_STATUS code and a "
+         "TAP RTL that differs from the manual"],
+    ]))
+    out.append("")
+    out.append("The netlists default to ``build/sfc_top/6_final.v`` and ``build/sfc_lane/6_final.v`` and are set "
+               "with ``GATES_TOP`` and ``GATES_LANE``. Results and logs are written to ``build/gates``.")
+    out.append("")
+    with open(path, "w") as handle:
+        handle.write("\n".join(out))
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top", required=True, help="final netlist of sfc_top")
-    parser.add_argument("--lane", required=True, help="final netlist of sfc_lane")
+    parser.add_argument("--top", help="final netlist of sfc_top")
+    parser.add_argument("--lane", help="final netlist of sfc_lane")
     parser.add_argument("--manual", default="doc/interface.rst")
+    parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--shift-sdc", default="constraints/sfc_top_shift.sdc")
     parser.add_argument("--models", nargs="*", default=["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv"])
     parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms/asap7/verilog/stdcell"))
-    parser.add_argument("--chains-out", required=True)
-    parser.add_argument("--tap-out", required=True)
+    parser.add_argument("--chains-out", required=True, help="chain description, written or, with --bench-only, read")
+    parser.add_argument("--tap-out", required=True, help="TAP description, written or, with --bench-only, read")
+    parser.add_argument("--rst-out", help="the chapter of the description")
     parser.add_argument("--bench-dir", help="folder for the benches' expectation files")
+    parser.add_argument("--bench-only", action="store_true",
+                        help="write the benches' files from an existing description and trace nothing")
     parser.add_argument("--intended", nargs="*", default=[], metavar="LEVEL=FILE",
                         help="the flow's stitching lists, compared with the trace and reported")
     args = parser.parse_args()
+
+    if args.bench_only:
+        try:
+            if not args.bench_dir:
+                raise NetlistError("--bench-only needs --bench-dir")
+            description, tap = read_description(args.chains_out, args.tap_out)
+            write_bench_files(args.bench_dir, description, tap)
+        except (NetlistError, KeyError, TypeError, StopIteration) as error:
+            print(f"ERROR the description cannot be turned into bench files: {error!r}")
+            return 1
+        print(f"PASS bench files in {args.bench_dir} from {args.chains_out} and {args.tap_out}")
+        return 0
+    if not args.top or not args.lane:
+        parser.error("--top and --lane are needed unless --bench-only is given")
 
     try:
         library = Library(args.kit, args.models)
@@ -842,14 +1307,25 @@ def main():
                 raise NetlistError(f"the top netlist has no input {port}")
         chains, errors = describe(top, lane, library)
         tap = tap_description(args.manual)
+        errors += check_tap_rtl(tap, args.rtl)
+        tap["bist"] = bist_procedure(tap, macro_map(args.rtl, top, lane), march(args.rtl), args.manual)
+        # every BIST field is a flop that the TMS reset clears, except the synchronized core reset
+        for register in tap["registers"]:
+            if register["name"].startswith("BIST"):
+                for field in register["fields"]:
+                    field["reset"] = "follows rst_n" if field["name"] == "core_in_reset" else 0
+        shift = shift_setup(args.shift_sdc)
+        outputs = functional_outputs(top, library)
     except NetlistError as error:
         print(f"ERROR {error}")
         return 1
 
     for chain in chains:
+        chain["segments"] = chain_segments(chain)
         print(f"chain {chain['chain']:2d}: {chain['length']} flops ({chain['top_flops']} top, "
               f"{chain['lane_flops']} in {chain['lane']} segment {chain['lane_segment']}), "
-              f"{len(chain['lockup_latches'])} lockup latches, {'inverting' if chain['inverting'] else 'non-inverting'}")
+              f"{len(chain['lockup_latches'])} lockup latches, {len(chain['segments'])} segments, "
+              f"{'inverting' if chain['inverting'] else 'non-inverting'}")
     for item in args.intended:
         level, _, path = item.partition("=")
         if not os.path.exists(path):
@@ -865,18 +1341,27 @@ def main():
             print(f"ERROR {error}")
         return 1
 
-    note = (f"by scripts/scan_description.py from {args.top}, {args.lane} and "
+    note = (f"by scripts/scan_description.py from {args.top}, {args.lane}, the TAP and BIST RTL and "
             f"the Test access port section of Sailing-SFC interface")
     netlists = {"sfc_top": args.top, "sfc_lane": args.lane}
     for path in (args.chains_out, args.tap_out):
         os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
-    write_chain_json(args.chains_out, note, chains, netlists)
+    write_chain_json(args.chains_out, note, chains, netlists, shift, outputs)
     write_json(args.tap_out, note, tap)
-    if args.bench_dir:
-        write_bench_files(args.bench_dir, chains, tap)
+    try:
+        description, tap = read_description(args.chains_out, args.tap_out)
+        if args.rst_out:
+            write_rst(args.rst_out, description, tap, os.path.basename(args.chains_out),
+                      os.path.basename(args.tap_out))
+        if args.bench_dir:
+            write_bench_files(args.bench_dir, description, tap)
+    except NetlistError as error:
+        print(f"ERROR {error}")
+        return 1
     lengths = [chain["length"] for chain in chains]
     print(f"PASS 16 chains, {sum(lengths)} scan flops, lengths {min(lengths)} to {max(lengths)} "
-          f"({100 * (max(lengths) - min(lengths)) / min(lengths):.2f}%): {args.chains_out}, {args.tap_out}")
+          f"({100 * (max(lengths) - min(lengths)) / min(lengths):.2f}%), TAP checked against the RTL: "
+          f"{args.chains_out}, {args.tap_out}")
     return 0
 
 

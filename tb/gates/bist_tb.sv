@@ -4,8 +4,6 @@ module bist_tb;
 
 `include "tap_registers.svh"
 
-  localparam int MACROS = 20;
-  localparam int BIST_WAIT_CYCLES = 2700;
   localparam int STATUS_POLLS = 20;
 
   logic clk = 1'b0;
@@ -125,7 +123,7 @@ module bist_tb;
     started = $realtime;
     write_control(1'b1, select);
     run_active = 1;
-    #(BIST_WAIT_CYCLES * 1.0 + 4 * 2 * TCK_HALF);
+    #(BIST_WAIT_CYCLES * 1.0 + BIST_WAIT_TCK * 2 * TCK_HALF);
     polls = 0;
     do begin
       read_status(status);
