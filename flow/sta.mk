@@ -13,17 +13,33 @@ sta_env := LANE_NETLIST=$(STA_LANE_NETLIST) LANE_SPEF=$(STA_LANE_SPEF) \
   TOP_NETLIST=$(STA_TOP_NETLIST) TOP_SPEF=$(STA_TOP_SPEF)
 
 # flat timing of the top, one mode and corner a session
-# Every session runs, and the target fails afterwards if one of them failed.
+# Each mode and corner is first timed with the lanes as their Liberty views, as in the top's own
+# sign-off, and that session writes the port reference registers that the flat session then takes.
+# The four modes and corners run side by side. Every session runs, and the target fails afterwards
+# if one of them failed.
+STA_LANE_VIEWS ?= $(VIEWS)
+
 .PHONY: sta-flat
 sta-flat:
 	@mkdir -p $(STA)/flat
-	@status=0; for mode in func shift; do for corner in SS FF; do \
+	@for mode in func shift; do for corner in SS FF; do \
 	  name=sfc_top_$${mode}_$$(echo $$corner | tr A-Z a-z); \
-	  $(sta_env) MODE=$$mode CORNER=$$corner OUT=$(STA)/flat \
-	    $(STA_RUN) scripts/flat_timing.tcl > $(STA)/flat/$$name.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL) ' $(STA)/flat/$$name.log || { echo "FAIL $$name: no verdict, see $(STA)/flat/$$name.log"; status=1; }; \
-	done; done; \
-	cat $(STA)/flat/sfc_top_*.txt 2>/dev/null; exit $$status
+	  rm -f $(STA)/flat/$${name}_reference.pins $(STA)/flat/$${name}_views_lanes.tsv $(STA)/flat/$${name}.status; \
+	  ( status=0; for session in views flat; do \
+	      if [ $$session = views ]; then \
+	        stem=$${name}_views; view=$(STA_LANE_VIEWS)/sfc_lane_$$(echo $$corner | tr A-Z a-z).lib; \
+	      else \
+	        stem=$$name; view=; \
+	      fi; \
+	      $(sta_env) LANE_VIEW=$$view MODE=$$mode CORNER=$$corner OUT=$(STA)/flat \
+	        $(STA_RUN) scripts/flat_timing.tcl > $(STA)/flat/$$stem.log 2>&1 || status=1; \
+	      grep -E '^(PASS|FAIL) ' $(STA)/flat/$$stem.log || { echo "FAIL $$stem: no verdict, see $(STA)/flat/$$stem.log"; status=1; }; \
+	    done; echo $$status > $(STA)/flat/$$name.status ) & \
+	done; done; wait; \
+	cat $(STA)/flat/sfc_top_*.txt 2>/dev/null; \
+	for mode in func shift; do for corner in ss ff; do \
+	  [ "$$(cat $(STA)/flat/sfc_top_$${mode}_$$corner.status 2>/dev/null)" = 0 ] || exit 1; \
+	done; done
 
 # clock trees of both levels at every corner
 .PHONY: sta-clocks

@@ -30,9 +30,9 @@ proc check {name body} {
 # targets of the specification
 set targets [dict create \
   sfc_lane [dict create utilization {54.0 1.0} top_layer M6 chains 4 chain_spread 2.0 stitch 25.0 facing_margin 2.0 \
-    spares 0.8] \
+    spares 0.8 spare_reach 100.0] \
   sfc_top [dict create top_layer M7 chains 16 chain_spread 2.0 keepout {40.0 0.55 0.50} channel 12.0 bridge_layers {M8 M9} \
-    aspect {1.55 1.65} facing_margin 2.0 spares 0.8]]
+    aspect {1.55 1.65} facing_margin 2.0 spares 0.8 spare_reach 100.0]]
 if {![dict exists $targets $level]} {
   result 0 setup "no targets for level $level"
   finish
@@ -453,30 +453,48 @@ check "pin sides" {
 }
 
 # spare cells
-# About 1% of the placed cells in tied clusters, with clusters in every quarter of the core.
+# About 1% of the placed cells in tied clusters, spread so that every placed cell has a cluster within
+# 100 um, a wire that a metal-only fix can still take without a repeater at this clock.
 check "spare cells" {
   set spares 0
   set untied {}
-  set cells 0
-  set quarters {}
-  lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+  set cells {}
+  set clusters {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
-    incr cells
-    if {![string match spare_* [$inst getName]] || [string match TIELO* [$master getName]]} continue
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set center [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    if {![string match spare_* [$inst getName]]} {
+      lappend cells $center
+      continue
+    }
+    if {[string match TIELO* [$master getName]]} {
+      lappend clusters $center
+      continue
+    }
     incr spares
     if {![tied_spare $inst]} {
       lappend untied [$inst getName]
     }
-    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-    dict set quarters [expr {$x0 + $x1 > $core_x0 + $core_x1}],[expr {$y0 + $y1 > $core_y0 + $core_y1}] 1
   }
-  set share [expr {$cells ? 100.0 * $spares / $cells : 0.0}]
+  set farthest 0.0
+  foreach cell $cells {
+    lassign $cell x y
+    set nearest 1e9
+    foreach cluster $clusters {
+      lassign $cluster cx cy
+      set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+  }
+  set total [expr {[llength $cells] + $spares}]
+  set share [expr {$total ? 100.0 * $spares / $total : 0.0}]
   set least [dict get $target spares]
-  result [expr {$share >= $least && [llength $untied] == 0 && [dict size $quarters] == 4}] "spare cells" \
-    [format "%d spare cells, %.2f%% of %d (at least %.1f%%), %d with an untied input %s, in %d quarters of the core" \
-    $spares $share $cells $least [llength $untied] [lrange $untied 0 2] [dict size $quarters]]
+  set reach [dict get $target spare_reach]
+  result [expr {$share >= $least && [llength $untied] == 0 && [llength $clusters] > 0 && $farthest <= $reach}] "spare cells" \
+    [format "%d spare cells in %d clusters, %.2f%% of %d (at least %.1f%%), %d with an untied input %s, every cell within %.1f um of a cluster (at most %.0f)" \
+    $spares [llength $clusters] $share $total $least [llength $untied] [lrange $untied 0 2] $farthest $reach]
 }
 
 # lane pins and the top's M5 straps

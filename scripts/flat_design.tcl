@@ -28,11 +28,17 @@ set lane_netlist [setting LANE_NETLIST build/sfc_lane/6_final.v]
 set lane_spef [setting LANE_SPEF build/sfc_lane/6_final.spef]
 set top_netlist [setting TOP_NETLIST build/sfc_top/6_final.v]
 set top_spef [setting TOP_SPEF build/sfc_top/6_final.spef]
+set lane_view [setting LANE_VIEW ""]
 set inputs [list $lane_netlist $lane_spef]
+if {$lane_view ne ""} {
+  set inputs [list $lane_view]
+}
 if {$level eq "sfc_top"} {
   lappend inputs $top_netlist $top_spef
 } elseif {$level ne "sfc_lane"} {
   stop "LEVEL is $level, not sfc_lane or sfc_top"
+} elseif {$lane_view ne ""} {
+  stop "LANE_VIEW is for the top only"
 }
 foreach file $inputs {
   if {![file isfile $file] || [file size $file] == 0} {
@@ -53,10 +59,16 @@ foreach vt {RVT LVT SLVT} {
 foreach macro {fakeram_256x64 fakeram7_256x32} {
   read_liberty $nldm/$macro.lib
 }
+if {$lane_view ne ""} {
+  read_liberty $lane_view
+}
 
 # netlists
-# The lane's netlist stands in for every lane instance, so that the top is timed flat.
-read_verilog $lane_netlist
+# The lane's netlist stands in for every lane instance, so that the top is timed flat. With LANE_VIEW
+# the lanes stay cells of their Liberty view, as in the top's own sign-off.
+if {$lane_view eq ""} {
+  read_verilog $lane_netlist
+}
 if {$level eq "sfc_top"} {
   read_verilog $top_netlist
 }
@@ -66,8 +78,14 @@ if {![link_design $level]} {
 if {$level eq "sfc_top"} {
   foreach lane $lanes {
     set cell [get_cells -quiet $lane]
-    if {[llength $cell] != 1 || [get_property $cell ref_name] ne "sfc_lane" || ![llength [get_cells -quiet $lane/*]]} {
-      stop "the top has no lane instance $lane with the lane's netlist in it"
+    if {[llength $cell] != 1 || [get_property $cell ref_name] ne "sfc_lane"} {
+      stop "the top has no lane instance $lane"
+    }
+    if {$lane_view eq "" && ![llength [get_cells -quiet $lane/*]]} {
+      stop "the lane instance $lane has no netlist in it"
+    }
+    if {$lane_view ne "" && ![llength [get_lib_cells -quiet */[get_property $cell ref_name]]]} {
+      stop "the lane instance $lane is not a cell of $lane_view"
     }
   }
 }
@@ -90,8 +108,10 @@ if {[llength $unknown]} {
 # parasitics
 if {$level eq "sfc_top"} {
   read_spef $top_spef
-  foreach lane $lanes {
-    read_spef -path $lane $lane_spef
+  if {$lane_view eq ""} {
+    foreach lane $lanes {
+      read_spef -path $lane $lane_spef
+    }
   }
 } else {
   read_spef $lane_spef

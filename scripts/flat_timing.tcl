@@ -4,6 +4,8 @@ if {$mode ni {func shift}} {
   stop "MODE is $mode, not func or shift"
 }
 set name ${level}_${mode}_[string tolower $corner]
+set session [expr {$lane_view eq "" ? "flat" : "views"}]
+set stem [expr {$session eq "flat" ? $name : "${name}_views"}]
 set cut {}
 set out [setting OUT build/sta/flat]
 file mkdir $out
@@ -44,9 +46,67 @@ proc record_false_path {command operation} {
     }
   }
 }
+
+# port reference
+# The flat session takes the registers that the top's own timing, with the lanes as views, chose for the
+# port delays. Measured here, the mean clock arrival would take in the lanes' registers as well.
+set reference [setting REFERENCE $out/${name}_reference.pins]
+if {$level eq "sfc_top" && $session eq "flat"} {
+  if {![file isfile $reference]} {
+    stop "$reference is missing, so the port delays have no reference register"
+  }
+  set clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [get_full_name $pin] 1
+  }
+  set file [open $reference]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+  set ::port_reference_pins {}
+  foreach line $lines {
+    if {[llength $line] != 2} {
+      stop "$reference: line '$line' is not a clock and a pin"
+    }
+    lassign $line clock pin_name
+    if {[llength [get_pins -quiet $pin_name]] != 1} {
+      stop "$reference names $pin_name for $clock, which the flat design lacks"
+    }
+    if {![dict exists $clock_pins $pin_name]} {
+      stop "$reference names $pin_name for $clock, which is no register clock pin"
+    }
+    dict set ::port_reference_pins $clock $pin_name
+  }
+  foreach clock {clk tck} {
+    if {![dict exists $::port_reference_pins $clock]} {
+      stop "$reference names no register for $clock"
+    }
+  }
+  puts "port reference from $reference: $::port_reference_pins"
+}
+
 trace add execution set_false_path enter record_false_path
 read_constraints $mode
 trace remove execution set_false_path enter record_false_path
+
+# registers that at_mean_arrival chose
+set chosen {}
+foreach key [array names ::clock_arrival::chosen] {
+  regexp {^([^,]+),(.*)$} $key -> clock pin_name
+  dict lappend chosen $clock $pin_name
+}
+if {$level eq "sfc_top" && $session eq "views"} {
+  set lines {}
+  foreach clock {clk tck} {
+    if {![dict exists $chosen $clock] || [llength [dict get $chosen $clock]] != 1} {
+      stop "the constraints chose [expr {[dict exists $chosen $clock] ? [llength [dict get $chosen $clock]] : 0}] reference registers for $clock, not one"
+    }
+    lappend lines [list $clock [lindex [dict get $chosen $clock] 0]]
+  }
+  set file [open $reference w]
+  puts $file [join $lines "\n"]
+  close $file
+  puts "port reference written to $reference: [join $lines {, }]"
+}
 
 # constraint checks
 set checks [capture { check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops }]
@@ -119,6 +179,99 @@ foreach pin_name $unconstrained {
   lappend open $pin_name
 }
 
+# lane boundary
+# A lane port's slack is that of the worst path through it. With the views that is the Liberty pin, and
+# flat it is the leaf pins on the port's net inside the lane (the loads of an input, the driver of an output).
+# The paths are searched, because the pins' slack_min property of this OpenSTA disagrees with
+# report_checks -through at the lanes' clock-to-output pins.
+proc through_slack {pins check} {
+  set worst ""
+  if {![llength $pins]} {
+    return $worst
+  }
+  foreach path_end [find_timing_paths -through $pins -path_delay $check -group_path_count 1 -endpoint_path_count 1] {
+    set value [get_property $path_end slack]
+    if {![string is double -strict $value] || abs($value) > 1e9} continue
+    if {$worst eq "" || $value < $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+set boundary {}
+if {$level eq "sfc_top"} {
+  foreach lane $lanes {
+    foreach pin [get_pins $lane/*] {
+      set port [file tail [get_full_name $pin]]
+      set direction [get_property $pin direction]
+      if {$session eq "views"} {
+        set leaves $pin
+      } else {
+        set net [get_nets -quiet $lane/$port]
+        set leaves {}
+        if {[llength $net]} {
+          set leaves [get_pins -quiet -of_objects $net -filter "direction == [expr {$direction eq "input" ? "input" : "output"}]"]
+        }
+      }
+      lappend boundary [list $lane $port $direction [through_slack $leaves max] [through_slack $leaves min] [llength $leaves]]
+    }
+  }
+  set file [open $out/${stem}_lanes.tsv w]
+  foreach row $boundary {
+    puts $file [join $row \t]
+  }
+  close $file
+}
+
+# lane views against the lanes' netlists
+# The difference is flat minus views, so a positive figure is slack that the view gives away.
+proc difference {views flat} {
+  if {$views eq "" || $flat eq ""} {
+    return ""
+  }
+  expr {$flat - $views}
+}
+
+proc figure {value} {
+  if {$value eq ""} {
+    return -
+  }
+  format %.2f $value
+}
+
+set views_table [setting LANE_TABLE $out/${name}_views_lanes.tsv]
+set compared {}
+if {$level eq "sfc_top" && $session eq "flat"} {
+  if {![file isfile $views_table]} {
+    stop "$views_table is missing, so the lane boundary has nothing to compare with"
+  }
+  set views {}
+  set file [open $views_table]
+  foreach line [split [string trim [read $file]] "\n"] {
+    lassign [split $line \t] lane port direction setup hold
+    dict set views $lane/$port [list $direction $setup $hold]
+  }
+  close $file
+  foreach row $boundary {
+    lassign $row lane port direction setup hold
+    if {![dict exists $views $lane/$port]} {
+      stop "$views_table has no row for $lane/$port"
+    }
+    lassign [dict get $views $lane/$port] views_direction views_setup views_hold
+    lappend compared [list $lane $port $direction $views_setup $setup [difference $views_setup $setup] \
+      $views_hold $hold [difference $views_hold $hold]]
+  }
+  set file [open $out/${name}_lanes.rpt w]
+  puts $file [format "%-8s %-14s %-6s %10s %10s %9s %10s %10s %9s" lane port dir "setup view" "flat" "diff" "hold view" "flat" "diff"]
+  foreach row $compared {
+    lassign $row lane port direction views_setup setup setup_difference views_hold hold hold_difference
+    puts $file [format "%-8s %-14s %-6s %10s %10s %9s %10s %10s %9s" $lane $port $direction \
+      [figure $views_setup] [figure $setup] [figure $setup_difference] [figure $views_hold] [figure $hold] [figure $hold_difference]]
+  }
+  close $file
+}
+
 # slack
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -126,13 +279,66 @@ set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set setup_failing [sta::endpoint_violation_count max]
 set hold_failing [sta::endpoint_violation_count min]
 
-set report $out/$name.rpt
+set report $out/$stem.rpt
 file delete $report
 report_checks -path_delay max -group_path_count 20 -format end >> $report
 report_checks -path_delay min -group_path_count 20 -format end >> $report
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $report
+
+# failing endpoints
+# Each endpoint's kind of start and end (a port, or a cell pin in the top or in a lane, with bus bits and
+# instance names folded) groups the endpoints by cause.
+proc pin_kind {pin} {
+  set name [get_full_name $pin]
+  if {[llength [get_ports -quiet $name]]} {
+    return "port [regsub -all {\[[0-9]+\]} $name {[*]}]"
+  }
+  set cell [get_cells -quiet [file dirname $name]]
+  set place [expr {[regexp {^u_lane[0-9]+/} $name] ? "lane" : "top"}]
+  return "$place [get_property $cell ref_name]/[file tail $name]"
+}
+
+set failing {}
+foreach check {max min} {
+  set worst {}
+  foreach path_end [find_timing_paths -path_delay $check -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set slack [get_property $path_end slack]
+    if {$slack >= 0} continue
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    if {[dict exists $worst $endpoint] && [lindex [dict get $worst $endpoint] 0] <= $slack} continue
+    set start [get_property $path_end startpoint]
+    set end [get_property $path_end endpoint]
+    dict set worst $endpoint [list $slack [get_full_name $start] "[pin_kind $start] -> [pin_kind $end]"]
+  }
+  dict for {endpoint row} $worst {
+    lassign $row slack start kind
+    lappend failing [list [expr {$check eq "max" ? "setup" : "hold"}] $slack $endpoint $start $kind]
+  }
+}
+set failing [lsort -real -index 1 $failing]
+set causes {}
+foreach row $failing {
+  lassign $row check slack endpoint start kind
+  set key [list $check $kind]
+  if {![dict exists $causes $key]} {
+    dict set causes $key [list 0 $slack $endpoint $start]
+  }
+  dict set causes $key [lreplace [dict get $causes $key] 0 0 [expr {[lindex [dict get $causes $key] 0] + 1}]]
+}
+
 set file [open $report a]
+puts $file "\nfailing endpoints: [llength $failing]"
+foreach row $failing {
+  lassign $row check slack endpoint start kind
+  puts $file [format "  %-5s %9.2f ps  %s  from %s" $check $slack $endpoint $start]
+}
+puts $file "failing endpoints by start and end: [dict size $causes]"
+dict for {key group} $causes {
+  lassign $key check kind
+  lassign $group count slack endpoint start
+  puts $file [format "  %-5s %4d endpoints, worst %9.2f ps  %s (worst %s from %s)" $check $count $slack $kind $endpoint $start]
+}
 puts $file "\nunconstrained endpoints left open by the constraints: [llength $open]"
 foreach pin_name [lrange $open 0 199] {
   puts $file "  $pin_name"
@@ -143,14 +349,31 @@ foreach pin_name [lrange $unclocked 0 199] {
 }
 close $file
 
-set summary [format "%-8s %-6s %-3s setup %9.2f ps (%d failing, TNS %.1f ps)  hold %9.2f ps (%d failing)  unconstrained %d (%d under false paths, %d cut SE pins)" \
-  $level $mode $corner $setup $setup_failing $tns $hold $hold_failing [llength $open] $excused [dict size $cut]]
-set file [open $out/$name.txt w]
-puts $file $summary
+set summary [format "%-8s %-5s %-6s %-3s setup %9.2f ps (%d failing, TNS %.1f ps)  hold %9.2f ps (%d failing)  unconstrained %d (%d under false paths, %d cut SE pins)" \
+  $level $session $mode $corner $setup $setup_failing $tns $hold $hold_failing [llength $open] $excused [dict size $cut]]
+set lines [list $summary]
+dict for {key group} $causes {
+  lassign $key check kind
+  lassign $group count slack endpoint start
+  lappend lines [format "  %-5s %4d failing, worst %9.2f ps, %s" $check $count $slack $kind]
+}
+foreach {column check} {5 setup 8 hold} {
+  set rows [lsearch -all -inline -regexp -index $column $compared {.}]
+  if {![llength $rows]} continue
+  set largest [lindex [lsort -decreasing -command {apply {{a b} {expr {abs($a) < abs($b) ? -1 : abs($a) > abs($b)}}}} -index $column $rows] 0]
+  lappend lines [format "  lane boundary %-5s largest difference %8.2f ps at %s/%s (%s), view %s ps, flat %s ps" $check \
+    [lindex $largest $column] [lindex $largest 0] [lindex $largest 1] [lindex $largest 2] \
+    [figure [lindex $largest [expr {$column - 2}]]] [figure [lindex $largest [expr {$column - 1}]]]]
+}
+set file [open $out/$stem.txt w]
+puts $file [join $lines "\n"]
 close $file
-puts $summary
+puts [join $lines "\n"]
 
 set failures {}
+if {$level eq "sfc_top" && $session eq "flat" && [dict size $chosen]} {
+  lappend failures "the constraints chose their own port reference ([dict keys $chosen]) instead of the one in $reference"
+}
 if {abs($setup) > 1e9 || abs($hold) > 1e9} {
   lappend failures "no path is timed"
 }
@@ -167,6 +390,6 @@ if {[llength $unclocked]} {
   lappend failures "[llength $unclocked] register clock pins see no clock, for example [lrange $unclocked 0 2]"
 }
 if {[llength $failures]} {
-  stop "$name: [join $failures {; }] (paths in $report)"
+  stop "$stem: [join $failures {; }] (paths in $report)"
 }
-puts "PASS $name"
+puts "PASS $stem"

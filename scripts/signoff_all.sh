@@ -44,7 +44,7 @@ timing() {
     step sta_bad make sta-bad
 }
 
-step build_lane make lane-gds lane-views
+step build_lane make lane-gds lane-views handoff-lane
 {
     step signoff_lane verdict sfc_lane 4
     step floorplan_lane make check-final-lane

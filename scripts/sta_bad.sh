@@ -37,6 +37,10 @@ run_case flat_no_parasitics "loaded drivers have no parasitics" \
     CORNER=FF LEVEL=sfc_lane MODE=func LANE_SPEF=$cases/empty.spef $sta_run scripts/flat_timing.tcl
 run_case flat_missing_spef "missing-file.spef is missing" \
     CORNER=FF LEVEL=sfc_lane MODE=func LANE_SPEF=$cases/missing-file.spef $sta_run scripts/flat_timing.tcl
+run_case flat_missing_reference "missing-reference.pins is missing, so the port delays have no reference register" \
+    CORNER=FF MODE=func REFERENCE=$cases/missing-reference.pins $sta_run scripts/flat_timing.tcl
+run_case flat_reference_pin "names u_decoder.coord_word\[999\].* which the flat design lacks" \
+    CORNER=FF MODE=func REFERENCE=$cases/missing_reference_pin.pins $sta_run scripts/flat_timing.tcl
 run_case clock_stopped "clk reaches no register" \
     CORNER=TT LEVEL=sfc_lane SDC=$cases/stopped_clock.sdc $sta_run scripts/clock_tree.tcl
 run_case vt_slvt "SLVT is [0-9.]+% of the cells, above 25%" \

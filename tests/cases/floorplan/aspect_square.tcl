@@ -1,3 +1,5 @@
 # fails: aspect ratio
 set die [$block getDieArea]
-$block setDieArea [odb::Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + [$die dx]}]]
+set square [odb::Rect]
+$square init [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + [$die dx]}]
+$block setDieArea $square
