@@ -30,7 +30,7 @@ lane_5_1_grt_inputs := $(LANE)/4_cts.odb $(lane_common) flow/lib/route.tcl flow/
 $(LANE)/5_2_route.stamp: $(LANE)/5_1_grt.odb
 lane_5_2_route_inputs := $(LANE)/5_1_grt.odb $(lane_common) flow/lib/detail_route.tcl
 $(LANE)/5_3_eco.stamp: $(LANE)/5_2_route.odb
-lane_5_3_eco_inputs := $(LANE)/5_2_route.odb $(lane_common) flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/trim_straps.tcl
+lane_5_3_eco_inputs := $(LANE)/5_2_route.odb $(lane_common) flow/lib/extract.tcl flow/lib/eco.tcl
 $(LANE)/6_final.stamp: $(LANE)/5_3_eco.odb
 lane_6_final_inputs := $(LANE)/5_3_eco.odb $(lane_common) flow/lib/finish.tcl
 

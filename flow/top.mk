@@ -59,7 +59,7 @@ top_5_1_grt_inputs := $(TOP)/4_cts.odb $(top_common) flow/lib/route.tcl flow/lib
 $(TOP)/5_2_route.stamp: $(TOP)/5_1_grt.odb
 top_5_2_route_inputs := $(TOP)/5_1_grt.odb $(top_common) flow/lib/detail_route.tcl
 $(TOP)/5_3_eco.stamp: $(TOP)/5_2_route.odb
-top_5_3_eco_inputs := $(TOP)/5_2_route.odb $(top_common) flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/trim_straps.tcl
+top_5_3_eco_inputs := $(TOP)/5_2_route.odb $(top_common) flow/lib/extract.tcl flow/lib/eco.tcl
 $(TOP)/6_final.stamp: $(TOP)/5_3_eco.odb
 top_6_final_inputs := $(TOP)/5_3_eco.odb $(top_common) flow/lib/finish.tcl
 

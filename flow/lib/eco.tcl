@@ -110,8 +110,5 @@ utl::info FLW 81 "$swaps swaps; before: [string trim $before], [string trim $bef
 if {[sta::worst_slack_cmd min] < 0} {
   utl::error FLW 82 "hold fails after the flavor swaps"
 }
-# strap ends beside the pins of hardened blocks
-source [file dirname [info script]]/trim_straps.tcl
-trim_strap_ends $block M5 0.5
 
 write_db $build/5_3_eco.odb
