@@ -33,6 +33,9 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $cts_buffers -sink_
   -repair_clock_nets {*}[expr {[info exists cts_arguments] ? $cts_arguments : {}}]
 
 # macros onto the nearest leaf of their own clock
+# Each macro takes a leaf of its own, since two macros on one leaf stretched its net across a channel
+# and broke the clock slew limit at the leaf's flops.
+set taken_leaves {}
 foreach {iterm root} $macro_clocks {
   set location [iterm_center $iterm]
   set best {}
@@ -41,7 +44,7 @@ foreach {iterm root} $macro_clocks {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    if {[buffered_from $net] ne $root} continue
+    if {[buffered_from $net] ne $root || [dict exists $taken_leaves [$net getName]]} continue
     set leaf 0
     foreach load [$net getITerms] {
       if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
@@ -60,8 +63,12 @@ foreach {iterm root} $macro_clocks {
     utl::error FLW 70 "no clock leaf for [[$iterm getInst] getName]"
   }
   $iterm connect $best
+  dict set taken_leaves [$best getName] 1
   utl::info FLW 71 [format "%s clock from %s, %.1f um away" [[$iterm getInst] getName] [$best getName] $best_distance]
 }
+
+# The macro wires join the leaves after the tree was built, so long leaf nets get repeaters.
+repair_clock_nets
 
 # constraints after the tree
 # The SDC is read again, so that port budgets count from the mean clock arrival at the registers.
