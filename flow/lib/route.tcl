@@ -8,8 +8,9 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # global routing
-# Every layer keeps a quarter of its tracks for the detailed router, as the platform sets.
-set_global_routing_layer_adjustment M2-$max_route_layer 0.25
+# Every layer keeps a quarter of its tracks for the detailed router, as the platform sets, unless the
+# level's settings give its own share.
+set_global_routing_layer_adjustment M2-$max_route_layer [expr {[info exists route_adjustment] ? $route_adjustment : 0.25}]
 pin_access
 global_route -congestion_report_file $build/5_1_congestion.rpt -verbose
 
