@@ -9,7 +9,10 @@ set_propagated_clock [all_clocks]
 
 # global routing
 # Every layer keeps a quarter of its tracks for the detailed router, as the platform sets, unless the
-# level's settings give its own share.
+# level's route settings give its own share.
+if {[file exists $block_dir/route.tcl]} {
+  source $block_dir/route.tcl
+}
 set_global_routing_layer_adjustment M2-$max_route_layer [expr {[info exists route_adjustment] ? $route_adjustment : 0.25}]
 pin_access
 global_route -congestion_report_file $build/5_1_congestion.rpt -verbose
