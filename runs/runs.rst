@@ -21,13 +21,18 @@ lane, second route         sfc_lane    sign-off PASS      +14.0     0         +5
 top, routed                sfc_top     sign-off FAIL      +133.7    0         -16.3 shift 0         6      57,176 (83%, lanes in)
 lane, rebuilt (make)       sfc_lane    sign-off PASS      +14.9     0         +10.4       0         0      6,568 (57%)
 top, rebuilt (make)        sfc_top     sign-off PASS      +17.6     0         +3.9        0         0      57,055 (83%, lanes in)
+lane, new outline          sfc_lane    sign-off PASS      +19.3     0         +13.5       0         0      6,556 (53.7%)
+top, new outline           sfc_top     global route FAIL  -3.3      -43       +10.2       51        n/a    see closure record
+top, 15% held back         sfc_top     global route       n/a       n/a       n/a         0         n/a    see closure record
 =========================  ==========  =================  ========  ========  ==========  ========  =====  ====================
 
 Records: `first synthesis <first_synthesis.rst>`_, `lane placement <lane_placement.rst>`_,
 `top placement <top_placement.rst>`_, `bench head latency <bench_head_latency.rst>`_,
 `lane routing <lane_route.rst>`_, `lane sign-off <signoff_lane.rst>`_,
 `top routing and sign-off <top_route.rst>`_, `last RTL changes <rtl_changes.rst>`_,
-`rebuilt design and its sign-off <signoff_rebuilt.rst>`_.
+`rebuilt design and its sign-off <signoff_rebuilt.rst>`_, `closure at the specification's outline
+<closure.rst>`_, `flat timing with the top's own port reference <flat_timing.rst>`_,
+`known risks <known_risks.rst>`_.
 
 CI on a clean clone
 -------------------

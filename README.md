@@ -10,113 +10,109 @@ is built in ASAP7 at 1.0 GHz with 20 SRAM macros and production test: a
 
 ![sfc_top after routing](runs/sfc_top_routed.png)
 
-The picture shows the routed top: the four lanes (blue, as hardened blocks),
-the band of top logic between them, the keep-out (red) and the four top
-macros at the east end of the band.
+The picture shows the routed top of the previous outline (307.8 x 223.29 um):
+the four lanes (blue, as hardened blocks), the band of top logic between
+them, the keep-out (red) and the four top macros at the east end of the band.
 
-**Both levels pass sign-off (SIGNOFF PASS)** in `make signoff` on a clean
-clone (`runs/signoff_rebuilt.rst`). What the project's own checks leave open
-is listed under Status and in `signoff/pending`.
+**Not signed off at the specification's outline.** The last complete
+sign-off, SIGNOFF PASS at both levels in `make signoff` on a clean clone, is
+of the previous outline (`runs/signoff_rebuilt.rst`), whose top is 1.38:1.
+The design is now laid out at 1.58:1 (`runs/closure.rst`): the lane is
+rebuilt and routed there, the top is placed and in routing, and `make
+signoff` has not yet run on it. What is open is listed under Status and in
+`signoff/pending`.
 
 ## Targets and results
 
 Figures are from the runs named in the last column, on the routed levels with
-extracted parasitics unless the row says otherwise. The build of both levels
+extracted parasitics unless the row says otherwise. Rows that name no commit
+are from the previous outline's rebuild at commit de230a4 and later reruns in
+that clone (`runs/signoff_rebuilt.rst`). The build of both levels
 is `make signoff` on a clean clone (see `runs/signoff_rebuilt.rst`). Paths
 through the SRAM macros rest on their typical-only views with a 10% derate
 and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, lane | 1.0 GHz at SS | setup +14.9 ps (SS), hold +10.4 ps (FF), both modes | lane sign-off, runs/signoff_rebuilt.rst |
+| clock, lane | 1.0 GHz at SS | setup +19.3 ps (func SS), hold +13.5 ps (FF), both modes (new outline) | lane sign-off, commit 0d3988f |
 | clock, top | 1.0 GHz at SS | setup +17.6 ps (func SS), hold +3.9 ps (FF), both modes | top sign-off, runs/signoff_rebuilt.rst |
-| sign-off verdict | SIGNOFF PASS at every level | lane PASS (28 checks); top PASS (31 checks) | runs/signoff_rebuilt.rst |
-| tile of 2,048 entries | about 5,600 cycles, at most 6,400 | 5,616 cycles (`bench_tile_cycles`) | sign-off bench, test=workload |
-| head latency | 10 cycles | asserted on every bench run, no failure | runs/bench_head_latency.rst |
-| cells per lane | about 24,000 | 23,945 synthesized, 27,308 placed | lane sign-off |
+| sign-off verdict | SIGNOFF PASS at every level | new outline: lane PASS (29 checks), top not yet run; previous outline: lane PASS (28), top PASS (31) | lane sign-off at commit 0d3988f, runs/signoff_rebuilt.rst |
+| tile of 2,048 entries | about 5,600 cycles, at most 5,700 on every tile | 5,283 to 5,537 cycles a tile, 5,374 on average (`bench_tile_cycles`) | sign-off bench, test=workload, commit 987b9ee |
+| head latency | 10 cycles | at most 10 cycles over 66 timed heads in the 12 bench runs, measured by a probe outside the bench; asserted on every run | runs/known_risks.rst, runs/bench_head_latency.rst |
+| cells per lane | about 24,000 | 23,945 synthesized, 27,144 placed with 228 spare cells (new outline) | `make check-final-lane`, commit 3bcf66c |
 | cells in all | about 111,000 | 48,185 placed at the top and 27,308 in each lane, 157,417 in all (no taps or fill); 130,088 logic cells without buffers (`all_levels_cells`) | top sign-off |
-| lane utilization | 54% | 57.2% (`utilisation_pct`) | lane sign-off |
-| lane outline | about 148 x 66 um | 147.96 x 81.54 um | lane sign-off |
-| top outline | about 308 x 192 um, 1.6:1 | 307.8 x 223.29 um, 68,729 um2 (`die_area_um2`) | top sign-off |
+| lane utilization | 54% | 53.7% on the routed lane, taps and fill left out (`make check-final-lane`), 54.1% by sign-off's `utilisation_pct`; 57.2% on the previous outline | commit 3bcf66c, lane sign-off at 0d3988f |
+| lane outline | about 160 x 75 um | 160.92 x 77.49 um, 12,470 um2 (previous outline 147.96 x 81.54 um) | lane floorplan, commit 3bcf66c |
+| lane clock skew | 50 ps at SS over the lane's registers | 47.0 ps (sign-off's `clock_skew_ns`); 64.7 ps with the macros' clock pins (`make sta-clocks` script); 2,500 hold buffers, 1,815 of them on scan stitches | lane sign-off at 0d3988f, runs/closure.rst |
+| top outline | about 332 x 207 um, 1.6:1 | 333.72 x 211.41 um, 1.579:1, 70,551 um2 (previous outline 307.8 x 223.29 um, 1.38:1) | `check_floorplan.tcl` on the top's placement, commit d745a8f |
 | channels between lanes | at most 12 um | 11.88 um | `make check-final-top` |
 | SLVT share | at most 25% | 0.6% (lane), 0.8% (top), 0.7% in all | `make sta-vt` |
 | scan chains | 16, within 2%, stitches in a lane at most 25 um | 16 chains of 1,657 to 1,659 cells (0.12%), longest lane stitch 24.4 um | `make gates-description`, `make check-final-lane` |
-| IR drop | 0.5% lane, 1.9% top (shares of 3% at 1.25 x peak) | lane 0.19%; top 1.37% (VDD), 1.29% (VSS) | lane and top sign-off |
+| IR drop | 0.5% lane, 1.9% top (shares of 3% at 1.25 x peak) | lane 0.13% (new outline); top 1.37% (VDD), 1.29% (VSS) on the previous outline | lane sign-off at commit 0d3988f; top sign-off |
 | DRC, LVS | no error beyond a stock block's | 0 and clean at both levels (deck on 36 of 135 and 143 of 713 windows), no router markers | lane and top sign-off |
 | BIST of all 20 macros through the TAP, final netlist | pass | pass, fail flags 00000; a stuck bit in macro 9 gives 00200 | `make gates-bist` |
 | scan shift through all 16 chains, final netlist | pass | pass, 16 chains, 26,539 scan flops, 1,821 shift edges | `make gates-scan` |
 | four-state simulation, no control output unknown after reset | pass | pass, no unknown control output in 1,586 cycles after the reset | `make gates-four-state` |
-| flat timing of the top with the four routed lanes | setup and hold met at SS and FF | setup met everywhere (+14.9 ps func SS); hold met at func SS, missed by 0.7 ps (func FF, shift FF) and 14.5 ps (shift SS), each worst path from a port (see Status) | `make sta-flat` |
+| flat timing of the top with the four routed lanes | setup and hold met at SS and FF | previous outline, with the top's own port reference: met in all four sessions, hold +3.81 ps (func FF, shift FF) and +5.80 ps (shift SS), setup +14.9 ps (func SS); the new outline is not timed flat yet | `make sta-flat`, runs/flat_timing.rst |
 | peak power | workload or BIST on all 20 macros, the larger | workload 92.73 mW against BIST on all 20 macros 86.33 mW at TT, macros at the specification's estimates, so the workload is the peak; with the macros weighted by access BIST is the larger (86.22 against 48.37 mW) | `make sta-power` |
-| coverage | 90% of lines and branches | top 99.8% and 99.6%, lane 100% and 100% | sign-off coverage |
+| coverage | 90% of lines and branches | top 99.8% and 99.6%, lane 100% and 100% (the lane's own bench alone too) | sign-off coverage |
+| mutants | 26 of 30 and 14 of 20 caught | lane 30/30 and 20/20 with the lane-level bench (28/30 and 19/20 by the top bench alone, which binds at a release); top 29/30 and 20/20 | sign-off mutants |
 
 ## Status
 
 Closed: the specification (`doc/`), the RTL, the reference model with its
-generated cases, the top testbench, the constraints of both levels and modes,
-and the flow of both levels from synthesis to GDS: scan stitching in
-placement order with lockup latches, clock trees, routing, an ECO stage on
-the routed database (flavor swaps for setup and slew, strap ends pulled back
-from the lanes' pins), fill, GDS and the hand-off views. The chain and TAP
-register description (`doc/test/`) is generated from the final netlists by
-`make gates-description`.
+generated cases, the top testbench and a lane-level testbench, the
+constraints of both levels and modes, and the flow of both levels from
+synthesis to GDS: scan stitching in placement order with lockup latches,
+spare cells, clock trees, routing, an ECO stage on the routed database
+(flavor swaps for setup and slew), fill, GDS and the hand-off views (`make
+handoff`, with a manifest; `make views` copies the LEF and Liberty into
+`views/`). The chain and TAP register description (`doc/test/`) is generated
+from the final netlists by `make gates-description`, and the gate-level
+benches take their expectations from it. The integration notes are
+`doc/integration.rst`, with tables generated by `make integration-tables`.
 
-RTL freeze is declared at commit b6a20a2. The last RTL changes and the runs
-that called for them are in `runs/rtl_changes.rst`. Later commits change the
-flow, the constraints, the testbench and the documents, not `rtl/`.
+RTL freeze was declared at commit b6a20a2. One RTL change followed, with its
+run in `runs/rtl_changes.rst`: the decoder keeps the read stream near one
+beat a cycle (the 3-D workload tile went from 6,055 to 5,537 cycles), and
+the lane's BIST unit carries an assertion that its clock gate is closed
+outside a run.
 
 Open:
 
-- The lane's utilization is 57.2% against the specification's 54%, and
-  `make check-final-lane` fails on it (the check allows 3 points), so `make
-  signoff` ends with that step failed. The tree and the hold repair add about
-  3,400 cells to the 23,945 synthesized, 2,400 of them hold buffers. A
-  larger outline or a better tree balance (below) is the cure.
-- Flat timing of the top with the four routed lanes (`make sta-flat`) misses
-  hold in three of four sessions: 0.7 ps in func FF and shift FF (worst path
-  from `m_axis_tready`), and 14.5 ps in shift SS, on 4 SI pins (worst path
-  from `scan_in[13]`). The worst path of each session starts at a port. The
-  constraints place port delays at the mean clock arrival of the registers,
-  and flat timing takes that mean over the lanes' registers too, so the
-  reference is 348 ps at SS there against 398 ps for the top's own
-  registers. Sign-off of the top alone passes these ports. Other failing
-  endpoints, all top registers, were not traced. No endpoint inside a lane
-  fails.
-- The top's own logic is 45,564 synthesized cells against an estimate of
-  15,000, so the total is about 157,000 rather than 111,000. Clock gates on
-  the lane FIFOs, slices and decoder windows are the planned cure.
-- The lane is 81.54 um tall rather than 66 um, so the top is 1.38:1 rather
-  than 1.6:1.
-- The macro orientation item of the top's floorplan check passes narrowly:
-  the cells on the nets of `u_cnt1` lie on both sides of the `u_cnt1` and
-  `u_stg0` pair, and their centre is 0.4 um west of the macro's middle
-  (243.1 against 243.5 um in CI's placement). An earlier placement put it
-  east, so the item depends on placement.
-- The lane's clock tree balances the clock-gated sorter stages against the
-  free branch by about 195 ps (the worst setup skew in the lane's final
-  report is 225.5 ps, 30 ps of it uncertainty), which costs about 2,400 hold
-  buffers; a better balance is open.
-- The lane's pin rule keeps pins clear of the top's M5 straps only in the
-  phase of the west lanes, and the scan pins, which stitching places, are not
-  covered. The east lanes stand 3.24 um out of phase with the 5.4 um strap
-  pitch, so the top's ECO stage pulls 13 strap ends back from lane pins.
-- The read stream takes fewer than one beat a cycle on tiles whose payload
-  beats span more than two segments (744 beats in 1,310 cycles in a workload
-  tile), against the interface specification's one beat a cycle. The tile
-  goal is still met.
-- Four mutants survive (sign-off mutants check): three in the lane's input
-  hold register and one in the BIST arming of lane 1. None is observable at
-  the top's ports. The hold register only acts on a transfer that reaches a
-  lane outside its load state, which the top never sends, since the next
-  tile's entries pass the front end only after the trailer has left. The
-  arming mutant keeps `armed` set while the request stays high after a run,
-  where done, active and tail already block a new start, so only the BIST
-  clock gate's enable differs. A lane-level bench would reach the hold
-  register.
-- The workload check holds each of the four committed workload tiles to its
-  exact cycle total (5,338, 6,055, 5,578 and 5,487). The totals are recorded
-  figures, not limits, and must be taken again when the cases are
-  regenerated.
+- The top at the new outline has not been routed to the end, and `make
+  signoff` has not run on the new outline. Its first global route overflowed
+  by 51 at the west ends of the gaps beside the keep-out; the top now holds
+  back 15% of the tracks (`runs/closure.rst`). Until that run completes,
+  release 1.0 is not made and the figures of the top in the table are from
+  the previous outline.
+- The lane's clock skew at the new outline is 47.0 ps at SS by sign-off's
+  figure, within the 50 ps target, but 64.7 ps when the macros' clock pins
+  are counted (38.6 ps on the previous outline). The latest sinks are the run
+  store macros, which hang at the ends of leaves up to 27.5 um away.
+- The hold buffers (2,500 in the lane) serve scan stitches for the most part
+  (1,815 end at SI pins). A lower hold margin or delayed stitches would cut
+  them; neither was tried.
+- The decoder's worst path is about 50 ps deeper than before its rate
+  change (38.5 ps of slack at SS in the synthesized top with an ideal clock),
+  and the top's logic is 49,693 cells against the corrected plan of 45,600.
+  Tiles of one entry a row still load at about 0.6 beats a cycle
+  (`doc/interface.rst`, read stream rate).
+- The lane-level bench is an extra bench of the lane's sign-off, which counts
+  it for coverage and mutants but not at a release. At a release the lane's
+  three input hold register mutants are caught only by it, so they count as
+  survivors there (28 of 30 and 19 of 20 remain above the bars). Top mutant 6
+  (lane 1's BIST arming) changes only the BIST clock gate's enable; the new
+  assertion fires on it in RTL simulation, but sign-off's mutants run a
+  netlist without assertions, so it survives.
+- The spare cells lie within 69.4 um (lane) and 87.5 um (top) of every cell,
+  since the lane's macro row and the lanes at the top leave no rows for
+  clusters there.
+- The hand-off SPEF of each level is the one extraction of the kit's single
+  rule set, which serves SS, TT and FF alike.
+- The workload check holds each workload tile to its exact cycle total (5,283,
+  5,537, 5,312 and 5,359). The totals are recorded figures, not limits, and
+  must be taken again when the cases are regenerated.
 
 ## Tools
 
@@ -130,11 +126,13 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-test, case check, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane flow through global placement and its bad-input cases, `signoff run --early` at both levels, placement and scan stitching of both levels and the floorplan and chain checks with their bad inputs |
-| `make` | both levels to GDS, with their netlists, DEF, SPEF and SDC in `build/LEVEL/6_final.*`, the lane's abstract and Liberty at SS, TT and FF in `build/lane_views` and the top's in `build/top_views` |
-| `make signoff` | `make`, then `signoff run` at the lane and the top, the floorplan checks on the final layouts and the project's own gate-level checks (chains, scan shift, BIST, four-state); then flat timing, clock trees, Vt share and peak power (`make sta-...`) |
+| `make` | both levels to GDS, with their netlists, DEF, SPEF and SDC in `build/LEVEL/6_final.*`, the lane's abstract and Liberty at SS, TT and FF in `build/lane_views` and the top's in `build/top_views`, and the hand-off in `build/handoff` (`make handoff`, with its manifest) |
+| `make signoff` | both levels to GDS and their hand-off; `signoff run` at the lane while the top is built, then at the top beside the floorplan checks on the final layouts, the gate-level checks (chains, scan shift, BIST, four-state, bad inputs), flat timing, clock trees, Vt share and peak power (`make sta-...`); it lists the steps that failed |
 | `make lane-place`, `make lane-scan`, `make lane-cts`, `make lane-route`, `make lane-final`, `make lane-gds` | one stage of the lane and those before it (`top-...` for the top) |
 | `make check-floorplan-lane`, `make check-floorplan-top` | floorplan, scan chain and routing-layer targets on the stitched placement; `check-final-...` on the final layout |
 | `make gates-description`, `gates-scan`, `gates-bist`, `gates-four-state`, `gates-bad` | the chain and TAP description and the gate-level benches on the final netlists, and their bad inputs |
+| `make views` | copies the hand-off's LEF and Liberty of both levels into `views/`, which sign-off compares with the rebuilt ones |
+| `make integration-tables`, `make sta-merge` | the generated tables of the integration notes, and the lane's merge decision path at every corner |
 | `make pictures` | the layout pictures in `runs/` |
 | `python3 model/gen_cases.py` | rewrites `tests/cases/` |
 
