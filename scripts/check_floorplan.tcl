@@ -365,9 +365,25 @@ if {[dict exists $target utilization]} {
       set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
     set percent [expr {100.0 * $area / $core_area}]
-    result [expr {abs($percent - $goal) <= $tolerance}] "utilization" \
-      [format "%.1f%% of the core (%.0f of %.0f um2, taps and fill left out), target %.0f%% +-%.0f points" \
-      $percent $area $core_area $goal $tolerance]
+
+    # The target holds for the routed lane. Before routing the tree and hold repair are still to come,
+    # so a placement is only held below the target's upper end.
+    set routed 0
+    foreach net [$block getNets] {
+      if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+      }
+    }
+    if {$routed} {
+      result [expr {abs($percent - $goal) <= $tolerance}] "utilization" \
+        [format "%.1f%% of the core (%.0f of %.0f um2, taps and fill left out), target %.0f%% +-%.0f points" \
+        $percent $area $core_area $goal $tolerance]
+    } else {
+      result [expr {$percent <= $goal + $tolerance}] "utilization" \
+        [format "%.1f%% of the core before routing (%.0f of %.0f um2, taps and fill left out), at most %.0f%%; the routed lane is held to %.0f%% +-%.0f points" \
+        $percent $area $core_area [expr {$goal + $tolerance}] $goal $tolerance]
+    }
   }
 }
 
