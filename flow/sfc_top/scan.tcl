@@ -30,6 +30,21 @@ foreach {side half} [list west $west_flops east $east_flops] {
   dict set groups "$side north" $north
 }
 
+# A synchronizer's first stage must feed its second stage and no other cell than a scan flop's SI, so
+# it never ends a group ahead of a lockup latch: the group's last other flop moves to its end.
+proc latch_safe {order} {
+  if {![string match *.meta* [[lindex $order end] getName]]} {
+    return $order
+  }
+  for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+    set flop [lindex $order $index]
+    if {![string match *.meta* [$flop getName]]} {
+      return [concat [lreplace $order $index $index] [list $flop]]
+    }
+  }
+  utl::error FLW 64 "a scan group holds only synchronizer first stages"
+}
+
 set clk_net [[$block findBTerm clk] getNet]
 set tck_net [[$block findBTerm jtag_tck] getNet]
 set chains {}
@@ -51,14 +66,14 @@ foreach {lane place} $lanes {
     set clk_flops [lmap flop $strip { if {[dict get $clock_of $flop] ne "clk"} continue; set flop }]
     set cells {}
     if {[llength $tck_flops] > 0} {
-      foreach flop [serpentine $tck_flops $band $from 1] {
+      foreach flop [latch_safe [serpentine $tck_flops $band $from 1]] {
         lappend cells [list $flop flop jtag_tck]
       }
       set latch [new_cell $block DLLx1_ASAP7_75t_R scan_lockup_tck_$chain [inst_center [lindex $cells end 0]]]
       [$latch findITerm CLK] connect $tck_net
       lappend cells [list $latch lockup jtag_tck]
     }
-    foreach flop [serpentine $clk_flops $band $from 1] {
+    foreach flop [latch_safe [serpentine $clk_flops $band $from 1]] {
       lappend cells [list $flop flop clk]
     }
     set lane_pin [$lane_inst findITerm scan_in\[$segment\]]
