@@ -5,8 +5,9 @@ The design was laid out again at the specification's shape: a lane of
 160.92 x 77.49 um at 54% and a top of 333.72 x 211.41 um (1.58:1). The runs
 below were made in a clean clone of main, built with ``make all`` at the
 commits named, and later stages were redone in the same clone when their
-inputs changed. A full ``make signoff`` on the new outline has not run yet,
-so neither level is signed off on it. The previous outline's sign-off
+inputs changed. A full ``make signoff`` on the new outline has not run yet.
+The lane passes sign-off there; the top fails one crossings item, fixed in
+the stitching but not rebuilt. The previous outline's sign-off
 (``signoff_rebuilt.rst``) stays the last complete one.
 
 Outline
@@ -155,7 +156,31 @@ without overflow::
 
    Total          2883457        590661           20.48%             0 /  0 /  0
 
-That run had not reached detailed routing when these records were written.
+The top then routed with 0 violations in detailed routing, the ECO stage
+made 4 flavor swaps (setup -5.08 to +9.32 ps), and the final top reads setup
++9.32 ps and hold +8.25 ps in the flow's own report (commit 923c807, the
+clone's make all ending at 15:03).
+
+Top sign-off
+------------
+
+``signoff run signoff/sfc_top.toml --record`` on that top, in the clone at
+commit dcacddc (new bump feed points from ``make power-sources``), passed
+every check that had ended when these records were written except one::
+
+   FAIL  crossings    6 of 7 items passed, 84 s
+           fail reset/rst_n: rst_n to u_reset_sync.meta: stage 1 of 2 (u_reset_sync.meta) must feed one flip-flop of its own clock and nothing else, and feeds reset_synced_n, scan_lockup_12
+
+The serpentine order of chain 12's top strip ended on the reset
+synchronizer's first stage, which then fed the lockup latch ahead of the
+lane. The stitching now moves the group's last other flop to its end
+(commit e4f3fb6). Stitching the routed top's placement and CI's placement
+again with it leaves no first stage on a lockup latch, and the chain check
+passes (16 chains of 538 to 540 cells in the top segments), but the top has
+not been rebuilt with it. The DRC, levels and record checks of that run had
+not ended. The floorplan check on the final top passed all 29 items, with
+the macro margins at 10.1, 8.8, 10.2 and 13.8 um and 480 spare cells (0.90%
+of 53,210 cells).
 
 Lane sign-off
 -------------

@@ -10,17 +10,19 @@ is built in ASAP7 at 1.0 GHz with 20 SRAM macros and production test: a
 
 ![sfc_top after routing](runs/sfc_top_routed.png)
 
-The picture shows the routed top of the previous outline (307.8 x 223.29 um):
-the four lanes (blue, as hardened blocks), the band of top logic between
-them, the keep-out (red) and the four top macros at the east end of the band.
+The picture shows the routed top at 333.72 x 211.41 um: the four lanes
+(blue, as hardened blocks), the band of top logic between them, the keep-out
+(red) and the four top macros at the east end of the band.
 
 **Not signed off at the specification's outline.** The last complete
 sign-off, SIGNOFF PASS at both levels in `make signoff` on a clean clone, is
 of the previous outline (`runs/signoff_rebuilt.rst`), whose top is 1.38:1.
-The design is now laid out at 1.58:1 (`runs/closure.rst`): the lane is
-rebuilt and routed there, the top is placed and in routing, and `make
-signoff` has not yet run on it. What is open is listed under Status and in
-`signoff/pending`.
+At the new outline of 1.58:1 (`runs/closure.rst`) the lane passes sign-off,
+and the routed top passes every sign-off check that was run except one
+crossings item (a scan chain left the reset synchronizer's first stage on a
+lockup latch), whose fix in the stitching is committed but not yet rebuilt.
+`make signoff` has not run on the new outline. What is open is listed under
+Status and in `signoff/pending`.
 
 ## Targets and results
 
@@ -35,8 +37,8 @@ and are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, lane | 1.0 GHz at SS | setup +19.3 ps (func SS), hold +13.5 ps (FF), both modes (new outline) | lane sign-off, commit 0d3988f |
-| clock, top | 1.0 GHz at SS | setup +17.6 ps (func SS), hold +3.9 ps (FF), both modes | top sign-off, runs/signoff_rebuilt.rst |
-| sign-off verdict | SIGNOFF PASS at every level | new outline: lane PASS (29 checks), top not yet run; previous outline: lane PASS (28), top PASS (31) | lane sign-off at commit 0d3988f, runs/signoff_rebuilt.rst |
+| clock, top | 1.0 GHz at SS | new outline: setup +9.32 ps, hold +8.25 ps in the flow's final report, sign-off's slack check passed; previous outline: setup +17.6 ps (func SS), hold +3.9 ps (FF) | top sign-off at dcacddc, runs/signoff_rebuilt.rst |
+| sign-off verdict | SIGNOFF PASS at every level | new outline: lane PASS (29 checks); top FAIL on one crossings item (fix committed, not rebuilt); previous outline: lane PASS (28), top PASS (31) | lane sign-off at 0d3988f, top sign-off at dcacddc, runs/closure.rst |
 | tile of 2,048 entries | about 5,600 cycles, at most 5,700 on every tile | 5,283 to 5,537 cycles a tile, 5,374 on average (`bench_tile_cycles`) | sign-off bench, test=workload, commit 987b9ee |
 | head latency | 10 cycles | at most 10 cycles over 66 timed heads in the 12 bench runs, measured by a probe outside the bench; asserted on every run | runs/known_risks.rst, runs/bench_head_latency.rst |
 | cells per lane | about 24,000 | 23,945 synthesized, 27,144 placed with 228 spare cells (new outline) | `make check-final-lane`, commit 3bcf66c |
@@ -80,12 +82,15 @@ outside a run.
 
 Open:
 
-- The top at the new outline has not been routed to the end, and `make
-  signoff` has not run on the new outline. Its first global route overflowed
-  by 51 at the west ends of the gaps beside the keep-out; the top now holds
-  back 15% of the tracks (`runs/closure.rst`). Until that run completes,
-  release 1.0 is not made and the figures of the top in the table are from
-  the previous outline.
+- The top at the new outline is routed (0 router violations, setup +9.32 ps
+  and hold +8.25 ps in the flow's report) and fails sign-off's crossings
+  check on `reset/rst_n`: chain 12 ended its top strip on
+  `u_reset_sync.meta`, which then fed a lockup latch. The stitching is fixed
+  (commit e4f3fb6) but the top has not been rebuilt with it, and `make
+  signoff` has not run on the new outline, so the gate-level checks, flat
+  timing, clock trees and peak power of the new top are not run. Release 1.0
+  is not made. The top figures in the table are from the previous outline
+  unless they name a commit of the new one.
 - The lane's clock skew at the new outline is 47.0 ps at SS by sign-off's
   figure, within the 50 ps target, but 64.7 ps when the macros' clock pins
   are counted (38.6 ps on the previous outline). The latest sinks are the run
