@@ -23,7 +23,7 @@ lane, rebuilt (make)       sfc_lane    sign-off PASS      +14.9     0         +1
 top, rebuilt (make)        sfc_top     sign-off PASS      +17.6     0         +3.9        0         0      57,055 (83%, lanes in)
 lane, new outline          sfc_lane    sign-off PASS      +19.3     0         +13.5       0         0      6,556 (53.7%)
 top, new outline           sfc_top     global route FAIL  -3.3      -43       +10.2       51        n/a    see closure record
-top, 15% held back         sfc_top     sign-off FAIL      +9.3      0         +8.3        0         running  see closure record
+top, 15% held back         sfc_top     sign-off FAIL      +9.3      0         +8.3        0         n/a    see closure record
 =========================  ==========  =================  ========  ========  ==========  ========  =====  ====================
 
 Records: `first synthesis <first_synthesis.rst>`_, `lane placement <lane_placement.rst>`_,
