@@ -465,7 +465,7 @@ keep-out    (163.546, 85.705) to (203.546, 125.705)
 ``u_cnt1``  (265.248, 84.672) to (273.608, 126.672)   R0
 ``u_stg0``  (273.888, 84.672) to (290.608, 126.672)   MY
 ``u_stg1``  (310.608, 84.672) to (327.328, 126.672)   R0
-channels    x 160.92 to 172.8, above and below the band
+channels    x 160.92 to 172.8 in both lane rows
 clock root  (166.75, 0)
 ==========  ========================================  ===========
 

@@ -18,7 +18,7 @@ top placement              sfc_top     detailed place     +14.7     0         no
 bench, first full run      sfc_top     RTL simulation     n/a       n/a       n/a         n/a       n/a    8 of 15 items
 lane, first route          sfc_lane    routed, ECO        +8.9      0         +9.0        0         0      6,560 (57%)
 lane, second route         sfc_lane    sign-off PASS      +14.0     0         +5.5        0         0      6,560 (57%)
-top, routed                sfc_top     sign-off FAIL      +133.7    0         -16.3 shift 0         6      57,176 (83%, lanes in)
+top, routed                sfc_top     sign-off FAIL      +133.7    0         -16.3       0         6      57,176 (83%, lanes in)
 lane, rebuilt (make)       sfc_lane    sign-off PASS      +14.9     0         +10.4       0         0      6,568 (57%)
 top, rebuilt (make)        sfc_top     sign-off PASS      +17.6     0         +3.9        0         0      57,055 (83%, lanes in)
 lane, new outline          sfc_lane    sign-off PASS      +19.3     0         +13.5       0         0      6,556 (53.7%)
