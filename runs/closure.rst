@@ -166,7 +166,7 @@ Top sign-off
 
 ``signoff run signoff/sfc_top.toml --record`` on that top, in the clone at
 commit dcacddc (new bump feed points from ``make power-sources``), passed
-every check that had ended when these records were written except one::
+every check except one::
 
    FAIL  crossings    6 of 7 items passed, 84 s
            fail reset/rst_n: rst_n to u_reset_sync.meta: stage 1 of 2 (u_reset_sync.meta) must feed one flip-flop of its own clock and nothing else, and feeds reset_synced_n, scan_lockup_12
@@ -177,8 +177,14 @@ lane. The stitching now moves the group's last other flop to its end
 (commit e4f3fb6). Stitching the routed top's placement and CI's placement
 again with it leaves no first stage on a lockup latch, and the chain check
 passes (16 chains of 538 to 540 cells in the top segments), but the top has
-not been rebuilt with it. The DRC, levels and record checks of that run had
-not ended. The floorplan check on the final top passed all 29 items, with
+not been rebuilt with it. The run ended::
+
+   SIGNOFF FAIL sfc_top (not signed off): 30 passed; failed: crossings; not applicable: frozen, antenna, record
+
+with setup +9.3 ps (func SS), hold +8.25 ps, IR drop 1.72% against the top's
+1.9% share, 92.47 mW, 53,250 placed cells (133,724 logic cells in all levels),
+0 DRC markers, no router violations, and both die area goals met. The record
+check wrote its figures to ``signoff.csv``. The floorplan check on the final top passed all 29 items, with
 the macro margins at 10.1, 8.8, 10.2 and 13.8 um and 480 spare cells (0.90%
 of 53,210 cells).
 

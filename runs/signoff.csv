@@ -12,17 +12,17 @@ sfc_lane,setup_slack_ns,0.019256
 sfc_lane,synth_cells,23945
 sfc_lane,timed_endpoints,19002
 sfc_lane,wire_length_um,124062
-sfc_top,bench_tile_cycles,5616
-sfc_top,cell_area_um2,6689.61
-sfc_top,core_area_um2,68728.7
-sfc_top,die_area_um2,68728.7
+sfc_top,bench_tile_cycles,5374
+sfc_top,cell_area_um2,7265.71
+sfc_top,core_area_um2,70551.7
+sfc_top,die_area_um2,70551.7
 sfc_top,excepted_endpoints,277
 sfc_top,exceptions,16
-sfc_top,hold_slack_ns,0.003932
+sfc_top,hold_slack_ns,0.00825
 sfc_top,max_delays_ns,6
 sfc_top,period_ns,1
-sfc_top,power_mw,91.4093
-sfc_top,setup_slack_ns,0.017609
-sfc_top,synth_cells,45564
-sfc_top,timed_endpoints,34123
-sfc_top,wire_length_um,310462
+sfc_top,power_mw,92.4652
+sfc_top,setup_slack_ns,0.009318
+sfc_top,synth_cells,49685
+sfc_top,timed_endpoints,35643
+sfc_top,wire_length_um,343572
