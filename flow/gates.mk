@@ -35,3 +35,10 @@ gates-four-state: gates-description
 
 gates-bad: gates-description
 	$(gates_env) GATES_DOC=$(GATES_DOC) bash scripts/gates_bad.sh
+
+# largest head latency over every top bench run, from a probe bound into the top
+HEAD_LATENCY := $(BUILD)/head_latency
+
+.PHONY: bench-head-latency
+bench-head-latency:
+	HEAD_LATENCY_DIR=$(HEAD_LATENCY) bash scripts/head_latency.sh

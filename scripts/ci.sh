@@ -52,12 +52,20 @@ cases_current() {
     python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases
 }
 
+# the head latency probe fails on a budget below its figure
+head_latency_bad() {
+    ! BUDGET=9 make bench-head-latency > "$out/head_latency_bad.txt" 2>&1 &&
+        grep -Eq '^FAIL head latency: largest [0-9]+ cycles .*\(budget 9\)' "$out/head_latency_bad.txt"
+}
+
 SIGNOFF_FUNCTION=${SIGNOFF_FUNCTION:-lock,design,bench,mutants,coverage}
 
 step model python3 tests/test_model.py
 step cases cases_current
 step signoff_lane signoff_function sfc_lane
 step signoff_top signoff_function sfc_top
+step head_latency make bench-head-latency
+step head_latency_bad head_latency_bad
 step flow_lane make ci-lane
 step flow_lane_bad make test-lane-checks
 step early_lane early sfc_lane build/sfc_lane/3_1_global.odb
