@@ -101,6 +101,7 @@ sta-power: $(POWER)/workload.saif $(POWER)/bist.saif
 	  grep -v '^Warning' $(POWER)/power_peak.log | tail -n 25; exit $$status
 
 # bad inputs under tests/cases/sta; each must stop its script with its own message
+# the power cases read the workload's activity window
 .PHONY: sta-bad
-sta-bad:
+sta-bad: $(POWER)/workload.saif $(POWER)/bist.saif
 	$(sta_env) OUT=$(STA)/bad LANE_ODB=$(STA_LANE_ODB) TOP_ODB=$(STA_TOP_ODB) POWER=$(POWER) bash scripts/sta_bad.sh

@@ -60,8 +60,10 @@ $(TOP)/5_2_route.stamp: $(TOP)/5_1_grt.odb
 top_5_2_route_inputs := $(TOP)/5_1_grt.odb $(top_common) flow/lib/detail_route.tcl
 $(TOP)/5_3_eco.stamp: $(TOP)/5_2_route.odb
 top_5_3_eco_inputs := $(TOP)/5_2_route.odb $(top_common) flow/lib/extract.tcl flow/lib/eco.tcl
-$(TOP)/6_final.stamp: $(TOP)/5_3_eco.odb
-top_6_final_inputs := $(TOP)/5_3_eco.odb $(top_common) flow/lib/finish.tcl
+$(TOP)/5_4_wires.stamp: $(TOP)/5_3_eco.odb
+top_5_4_wires_inputs := $(TOP)/5_3_eco.odb $(top_common) flow/lib/eco_wires.tcl flow/sfc_top/route.tcl
+$(TOP)/6_final.stamp: $(TOP)/5_4_wires.odb
+top_6_final_inputs := $(TOP)/5_4_wires.odb $(top_common) flow/lib/finish.tcl
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.stamp
 	@mkdir -p $(TOP)
@@ -95,8 +97,13 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.stamp
 	DESIGN_IN=$(TOP)/5_2_route.odb SPEF_OUT=$(TOP)/5_2_route.spef $(TOP_OPENROAD) -log $(TOP)/5_2_extract.log flow/lib/extract.tcl
 	$(top_env) CORNERS="SS FF" SPEF_IN=$(TOP)/5_2_route.spef DESIGN_IN=$(TOP)/5_2_route.odb $(TOP_OPENROAD) -log $(TOP)/5_3_eco.log flow/lib/eco.tcl
 
+# slew misses of routed wires, by new wires: registers off branch nets, leaf drivers to their
+# sinks' middle and slow nets split behind buffers
+$(TOP)/5_4_wires.odb: $(TOP)/5_4_wires.stamp
+	$(top_env) CORNERS=TT SPEF_IN=$(TOP)/5_2_route.spef DESIGN_IN=$(TOP)/5_3_eco.odb DESIGN_OUT=$@ $(TOP_OPENROAD) -log $(TOP)/5_4_wires.log flow/lib/eco_wires.tcl
+
 $(TOP)/6_final.odb: $(TOP)/6_final.stamp
-	$(top_env) CORNERS="SS FF" DESIGN_IN=$(TOP)/5_3_eco.odb $(TOP_OPENROAD) -log $(TOP)/6_final.log flow/lib/finish.tcl
+	$(top_env) CORNERS="SS FF" DESIGN_IN=$(TOP)/5_4_wires.odb $(TOP_OPENROAD) -log $(TOP)/6_final.log flow/lib/finish.tcl
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE)/6_final.gds flow/gds.sh
 	bash flow/gds.sh $(TOP) sfc_top fakeram_256x64 fakeram7_256x32 $(VIEWS)/sfc_lane.lef $(LANE)/6_final.gds

@@ -113,6 +113,7 @@ set checks [capture { check_setup -verbose -unconstrained_endpoints -no_clock -m
 set section {}
 set unconstrained {}
 set unclocked {}
+set spare_clocks {}
 foreach line [split $checks "\n"] {
   if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> section]} {
     if {![string match "*unconstrained endpoint*" $section] && ![string match "*unclocked*" $section]} {
@@ -125,7 +126,12 @@ foreach line [split $checks "\n"] {
   if {[string match "*unconstrained endpoint*" $section]} {
     lappend unconstrained $pin_name
   } elseif {[string match "*unclocked*" $section]} {
-    lappend unclocked $pin_name
+    # spare flops have their clock tied low until a metal change uses them
+    if {[regexp {(^|/)spare_[0-9]+_[a-z0-9]+_[0-9]+/CLK$} $pin_name]} {
+      lappend spare_clocks $pin_name
+    } else {
+      lappend unclocked $pin_name
+    }
   }
 }
 
@@ -343,7 +349,7 @@ puts $file "\nunconstrained endpoints left open by the constraints: [llength $op
 foreach pin_name [lrange $open 0 199] {
   puts $file "  $pin_name"
 }
-puts $file "unclocked register pins: [llength $unclocked]"
+puts $file "unclocked register pins: [llength $unclocked] (spare flops with tied clocks, left out: [llength $spare_clocks])"
 foreach pin_name [lrange $unclocked 0 199] {
   puts $file "  $pin_name"
 }

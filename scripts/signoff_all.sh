@@ -41,7 +41,6 @@ timing() {
     step flat_timing make sta-flat
     step clock_tree make sta-clocks
     step vt_share make sta-vt
-    step sta_bad make sta-bad
 }
 
 step build_lane make lane-gds lane-views handoff-lane
@@ -61,6 +60,7 @@ gates &
 gates_run=$!
 timing
 step power_peak make sta-power
+step sta_bad make sta-bad
 wait $top_signoff $gates_run
 
 echo

@@ -1,0 +1,227 @@
+set design $::env(DESIGN_IN)
+source [file dirname [info script]]/setup.tcl
+source $block_dir/place.tcl
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF_IN)
+
+# slew misses that flavor swaps can't mend
+# A routed net can be far slower than its global route promised: a 65-pin net of the top, routed as
+# a chain on M2 and M3, gave 140 ps of wire delay 15 um from its driver. Clock pins are held to 60 ps
+# at TT, where sign-off reads them, with 3 ps kept in hand, so this stage runs at TT alone.
+if {$corners ne "TT"} {
+  utl::error FLW 90 "the wire ECO reads slews at TT alone, not at $corners"
+}
+set clock_slew_limit 57.0
+set loads_per_buffer 16
+set split_buffer BUFx4f_ASAP7_75t_L
+
+proc location {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  return [list $x $y]
+}
+
+proc signal_nets {inst} {
+  set nets {}
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+proc average {values} {
+  return [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values])}]
+}
+
+proc is_clock_buffer {inst} {
+  return [regexp {^(clkbuf_|clkload)} [$inst getName]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set touched {}
+set moved {}
+set added 0
+
+# clock pins over the limit
+set sinks {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $clock_slew_limit} {
+    lappend sinks $pin
+  }
+}
+foreach pin $sinks {
+  set name [get_full_name $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} continue
+  set net [$iterm getNet]
+  set branch 0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [is_clock_buffer [$load getInst]] && [$load getInst] ne [[net_driver $net] getInst]} {
+      set branch 1
+    }
+  }
+  if {$branch && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+    utl::warn FLW 97 "$name is a clock gate on branch [$net getName] and is left in place"
+  } elseif {$branch} {
+    # A register that the tree builder hung on a branch net moves to the nearest leaf of its tree.
+    set tree [regsub {^clknet_(leaf_[0-9]+|[0-9]+_[0-9]+_[0-9]+)_} [$net getName] {}]
+    lassign [location $iterm] x y
+    set best NULL
+    set best_distance 1e12
+    foreach candidate [$block getNets] {
+      if {![string match clknet_leaf_*_$tree [$candidate getName]]} continue
+      set driver [net_driver $candidate]
+      if {$driver eq "NULL"} continue
+      lassign [location $driver] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    if {$best eq "NULL"} {
+      utl::error FLW 91 "$name hangs on branch [$net getName] and no leaf of $tree is found"
+    }
+    $iterm disconnect
+    $iterm connect $best
+    dict set touched [$net getName] 1
+    dict set touched [$best getName] 1
+    utl::info FLW 92 "$name from branch [$net getName] to leaf [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
+  } elseif {![dict exists $moved [[[net_driver $net] getInst] getName]]} {
+    # A leaf driver at the edge of its sinks moves to their middle.
+    set driver [net_driver $net]
+    set xs {}
+    set ys {}
+    foreach load [$net getITerms] {
+      if {$load eq $driver} continue
+      lassign [location $load] lx ly
+      lappend xs $lx
+      lappend ys $ly
+    }
+    set inst [$driver getInst]
+    set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [$inst getLocation] ox oy
+    $inst setLocation $cx $cy
+    dict set moved [$inst getName] 1
+    foreach name [signal_nets $inst] {
+      dict set touched $name 1
+    }
+    utl::info FLW 93 "[$inst getName] moved from [expr {$ox / 1000.0}] [expr {$oy / 1000.0}] to the middle of its [llength $xs] sinks for $name"
+  }
+}
+
+# data nets over the slew limit
+# The loads are cut into groups along the net's longer side, and each group gets a buffer in its middle.
+tee -quiet -variable violators {report_check_types -max_slew -violators}
+set slow_nets {}
+foreach line [split $violators "\n"] {
+  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
+  dict set slow_nets [[$iterm getNet] getName] 1
+}
+set buffer_master [[ord::get_db] findMaster $split_buffer]
+foreach net_name [dict keys $slow_nets] {
+  set net [$block findNet $net_name]
+  set driver [net_driver $net]
+  set loads {}
+  foreach load [$net getITerms] {
+    if {$load ne $driver} {
+      lappend loads [concat [location $load] [list $load]]
+    }
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  set groups [expr {int(ceil([llength $loads] / double($loads_per_buffer)))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    if {[llength $members] == 0} continue
+    set buffer_name eco_split_[incr added]
+    set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+    set new_net [odb::dbNet_create $block ${buffer_name}_net]
+    foreach member $members {
+      set load [lindex $member 2]
+      $load disconnect
+      $load connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    set mx [average [lmap member $members {lindex $member 0}]]
+    set my [average [lmap member $members {lindex $member 1}]]
+    $buffer setLocation $mx $my
+    $buffer setPlacementStatus PLACED
+    dict set moved $buffer_name 1
+    dict set touched [$new_net getName] 1
+  }
+  dict set touched $net_name 1
+  utl::info FLW 94 "$net_name: [llength $loads] loads in $groups groups behind $split_buffer"
+}
+
+if {[dict size $touched] == 0} {
+  utl::info FLW 95 "no slew miss left for new wires"
+  write_db $::env(DESIGN_OUT)
+  exit
+}
+
+# legalize the moved and new cells alone, then route their nets again
+global_connect
+if {[file exists $block_dir/route.tcl]} {
+  source $block_dir/route.tcl
+}
+set_global_routing_layer_adjustment M2-$max_route_layer [expr {[info exists route_adjustment] ? $route_adjustment : 0.25}]
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $moved [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst_name [dict keys $moved] {
+  foreach name [signal_nets [$block findInst $inst_name]] {
+    dict set touched $name 1
+  }
+}
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $build/5_4_wires_drc.rpt -verbose 1
+set markers 0
+if {[file exists $build/5_4_wires_drc.rpt]} {
+  set report [open $build/5_4_wires_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+}
+if {$markers > 0} {
+  utl::error FLW 98 "$markers routing markers after the wire ECO, see $build/5_4_wires_drc.rpt"
+}
+utl::info FLW 96 "[dict size $touched] nets routed again, $added split buffers, [expr {[dict size $moved] - $added}] cells moved"
+write_db $::env(DESIGN_OUT)
