@@ -63,6 +63,33 @@ foreach pin [get_pins -hierarchical */CLK] {
     lappend sinks $pin
   }
 }
+
+# data nets over the slew limit
+tee -quiet -variable violators {report_check_types -max_slew -violators}
+set slow_nets {}
+foreach line [split $violators "\n"] {
+  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
+  dict set slow_nets [[$iterm getNet] getName] 1
+}
+
+if {[llength $sinks] == 0 && [dict size $slow_nets] == 0} {
+  utl::info FLW 95 "no slew miss left for new wires"
+  write_db $::env(DESIGN_OUT)
+  exit
+}
+
+# The router follows only the changes made after it starts its incremental mode.
+if {[file exists $block_dir/route.tcl]} {
+  source $block_dir/route.tcl
+}
+set_global_routing_layer_adjustment M2-$max_route_layer [expr {[info exists route_adjustment] ? $route_adjustment : 0.25}]
+global_route -start_incremental
+
 foreach pin $sinks {
   set name [get_full_name $pin]
   set iterm [sta::sta_to_db_pin $pin]
@@ -125,19 +152,7 @@ foreach pin $sinks {
   }
 }
 
-# data nets over the slew limit
 # The loads are cut into groups along the net's longer side, and each group gets a buffer in its middle.
-tee -quiet -variable violators {report_check_types -max_slew -violators}
-set slow_nets {}
-foreach line [split $violators "\n"] {
-  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-  if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
-  dict set slow_nets [[$iterm getNet] getName] 1
-}
 set buffer_master [[ord::get_db] findMaster $split_buffer]
 foreach net_name [dict keys $slow_nets] {
   set net [$block findNet $net_name]
@@ -178,19 +193,8 @@ foreach net_name [dict keys $slow_nets] {
   utl::info FLW 94 "$net_name: [llength $loads] loads in $groups groups behind $split_buffer"
 }
 
-if {[dict size $touched] == 0} {
-  utl::info FLW 95 "no slew miss left for new wires"
-  write_db $::env(DESIGN_OUT)
-  exit
-}
-
 # legalize the moved and new cells alone, then route their nets again
 global_connect
-if {[file exists $block_dir/route.tcl]} {
-  source $block_dir/route.tcl
-}
-set_global_routing_layer_adjustment M2-$max_route_layer [expr {[info exists route_adjustment] ? $route_adjustment : 0.25}]
-global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $moved [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
@@ -222,6 +226,15 @@ if {[file exists $build/5_4_wires_drc.rpt]} {
 }
 if {$markers > 0} {
   utl::error FLW 98 "$markers routing markers after the wire ECO, see $build/5_4_wires_drc.rpt"
+}
+set open {}
+foreach name [dict keys $touched] {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    lappend open $name
+  }
+}
+if {[llength $open]} {
+  utl::error FLW 99 "[llength $open] touched nets have no wires after routing: [lrange $open 0 4]"
 }
 utl::info FLW 96 "[dict size $touched] nets routed again, $added split buffers, [expr {[dict size $moved] - $added}] cells moved"
 write_db $::env(DESIGN_OUT)
