@@ -12,9 +12,8 @@ in *Sailing-SFC specification*.
 
 The tables included below are generated from the final layouts by ``make
 integration-tables`` and name their generator and source in their first line.
-The copies in this revision were generated from the layout of the rebuilt
-design, before the spare cells and the present floorplan, and must be
-regenerated from the final layout together with this text's figures.
+The copies in this revision were generated from the final layouts of
+release 1.0.
 
 Outline and pins
 ----------------
