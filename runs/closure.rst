@@ -5,7 +5,8 @@ The design was laid out again at the specification's shape: a lane of
 160.92 x 77.49 um at 54% and a top of 333.72 x 211.41 um (1.58:1). The runs
 below were made in a clean clone of main, built with ``make all`` at the
 commits named, and later stages were redone in the same clone when their
-inputs changed. A full ``make signoff`` on the new outline has not run yet.
+inputs changed. The clean rebuild of the new outline with ``make signoff``
+is recorded in ``clean_rebuild.rst``.
 The lane passes sign-off there; the top fails one crossings item, fixed in
 the stitching but not rebuilt. The previous outline's sign-off
 (``signoff_rebuilt.rst``) stays the last complete one.

@@ -24,6 +24,9 @@ top, rebuilt (make)        sfc_top     sign-off PASS      +17.6     0         +3
 lane, new outline          sfc_lane    sign-off PASS      +19.3     0         +13.5       0         0      6,556 (53.7%)
 top, new outline           sfc_top     global route FAIL  -3.3      -43       +10.2       51        n/a    see closure record
 top, 15% held back         sfc_top     sign-off FAIL      +9.3      0         +8.3        0         n/a    see closure record
+lane, clean rebuild        sfc_lane    sign-off PASS      +19.3     0         +13.5       0         0      6,556 (53.7%)
+top, clean rebuild         sfc_top     sign-off FAIL      +14.1     0         +8.5        0         0      slew, see record
+top, wire ECO              sfc_top     sign-off PASS      +13.9     0         +4.96       0         0      see record
 =========================  ==========  =================  ========  ========  ==========  ========  =====  ====================
 
 Records: `first synthesis <first_synthesis.rst>`_, `lane placement <lane_placement.rst>`_,
@@ -32,24 +35,26 @@ Records: `first synthesis <first_synthesis.rst>`_, `lane placement <lane_placeme
 `top routing and sign-off <top_route.rst>`_, `last RTL changes <rtl_changes.rst>`_,
 `rebuilt design and its sign-off <signoff_rebuilt.rst>`_, `closure at the specification's outline
 <closure.rst>`_, `flat timing with the top's own port reference <flat_timing.rst>`_,
-`known risks <known_risks.rst>`_.
+`known risks <known_risks.rst>`_, `clean rebuild and release 1.0 <clean_rebuild.rst>`_.
 
 CI on a clean clone
 -------------------
 
-``bash .ci/run`` on a fresh clone of commit 293fb52, with an empty home
-folder, ended with ``14 passed, 0 failed`` in about 14 minutes, as it did on
-7dab76e. The later commit changes only ``runs/``. The step times below are
-from the run on 7dab76e.
+``bash .ci/run`` on a fresh clone of commit 74c68e8, with an empty home
+folder, ended with ``16 passed, 0 failed`` in 21 minutes 15 seconds. It ran
+beside the release runs, so its step times are longer than on an idle
+machine. Later commits change the SLVT bad case of ``sta-bad``, which CI does
+not run, and records and documents.
 
 ==================  ========  ==================  ========
 step                time (s)  step                time (s)
 ==================  ========  ==================  ========
-model               1         scan_lane           31
-cases               1         floorplan_lane      1
-signoff_lane        83        views_lane          28
-signoff_top         132       scan_top            351
-flow_lane           90        early_top           28
-flow_lane_bad       35        floorplan_top       3
-early_lane          17        floorplan_bad       28
+model               1         early_lane          18
+cases               0         scan_lane           33
+signoff_lane        72        floorplan_lane      2
+signoff_top         160       views_lane          23
+head_latency        25        scan_top            622
+head_latency_bad    3         early_top           36
+flow_lane           120       floorplan_top       8
+flow_lane_bad       39        floorplan_bad       112
 ==================  ========  ==================  ========
