@@ -84,9 +84,26 @@ views`` gave the top's new Liberty (commit 74c68e8), and ``make signoff`` ran
 again. It passed 15 of its 16 steps; ``sta-bad`` failed because its SLVT case
 tried to swap a dont-touch spare cell (``ODB-0368``). The case now leaves the
 spare cells alone (commit 73df874), and ``make sta-bad`` then passed alone.
-A third ``make signoff`` at commit 73df874 was started in the same clone;
-its result is given below when it ended, and the README says which run its
-figures come from.
+A third ``make signoff`` at commit 73df874 in the same clone then passed all
+16 steps::
+
+   PASS build_lane (1 s)
+   PASS build (2 s)
+   PASS signoff_lane (602 s)
+   PASS floorplan_lane (9 s)
+   PASS floorplan_top (35 s)
+   PASS chains (5 s)
+   PASS scan_shift (474 s)
+   PASS bist (790 s)
+   PASS flat_timing (1332 s)
+   PASS four_state (123 s)
+   PASS clock_tree (550 s)
+   PASS vt_share (7 s)
+   PASS power_peak (212 s)
+   PASS sta_bad (355 s)
+   PASS signoff_top (3050 s)
+   PASS gates_bad (3221 s)
+   every step passed
 
 In the same clone, ``signoff run --release`` at both levels passed::
 

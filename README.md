@@ -25,17 +25,16 @@ that clone at commit 9221484 (lane) and 74c68e8 (top), and the last `make
 signoff` at commit 73df874. Later commits change only records and documents.
 The RTL is frozen: it last changed at commit 987b9ee (`runs/rtl_changes.rst`).
 
-Both levels pass sign-off on the clean rebuild. `make signoff` at commit
-74c68e8 passed 15 of its 16 steps; `sta-bad` failed on a stale bad case,
-which was mended (commit 73df874) and then passed alone. A full `make
-signoff` at 73df874 had not ended when this was written. `signoff run
+Both levels pass sign-off on the clean rebuild. The last `make signoff`, at
+commit 73df874 in that clone, passed all 16 of its steps (an earlier run at
+74c68e8 passed 15, and `sta-bad` failed there on a stale bad case that was
+then mended). `signoff run
 --release` passed at both levels in the same clone:
 
     SIGNOFF PASS sfc_lane: 30 passed; not applicable: frozen, antenna, levels, faults
     SIGNOFF PASS sfc_top: 32 passed; not applicable: frozen, antenna
 
-`signoff/pending` holds one row, for that full `make signoff`. What else
-remains open is listed under Status.
+`signoff/pending` is empty. What remains open is listed under Status.
 
 ## Targets and results
 
