@@ -16,7 +16,7 @@ The picture shows the routed top at 333.72 x 211.41 um: the four lanes
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README.
+Release 1.0 is commit b19b9fd.
 Its figures come from one clean rebuild: `make signoff` in a fresh clone with
 an empty build folder at commit 4ccb4b8, with the top's last stages redone in
 the same clone after the fixes that the first run called for
