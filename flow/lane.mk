@@ -24,7 +24,8 @@ lane_3_place_inputs := $(LANE)/3_1_global.odb $(lane_common) flow/lib/place.tcl 
 $(LANE)/3_scan.stamp: $(LANE)/3_place.odb
 lane_3_scan_inputs := $(LANE)/3_place.odb $(lane_common) flow/lib/straps.tcl flow/lib/scan_stitch.tcl flow/lib/stitch.tcl flow/sfc_lane/scan.tcl
 $(LANE)/4_cts.stamp: $(LANE)/3_scan.odb
-lane_4_cts_inputs := $(LANE)/3_scan.odb flow/lib/shift_hold.tcl constraints/sfc_lane_shift.sdc $(lane_common) flow/lib/cts.tcl flow/lib/stitch.tcl
+lane_4_cts_inputs := $(LANE)/3_scan.odb flow/lib/shift_hold.tcl constraints/sfc_lane_shift.sdc $(lane_common) flow/lib/cts.tcl flow/lib/stitch.tcl \
+  flow/lib/clock_branches.tcl flow/sfc_lane/cts.tcl
 $(LANE)/5_1_grt.stamp: $(LANE)/4_cts.odb
 lane_5_1_grt_inputs := $(LANE)/4_cts.odb $(lane_common) flow/lib/route.tcl flow/lib/shift_hold.tcl constraints/sfc_lane_shift.sdc
 $(LANE)/5_2_route.stamp: $(LANE)/5_1_grt.odb
@@ -106,3 +107,30 @@ test-lane-checks: $(LANE)/2_floorplan.odb
 	    echo "FAIL $$case_file did not stop with $$message"; exit 1; \
 	  fi; \
 	done
+
+# clock gates: enable slack at SS and each gated branch against the free tree, on the tree
+# (LANE_GATES_STAGE=4_cts, placement parasitics) or on the global route
+LANE_GATES_STAGE ?= 5_1_grt
+lane_gates_segments := $(if $(filter 5_1_grt,$(LANE_GATES_STAGE)),SEGMENTS_IN=$(LANE)/5_1_grt_func.segs)
+
+.PHONY: clock-gates-lane test-clock-gates
+clock-gates-lane: $(LANE)/$(LANE_GATES_STAGE).odb
+	@$(lane_env) CORNERS=SS DESIGN_IN=$< $(lane_gates_segments) OUT=$(LANE)/clock_gates_$(LANE_GATES_STAGE).txt \
+	  $(OPENROAD) -log $(LANE)/clock_gates_$(LANE_GATES_STAGE).log scripts/clock_gates.tcl > /dev/null 2>&1; status=$$?; \
+	cat $(LANE)/clock_gates_$(LANE_GATES_STAGE).txt 2>/dev/null; \
+	grep -E '^(PASS|FAIL) ' $(LANE)/clock_gates_$(LANE_GATES_STAGE).log || echo "FAIL no verdict, see $(LANE)/clock_gates_$(LANE_GATES_STAGE).log"; \
+	exit $$status
+
+# A late enable must stop the check with the gate's name.
+test-clock-gates: $(LANE)/4_cts.odb
+	@mkdir -p $(LANE)/cases
+	@case=tests/cases/flow/gate_enable_late.tcl; log=$(LANE)/cases/gate_enable_late.log; \
+	expected=$$(sed -n '1s/^# fails: //p' $$case); \
+	if $(lane_env) CORNERS=SS EDIT=$$case DESIGN_IN=$< OUT=$(LANE)/cases/gate_enable_late.txt \
+	  $(OPENROAD) -log $$log scripts/clock_gates.tcl > /dev/null 2>&1; then \
+	  echo "FAIL $$case passed the check"; exit 1; \
+	elif grep -q "^FAIL .*$$expected" $$log; then \
+	  echo "ok   $$case stopped with: $$expected"; \
+	else \
+	  echo "FAIL $$case did not stop with: $$expected"; exit 1; \
+	fi

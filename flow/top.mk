@@ -53,7 +53,8 @@ top_3_place_inputs := $(TOP)/3_1_global.odb $(top_common) flow/lib/place.tcl flo
 $(TOP)/3_scan.stamp: $(TOP)/3_place.odb
 top_3_scan_inputs := $(TOP)/3_place.odb $(top_common) flow/lib/scan_stitch.tcl flow/lib/stitch.tcl flow/sfc_top/scan.tcl
 $(TOP)/4_cts.stamp: $(TOP)/3_scan.odb $(all_views)
-top_4_cts_inputs := $(TOP)/3_scan.odb flow/lib/shift_hold.tcl constraints/sfc_top_shift.sdc $(all_views) $(top_common) flow/lib/cts.tcl flow/lib/stitch.tcl
+top_4_cts_inputs := $(TOP)/3_scan.odb flow/lib/shift_hold.tcl constraints/sfc_top_shift.sdc $(all_views) $(top_common) flow/lib/cts.tcl flow/lib/stitch.tcl \
+  flow/lib/clock_branches.tcl flow/sfc_top/cts.tcl
 $(TOP)/5_1_grt.stamp: $(TOP)/4_cts.odb
 top_5_1_grt_inputs := $(TOP)/4_cts.odb $(top_common) flow/lib/route.tcl flow/sfc_top/route.tcl flow/lib/shift_hold.tcl constraints/sfc_top_shift.sdc
 $(TOP)/5_2_route.stamp: $(TOP)/5_1_grt.odb
@@ -180,3 +181,15 @@ check-floorplan-bad: $(TOP)/3_scan.odb
 .PHONY: power-sources
 power-sources: $(TOP)/power_sources.toml
 	{ head -n 1 $< | sed 's/$$/ (make power-sources)/'; echo "[power]"; tail -n +2 $<; } > signoff/sfc_top_power.toml
+
+# clock gates of the top, as for the lane
+TOP_GATES_STAGE ?= 5_1_grt
+top_gates_segments := $(if $(filter 5_1_grt,$(TOP_GATES_STAGE)),SEGMENTS_IN=$(TOP)/5_1_grt_func.segs)
+
+.PHONY: clock-gates-top
+clock-gates-top: $(TOP)/$(TOP_GATES_STAGE).odb
+	@$(top_env) CORNERS=SS DESIGN_IN=$< $(top_gates_segments) OUT=$(TOP)/clock_gates_$(TOP_GATES_STAGE).txt \
+	  $(TOP_OPENROAD) -log $(TOP)/clock_gates_$(TOP_GATES_STAGE).log scripts/clock_gates.tcl > /dev/null 2>&1; status=$$?; \
+	cat $(TOP)/clock_gates_$(TOP_GATES_STAGE).txt 2>/dev/null; \
+	grep -E '^(PASS|FAIL) ' $(TOP)/clock_gates_$(TOP_GATES_STAGE).log || echo "FAIL no verdict, see $(TOP)/clock_gates_$(TOP_GATES_STAGE).log"; \
+	exit $$status

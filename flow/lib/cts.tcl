@@ -2,6 +2,7 @@ set design $::env(DESIGN_IN)
 source [file dirname [info script]]/setup.tcl
 source $block_dir/place.tcl
 source [file dirname [info script]]/stitch.tcl
+source [file dirname [info script]]/clock_branches.tcl
 set block [ord::get_db_block]
 
 # clock wires on M5
@@ -26,11 +27,23 @@ foreach inst [$block getInsts] {
 
 # tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set balance_reference registers
+if {![info exists cts_extra] && [file exists $block_dir/cts.tcl]} {
+  set cts_extra $block_dir/cts.tcl
+}
 if {[info exists cts_extra]} {
   source $cts_extra
 }
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $cts_buffers -sink_clustering_enable \
   -repair_clock_nets {*}[expr {[info exists cts_arguments] ? $cts_arguments : {}}]
+
+# gated branches against the free tree
+# The tree builder hangs the gates near the root and matches their branches to the free tree only
+# coarsely, by whole delay buffers on its own estimate. Enables keep 10 ps of setup at every move.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+move_stray_registers $block
+balance_branches $block $balance_reference 10 BUFx4_ASAP7_75t_L
 
 # macros onto the nearest leaf of their own clock
 # Each macro takes a leaf of its own, since two macros on one leaf stretched its net across a channel
@@ -68,6 +81,7 @@ foreach {iterm root} $macro_clocks {
 }
 
 # The macro wires join the leaves after the tree was built, so long leaf nets get repeaters.
+estimate_parasitics -placement
 repair_clock_nets
 
 # constraints after the tree

@@ -1,0 +1,2 @@
+# branches balanced about the mean of all registers
+set balance_reference registers
