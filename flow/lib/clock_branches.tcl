@@ -52,15 +52,20 @@ proc clock_walk {net owner depth} {
   }
 }
 
-proc clock_branches {block} {
+# The free tree of the core clock is named free, and that of any other clock "free NAME".
+proc clock_branches {block {clocks {}}} {
   global clock_sinks clock_buffer_owner
   set clock_sinks {}
   set clock_buffer_owner {}
-  foreach clock [all_clocks] {
+  if {![llength $clocks]} {
+    set clocks [all_clocks]
+  }
+  foreach clock $clocks {
+    set name [get_name $clock]
     foreach source [get_property $clock sources] {
       set bterm [$block findBTerm [get_full_name $source]]
       if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-        clock_walk [$bterm getNet] free 0
+        clock_walk [$bterm getNet] [expr {$name eq "clk" ? "free" : "free $name"}] 0
       }
     }
   }
@@ -216,7 +221,7 @@ proc clock_below {net owner} {
 # margin and moves no macro or hardened block.
 proc balance_branches {block reference margin delay_cell} {
   for {set round 0} {$round < 12} {incr round} {
-    set branches [clock_branches $block]
+    set branches [clock_branches $block [get_clocks clk]]
     set means [branch_means $branches]
     if {![dict exists $means free] || [dict size $means] < 2} {
       return
