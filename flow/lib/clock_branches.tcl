@@ -217,14 +217,15 @@ proc clock_below {net owner} {
 # Gated branches are balanced against the free tree by the tree builder's own delay buffers (delaybuf*),
 # which are removed where the branches below them come late, and by delay buffers put ahead of a
 # gate whose branch comes early. The reference is the mean over all registers, or the free tree alone.
-# A move is taken only if it narrows the spread of the branch means, keeps every enable slack above
+# A move is taken only if it narrows the spread of the branch means by a tenth, keeps every enable slack above
 # margin and moves no macro or hardened block.
 proc balance_branches {block reference margin delay_cell} {
   for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics -placement
     set branches [clock_branches $block [get_clocks clk]]
     set means [branch_means $branches]
     if {![dict exists $means free] || [dict size $means] < 2} {
-      return
+      break
     }
     lassign [branch_cost $means $reference] cost target
     utl::info FLW 82 [format "round %d: branch means about %.1f ps, spread %.1f ps" $round $target $cost]
@@ -249,7 +250,7 @@ proc balance_branches {block reference margin delay_cell} {
       }
       if {!$allowed} continue
       set new_cost [lindex [branch_cost [shifted $means $owners [expr {-$delay}]] $reference] 0]
-      if {$new_cost < $best_cost - 0.5} {
+      if {$new_cost < 0.9 * $best_cost} {
         set best [list remove $inst $owners $delay]
         set best_cost $new_cost
       }
@@ -261,14 +262,14 @@ proc balance_branches {block reference margin delay_cell} {
       set gate [$block findInst $owner]
       set owners [lindex [clock_below [[$gate findITerm GCLK] getNet] $owner] 0]
       set new_cost [lindex [branch_cost [shifted $means $owners $step] $reference] 0]
-      if {$new_cost < $best_cost - 0.5} {
+      if {$new_cost < 0.9 * $best_cost} {
         set best [list insert $gate $owners $step]
         set best_cost $new_cost
       }
     }
 
     if {$best eq {}} {
-      return
+      break
     }
     lassign $best move inst owners delay
     if {$move eq "remove"} {
@@ -294,6 +295,6 @@ proc balance_branches {block reference margin delay_cell} {
       set ::delay_step [expr {[clock_latency $name/CLK] - $before}]
       utl::info FLW 84 [format "delay buffer ahead of %s, %.1f ps later at %s" $name $::delay_step [join $owners {, }]]
     }
-    estimate_parasitics -placement
   }
+  estimate_parasitics -placement
 }
