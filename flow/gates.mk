@@ -42,3 +42,13 @@ HEAD_LATENCY := $(BUILD)/head_latency
 .PHONY: bench-head-latency
 bench-head-latency:
 	HEAD_LATENCY_DIR=$(HEAD_LATENCY) bash scripts/head_latency.sh
+
+# every output of sfc_top and sfc_lane, cycle by cycle over both benches' runs, against release 1.0
+CYCLE_COMPARE := $(BUILD)/cycle_compare
+
+.PHONY: bench-compare bench-compare-bad
+bench-compare:
+	CYCLE_COMPARE_DIR=$(CYCLE_COMPARE) bash scripts/cycle_compare.sh good
+
+bench-compare-bad:
+	CYCLE_COMPARE_DIR=$(CYCLE_COMPARE) bash scripts/cycle_compare.sh bad
