@@ -79,6 +79,8 @@ module sfc_lane #(
   logic        item_last;
   logic        entry_valid;
   logic        tile_end;
+  logic        hold_load;
+  logic        hold_clk;
 
   assign loading = (state == LOAD) & ~bist_active;
   assign item_valid = hold_valid | take;
@@ -86,22 +88,28 @@ module sfc_lane #(
   assign item_last = hold_valid ? hold_last : take_last;
   assign entry_valid = loading & item_valid & ~item_last;
   assign tile_end = loading & item_valid & item_last;
+  assign hold_load = take & ~loading;
 
   always_ff @(posedge clk) begin
     if (!lane_rst_n) begin
       hold_valid <= 1'b0;
-    end else if (take && !loading) begin
+    end else if (hold_load) begin
       hold_valid <= 1'b1;
     end else if (loading) begin
       hold_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take && !loading) begin
-      hold_data <= take_data;
-      hold_last <= take_last;
-    end
+  sfc_clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (hold_load),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= take_data;
+    hold_last <= take_last;
   end
 
   // block sorter

@@ -255,7 +255,6 @@ module sfc_run_merge #(
         next_b_valid <= 1'b0;
         pend_a <= 1'b0;
         pend_b <= 1'b0;
-        write_count <= '0;
       end else begin
         if (pass_done) begin
           running <= 1'b0;
@@ -282,10 +281,6 @@ module sfc_run_merge #(
             left_b <= left_b - 1'b1;
             open_b <= left_b != 10'd1;
           end
-        end
-
-        if (go) begin
-          write_count <= write_count + 1'b1;
         end
 
         // fetch pointers
@@ -371,11 +366,44 @@ module sfc_run_merge #(
     if (pend_b && (take_run_b ? next_b_valid : head_b_valid)) begin
       next_b <= read_data;
     end
+  end
 
-    if (go) begin
-      out_data <= select_a ? head_a : head_b;
-      out_addr <= write_count;
+  // write address
+  // The clear on start_pass needs no enable term of its own, because a pass ends only in a go cycle.
+  // The count has no reset and holds while rst_n is low.
+  logic count_enable;
+  logic count_clk;
+
+  assign count_enable = rst_n & (start | go);
+
+  sfc_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (count_enable),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (start_pass) begin
+      write_count <= '0;
+    end else begin
+      write_count <= write_count + 1'b1;
     end
+  end
+
+  // merged entry out
+  logic output_clk;
+
+  sfc_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (go),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    out_data <= select_a ? head_a : head_b;
+    out_addr <= write_count;
   end
 
 endmodule
