@@ -154,3 +154,131 @@ second value, the queue's write slots and, in the top, the unchanged slice
 walk, which moved from 866.6 to 902.8 ps with the mapping. The top's cells rise
 by 4,121, mostly the two extra payload beats, the pair read and the wider
 queue. Neither placement nor the netlist simulations were run on the change.
+
+Clock gates in the lane, release 1.1
+------------------------------------
+
+ASAP7 has no flop with an enable, so every register that holds its value is a
+flop behind a multiplexer and is clocked every cycle. At release 1.0 the lane
+had 9 clock gates, on the sorter's collect and stage registers, the run
+merge's entry registers and the BIST sequencer. For release 1.1 every other
+register group of 8 or more bits with one enable was reviewed. The groups were
+taken from the lane's coarse synthesis (Yosys ``synth -flatten -noabc -nofsm``
+up to the fine mapping), which lists each ``$dffe``, ``$sdffe`` and
+``$sdffce`` cell with its enable and synchronous reset. Registers that load
+every cycle (the port registers, the output queue, the sorter's output entry)
+have no enable there and were left alone.
+
+Three groups load through ``sfc_clock_gate`` now. The multiplexer that held
+each of them is gone, and the gate's enable is exactly the old load
+condition:
+
+====================================  ====  ==============================  ==================
+register group                        bits  gate enable                     gate
+====================================  ====  ==============================  ==================
+``hold_data``, ``hold_last``          65    ``take & ~loading``             ``u_hold_gate``
+``u_merge.out_data``, ``out_addr``    73    ``go``                          ``u_output_gate``
+``u_merge.write_count``               9     ``rst_n & (start | go)``        ``u_count_gate``
+====================================  ====  ==============================  ==================
+
+None of these registers has a reset. ``write_count`` holds while ``rst_n`` is
+low, so its enable includes ``rst_n``. Its clear on ``start_pass`` needs no
+term of its own, because ``start_pass`` is ``start`` or the end of a pass, and
+a pass ends only in a ``go`` cycle. ``scan_en`` opens every gate in shift
+through the wrapper, and no BIST logic changed.
+
+The enables were timed with OpenSTA on the synthesized lane at SS with
+``constraints/sfc_lane_func.sdc`` and an ideal clock. The clock pin of a gate
+is placed ahead of its flops in the clock tree. In the final report of the
+routed lane of release 1.0, a stage gate's clock pin sees 65.8 ps of latency
+against 241.1 ps at the flop that drives its enable, so about 175 ps of each
+slack below is taken by the tree.
+
+=========================================  ========  ========
+gate enable pin                            arrival   slack
+=========================================  ========  ========
+``u_hold_gate``                            191.8 ps  719.5 ps
+``u_merge.u_output_gate``                  278.9 ps  629.3 ps
+``u_merge.u_count_gate``                   354.6 ps  563.1 ps
+``u_sorter.u_collect_gate`` (release 1.0)  274.6 ps  633.7 ps
+=========================================  ========  ========
+
+``go`` is three levels of logic from flops (``queue_valid[1]`` through the
+lane's ``merge_space``), one level more than the two an enable is meant to
+have, but it has no compare in it. It was gated because it arrives within
+5 ps of the collect gate's enable of release 1.0, with about 450 ps to spare
+after the tree's offset.
+
+The other groups keep their multiplexers:
+
+======================================================  ======  ================================================
+register group                                          bits    enable, and why it is kept
+======================================================  ======  ================================================
+``u_merge.head_a``, ``next_a``, ``head_b``, ``next_b``  4 x 64  ``take_run_a`` and ``take_run_b``, from the
+                                                                one-cycle merge decision
+``u_merge.fetch_a``, ``fetch_b``                        2 x 10  ``read_run_a`` and ``read_run_b``, from the
+                                                                same decision
+``u_merge.left_a``, ``left_b``                          2 x 10  ``take_run_a``, ``take_run_b`` and ``pair_done``
+``u_merge.final_pass``, ``entries``, ``run_length``     22      ``start_pass``, from ``pair_done``
+``u_merge.pair_base``                                   11      ``start_pass`` and ``pair_done``
+``u_sorter.taken`` (``sorted_count``)                   10      ``done``, a 10-bit equality of the two counters
+``u_sorter.emitted``                                    10      ``emit``, an 8-way select of the pad bits, and
+                                                                ``done``
+``u_bist.count``                                        8       ``sfc_bist_march`` is shared with the top's BIST
+                                                                controller and is not changed here
+======================================================  ======  ================================================
+
+The merge decision compares the two 48-bit head keys and has 51.7 ps of slack
+at SS, so an enable taken from it would fail the gate's setup check by more
+than 100 ps. ``pair_done`` can be written without the compare, but it still
+needs ``go`` and a 10-bit compare of the run count, four to five levels. The
+sorter's two counters need four to five levels as well. The entry registers
+of the run merge stay on the gated clock of ``u_data_gate``, which runs only
+during the merge passes.
+
+=================================  ================  ================
+synthesized lane                   before            after
+=================================  ================  ================
+cells                              23,949            23,644
+flops                              4,579             4,579
+clock gates                        9                 12
+area with macros (Yosys)           5,763.8 um2       5,742.7 um2
+sorter cells / flops               17,095 / 3,666    17,004 / 3,666
+run merge cells / flops            2,628 / 368       2,671 / 368
+output queue cells / flops         1,310 / 200       1,246 / 200
+BIST cells / flops                 404 / 32          405 / 32
+other cells / flops                1,598 / 313       1,448 / 313
+logic cells shared by units        910               866
+=================================  ================  ================
+
+Both columns are ``make synth-lane``, before on the RTL of release 1.0 and
+after on the RTL of commit b26a307. The units come from
+``scripts/lane_units.py`` on the flat netlist. Flops and gates keep their RTL
+names, and a logic cell counts with the unit whose registers, macro pins or
+ports it feeds. The sorter did not change, so its 91 fewer cells, like the
+run merge's 43 more, are a different mapping of the flat design by ABC. Only
+the total of 305 cells is a result, of which 147 are the multiplexers removed.
+
+Every change is cycle-exact to release 1.0. ``make bench-compare`` builds the
+top bench and the lane bench on the RTL of b19b9fd and on the working RTL,
+with probes bound into ``sfc_top`` and ``sfc_lane``, and compares every output
+port of the top and of each lane at every clock edge::
+
+   PASS cycle compare: working RTL is cycle-exact to b19b9fd at every output of sfc_top and sfc_lane over 24 runs
+
+The 24 runs are the 12 of the top bench in the designs' bench lists and the
+12 of the lane bench. ``make bench-compare-bad``, which delays the lane's
+``bist_done`` by a cycle in a copy of the RTL, fails. The top bench still
+passes there, and the compare finds the difference::
+
+   FAIL top.test=bist,seed=10: sfc_lane.sfc_tb.dut.u_lane0.u_cycle_lane_probe differs at line 5132
+     reference: 5131 0 0 0000fd3d00e5c1a2 0 1 0 0
+     bad: 5131 0 0 0000fd3d00e5c1a2 0 0 0 0
+
+``signoff run --only bench`` passed at both levels (15 of 15 and 16 of 16
+items) with ``bench_tile_cycles`` at 5,374, and the longest run took 2.9 s
+(lane) and 4.0 s (top) against the bench's 6 s. ``--only design,lock`` and
+``--only size`` passed for the lane. The layout was not rebuilt, so the gates'
+setup and hold checks on a built clock tree, the equivalence and RTL
+comparisons of a final netlist, the netlist simulations, coverage, mutants and
+power were not run. The lane's hand-off views are still those of release 1.0.
