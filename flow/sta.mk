@@ -105,3 +105,25 @@ sta-power: $(POWER)/workload.saif $(POWER)/bist.saif
 .PHONY: sta-bad
 sta-bad: $(POWER)/workload.saif $(POWER)/bist.saif
 	$(sta_env) OUT=$(STA)/bad LANE_ODB=$(STA_LANE_ODB) TOP_ODB=$(STA_TOP_ODB) POWER=$(POWER) bash scripts/sta_bad.sh
+
+# power by group of both levels, on sign-off's activity of the locked bench's workload
+# The lane runs first, since the top counts each lane at the lane's total.
+POWER_GROUPS := $(STA)/power_groups
+POWER_GROUPS_LANE_ACTIVITY ?= $(BUILD)/signoff/sfc_lane/activity/activity.tcl
+POWER_GROUPS_TOP_ACTIVITY ?= $(BUILD)/signoff/sfc_top/activity/activity.tcl
+POWER_GROUPS_LANE_VIEW ?= $(BUILD)/lane_views/sfc_lane_tt.lib
+
+.PHONY: power-groups
+power-groups:
+	@mkdir -p $(POWER_GROUPS)
+	@rm -f $(POWER_GROUPS)/*_groups.*
+	@LEVEL=sfc_lane ODB=$(STA_LANE_ODB) SPEF=$(STA_LANE_SPEF) ACTIVITY=$(POWER_GROUPS_LANE_ACTIVITY) OUT=$(POWER_GROUPS) \
+	  $(STA_OPENROAD) scripts/power_groups.tcl > $(POWER_GROUPS)/sfc_lane.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) ' $(POWER_GROUPS)/sfc_lane.log || echo "FAIL sfc_lane: no verdict, see $(POWER_GROUPS)/sfc_lane.log"; \
+	  [ $$status = 0 ]
+	@LEVEL=sfc_top ODB=$(STA_TOP_ODB) SPEF=$(STA_TOP_SPEF) ACTIVITY=$(POWER_GROUPS_TOP_ACTIVITY) OUT=$(POWER_GROUPS) \
+	  LANE_VIEW=$(POWER_GROUPS_LANE_VIEW) LANE_GROUPS=$(POWER_GROUPS)/sfc_lane_groups.tsv \
+	  $(STA_OPENROAD) scripts/power_groups.tcl > $(POWER_GROUPS)/sfc_top.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) ' $(POWER_GROUPS)/sfc_top.log || echo "FAIL sfc_top: no verdict, see $(POWER_GROUPS)/sfc_top.log"; \
+	  [ $$status = 0 ]
+	@cat $(POWER_GROUPS)/sfc_lane_groups.txt $(POWER_GROUPS)/sfc_top_groups.txt
