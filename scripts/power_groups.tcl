@@ -224,10 +224,10 @@ set sum [list 0.0 0.0 0.0 0.0]
 dict for {group values} $sums {
   set sum [lmap a $sum b [lrange $values 1 end] { expr {$a + $b} }]
 }
-# report_power adds in single precision, which rounds each cell's leakage against the macros' large
-# sum, so the sums are held to 1 uW.
+# report_power adds in single precision, which rounds each cell's power against the large running sum
+# (0.5 uW at the top), so the sums are held to 0.01% of the level's total.
 foreach column {internal switching leakage total} ours $sum tool $tool_total {
-  if {abs($ours - $tool) > 1e-6} {
+  if {abs($ours - $tool) > 1e-4 * [lindex $tool_total 3]} {
     stop [format "the groups' %s power is %.6f mW, report_power's %.6f mW" $column [expr {1e3 * $ours}] [expr {1e3 * $tool}]]
   }
 }
