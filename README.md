@@ -140,6 +140,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make gates-description`, `gates-scan`, `gates-bist`, `gates-four-state`, `gates-bad` | the chain and TAP description and the gate-level benches on the final netlists, and their bad inputs |
 | `make views` | copies the hand-off's LEF and Liberty of both levels into `views/`, which sign-off compares with the rebuilt ones |
 | `make integration-tables`, `make sta-merge`, `make bench-head-latency` | the generated tables of the integration notes, the lane's merge decision path at every corner, and the largest head latency over every top bench run |
+| `make power-groups` | the power of both levels by group (clock tree, registers, hold buffers, macros, lanes and others) on sign-off's workload activity, after `make signoff` (`runs/power_groups.rst`) |
 | `make pictures` | the layout pictures in `runs/` |
 | `python3 model/gen_cases.py` | rewrites `tests/cases/` |
 
