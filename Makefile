@@ -46,6 +46,11 @@ $(SYNTH)/sfc_top.v: $(SYNTH)/sfc_top.stamp $(synth_libs)
 synth-lane: $(lane_netlist).v
 synth-top: $(SYNTH)/sfc_top.v
 
+# cells, flops and clock gates of each of the top's units in the flat netlist
+.PHONY: unit-cells
+unit-cells: $(SYNTH)/sfc_top.v
+	python3 scripts/unit_cells.py $< rtl/sfc_top.sv
+
 include flow/lane.mk
 include flow/top.mk
 include flow/gates.mk

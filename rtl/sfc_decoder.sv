@@ -1,6 +1,7 @@
 module sfc_decoder (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         beat_valid,
   output logic         beat_ready,
@@ -215,6 +216,10 @@ module sfc_decoder (
   logic              progress;
   logic              blocked;
 
+  // clock gates
+  logic              config_clk;
+  logic [3:0]        entry_clk;
+
   function automatic logic [1:0] source_field(input logic [1:0] ndims, input logic [1:0] source);
     if (ndims == 2'd3)
       source_field = source == 2'd0 ? FIELD_OUTER : (source == 2'd1 ? FIELD_MIDDLE : FIELD_INNER);
@@ -262,18 +267,23 @@ module sfc_decoder (
   assign start = accept & beat_kind == KIND_CONFIG & !working;
   assign working = active & !drop & !ending;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      nnz <= config_nnz;
-      segment_length <= config_ndims == 2'd3 ? config_len1 : config_len0;
-      slice_length <= config_len0;
-      slice_limit <= config_len1;
-      field2 <= select_outer;
-      field1 <= select_middle;
-      field0 <= select_inner;
-      final_slot <= config_final_slot;
-      final_mask <= config_final_mask;
-    end
+  sfc_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    nnz <= config_nnz;
+    segment_length <= config_ndims == 2'd3 ? config_len1 : config_len0;
+    slice_length <= config_len0;
+    slice_limit <= config_len1;
+    field2 <= select_outer;
+    field1 <= select_middle;
+    field0 <= select_inner;
+    final_slot <= config_final_slot;
+    final_mask <= config_final_mask;
   end
 
   assign pointer_mode = tile_ndims != 2'd1;
@@ -301,15 +311,59 @@ module sfc_decoder (
   end
 
   // array storage
-  always_ff @(posedge clk) begin
-    if (accept & working & to_payload)
-      hold_word[hold_write] <= beat_data;
-    if (accept & working & to_segment)
-      segment_word[segment_write] <= beat_data;
-    if (accept & working & to_slice)
-      slice_word[slice_write] <= beat_data;
-    if (accept & working & to_coord)
-      coord_word[coord_write] <= beat_data;
+  // beat_ready of a pointer or coordinate beat is the free flag of its own array
+  for (genvar i = 0; i < HOLD_DEPTH; i++) begin : g_hold
+    logic word_clk;
+
+    sfc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (beat_valid & working & to_payload & payload_space & hold_write == 2'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      hold_word[i] <= beat_data;
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_array
+    logic segment_clk;
+    logic slice_clk;
+    logic coord_clk;
+
+    sfc_clock_gate u_segment_gate (
+      .clk       (clk),
+      .enable    (beat_valid & working & to_segment & !segment_count[1] & segment_write == 1'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (segment_clk)
+    );
+
+    sfc_clock_gate u_slice_gate (
+      .clk       (clk),
+      .enable    (beat_valid & working & to_slice & !slice_count[1] & slice_write == 1'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (slice_clk)
+    );
+
+    sfc_clock_gate u_coord_gate (
+      .clk       (clk),
+      .enable    (beat_valid & working & to_coord & !coord_count[1] & coord_write == 1'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (coord_clk)
+    );
+
+    always_ff @(posedge segment_clk) begin
+      segment_word[i] <= beat_data;
+    end
+
+    always_ff @(posedge slice_clk) begin
+      slice_word[i] <= beat_data;
+    end
+
+    always_ff @(posedge coord_clk) begin
+      coord_word[i] <= beat_data;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -662,10 +716,16 @@ module sfc_decoder (
 
   assign last_load = {4{ending}} & ~last_done & lane_free;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (entry_load[k])
-        lane_data[64 * k +: 64] <= entry[k];
+  for (genvar k = 0; k < 4; k++) begin : g_entry
+    sfc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (entry_load[k]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[k])
+    );
+
+    always_ff @(posedge entry_clk[k]) begin
+      lane_data[64 * k +: 64] <= entry[k];
     end
   end
 

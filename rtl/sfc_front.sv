@@ -1,6 +1,7 @@
 module sfc_front (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [127:0] s_axis_tdata,
   input  logic [2:0]   s_axis_tuser,
@@ -93,6 +94,12 @@ module sfc_front (
   logic [2:0]   send_kind;
   logic [1:0]   send_error;
 
+  logic         head_load;
+  logic         skid_load;
+  logic         head_clk;
+  logic         skid_clk;
+  logic         beat_clk;
+
   // input register slice
   assign in_word = {s_axis_tlast, s_axis_tuser, s_axis_tdata};
   assign push = s_axis_tvalid & s_axis_tready;
@@ -106,11 +113,31 @@ module sfc_front (
       fill_next = fill - 2'd1;
   end
 
-  always_ff @(posedge clk) begin
-    if (fill[1] ? pop : (push & (fill == 2'd0 | pop)))
-      head_word <= fill[1] ? skid_word : in_word;
-    if (fill == 2'd1 & push & !pop)
-      skid_word <= in_word;
+  // The skid word is also written when a push meets a pop at a fill of one. It is unused below a fill
+  // of two, so the enable can leave out the pop.
+  assign head_load = fill[1] ? pop : push & (fill == 2'd0 | pop);
+  assign skid_load = fill == 2'd1 & push;
+
+  sfc_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  sfc_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_word <= fill[1] ? skid_word : in_word;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_word <= in_word;
   end
 
   // the port closes after tlast until the trailer has left, and a configuration beat is not taken while hold is high
@@ -235,13 +262,18 @@ module sfc_front (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      beat_kind <= send_kind;
-      beat_error <= send_error;
-      beat_last <= head_last;
-      beat_data <= head_data;
-    end
+  sfc_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (send),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_kind <= send_kind;
+    beat_error <= send_error;
+    beat_last <= head_last;
+    beat_data <= head_data;
   end
 
   // beat counts

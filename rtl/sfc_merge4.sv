@@ -1,6 +1,7 @@
 module sfc_merge4 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [3:0]   lane_valid,
   output logic [3:0]   lane_ready,
   input  logic [255:0] lane_data,
@@ -17,7 +18,7 @@ module sfc_merge4 (
   logic [3:0]  head_valid;
   logic [3:0]  head_last;
   logic [63:0] head_data [4];
-  logic [64:0] store [4][DEPTH];
+  logic [3:0][DEPTH-1:0][64:0] store;
   logic [2:0]  store_count [4];
   logic [2:0]  read_index [4];
   logic [2:0]  write_index [4];
@@ -43,6 +44,7 @@ module sfc_merge4 (
   logic        all_last;
   logic        advance;
   logic [63:0] win_data;
+  logic        out_clk;
 
   // pairwise order, a last marker ranks above every key and ties go to the lower lane
   assign beat01 = ~head_last[0] & (head_last[1] | (head_data[0][63:16] <= head_data[1][63:16]));
@@ -128,8 +130,25 @@ module sfc_merge4 (
         head_last[lane] <= lane_last[lane];
         head_data[lane] <= lane_data[64*lane +: 64];
       end
-      if (store_push[lane]) begin
-        store[lane][write_index[lane]] <= {lane_last[lane], lane_data[64*lane +: 64]};
+    end
+  end
+
+  // fifo entries
+  // An entry is gated on the push and the write index alone, so it is also written when the beat goes
+  // straight to the head. The store is empty then, so the slot holds nothing and is written again first.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_fifo
+    for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+      logic entry_clk;
+
+      sfc_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (push[lane] & (write_index[lane] == 3'(slot))),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        store[lane][slot] <= {lane_last[lane], lane_data[64*lane +: 64]};
       end
     end
   end
@@ -151,11 +170,16 @@ module sfc_merge4 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      out_last <= all_last;
-      out_data <= win_data;
-    end
+  sfc_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_last <= all_last;
+    out_data <= win_data;
   end
 
 endmodule

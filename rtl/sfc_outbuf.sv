@@ -1,6 +1,7 @@
 module sfc_outbuf (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         beat_valid,
   input  logic [127:0] beat_data,
   input  logic [2:0]   beat_kind,
@@ -31,13 +32,13 @@ module sfc_outbuf (
   logic [7:0]   read_pointer;
   logic [8:0]   fill;
   logic [8:0]   fill_next;
-  logic [2:0]   kind_store [256];
+  logic [255:0][2:0] kind_store;
 
   logic         landing;
   logic [2:0]   landing_kind;
   logic [1:0]   skid_count;
-  logic [127:0] skid_data [2];
-  logic [2:0]   skid_kind [2];
+  logic [1:0][127:0] skid_data;
+  logic [1:0][2:0]   skid_kind;
 
   logic         pop;
   logic         staging_empty;
@@ -54,6 +55,13 @@ module sfc_outbuf (
   logic [127:0] stream_data;
   logic [2:0]   stream_kind;
 
+  logic         input_clk;
+  logic         skid0_load;
+  logic         skid0_clk;
+  logic         skid1_clk;
+  logic         stream_clk;
+  logic         control_clk;
+
   // bypass register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -63,11 +71,16 @@ module sfc_outbuf (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      input_data <= beat_data;
-      input_kind <= beat_kind;
-    end
+  sfc_clock_gate u_input_gate (
+    .clk       (clk),
+    .enable    (beat_valid),
+    .scan_en   (scan_en),
+    .gated_clk (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_data <= beat_data;
+    input_kind <= beat_kind;
   end
 
   // staging fifo, one access a cycle, writes first
@@ -105,10 +118,23 @@ module sfc_outbuf (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_write) begin
-      kind_store[write_pointer] <= input_kind;
+  // kind store, one gate a row
+  for (genvar row = 0; row < 256; row++) begin : g_kind_row
+    logic row_clk;
+
+    sfc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (stage_write & (write_pointer == 8'(row))),
+      .scan_en   (scan_en),
+      .gated_clk (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      kind_store[row] <= input_kind;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (stage_read) begin
       landing_kind <= kind_store[read_pointer];
     end
@@ -141,36 +167,68 @@ module sfc_outbuf (
 
   assign stream_take = stream_load & ((skid_count != 2'd0) | incoming);
 
-  always_ff @(posedge clk) begin
-    if (stream_take) begin
-      m_axis_tdata <= stream_data;
-    end
+  sfc_clock_gate u_stream_gate (
+    .clk       (clk),
+    .enable    (stream_take),
+    .scan_en   (scan_en),
+    .gated_clk (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk) begin
+    m_axis_tdata <= stream_data;
   end
 
   // tlast and tuser are control outputs, so they are known from the reset on
-  always_ff @(posedge clk) begin
+  // their gate opens in reset too, because the flops have no asynchronous reset
+  sfc_clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (!rst_n | stream_take),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       m_axis_tuser <= '0;
       m_axis_tlast <= 1'b0;
-    end else if (stream_take) begin
+    end else begin
       m_axis_tuser <= {(stream_kind == KIND_TRAILER) ? stream_data[51:48] : 4'h0, 1'b0, stream_kind};
       m_axis_tlast <= (stream_kind == KIND_TRAILER);
     end
   end
 
   // skid entries, entry 0 is the older
-  always_ff @(posedge clk) begin
-    if (stream_load & (skid_count == 2'd2)) begin
+  // Entry 1 is read only at a count of two. Its gate leaves out stream_load, so entry 1 is also
+  // written when the count stays at one, which keeps m_axis_tready off this enable.
+  assign skid0_load = (stream_load & (skid_count == 2'd2)) | (incoming & (skid_count_next == 2'd1) & ((skid_count == 2'd0) | stream_load));
+
+  sfc_clock_gate u_skid0_gate (
+    .clk       (clk),
+    .enable    (skid0_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid0_clk)
+  );
+
+  sfc_clock_gate u_skid1_gate (
+    .clk       (clk),
+    .enable    (incoming & (skid_count != 2'd0)),
+    .scan_en   (scan_en),
+    .gated_clk (skid1_clk)
+  );
+
+  always_ff @(posedge skid0_clk) begin
+    if (skid_count == 2'd2) begin
       skid_data[0] <= skid_data[1];
       skid_kind[0] <= skid_kind[1];
-    end else if (incoming & (skid_count_next == 2'd1) & ((skid_count == 2'd0) | stream_load)) begin
+    end else begin
       skid_data[0] <= incoming_data;
       skid_kind[0] <= incoming_kind;
     end
-    if (incoming & (skid_count_next == 2'd2)) begin
-      skid_data[1] <= incoming_data;
-      skid_kind[1] <= incoming_kind;
-    end
+  end
+
+  always_ff @(posedge skid1_clk) begin
+    skid_data[1] <= incoming_data;
+    skid_kind[1] <= incoming_kind;
   end
 
 endmodule

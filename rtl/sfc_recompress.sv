@@ -1,6 +1,7 @@
 module sfc_recompress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [1:0]   tile_ndims,
   input  logic [2:0]   tile_error,
   input  logic         entry_valid,
@@ -81,9 +82,9 @@ module sfc_recompress (
   logic        write0_done;
 
   // packers
-  logic [31:0]  payload_slot [3];
-  logic [15:0]  crd0_slot [7];
-  logic [15:0]  crd1_slot [7];
+  logic [2:0][31:0] payload_slot;
+  logic [6:0][15:0] crd0_slot;
+  logic [6:0][15:0] crd1_slot;
   logic         payload_valid;
   logic [127:0] payload_beat;
   logic         crd0_valid;
@@ -128,6 +129,17 @@ module sfc_recompress (
   logic [63:0]  capture_masked;
   logic         tile_clear;
 
+  // clock gates
+  logic         stage_clk;
+  logic         write0_clk;
+  logic         write1_clk;
+  logic         payload_clk;
+  logic         crd0_clk;
+  logic         crd1_clk;
+  logic         capture_clk;
+  logic         pointer_clk;
+  logic         trailer_clk;
+
   assign three_dims = (tile_ndims == 2'd3);
   assign two_dims = (tile_ndims == 2'd2);
 
@@ -149,14 +161,19 @@ module sfc_recompress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      stage_last <= entry_last;
-      stage_first <= ~have_prev;
-      stage_same_outer <= (entry_data[63:48] == stage_data[63:48]);
-      stage_same_middle <= (entry_data[47:32] == stage_data[47:32]);
-      stage_data <= entry_data;
-    end
+  sfc_clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (take),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_last <= entry_last;
+    stage_first <= ~have_prev;
+    stage_same_outer <= (entry_data[63:48] == stage_data[63:48]);
+    stage_same_middle <= (entry_data[47:32] == stage_data[47:32]);
+    stage_data <= entry_data;
   end
 
   // segment detection
@@ -235,25 +252,30 @@ module sfc_recompress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (close_fire) begin
-      write0_macro <= count0[1];
-      write0_word <= count0[8:2];
-      write0_data <= count0[0] ? {4'h0, total0, pair_low0} : {20'h0, total0};
-    end else if (open0 & count0[0]) begin
-      write0_macro <= count0[1];
-      write0_word <= count0[8:2];
-      write0_data <= {4'h0, total0, pair_low0};
-    end
-    if (close_fire) begin
-      write1_macro <= count1[1];
-      write1_word <= count1[8:2];
-      write1_data <= count1[0] ? {4'h0, total1, pair_low1} : {20'h0, total1};
-    end else if (open1 & count1[0]) begin
-      write1_macro <= count1[1];
-      write1_word <= count1[8:2];
-      write1_data <= {4'h0, total1, pair_low1};
-    end
+  sfc_clock_gate u_write0_gate (
+    .clk       (clk),
+    .enable    (close_fire | (open0 & count0[0])),
+    .scan_en   (scan_en),
+    .gated_clk (write0_clk)
+  );
+
+  sfc_clock_gate u_write1_gate (
+    .clk       (clk),
+    .enable    (close_fire | (open1 & count1[0])),
+    .scan_en   (scan_en),
+    .gated_clk (write1_clk)
+  );
+
+  always_ff @(posedge write0_clk) begin
+    write0_macro <= count0[1];
+    write0_word <= count0[8:2];
+    write0_data <= (close_fire & ~count0[0]) ? {20'h0, total0} : {4'h0, total0, pair_low0};
+  end
+
+  always_ff @(posedge write1_clk) begin
+    write1_macro <= count1[1];
+    write1_word <= count1[8:2];
+    write1_data <= (close_fire & ~count1[0]) ? {20'h0, total1} : {4'h0, total1, pair_low1};
   end
 
   // counter memory ports
@@ -275,15 +297,45 @@ module sfc_recompress (
   end
 
   // payload and coordinate packers
-  always_ff @(posedge clk) begin
-    if (is_entry & (entries[1:0] != 2'd3)) begin
-      payload_slot[entries[1:0]] <= stage_data[31:0];
+  for (genvar slot = 0; slot < 3; slot++) begin : g_payload_slot
+    logic slot_clk;
+
+    sfc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (is_entry & (entries[1:0] == 2'(slot))),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      payload_slot[slot] <= stage_data[31:0];
     end
-    if (open0 & (count0[2:0] != 3'd7)) begin
-      crd0_slot[count0[2:0]] <= outer_coord;
+  end
+
+  for (genvar slot = 0; slot < 7; slot++) begin : g_crd_slot
+    logic crd0_slot_clk;
+    logic crd1_slot_clk;
+
+    sfc_clock_gate u_crd0_gate (
+      .clk       (clk),
+      .enable    (open0 & (count0[2:0] == 3'(slot))),
+      .scan_en   (scan_en),
+      .gated_clk (crd0_slot_clk)
+    );
+
+    sfc_clock_gate u_crd1_gate (
+      .clk       (clk),
+      .enable    (open1 & (count1[2:0] == 3'(slot))),
+      .scan_en   (scan_en),
+      .gated_clk (crd1_slot_clk)
+    );
+
+    always_ff @(posedge crd0_slot_clk) begin
+      crd0_slot[slot] <= outer_coord;
     end
-    if (open1 & (count1[2:0] != 3'd7)) begin
-      crd1_slot[count1[2:0]] <= middle_coord;
+
+    always_ff @(posedge crd1_slot_clk) begin
+      crd1_slot[slot] <= middle_coord;
     end
   end
 
@@ -339,20 +391,47 @@ module sfc_recompress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  sfc_clock_gate u_payload_gate (
+    .clk       (clk),
+    .enable    (is_end | (is_entry & (entries[1:0] == 2'd3))),
+    .scan_en   (scan_en),
+    .gated_clk (payload_clk)
+  );
+
+  sfc_clock_gate u_crd0_gate (
+    .clk       (clk),
+    .enable    (close_fire | (open0 & (count0[2:0] == 3'd7))),
+    .scan_en   (scan_en),
+    .gated_clk (crd0_clk)
+  );
+
+  sfc_clock_gate u_crd1_gate (
+    .clk       (clk),
+    .enable    (close_fire | (open1 & (count1[2:0] == 3'd7))),
+    .scan_en   (scan_en),
+    .gated_clk (crd1_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
     if (is_end) begin
       payload_beat <= payload_flush;
-    end else if (is_entry & (entries[1:0] == 2'd3)) begin
+    end else begin
       payload_beat <= {stage_data[31:0], payload_slot[2], payload_slot[1], payload_slot[0]};
     end
+  end
+
+  always_ff @(posedge crd0_clk) begin
     if (close_fire) begin
       crd0_beat <= crd0_flush;
-    end else if (open0 & (count0[2:0] == 3'd7)) begin
+    end else begin
       crd0_beat <= {outer_coord, crd0_slot[6], crd0_slot[5], crd0_slot[4], crd0_slot[3], crd0_slot[2], crd0_slot[1], crd0_slot[0]};
     end
+  end
+
+  always_ff @(posedge crd1_clk) begin
     if (close_fire) begin
       crd1_beat <= crd1_flush;
-    end else if (open1 & (count1[2:0] == 3'd7)) begin
+    end else begin
       crd1_beat <= {middle_coord, crd1_slot[6], crd1_slot[5], crd1_slot[4], crd1_slot[3], crd1_slot[2], crd1_slot[1], crd1_slot[0]};
     end
   end
@@ -451,10 +530,15 @@ module sfc_recompress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_valid & ~capture_odd) begin
-      capture_low <= capture_masked;
-    end
+  sfc_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (capture_valid & ~capture_odd),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_low <= capture_masked;
   end
 
   always_ff @(posedge clk) begin
@@ -467,14 +551,16 @@ module sfc_recompress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_valid & capture_odd) begin
-      pointer_beat <= {capture_masked, capture_low};
-      pointer_level <= capture_level;
-    end else if (capture_valid & capture_final_word) begin
-      pointer_beat <= {64'h0, capture_masked};
-      pointer_level <= capture_level;
-    end
+  sfc_clock_gate u_pointer_gate (
+    .clk       (clk),
+    .enable    (capture_valid & (capture_odd | capture_final_word)),
+    .scan_en   (scan_en),
+    .gated_clk (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
+    pointer_beat <= capture_odd ? {capture_masked, capture_low} : {64'h0, capture_masked};
+    pointer_level <= capture_level;
   end
 
   // trailer
@@ -488,10 +574,15 @@ module sfc_recompress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if ((state == TRAILER) & ~trailer_valid) begin
-      trailer_beat <= {76'h0, segment_error, tile_error, 7'h0, count1, 7'h0, count0, 4'h0, entries};
-    end
+  sfc_clock_gate u_trailer_gate (
+    .clk       (clk),
+    .enable    ((state == TRAILER) & ~trailer_valid),
+    .scan_en   (scan_en),
+    .gated_clk (trailer_clk)
+  );
+
+  always_ff @(posedge trailer_clk) begin
+    trailer_beat <= {76'h0, segment_error, tile_error, 7'h0, count1, 7'h0, count0, 4'h0, entries};
   end
 
   // beat arbitration

@@ -5,6 +5,7 @@ module sfc_tap (
   output logic        jtag_tdo,
   output logic        jtag_tdo_en,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        bist_req,
   output logic [19:0] bist_select,
   input  logic        bist_done,
@@ -58,6 +59,10 @@ module sfc_tap (
   logic        aborted;
   logic [19:0] fail_copy;
   logic [23:0] status;
+
+  logic        shift_clk;
+  logic        ctrl_clk;
+  logic        copy_clk;
 
   // state machine
   always_comb begin
@@ -133,12 +138,15 @@ module sfc_tap (
     endcase
   end
 
-  always_ff @(posedge jtag_tck) begin
-    if (state == CAPTURE_DR) begin
-      dr_shift <= dr_capture;
-    end else if (state == SHIFT_DR) begin
-      dr_shift <= dr_shifted;
-    end
+  sfc_clock_gate u_shift_gate (
+    .clk       (jtag_tck),
+    .enable    ((state == CAPTURE_DR) | (state == SHIFT_DR)),
+    .scan_en   (scan_en),
+    .gated_clk (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    dr_shift <= (state == CAPTURE_DR) ? dr_capture : dr_shifted;
   end
 
   // tdo straight from the shift flops, launched on the rising edge
@@ -160,12 +168,16 @@ module sfc_tap (
   assign drop = ctrl_update & ~dr_shift[0];
   assign lost = run_lost_sync & bist_req;
 
-  always_ff @(posedge jtag_tck) begin
-    if (tap_reset) begin
-      ctrl <= 21'd0;
-    end else if (ctrl_update) begin
-      ctrl <= dr_shift[20:0];
-    end
+  // the gates of ctrl and fail_copy open in test-logic-reset too, since their flops have no asynchronous reset
+  sfc_clock_gate u_ctrl_gate (
+    .clk       (jtag_tck),
+    .enable    (tap_reset | ctrl_update),
+    .scan_en   (scan_en),
+    .gated_clk (ctrl_clk)
+  );
+
+  always_ff @(posedge ctrl_clk) begin
+    ctrl <= tap_reset ? 21'd0 : dr_shift[20:0];
   end
 
   assign bist_select = ctrl[20:1];
@@ -176,7 +188,6 @@ module sfc_tap (
       bist_req <= 1'b0;
       finished <= 1'b0;
       aborted <= 1'b0;
-      fail_copy <= 20'd0;
     end else begin
       if (lost) begin
         bist_req <= 1'b0;
@@ -199,11 +210,18 @@ module sfc_tap (
       end else if (drop && bist_req && !finished) begin
         aborted <= 1'b1;
       end
-
-      if (done_sync && bist_req && !finished) begin
-        fail_copy <= bist_fail;
-      end
     end
+  end
+
+  sfc_clock_gate u_copy_gate (
+    .clk       (jtag_tck),
+    .enable    (tap_reset | (done_sync & bist_req & ~finished)),
+    .scan_en   (scan_en),
+    .gated_clk (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    fail_copy <= tap_reset ? 20'd0 : bist_fail;
   end
 
 endmodule

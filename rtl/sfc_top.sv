@@ -127,6 +127,7 @@ module sfc_top (
   sfc_front u_front (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
     .s_axis_tlast  (s_axis_tlast),
@@ -146,6 +147,7 @@ module sfc_top (
   sfc_decoder u_decoder (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .beat_valid (beat_valid),
     .beat_ready (beat_ready),
     .beat_kind  (beat_kind),
@@ -165,6 +167,7 @@ module sfc_top (
     sfc_slice #(.WIDTH(65)) u_in_slice (
       .clk       (clk),
       .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
       .in_valid  (dec_valid[lane]),
       .in_ready  (dec_ready[lane]),
       .in_data   ({dec_last[lane], dec_data[64*lane +: 64]}),
@@ -176,6 +179,7 @@ module sfc_top (
     sfc_slice #(.WIDTH(65)) u_out_slice (
       .clk       (clk),
       .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
       .in_valid  (lane_out_valid[lane]),
       .in_ready  (lane_out_ready[lane]),
       .in_data   ({lane_out_last[lane], lane_out_data[64*lane +: 64]}),
@@ -269,6 +273,7 @@ module sfc_top (
   sfc_merge4 u_merge4 (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .lane_valid (mrg_valid),
     .lane_ready (mrg_ready),
     .lane_data  (mrg_data),
@@ -283,6 +288,7 @@ module sfc_top (
   sfc_recompress u_recompress (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .tile_ndims  (tile_ndims),
     .tile_error  (tile_error),
     .entry_valid (entry_valid),
@@ -303,6 +309,7 @@ module sfc_top (
   sfc_outbuf u_outbuf (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .beat_valid    (out_beat_valid),
     .beat_data     (out_beat_data),
     .beat_kind     (out_beat_kind),
@@ -385,6 +392,7 @@ module sfc_top (
     .jtag_tdo      (jtag_tdo),
     .jtag_tdo_en   (jtag_tdo_en),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .bist_req      (tap_req),
     .bist_select   (tap_select),
     .bist_done     (bist_done),

@@ -51,7 +51,7 @@ module sfc_backend_unit_tb;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_slice
     sfc_slice #(.WIDTH(65)) u_slice (
-      .clk(clk), .rst_n(rst_n),
+      .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
       .in_valid(edge_valid[lane]), .in_ready(edge_ready[lane]),
       .in_data({edge_last[lane], edge_data[64*lane +: 64]}),
       .out_valid(lane_valid[lane]), .out_ready(lane_ready[lane]),
@@ -59,19 +59,19 @@ module sfc_backend_unit_tb;
   end
 
   sfc_merge4 u_merge (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
     .lane_valid(lane_valid), .lane_ready(lane_ready), .lane_data(lane_data), .lane_last(lane_last),
     .out_valid(merge_valid), .out_ready(merge_ready), .out_data(merge_data), .out_last(merge_last),
     .first_head(first_head));
 
   sfc_recompress u_recompress (
-    .clk(clk), .rst_n(rst_n), .tile_ndims(tile_ndims), .tile_error(tile_error),
+    .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .tile_ndims(tile_ndims), .tile_error(tile_error),
     .entry_valid(merge_valid), .entry_ready(merge_ready), .entry_data(merge_data), .entry_last(merge_last),
     .cnt_ce(cnt_ce), .cnt_we(cnt_we), .cnt_addr(cnt_addr), .cnt_wd(cnt_wd), .cnt_rd(cnt_rd),
     .beat_valid(beat_valid), .beat_data(beat_data), .beat_kind(beat_kind), .beat_room(beat_room));
 
   sfc_outbuf u_outbuf (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
     .beat_valid(beat_valid), .beat_data(beat_data), .beat_kind(beat_kind), .beat_room(beat_room),
     .stg_ce(stg_ce), .stg_we(stg_we), .stg_addr(stg_addr), .stg_wd(stg_wd), .stg_rd(stg_rd),
     .m_axis_tdata(m_axis_tdata), .m_axis_tuser(m_axis_tuser), .m_axis_tlast(m_axis_tlast),

@@ -31,6 +31,7 @@ module sfc_decoder_unit_tb;
   logic [3:0]   lane_last;
   logic [1:0]   tile_ndims;
   logic [2:0]   tile_error;
+  logic         scan_en = 1'b0;
 
   always #0.5 clk = ~clk;
 

@@ -51,6 +51,7 @@ module sfc_tap_tb;
     .jtag_tdo      (jtag_tdo),
     .jtag_tdo_en   (jtag_tdo_en),
     .rst_n         (rst_n_pin),
+    .scan_en       (1'b0),
     .bist_req      (tap_req),
     .bist_select   (tap_select),
     .bist_done     (bist_done),

@@ -20,6 +20,7 @@ module sfc_tap_x_tb;
     .jtag_tdo      (jtag_tdo),
     .jtag_tdo_en   (jtag_tdo_en),
     .rst_n         (1'b0),
+    .scan_en       (1'b0),
     .bist_req      (bist_req),
     .bist_select   (bist_select),
     .bist_done     (1'bx),
