@@ -154,3 +154,162 @@ second value, the queue's write slots and, in the top, the unchanged slice
 walk, which moved from 866.6 to 902.8 ps with the mapping. The top's cells rise
 by 4,121, mostly the two extra payload beats, the pair read and the wider
 queue. Neither placement nor the netlist simulations were run on the change.
+
+Release 1.1: clock gates at the top
+-----------------------------------
+
+The first synthesis record (First synthesis and the sort block size) traced
+the size of the top's own logic to its loaded registers. ASAP7 has no enable
+flop, so each loaded bit costs a multiplexer and is clocked every cycle.
+Release 1.0 synthesized to 49,693 cells at the top, against an estimate of
+15,000. In release 1.1 the loaded register groups of the top's own units
+take their clock through ``sfc_clock_gate`` instead, one gate for each group
+with one enable, and the top's ``scan_en`` goes to every unit with a gate so
+that shift opens them all. The lanes and the BIST march are unchanged.
+
+Gated groups
+~~~~~~~~~~~~
+
+====================  ==========================================================  =====  =====
+unit                  groups                                                      bits   gates
+====================  ==========================================================  =====  =====
+``sfc_slice`` (8)     output and skid registers                                   1,040  16
+``sfc_merge4``        28 lane FIFO entries, output register                       1,885  29
+``sfc_decoder``       3 payload holds, 6 array windows, configuration, 4 entries  1,480  14
+``sfc_front``         head word, skid word, beat register                         398    3
+``sfc_recompress``    entry stage, pointer writes, 17 packer slots, 6 beats       1,173  26
+``sfc_outbuf``        input, 256 beat-kind rows, 2 skid entries, stream, control  1,298  261
+``sfc_tap``           ``dr_shift``, ``ctrl``, ``fail_copy`` (TCK)                 73     3
+====================  ==========================================================  =====  =====
+
+Bits are counted in the RTL. The trailer beat's constant bits are removed by
+synthesis.
+
+Every gate opens on the same condition as the old load, and the data and the
+cycle of every load are unchanged. Three groups are flops without an
+asynchronous reset whose reset is synchronous, so their gates also open on
+that reset: ``m_axis_tuser`` with ``m_axis_tlast`` (``!rst_n``), and the TAP's
+``ctrl`` and ``fail_copy`` (test-logic-reset). Three enables are wider than
+the old load, so that a late decision stays off the gate. The extra loads
+write registers that nothing reads before their next proper load:
+
+- A lane FIFO entry is gated on the push and the write index. It is also
+  written when the beat goes straight to the head register, which happens
+  only with the store empty, so the slot is free.
+- The front's skid word is gated on a push at a fill of one, without the
+  pop. The skid word is read only at a fill of two.
+- The output buffer's skid entry 1 is gated on an incoming beat with a
+  non-zero skid count, without ``m_axis_tready``. Entry 1 is read only at a
+  count of two.
+
+The decoder's array windows drop ``accept`` from their enables. A pointer or
+coordinate beat is ready exactly when its own array has room, so its gate
+opens on ``beat_valid``, the kind and that free flag. The payload ring keeps
+its room term, which reaches the lane handshake through ``join_fire``.
+
+Cells and flops by unit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make unit-cells`` (``scripts/unit_cells.py``) counts the cells of the flat
+synthesized netlist by unit. A flop or gate belongs to the unit in its name,
+or to the instance whose output drives the net that it is named after.
+Logic cells are counted with the nearest named cell that they feed, and cells
+feeding only the lanes, macros or ports go to the rest. The totals agree with
+``cells.txt``.
+
+================  =========  =========  =====  =====
+unit              cells 1.0  cells 1.1  flops  gates
+================  =========  =========  =====  =====
+``u_front``       2,435      1,508      458    3
+``u_decoder``     14,888     11,009     2,255  14
+``u_in_slice``    2,716      1,457      532    8
+``u_out_slice``   2,627      1,203      532    8
+``u_merge4``      12,525     7,856      2,186  29
+``u_recompress``  4,984      2,844      1,167  26
+``u_outbuf``      8,046      5,171      1,332  261
+``u_tap``         464        347        82     3
+``u_bist_ctrl``   463        396        51     1
+rest              545        948        8      0
+total             49,693     32,739     8,603  353
+================  =========  =========  =====  =====
+
+The flops are the same 8,603 in both netlists. The gates are those of
+release 1.1, against the single BIST gate at 1.0. The fall of 16,954 cells is
+larger than one multiplexer a bit, because the mapped enable of a
+``DFFHQNx1`` also takes an inverter and part of a shared buffer tree. The 1.0
+figures come from ``make synth-top`` with ``SYNTH_RTL`` set to the RTL of
+commit b19b9fd, and the 1.1 figures from ``make synth-top`` on the RTL of
+this change.
+
+Groups that keep their multiplexer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================================================================  =========================================================
+group                                                                   reason
+======================================================================  =========================================================
+merge head registers (4 x 65)                                           load follows ``pop``, the merge's compare result
+decoder ``out_outer``, ``out_middle``, ``out_mask``                     ``label_advance`` rests on the queue-end compares
+decoder segment queue (5 x 44)                                          pops come from the queue-end compares
+decoder ``part_outer``, ``part_middle``                                 loaded every cycle, no enable
+decoder ``read_*``, ``segment_index``, ``value_before``, walk counters  ``segment_load`` and ``walk_take`` wait for the walk
+decoder ``slice_read_index``, ``outer_value``, ``slice_*`` registers    ``slice_load`` and ``slice_take`` rest on 16-bit compares
+decoder ``coord_low``, ``coord_next``                                   ``coord_pop`` rests on 13-bit compares
+front beat counters ``left_*``                                          their enables depend on ``beat_bad``
+recompress ``count*``, ``total*``, ``pair_low*``, ``entries``           shallow enables with the tile clear, not done yet
+outbuf ``write_pointer``, ``read_pointer``                              8 bits with reset, not done yet
+======================================================================  =========================================================
+
+Deepest enables
+~~~~~~~~~~~~~~~
+
+The gate enables were timed with OpenSTA on the synthesized netlist at SS,
+with an ideal 1.0 ns clock, 400 ps on the stream inputs and ``scan_en`` at 0.
+The clock-gate setup check at each ``ENA`` pin gave these smallest slacks:
+
+==================================  ==========================  ========
+gate                                start                       slack
+==================================  ==========================  ========
+``u_outbuf.u_skid0_gate``           ``m_axis_tready``           290.4 ps
+``u_front.u_head_gate``             decoder ``beat_ready``      318.7 ps
+``u_decoder.u_config_gate``         decoder ``beat_ready``      417.0 ps
+``u_front.u_beat_gate``             decoder ``beat_ready``      422.8 ps
+``u_outbuf.u_stream_gate``          ``m_axis_tready``           457.2 ps
+``u_outbuf.u_control_gate``         ``m_axis_tready``           457.3 ps
+``u_decoder.g_hold[*].u_gate``      ``join_fire``               486.7 ps
+==================================  ==========================  ========
+
+These gates are the ones to watch in the layout's clock-gate checks, where the
+gate's clock pin sits ahead of its flops. The 256 row gates of the beat-kind
+store share ``stage_write`` and ``write_pointer``, and ``input_kind`` drives
+257 loads in the unbuffered synthesized netlist.
+
+Checks
+~~~~~~
+
+``signoff run signoff/sfc_top.toml --only bench`` passed on the new RTL (16
+of 16 items, ``bench_tile_cycles`` 5,374). The same command on the RTL of
+commit b19b9fd printed the same lines in every run, tile totals of 5,283,
+5,537, 5,312 and 5,359 cycles included, apart from Verilator's wall time. The
+gated clocks slow the simulation:
+
+========================  ===========  ===========
+run                       1.0          1.1
+========================  ===========  ===========
+``reset_sweep``, seed 8   1.85 s       3.22 s
+``reset_sweep``, seed 11  1.77 s       3.17 s
+each of the other ten     0.06-0.22 s  0.18-0.43 s
+all twelve                5.0 s        9.6 s
+========================  ===========  ===========
+
+The two reset sweeps now use more than half of the 6 s limit of a run. With
+the beat-kind store back on its multiplexers they took 2.53 and 2.75 s, so the
+256 row gates account for about 0.5 s of each.
+
+``signoff run signoff/sfc_top.toml --only coverage`` passed on the new RTL
+(3 of 3 items).
+
+Not run on this change: a cycle-by-cycle comparison of the output ports
+(only the printed bench results were compared), sign-off's ``equiv`` and
+``rtl`` checks, which need a final netlist, the gate-level simulations,
+mutants, placement and timing with a clock tree. The unit testbenches had
+``scan_en`` connected to 0 but were not run.
