@@ -283,7 +283,7 @@ setup and hold checks on a built clock tree, the equivalence and RTL
 comparisons of a final netlist, the netlist simulations, coverage, mutants and
 power were not run. The lane's hand-off views are still those of release 1.0.
 
-Release 1.1: clock gates at the top
+Clock gates at the top, release 1.1
 -----------------------------------
 
 The first synthesis record (First synthesis and the sort block size) traced
@@ -414,30 +414,36 @@ store share ``stage_write`` and ``write_pointer``, and ``input_kind`` drives
 Checks
 ~~~~~~
 
-``signoff run signoff/sfc_top.toml --only bench`` passed on the new RTL (16
-of 16 items, ``bench_tile_cycles`` 5,374). The same command on the RTL of
-commit b19b9fd printed the same lines in every run, tile totals of 5,283,
-5,537, 5,312 and 5,359 cycles included, apart from Verilator's wall time. The
-gated clocks slow the simulation:
+``make bench-compare`` passed with the lane's clock gates of release 1.1
+merged in. Every output of ``sfc_top`` and of each ``sfc_lane`` is the same
+in every cycle as at commit b19b9fd, over the 12 top and 12 lane bench runs::
 
-========================  ===========  ===========
-run                       1.0          1.1
-========================  ===========  ===========
-``reset_sweep``, seed 8   1.85 s       3.22 s
-``reset_sweep``, seed 11  1.77 s       3.17 s
-each of the other ten     0.06-0.22 s  0.18-0.43 s
-all twelve                5.0 s        9.6 s
-========================  ===========  ===========
+   top.test=workload                                                            22417      5  same
+   top.test=reset_sweep,seed=11                                                275388      5  same
+   lane.test=bist,seed=8                                                        29613      1  same
+   PASS cycle compare: working RTL is cycle-exact to b19b9fd at every output of sfc_top and sfc_lane over 24 runs
 
-The two reset sweeps now use more than half of the 6 s limit of a run. With
-the beat-kind store back on its multiplexers they took 2.53 and 2.75 s, so the
-256 row gates account for about 0.5 s of each.
+``signoff run signoff/sfc_top.toml --only bench`` passed (16 of 16 items,
+``bench_tile_cycles`` 5,374, tile totals of 5,283, 5,537, 5,312 and 5,359
+cycles), and so did ``--only coverage`` (3 of 3 items). The gated clocks slow
+the simulation. Wall times vary with the machine's load (7 on 15 cores during
+these runs) by up to a second:
 
-``signoff run signoff/sfc_top.toml --only coverage`` passed on the new RTL
-(3 of 3 items).
+====================================  ===========  ===============  ===========
+run                                   1.0          top gates alone  both levels
+====================================  ===========  ===============  ===========
+``reset_sweep``, seed 8               1.85 s       3.22 s           4.19-4.92 s
+``reset_sweep``, seed 11              1.77 s       3.17 s           4.65-4.70 s
+each of the other ten                 0.06-0.22 s  0.18-0.43 s      0.23-0.60 s
+all twelve (``rtl_simulation_s``)     5.0 s        9.6 s            12.9 s
+====================================  ===========  ===============  ===========
 
-Not run on this change: a cycle-by-cycle comparison of the output ports
-(only the printed bench results were compared), sign-off's ``equiv`` and
-``rtl`` checks, which need a final netlist, the gate-level simulations,
-mutants, placement and timing with a clock tree. The unit testbenches had
-``scan_en`` connected to 0 but were not run.
+The two reset sweeps use up to 82% of the 6 s limit of a run, which is not a
+comfortable margin. The beat-kind store's 256 row gates are not the main cost.
+With that store back on its multiplexers, the sweeps took 2.53 and 2.75 s with
+the top's gates alone and 3.98 to 5.48 s with both levels.
+
+Not run on this change: sign-off's ``equiv`` and ``rtl`` checks, which need a
+final netlist, the gate-level simulations, mutants, placement and timing with
+a clock tree. The unit testbenches had ``scan_en`` connected to 0 but were not
+run.
