@@ -214,12 +214,26 @@ proc clock_below {net owner} {
   return [list $owners $gates $blocks]
 }
 
+proc bypass_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 # Gated branches are balanced against the free tree by the tree builder's own delay buffers (delaybuf*),
 # which are removed where the branches below them come late, and by delay buffers put ahead of a
 # gate whose branch comes early. The reference is the mean over all registers, or the free tree alone.
 # A move is taken only if it narrows the spread of the branch means by a tenth, keeps every enable slack above
 # margin and moves no macro or hardened block.
 proc balance_branches {block reference margin delay_cell} {
+  set tried {}
   for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics -placement
     set branches [clock_branches $block [get_clocks clk]]
@@ -256,9 +270,9 @@ proc balance_branches {block reference margin delay_cell} {
       }
     }
 
-    set step [expr {[info exists ::delay_step] ? $::delay_step : 15.0}]
+    set step [expr {[info exists ::delay_step] ? $::delay_step : 25.0}]
     foreach owner [dict keys $means] {
-      if {$owner eq "free"} continue
+      if {$owner eq "free" || $owner in $tried} continue
       set gate [$block findInst $owner]
       set owners [lindex [clock_below [[$gate findITerm GCLK] getNet] $owner] 0]
       set new_cost [lindex [branch_cost [shifted $means $owners $step] $reference] 0]
@@ -273,17 +287,8 @@ proc balance_branches {block reference margin delay_cell} {
     }
     lassign $best move inst owners delay
     if {$move eq "remove"} {
-      set input [[$inst findITerm A] getNet]
-      set output [[$inst findITerm Y] getNet]
-      foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $inst} {
-          $iterm disconnect
-          $iterm connect $input
-        }
-      }
       utl::info FLW 83 [format "%s removed, %.1f ps earlier at %s" [$inst getName] $delay [join $owners {, }]]
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
+      bypass_buffer $inst
     } else {
       set clock [$inst findITerm CLK]
       set name [$inst getName]
@@ -293,7 +298,14 @@ proc balance_branches {block reference margin delay_cell} {
         -load_pins [sta::find_pin $name/CLK] -location [list $x $y] -buffer_name gatedelay -net_name gatedelay]
       estimate_parasitics -placement
       set ::delay_step [expr {[clock_latency $name/CLK] - $before}]
-      utl::info FLW 84 [format "delay buffer ahead of %s, %.1f ps later at %s" $name $::delay_step [join $owners {, }]]
+      set new_cost [lindex [branch_cost [branch_means [clock_branches $block [get_clocks clk]]] $reference] 0]
+      if {$new_cost < 0.9 * $cost} {
+        utl::info FLW 84 [format "delay buffer ahead of %s, %.1f ps later at %s" $name $::delay_step [join $owners {, }]]
+      } else {
+        utl::info FLW 85 [format "delay buffer ahead of %s taken out again, %.1f ps overshoots" $name $::delay_step]
+        bypass_buffer [[[$clock getNet] getFirstOutput] getInst]
+        lappend tried $name
+      }
     }
   }
   estimate_parasitics -placement
