@@ -24,7 +24,7 @@ lane_3_place_inputs := $(LANE)/3_1_global.odb $(lane_common) flow/lib/place.tcl 
 $(LANE)/3_scan.stamp: $(LANE)/3_place.odb
 lane_3_scan_inputs := $(LANE)/3_place.odb $(lane_common) flow/lib/straps.tcl flow/lib/scan_stitch.tcl flow/lib/stitch.tcl flow/sfc_lane/scan.tcl
 $(LANE)/4_cts.stamp: $(LANE)/3_scan.odb
-lane_4_cts_inputs := $(LANE)/3_scan.odb flow/lib/shift_hold.tcl constraints/sfc_lane_shift.sdc $(lane_common) flow/lib/cts.tcl flow/lib/stitch.tcl
+lane_4_cts_inputs := $(LANE)/3_scan.odb flow/lib/shift_hold.tcl constraints/sfc_lane_shift.sdc $(lane_common) flow/lib/cts.tcl flow/lib/restitch.tcl flow/lib/stitch.tcl
 $(LANE)/5_1_grt.stamp: $(LANE)/4_cts.odb
 lane_5_1_grt_inputs := $(LANE)/4_cts.odb $(lane_common) flow/lib/route.tcl flow/lib/shift_hold.tcl constraints/sfc_lane_shift.sdc
 $(LANE)/5_2_route.stamp: $(LANE)/5_1_grt.odb

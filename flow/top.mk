@@ -53,7 +53,7 @@ top_3_place_inputs := $(TOP)/3_1_global.odb $(top_common) flow/lib/place.tcl flo
 $(TOP)/3_scan.stamp: $(TOP)/3_place.odb
 top_3_scan_inputs := $(TOP)/3_place.odb $(top_common) flow/lib/scan_stitch.tcl flow/lib/stitch.tcl flow/sfc_top/scan.tcl
 $(TOP)/4_cts.stamp: $(TOP)/3_scan.odb $(all_views)
-top_4_cts_inputs := $(TOP)/3_scan.odb flow/lib/shift_hold.tcl constraints/sfc_top_shift.sdc $(all_views) $(top_common) flow/lib/cts.tcl flow/lib/stitch.tcl
+top_4_cts_inputs := $(TOP)/3_scan.odb flow/lib/shift_hold.tcl constraints/sfc_top_shift.sdc $(all_views) $(top_common) flow/lib/cts.tcl flow/lib/restitch.tcl flow/lib/stitch.tcl
 $(TOP)/5_1_grt.stamp: $(TOP)/4_cts.odb
 top_5_1_grt_inputs := $(TOP)/4_cts.odb $(top_common) flow/lib/route.tcl flow/sfc_top/route.tcl flow/lib/shift_hold.tcl constraints/sfc_top_shift.sdc
 $(TOP)/5_2_route.stamp: $(TOP)/5_1_grt.odb
@@ -61,7 +61,7 @@ top_5_2_route_inputs := $(TOP)/5_1_grt.odb $(top_common) flow/lib/detail_route.t
 $(TOP)/5_3_eco.stamp: $(TOP)/5_2_route.odb
 top_5_3_eco_inputs := $(TOP)/5_2_route.odb $(top_common) flow/lib/extract.tcl flow/lib/eco.tcl
 $(TOP)/5_4_wires.stamp: $(TOP)/5_3_eco.odb
-top_5_4_wires_inputs := $(TOP)/5_3_eco.odb $(top_common) flow/lib/eco_wires.tcl flow/sfc_top/route.tcl
+top_5_4_wires_inputs := $(TOP)/5_3_eco.odb $(top_common) flow/lib/eco_wires.tcl flow/sfc_top/route.tcl flow/lib/extract.tcl flow/lib/eco_hold.tcl
 $(TOP)/6_final.stamp: $(TOP)/5_4_wires.odb
 top_6_final_inputs := $(TOP)/5_4_wires.odb $(top_common) flow/lib/finish.tcl
 
@@ -98,9 +98,13 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.stamp
 	$(top_env) CORNERS="SS FF" SPEF_IN=$(TOP)/5_2_route.spef DESIGN_IN=$(TOP)/5_2_route.odb $(TOP_OPENROAD) -log $(TOP)/5_3_eco.log flow/lib/eco.tcl
 
 # slew misses of routed wires, by new wires: registers off branch nets, leaf drivers to their
-# sinks' middle and slow nets split behind buffers
+# sinks' middle and slow nets split behind buffers, then hold again where clocks moved
 $(TOP)/5_4_wires.odb: $(TOP)/5_4_wires.stamp
-	$(top_env) CORNERS=TT SPEF_IN=$(TOP)/5_2_route.spef DESIGN_IN=$(TOP)/5_3_eco.odb DESIGN_OUT=$@ $(TOP_OPENROAD) -log $(TOP)/5_4_wires.log flow/lib/eco_wires.tcl
+	$(top_env) CORNERS=TT SPEF_IN=$(TOP)/5_2_route.spef DESIGN_IN=$(TOP)/5_3_eco.odb DESIGN_OUT=$(TOP)/5_4_wires_slew.odb \
+	  MOVES_OUT=$(TOP)/5_4_wires_moves.txt $(TOP_OPENROAD) -log $(TOP)/5_4_wires.log flow/lib/eco_wires.tcl
+	DESIGN_IN=$(TOP)/5_4_wires_slew.odb SPEF_OUT=$(TOP)/5_4_wires_slew.spef $(TOP_OPENROAD) -log $(TOP)/5_4_extract.log flow/lib/extract.tcl
+	$(top_env) CORNERS="SS FF" SPEF_IN=$(TOP)/5_4_wires_slew.spef DESIGN_IN=$(TOP)/5_4_wires_slew.odb MOVES_IN=$(TOP)/5_4_wires_moves.txt \
+	  DESIGN_OUT=$@ $(TOP_OPENROAD) -log $(TOP)/5_4_hold.log flow/lib/eco_hold.tcl
 
 $(TOP)/6_final.odb: $(TOP)/6_final.stamp
 	$(top_env) CORNERS="SS FF" DESIGN_IN=$(TOP)/5_4_wires.odb $(TOP_OPENROAD) -log $(TOP)/6_final.log flow/lib/finish.tcl
@@ -155,13 +159,40 @@ check-floorplan-lane: $(LANE)/3_scan.odb
 check-floorplan-top: $(TOP)/3_scan.odb
 	LEVEL=sfc_top ODB=$< $(CHECK_FLOORPLAN)
 
-# the same targets on the final layouts
-.PHONY: check-final-lane check-final-top
+# the same targets on the final layouts, and the clocks of every scan stitch at FF
+CHECK_STITCHES := openroad -exit -no_init -threads 4 scripts/check_stitches.tcl
+lane_stitch_env := $(lane_env) THREADS=4 CORNERS="SS FF" ODB=$(LANE)/6_final.odb SPEF=$(LANE)/6_final.spef
+top_stitch_env := $(top_env) THREADS=4 CORNERS="SS FF" ODB=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef
+
+.PHONY: check-final-lane check-final-top check-stitches-bad
 check-final-lane: $(LANE)/6_final.odb
 	LEVEL=sfc_lane ODB=$< $(CHECK_FLOORPLAN)
+	$(lane_stitch_env) $(CHECK_STITCHES)
 
 check-final-top: $(TOP)/6_final.odb
 	LEVEL=sfc_top ODB=$< $(CHECK_FLOORPLAN)
+	$(top_stitch_env) $(CHECK_STITCHES)
+
+# Each case edits the final lane and names in its first line the check that must fail on it, with
+# more failing stitches than the lane as built.
+check-stitches-bad: $(LANE)/6_final.odb
+	@$(lane_stitch_env) $(CHECK_STITCHES) > $(LANE)/check_stitches_base.log 2>&1; \
+	base=$$(sed -n 's/^[A-Z]* stitch clocks *[0-9]* stitches, \([0-9]*\) over.*/\1/p' $(LANE)/check_stitches_base.log); \
+	[ -n "$$base" ] || { echo "FAIL the lane as built gives no stitch count"; cat $(LANE)/check_stitches_base.log; exit 1; }; \
+	status=0; \
+	for case in tests/cases/stitches/*.tcl; do \
+	  expected=$$(sed -n '1s/^# fails: //p' $$case); \
+	  log=$(LANE)/check_stitches_$$(basename $$case .tcl).log; \
+	  $(lane_stitch_env) CASE=$$case $(CHECK_STITCHES) > $$log 2>&1; \
+	  count=$$(sed -n 's/^FAIL stitch clocks *[0-9]* stitches, \([0-9]*\) over.*/\1/p' $$log); \
+	  if [ -z "$$expected" ] || ! grep -q "^FAIL $$expected" $$log; then \
+	    echo "FAIL $$case: no failure of '$$expected'"; cat $$log; status=1; \
+	  elif [ "$$expected" = "stitch clocks" ] && [ "$${count:-0}" -le "$$base" ]; then \
+	    echo "FAIL $$case: $${count:-no} failing stitches, as many as the lane as built ($$base)"; status=1; \
+	  else \
+	    echo "PASS $$case: $$(grep "^FAIL $$expected" $$log | cut -c1-160) (lane as built: $$base)"; \
+	  fi; \
+	done; exit $$status
 
 check-floorplan-bad: $(TOP)/3_scan.odb
 	@status=0; \

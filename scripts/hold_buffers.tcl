@@ -10,6 +10,9 @@ proc end_pins {inst} {
     if {![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+      lappend pins $bterm
+    }
     foreach load [$net getITerms] {
       if {$load eq $iterm || [$load isOutputSignal]} continue
       set cell [$load getInst]
@@ -23,12 +26,36 @@ proc end_pins {inst} {
   return $pins
 }
 
+# endpoint kind of a pin, as the summary counts buffers
+proc end_kind {pin} {
+  if {[string match *dbBTerm* $pin]} {
+    return port
+  }
+  set master [[$pin getInst] getMaster]
+  set name [[$pin getMTerm] getName]
+  if {[$master isBlock]} {
+    return "macro pin"
+  } elseif {[regexp {^(SDF|DFF|DLL|DHL)} [$master getName]] && $name eq "SI"} {
+    return "SI pin"
+  } elseif {[regexp {^(SDF|DFF|DLL|DHL)} [$master getName]] && $name eq "D"} {
+    return "D pin"
+  }
+  return other
+}
+
 set buffers 0
 set kinds {}
+set served {}
 foreach inst [$block getInsts] {
   if {![string match hold* [$inst getName]]} continue
   incr buffers
+  set reached {}
   foreach pin [end_pins $inst] {
+    dict set reached [end_kind $pin] 1
+    if {[string match *dbBTerm* $pin]} {
+      dict incr kinds port
+      continue
+    }
     set master [[$pin getInst] getMaster]
     set name [[$pin getMTerm] getName]
     if {[$master isBlock]} {
@@ -43,8 +70,17 @@ foreach inst [$block getInsts] {
     }
     dict incr kinds $kind
   }
+  foreach kind [dict keys $reached] {
+    dict incr served $kind
+  }
+  if {[dict size $reached] > 1} {
+    dict incr served "more than one kind"
+  }
 }
 puts [format "%s: %d hold buffers" [$block getName] $buffers]
+foreach kind {"SI pin" "D pin" "macro pin" port other "more than one kind"} {
+  puts [format "  buffers ending at %-20s %6d" $kind [expr {[dict exists $served $kind] ? [dict get $served $kind] : 0}]]
+}
 foreach {kind count} [lsort -stride 2 -integer -index 1 -decreasing $kinds] {
   puts [format "  %-24s %6d pins" $kind $count]
 }

@@ -78,6 +78,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
+source [file dirname [info script]]/restitch.tcl
 
 # timing repair
 unset_case_analysis [get_ports scan_en]

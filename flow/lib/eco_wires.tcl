@@ -7,6 +7,15 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF_IN)
 
+# registers and leaf drivers that the stage moves, for the hold repair after it
+proc write_clock_moves {names} {
+  set out [open $::env(MOVES_OUT) w]
+  foreach name $names {
+    puts $out $name
+  }
+  close $out
+}
+
 # slew misses that flavor swaps can't mend
 # A routed net can be far slower than its global route promised: a 65-pin net of the top, routed as
 # a chain on M2 and M3, gave 140 ps of wire delay 15 um from its driver. Clock pins are held to 60 ps
@@ -53,6 +62,7 @@ proc net_driver {net} {
 
 set touched {}
 set moved {}
+set clock_moves {}
 set added 0
 
 # clock pins over the limit
@@ -79,6 +89,7 @@ foreach line [split $violators "\n"] {
 
 if {[llength $sinks] == 0 && [dict size $slow_nets] == 0} {
   utl::info FLW 95 "no slew miss left for new wires"
+  write_clock_moves {}
   write_db $::env(DESIGN_OUT)
   exit
 }
@@ -125,6 +136,7 @@ foreach pin $sinks {
     }
     $iterm disconnect
     $iterm connect $best
+    lappend clock_moves [[$iterm getInst] getName]
     dict set touched [$net getName] 1
     dict set touched [$best getName] 1
     utl::info FLW 92 "$name from branch [$net getName] to leaf [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
@@ -145,6 +157,7 @@ foreach pin $sinks {
     lassign [$inst getLocation] ox oy
     $inst setLocation $cx $cy
     dict set moved [$inst getName] 1
+    lappend clock_moves [$inst getName]
     foreach name [signal_nets $inst] {
       dict set touched $name 1
     }
@@ -237,4 +250,5 @@ if {[llength $open]} {
   utl::error FLW 99 "[llength $open] touched nets have no wires after routing: [lrange $open 0 4]"
 }
 utl::info FLW 96 "[dict size $touched] nets routed again, $added split buffers, [expr {[dict size $moved] - $added}] cells moved"
+write_clock_moves $clock_moves
 write_db $::env(DESIGN_OUT)

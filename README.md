@@ -136,7 +136,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make` | both levels to GDS, with their netlists, DEF, SPEF and SDC in `build/LEVEL/6_final.*`, the lane's abstract and Liberty at SS, TT and FF in `build/lane_views` and the top's in `build/top_views`, and the hand-off in `build/handoff` (`make handoff`, with its manifest) |
 | `make signoff` | both levels to GDS and their hand-off; `signoff run` at the lane while the top is built, then at the top beside the floorplan checks on the final layouts, the gate-level checks (chains, scan shift, BIST, four-state, bad inputs), flat timing, clock trees, Vt share and peak power (`make sta-...`); it lists the steps that failed |
 | `make lane-place`, `make lane-scan`, `make lane-cts`, `make lane-route`, `make lane-final`, `make lane-gds` | one stage of the lane and those before it (`top-...` for the top) |
-| `make check-floorplan-lane`, `make check-floorplan-top` | floorplan, scan chain and routing-layer targets on the stitched placement; `check-final-...` on the final layout |
+| `make check-floorplan-lane`, `make check-floorplan-top` | floorplan, scan chain and routing-layer targets on the stitched placement; `check-final-...` on the final layout, with the clocks of every scan stitch at FF (`scripts/check_stitches.tcl`, and `make check-stitches-bad` for its bad input) |
 | `make gates-description`, `gates-scan`, `gates-bist`, `gates-four-state`, `gates-bad` | the chain and TAP description and the gate-level benches on the final netlists, and their bad inputs |
 | `make views` | copies the hand-off's LEF and Liberty of both levels into `views/`, which sign-off compares with the rebuilt ones |
 | `make integration-tables`, `make sta-merge`, `make bench-head-latency` | the generated tables of the integration notes, the lane's merge decision path at every corner, and the largest head latency over every top bench run |
