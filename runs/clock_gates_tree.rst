@@ -1,0 +1,168 @@
+Clock gates in the tree
+=======================
+
+The tree builder treats every clock gate as a macro sink. It hangs the gates
+on a small tree of their own at the root, builds a tree below each gate and
+one for the free registers, and then puts whole delay buffers (BUFx12f) on
+the root of the free tree until its estimate of the two sides agrees. In
+the lane of release 1.0 the nine gates' clock pins arrive 84 to 158 ps
+after the port at SS and their branches 225 to 234 ps on average, while the
+free registers arrive at 243 ps on average behind four such delay buffers.
+One register (``hold_data[1]``) was left on a branch net, a level ahead of
+its leaves, at 211 ps. The macros, which join free leaves after the tree,
+came last at 261 to 282 ps.
+
+Balancing
+---------
+
+After the tree, ``flow/lib/cts.tcl`` moves every register that sits on a
+net driving leaf buffers to the nearest leaf below that net, and then
+balances the mean latency of each gated branch against the free tree
+(``flow/lib/clock_branches.tcl``). Each round times the tree at the slow
+corner with placement parasitics and takes the one move that narrows the
+spread of the branch means by at least a tenth:
+
+- a delay buffer of the tree builder (``delaybuf*``) is taken out where
+  every branch below it comes late;
+- a BUFx4 is put ahead of the clock pin of a gate whose branch comes early.
+  A buffer that overshoots is taken out again.
+
+No move may leave an enable with less than 10 ps of setup or move a macro
+or a lane. The lane balances about the mean of all its registers
+(``flow/sfc_lane/cts.tcl``). The top keeps its free tree, which the tree
+builder matches to the lanes' insertion delay, and moves only its gated
+branches (``flow/sfc_top/cts.tcl``). The lane's log at commit 0615dae::
+
+   [INFO FLW-0081] hold_data\[1\]$_DFFE_PP_ moved from clknet_3_2_0_clk_regs to clknet_leaf_1_clk_regs, 3.6 um away
+   [INFO FLW-0082] round 0: branch means about 224.2 ps, spread 5.4 ps
+   [INFO FLW-0083] delaybuf_5_clk removed, 17.0 ps earlier at free
+   [INFO FLW-0082] round 1: branch means about 222.3 ps, spread 3.9 ps
+
+Gate check
+----------
+
+``make clock-gates-lane`` and ``make clock-gates-top`` list every clock gate
+at SS with its enable setup slack (the gate's own clock-gating check, which
+counts its early clock pin), the latency of its clock pin and of its
+registers, the offset of the branch mean from the free tree and the distance
+from the gate to the middle of its registers. They run on the global route
+(``LANE_GATES_STAGE=5_1_grt``, the default, with the routed segments) or on
+the tree (``4_cts``, placement parasitics). The check fails when an enable
+misses setup, when a gate has no check at its enable or no clock, or clocks
+no register. ``make test-clock-gates`` gives the collect gate's enable wire
+900 ps and must see::
+
+   FAIL sfc_lane clock gates: u_sorter.u_collect_gate.u_icg enable slack -755.9 ps, below 0.0
+
+Results, release 1.0 RTL
+------------------------
+
+The lane was rebuilt from the stitched placement of release 1.0 at commit
+0615dae in a build of its own. The first column is the clean rebuild of
+release 1.0 read with the same scripts. Latencies are the midpoint of early
+and late arrival at SS.
+
+==================================  ==================  ==================
+lane                                release 1.0         balanced tree
+==================================  ==================  ==================
+gated branch means, global route    225.3 to 233.5 ps   225.3 to 233.5 ps
+free tree, global route             211.3 to 261.2 ps   218.0 to 245.7 ps
+register spread, tree               50.1 ps             26.2 ps
+register spread, global route       49.9 ps             27.8 ps
+macros, global route                261.4 to 281.9 ps   245.9 to 266.4 ps
+worst enable slack, global route    151.1 ps            168.3 ps
+hold buffers after the tree         1,571               1,437
+setup after the tree                +8.4 ps             -7.8 ps
+setup at global route               +7.2 ps             +5.4 ps
+``clock_skew_ns``                   47.0 ps             26.5 ps
+``port_skew_ns``                    30.1 ps             16.5 ps
+clock slew at TT                    55.3 ps             52.4 ps
+setup, func SS                      +19.3 ps            +14.9 ps
+hold, func FF                       +13.5 ps            +13.3 ps
+registers and macros, routed SS     64.7 ps             44.2 ps
+==================================  ==================  ==================
+
+The routed figures come from ``signoff run signoff/sfc_lane.toml --only
+slack,clocks,electrical`` and from ``scripts/clock_tree.tcl`` on the rebuilt
+lane. That run failed the electrical group: 18 inputs on ``net842``, a
+92-load net of the sorter behind a BUFx24 repair buffer, see 331 ps of slew
+against 320 ps. The nets are not clock nets, and the lane's ECO stage swaps
+flavors only. Release 1.0's route of the same net passed.
+
+The free tree was 12 ps late against the mean at release 1.0, and the
+paths that capture in it kept that as useful skew. With the tree balanced
+they lose it. The port inputs into the queue and the output registers
+(``out_ready`` to ``queue_data[116]``, the worst path after routing) and
+the merge decision into the free tree (``u_merge.head_b[46]`` to
+``u_merge.left_a[4]``, 14.0 ps at global route before and 5.4 ps after)
+are the paths that pay.
+
+Results, release 1.1 RTL
+------------------------
+
+With the lane's new gates (12 in all), the re-stitch after the tree and the
+new outline merged (commit 944af12), the lane was built to global route.
+The tree alone was also built from the same stitched placement with
+release 1.0's tree step, both read by the gate check on placement
+parasitics before timing repair:
+
+==================================  ==================  ==================
+lane, tree before timing repair     release 1.0 step    balanced tree
+==================================  ==================  ==================
+free tree                           260.1 to 292.0 ps   244.5 to 276.5 ps
+gated branch means                  240.3 to 257.8 ps   240.3 to 257.8 ps
+widest branch offset                -26.5 ps            -10.9 ps
+register spread                     53.5 ps             37.9 ps
+worst enable slack                  81.4 ps             98.0 ps
+==================================  ==================  ==================
+
+At global route (``make clock-gates-lane``) the register spread is 37.0 ps,
+every branch lies within 8.0 ps of the free tree's mean and the worst enable
+keeps 176.0 ps (``u_sorter.u_collect_gate``). Setup reads +7.0 ps there
+(``u_merge.head_b[10]``) and hold +20.0 ps. The upper end of the spread is
+the free leaves that also clock the macros (up to 283.7 ps). The lane with
+the new RTL was not routed here, and release 1.0's step was not taken past
+the tree.
+
+Compare-exchange path
+---------------------
+
+The worst path of release 1.0 after routing runs from
+``u_sorter.g_stage[2].data[63]`` to ``u_sorter.g_stage[3].data[281]``. Both
+stages stay as they were, and at global route the path reads 15.9 ps before
+and after::
+
+   0.33  240.51 ^ u_sorter.g_stage[2].data[63]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   0.48 1203.13 ^ u_sorter.g_stage[3].data[281]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+  13.13 1186.26   clock reconvergence pessimism
+         15.94   slack (MET)
+
+The late launch and early capture differ by 37 ps, but the midpoints are
+220.4 ps at the launch and 223.4 ps at the capture. The difference is the
+5% derate on the 145 ps of each side's own path (gate and three levels),
+which reconvergence credit cannot recover, because the two stages part at
+their gates. Balancing the gates cannot remove it.
+
+A BUFx4 on the capture leaf after global route (12 registers, useful skew
+of 32.9 ps, the new nets estimated, not routed) took the path to 46.4 ps.
+The lane's worst path (5.4 ps in the merge) did not move, and 5 sorter
+endpoints stayed below 16 ps (6 before), since the compare-exchange paths of
+every stage lie within 10 ps of each other. The buffer is not in the flow.
+A cloned select driver was not tried.
+
+The top
+-------
+
+The tree step alone (through the balancing, without timing repair) was run
+on release 1.0's stitched top with the lanes' 1.0 views. It moved one
+register off a branch net and put one BUFx4 (24.3 ps) ahead of the BIST
+gate, whose 22 registers then sat 5.8 ps before the free tree's mean of
+379.6 ps. The top with the new RTL was not built, so its 353 gates are not
+yet judged.
+
+Not run
+-------
+
+The complete sign-off of the rebuilt lane, the top's flow after the tree,
+``make sta-clocks`` at the top and ``make sta-merge`` were not run. The slew
+miss above stands open.
