@@ -26,7 +26,7 @@ lane_3_scan_inputs := $(LANE)/3_place.odb $(lane_common) flow/lib/straps.tcl flo
 $(LANE)/4_cts.stamp: $(LANE)/3_scan.odb
 lane_4_cts_inputs := $(LANE)/3_scan.odb flow/lib/shift_hold.tcl constraints/sfc_lane_shift.sdc $(lane_common) flow/lib/cts.tcl flow/lib/stitch.tcl
 $(LANE)/5_1_grt.stamp: $(LANE)/4_cts.odb
-lane_5_1_grt_inputs := $(LANE)/4_cts.odb $(lane_common) flow/lib/route.tcl flow/lib/shift_hold.tcl constraints/sfc_lane_shift.sdc
+lane_5_1_grt_inputs := $(LANE)/4_cts.odb $(lane_common) flow/lib/route.tcl flow/lib/split_nets.tcl flow/lib/shift_hold.tcl constraints/sfc_lane_shift.sdc
 $(LANE)/5_2_route.stamp: $(LANE)/5_1_grt.odb
 lane_5_2_route_inputs := $(LANE)/5_1_grt.odb $(lane_common) flow/lib/detail_route.tcl
 $(LANE)/5_3_eco.stamp: $(LANE)/5_2_route.odb

@@ -55,7 +55,7 @@ top_3_scan_inputs := $(TOP)/3_place.odb $(top_common) flow/lib/scan_stitch.tcl f
 $(TOP)/4_cts.stamp: $(TOP)/3_scan.odb $(all_views)
 top_4_cts_inputs := $(TOP)/3_scan.odb flow/lib/shift_hold.tcl constraints/sfc_top_shift.sdc $(all_views) $(top_common) flow/lib/cts.tcl flow/lib/stitch.tcl
 $(TOP)/5_1_grt.stamp: $(TOP)/4_cts.odb
-top_5_1_grt_inputs := $(TOP)/4_cts.odb $(top_common) flow/lib/route.tcl flow/sfc_top/route.tcl flow/lib/shift_hold.tcl constraints/sfc_top_shift.sdc
+top_5_1_grt_inputs := $(TOP)/4_cts.odb $(top_common) flow/lib/route.tcl flow/lib/split_nets.tcl flow/sfc_top/route.tcl flow/lib/shift_hold.tcl constraints/sfc_top_shift.sdc
 $(TOP)/5_2_route.stamp: $(TOP)/5_1_grt.odb
 top_5_2_route_inputs := $(TOP)/5_1_grt.odb $(top_common) flow/lib/detail_route.tcl
 $(TOP)/5_3_eco.stamp: $(TOP)/5_2_route.odb
@@ -101,6 +101,14 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.stamp
 # sinks' middle and slow nets split behind buffers
 $(TOP)/5_4_wires.odb: $(TOP)/5_4_wires.stamp
 	$(top_env) CORNERS=TT SPEF_IN=$(TOP)/5_2_route.spef DESIGN_IN=$(TOP)/5_3_eco.odb DESIGN_OUT=$@ $(TOP_OPENROAD) -log $(TOP)/5_4_wires.log flow/lib/eco_wires.tcl
+
+# what the wire ECO would mend on the global routes of the func pass, at TT, with no edit
+$(TOP)/5_1_grt_wires.rpt: $(TOP)/5_1_grt.odb flow/lib/eco_wires.tcl
+	$(top_env) CORNERS=TT DESIGN_IN=$(TOP)/5_1_grt_func.odb SEGMENTS_IN=$(TOP)/5_1_grt_func.segs REPORT=$@ \
+	  $(TOP_OPENROAD) -log $(TOP)/5_1_grt_wires.log flow/lib/eco_wires.tcl
+
+.PHONY: top-wires-report
+top-wires-report: $(TOP)/5_1_grt_wires.rpt
 
 $(TOP)/6_final.odb: $(TOP)/6_final.stamp
 	$(top_env) CORNERS="SS FF" DESIGN_IN=$(TOP)/5_4_wires.odb $(TOP_OPENROAD) -log $(TOP)/6_final.log flow/lib/finish.tcl

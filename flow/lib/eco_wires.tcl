@@ -5,7 +5,12 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF_IN)
+if {[info exists ::env(SEGMENTS_IN)]} {
+  read_global_route_segments $::env(SEGMENTS_IN)
+  estimate_parasitics -global_routing
+} else {
+  read_spef $::env(SPEF_IN)
+}
 
 # slew misses that flavor swaps can't mend
 # A routed net can be far slower than its global route promised: a 65-pin net of the top, routed as
@@ -75,6 +80,28 @@ foreach line [split $violators "\n"] {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
   if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
   dict set slow_nets [[$iterm getNet] getName] 1
+}
+
+# report only
+# REPORT names a file for what the stage would mend, and the stage stops before any edit.
+if {[info exists ::env(REPORT)]} {
+  set report [open $::env(REPORT) w]
+  set listed [regexp -all {\(VIOLATED\)} $violators]
+  set clock_nets {}
+  foreach pin $sinks {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set clock_nets [$net getName] 1
+    puts $report [format "clock %s %.1f %s" [get_full_name $pin] [get_property $pin slew_max] [$net getName]]
+  }
+  foreach name [dict keys $slow_nets] {
+    set net [$block findNet $name]
+    puts $report [format "data %s %d" $name [expr {[llength [$net getITerms]] - 1}]]
+  }
+  puts $report "[llength $sinks] clock pins on [dict size $clock_nets] nets over $clock_slew_limit ps"
+  puts $report "$listed data pins over their limit, [dict size $slow_nets] data nets"
+  close $report
+  utl::info FLW 112 "[dict size $clock_nets] clock nets and [dict size $slow_nets] data nets for new wires, $listed data pins over the limit"
+  exit
 }
 
 if {[llength $sinks] == 0 && [dict size $slow_nets] == 0} {

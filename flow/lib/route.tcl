@@ -13,6 +13,9 @@ set_propagated_clock [all_clocks]
 if {[file exists $block_dir/route.tcl]} {
   source $block_dir/route.tcl
 }
+if {[info exists long_net_limit]} {
+  source [file dirname [info script]]/split_nets.tcl
+}
 set_global_routing_layer_adjustment M2-$max_route_layer [expr {[info exists route_adjustment] ? $route_adjustment : 0.25}]
 pin_access
 global_route -congestion_report_file $build/5_1_congestion.rpt -verbose
