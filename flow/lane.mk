@@ -27,7 +27,7 @@ $(LANE)/4_cts.stamp: $(LANE)/3_scan.odb
 lane_4_cts_inputs := $(LANE)/3_scan.odb flow/lib/shift_hold.tcl constraints/sfc_lane_shift.sdc $(lane_common) flow/lib/cts.tcl flow/lib/restitch.tcl flow/lib/stitch.tcl \
   flow/lib/clock_branches.tcl flow/sfc_lane/cts.tcl
 $(LANE)/5_1_grt.stamp: $(LANE)/4_cts.odb
-lane_5_1_grt_inputs := $(LANE)/4_cts.odb $(lane_common) flow/lib/route.tcl flow/lib/split_nets.tcl flow/lib/shift_hold.tcl constraints/sfc_lane_shift.sdc
+lane_5_1_grt_inputs := $(LANE)/4_cts.odb $(lane_common) flow/lib/route.tcl flow/sfc_lane/route.tcl flow/lib/split_nets.tcl flow/lib/shift_hold.tcl constraints/sfc_lane_shift.sdc
 $(LANE)/5_2_route.stamp: $(LANE)/5_1_grt.odb
 lane_5_2_route_inputs := $(LANE)/5_1_grt.odb $(lane_common) flow/lib/detail_route.tcl
 $(LANE)/5_3_eco.stamp: $(LANE)/5_2_route.odb
@@ -52,7 +52,7 @@ $(LANE)/3_scan.odb: $(LANE)/3_scan.stamp
 # clock tree and routing, timed at SS for setup and FF for hold
 $(LANE)/4_cts.odb: $(LANE)/4_cts.stamp
 	$(lane_env) CORNERS="SS FF" DESIGN_IN=$(LANE)/3_scan.odb $(OPENROAD) -log $(LANE)/4_1_cts.log flow/lib/cts.tcl
-	$(lane_env) CORNERS="SS FF" SDC=constraints/sfc_lane_shift.sdc DESIGN_IN=$(LANE)/4_1_cts.odb DESIGN_OUT=$@ $(OPENROAD) -log $(LANE)/4_cts.log flow/lib/shift_hold.tcl
+	$(lane_env) CORNERS="SS FF" SDC=constraints/sfc_lane_shift.sdc DESIGN_IN=$(LANE)/4_1_cts.odb ORPHANS_IN=$(LANE)/4_1_cts_orphans.txt DESIGN_OUT=$@ $(OPENROAD) -log $(LANE)/4_cts.log flow/lib/shift_hold.tcl
 
 $(LANE)/5_1_grt.odb: $(LANE)/5_1_grt.stamp
 	$(lane_env) CORNERS="SS FF" DESIGN_IN=$(LANE)/4_cts.odb DESIGN_OUT=$(LANE)/5_1_grt_func.odb SEGMENTS_OUT=$(LANE)/5_1_grt_func.segs \

@@ -7,7 +7,7 @@ set route_adjustment 0.15
 # Routed, the far load of a spread net sees about 21 ps of wire delay per 1000 load-um (loads times
 # the half perimeter of their box), and up to 36 ps for one net in ten. Nets over 1500 load-um can
 # lose more than a buffer stage costs, so they are cut into groups of at most 16 loads before global
-# routing. The lane sets no limit.
+# routing, as in the lane.
 set long_net_limit 1500
 set long_net_group 16
 set long_net_buffer BUFx4f_ASAP7_75t_L
