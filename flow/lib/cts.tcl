@@ -44,6 +44,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 move_stray_registers $block
 balance_branches $block $balance_reference 10 BUFx4_ASAP7_75t_L
+if {[file exists $block_dir/cts_after.tcl]} {
+  source $block_dir/cts_after.tcl
+}
 
 # macros onto the nearest leaf of their own clock
 # Each macro takes a leaf of its own, since two macros on one leaf stretched its net across a channel

@@ -1,0 +1,41 @@
+# gated branches to the free tree's mean
+# The tree builder leaves the 353 gated branches from 50 ps early to 17 ps late of the free tree, and
+# the balance above moves one branch a round. Every gate whose branch comes early by more than half
+# a delay buffer gets a chain of buffers ahead of its clock pin, as long as its enable keeps 10 ps.
+set delay_cell BUFx4_ASAP7_75t_L
+set enable_margin 10.0
+estimate_parasitics -placement
+set means [branch_means [clock_branches $block [get_clocks clk]]]
+set target [lindex [dict get $means free] 1]
+set step {}
+set aligned 0
+set chained 0
+dict for {owner entry} $means {
+  set gate [$block findInst $owner]
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} continue
+  set early [expr {$target - [lindex $entry 1]}]
+  set count [expr {$step eq {} ? ($early > 10.0 ? 1 : 0) : int(floor($early / $step + 0.5))}]
+  set slack [get_property [sta::find_pin $owner/ENA] slack_max]
+  set used [expr {$step eq {} ? 20.0 : $step}]
+  while {$count > 0 && $slack - 1.1 * $count * $used < $enable_margin} {
+    incr count -1
+  }
+  if {$count == 0} continue
+  set before [clock_latency $owner/CLK]
+  lassign [iterm_center [$gate findITerm CLK]] x y
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [sta::find_pin $owner/CLK]] \
+      -load_pins [sta::find_pin $owner/CLK] -location [list $x $y] -buffer_name gatealign -net_name gatealign
+  }
+  if {$step eq {}} {
+    estimate_parasitics -placement
+    set step [expr {[clock_latency $owner/CLK] - $before}]
+    utl::info FLW 86 [format "gate alignment step %.1f ps a buffer" $step]
+  }
+  incr aligned
+  incr chained $count
+}
+estimate_parasitics -placement
+set means [branch_means [clock_branches $block [get_clocks clk]]]
+lassign [branch_cost $means free] cost target
+utl::info FLW 87 [format "%d buffers ahead of %d gates; branch means about %.1f ps, spread %.1f ps" $chained $aligned $target $cost]
