@@ -57,7 +57,6 @@ module sfc_outbuf (
 
   logic         input_clk;
   logic         skid0_load;
-  logic         skid0_clk;
   logic         skid1_clk;
   logic         stream_clk;
   logic         control_clk;
@@ -202,13 +201,6 @@ module sfc_outbuf (
   // written when the count stays at one, which keeps m_axis_tready off this enable.
   assign skid0_load = (stream_load & (skid_count == 2'd2)) | (incoming & (skid_count_next == 2'd1) & ((skid_count == 2'd0) | stream_load));
 
-  sfc_clock_gate u_skid0_gate (
-    .clk       (clk),
-    .enable    (skid0_load),
-    .scan_en   (scan_en),
-    .gated_clk (skid0_clk)
-  );
-
   sfc_clock_gate u_skid1_gate (
     .clk       (clk),
     .enable    (incoming & (skid_count != 2'd0)),
@@ -216,13 +208,17 @@ module sfc_outbuf (
     .gated_clk (skid1_clk)
   );
 
-  always_ff @(posedge skid0_clk) begin
-    if (skid_count == 2'd2) begin
-      skid_data[0] <= skid_data[1];
-      skid_kind[0] <= skid_kind[1];
-    end else begin
-      skid_data[0] <= incoming_data;
-      skid_kind[0] <= incoming_kind;
+  // Entry 0 keeps its multiplexer, because its load follows m_axis_tready, which arrives too late
+  // for a gate's enable.
+  always_ff @(posedge clk) begin
+    if (skid0_load) begin
+      if (skid_count == 2'd2) begin
+        skid_data[0] <= skid_data[1];
+        skid_kind[0] <= skid_kind[1];
+      end else begin
+        skid_data[0] <= incoming_data;
+        skid_kind[0] <= incoming_kind;
+      end
     end
   end
 

@@ -9,7 +9,6 @@ set means [branch_means [clock_branches $block [get_clocks clk]]]
 set target [lindex [dict get $means free] 1]
 set step {}
 set aligned 0
-set chained 0
 dict for {owner entry} $means {
   set gate [$block findInst $owner]
   if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} continue
@@ -33,8 +32,8 @@ dict for {owner entry} $means {
     utl::info FLW 86 [format "gate alignment step %.1f ps a buffer" $step]
   }
   incr aligned
-  incr chained $count
 }
+set chained [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] gatealign*]]
 estimate_parasitics -placement
 set means [branch_means [clock_branches $block [get_clocks clk]]]
 lassign [branch_cost $means free] cost target
