@@ -6,4 +6,7 @@ set_routing_layers -signal $min_routing_layer-$max_route_layer -clock M4-$max_ro
 
 set placement_density $place_density
 
-set hold_margin 12
+# hold repair at global route
+# Paths repaired to 12 ps on global-route parasitics landed 3.5 to 7 ps lower after extraction and the
+# wire ECO, so the margin is 20 ps, as in the lane, for at least 10 ps at sign-off.
+set hold_margin 20
