@@ -232,14 +232,70 @@ proc shorten {insts limit} {
         set best $range
       }
     }
-    if {$best eq {}} {
+    if {$best ne {}} {
+      lassign $best from to
+      set insts [lreplace $insts $from $to {*}[lreverse [lrange $insts $from $to]]]
+      set points [lreplace $points $from $to {*}[lreverse [lrange $points $from $to]]]
+      continue
+    }
+
+    # A run beside the long stitch that no reversal mends, such as the end of a band, moves between
+    # two other neighbours, either way round.
+    set moved [move_run $insts $points $worst $worst_length]
+    if {$moved eq {}} {
       break
     }
-    lassign $best from to
-    set insts [lreplace $insts $from $to {*}[lreverse [lrange $insts $from $to]]]
-    set points [lreplace $points $from $to {*}[lreverse [lrange $points $from $to]]]
+    lassign $moved insts points
   }
   return $insts
+}
+
+proc move_run {insts points worst worst_length} {
+  set count [llength $points]
+  set best_gain 0.0
+  set best {}
+  for {set size 1} {$size <= 32} {incr size} {
+    foreach {from to} [list [expr {$worst - $size + 1}] $worst [expr {$worst + 1}] [expr {$worst + $size}]] {
+      if {$from < 0 || $to >= $count} continue
+      set before [expr {$from > 0 ? [lindex $points [expr {$from - 1}]] : {}}]
+      set after [expr {$to + 1 < $count ? [lindex $points [expr {$to + 1}]] : {}}]
+      set head [lindex $points $from]
+      set tail [lindex $points $to]
+      set removed [expr {($before ne {} ? [manhattan $before $head] : 0.0) + ($after ne {} ? [manhattan $tail $after] : 0.0)}]
+      set joined [expr {$before ne {} && $after ne {} ? [manhattan $before $after] : 0.0}]
+      if {$joined >= $worst_length} continue
+      for {set gap 0} {$gap < $count - 1} {incr gap} {
+        if {$gap >= $from - 1 && $gap <= $to} continue
+        set left [lindex $points $gap]
+        set right [lindex $points [expr {$gap + 1}]]
+        set open [manhattan $left $right]
+        foreach reversed {0 1} {
+          set first [expr {$reversed ? [manhattan $left $tail] : [manhattan $left $head]}]
+          set second [expr {$reversed ? [manhattan $head $right] : [manhattan $tail $right]}]
+          if {$first >= $worst_length || $second >= $worst_length} continue
+          set gain [expr {$removed + $open - $joined - $first - $second}]
+          if {$gain > $best_gain} {
+            set best_gain $gain
+            set best [list $from $to $gap $reversed]
+          }
+        }
+      }
+    }
+  }
+  if {$best eq {}} {
+    return {}
+  }
+  lassign $best from to gap reversed
+  set run_insts [lrange $insts $from $to]
+  set run_points [lrange $points $from $to]
+  if {$reversed} {
+    set run_insts [lreverse $run_insts]
+    set run_points [lreverse $run_points]
+  }
+  set at [expr {$gap < $from ? $gap + 1 : $gap + 1 - ($to - $from + 1)}]
+  set insts [linsert [lreplace $insts $from $to] $at {*}$run_insts]
+  set points [linsert [lreplace $points $from $to] $at {*}$run_points]
+  return [list $insts $points]
 }
 
 proc manhattan {a b} {
