@@ -520,7 +520,8 @@ proc calibrate {segments} {
 }
 
 proc restitch {block segments} {
-  set ordered [lmap segment $segments { order_segment $segment }]
+  # Stitches over the length limit that the leaf order left are mended by length alone, ends kept.
+  set ordered [lmap segment $segments { shorten [order_segment $segment] $::stitch_limit 1 }]
   foreach old $segments new $ordered {
     if {[lsort $old] ne [lsort $new] || [lindex $old 0] ne [lindex $new 0] || [lindex $old end] ne [lindex $new end]} {
       utl::error FLW 126 "segment of [[lindex $old 0] getName] lost its members or its ends"

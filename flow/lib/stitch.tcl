@@ -188,7 +188,7 @@ proc longest_stitch {cells} {
 # Band order leaves a few long stitches where a band crosses a macro or an empty pocket. Each stitch
 # over the limit is removed by reversing a stretch of the chain (a 2-opt move), where the two new
 # stitches are both shorter than the one removed and the chain gets no longer.
-proc shorten {insts limit} {
+proc shorten {insts limit {keep_ends 0}} {
   set points [lmap inst $insts { inst_center $inst }]
   set count [llength $insts]
   for {set round 0} {$round < 400} {incr round} {
@@ -211,6 +211,7 @@ proc shorten {insts limit} {
     for {set j 0} {$j < $count} {incr j} {
       if {$j == $worst || $j == $worst + 1} continue
       set c [lindex $points $j]
+      if {$keep_ends && ($j == 0 || $j == $count - 1)} continue
       if {$j > $worst + 1} {
         # reverse worst+1 .. j, so a meets c and b meets the point after j
         set d [expr {$j + 1 < $count ? [lindex $points [expr {$j + 1}]] : {}}]
@@ -241,7 +242,7 @@ proc shorten {insts limit} {
 
     # A run beside the long stitch that no reversal mends, such as the end of a band, moves between
     # two other neighbours, either way round.
-    set moved [move_run $insts $points $worst $worst_length]
+    set moved [move_run $insts $points $worst $worst_length $keep_ends]
     if {$moved eq {}} {
       break
     }
@@ -250,13 +251,13 @@ proc shorten {insts limit} {
   return $insts
 }
 
-proc move_run {insts points worst worst_length} {
+proc move_run {insts points worst worst_length keep_ends} {
   set count [llength $points]
   set best_gain 0.0
   set best {}
   for {set size 1} {$size <= 32} {incr size} {
     foreach {from to} [list [expr {$worst - $size + 1}] $worst [expr {$worst + 1}] [expr {$worst + $size}]] {
-      if {$from < 0 || $to >= $count} continue
+      if {$from < 0 || $to >= $count || ($keep_ends && ($from == 0 || $to == $count - 1))} continue
       set before [expr {$from > 0 ? [lindex $points [expr {$from - 1}]] : {}}]
       set after [expr {$to + 1 < $count ? [lindex $points [expr {$to + 1}]] : {}}]
       set head [lindex $points $from]
