@@ -6,8 +6,9 @@ lanes under one top, was reviewed against its requirements before design work
 started. Every finding is a failing case worked step by step through the plan,
 and every one was fixed without easing a requirement. R1 to R12 come from that
 review. R13 to R17 come from the same kind of review of later changes to the
-design, and R18 and R19 from the first full pass through layout. The fixes are part of *Sailing-SFC specification* and *Sailing-SFC
-interface*.
+design, R18 and R19 from the first full pass through layout, and R20 to R24
+from the review of the power and area recovery of release 1.1. The fixes are
+part of *Sailing-SFC specification* and *Sailing-SFC interface*.
 
 Bench runs are named by the plusarg of the top testbench. The status column
 says where the covering check runs, or that it has not been run yet.
@@ -215,3 +216,62 @@ says where the covering check runs, or that it has not been run yet.
        is cut.
      - synthesis cell count against the top's size limit
      - sign-off
+   * - R20
+     - The decoder's ``segment_index`` loads on ``segment_load`` and clears on
+       ``!rst_n | start``. A clock gate that opens on ``segment_load`` alone
+       gives no edge in reset, since the scan flops have no asynchronous
+       reset, so the old tile's index survives the reset runs. The TAP's
+       ``ctrl`` clears on ``tap_reset`` in the same way.
+     - high
+     - A gate's enable includes every synchronous reset or clear of its
+       group. The TAP's ``ctrl`` and ``fail_copy`` gates open on
+       ``tap_reset``, the output flags' gate on ``!rst_n``. The decoder's
+       ``segment_index`` and ``slice_read_index`` keep their multiplexers,
+       because their loads come from deep logic.
+     - reset runs of the locked bench, ``make bench-compare``, gate-level
+       four-state bench
+     - bench-compare passed over 24 runs; four-state on the 1.1 netlist not
+       run yet
+   * - R21
+     - The merge FIFO's push depends on six 48-bit compares. As a gate
+       enable it must arrive ahead of the gate's early clock pin, and 1.0's
+       merge decision has 51.7 ps of slack. Computing the enable a cycle
+       earlier would change the exact tile cycle totals.
+     - high
+     - Gates open on push and write index, never on the compare result, and
+       every change is cycle-exact to 1.0. A group whose gate check fails
+       keeps its multiplexer (output skid entry 0, on ``m_axis_tready``).
+     - ``make clock-gates-top`` and ``clock-gates-lane`` at SS, locked
+       bench cycle totals, ``make bench-compare``
+     - gate check run on the top's tree; sign-off's gating check on the 1.1
+       layout not run yet
+   * - R22
+     - The chains are stitched on the placement, before the tree exists.
+       The arrivals then move by up to 30 ps after global routing and
+       through the wire ECO, and 1,815 of each lane's 2,500 hold buffers
+       end at scan inputs.
+     - medium
+     - Each segment is stitched again on the tree database before hold
+       repair, from the FF arrivals with derates. Its end flops stay, a
+       stitch crosses to another leaf only toward a capture clock earlier
+       by a guard, and the arrivals are checked again on the final layout.
+     - stitch clock check of ``check-final-lane`` and ``check-final-top``
+       and its bad case, hold buffer counts
+     - lane rebuilt; top not rebuilt yet
+   * - R23
+     - The top repairs hold to 12 ps on global-route parasitics, and the
+       paths land 3.5 to 7 ps lower after extraction and the wire ECO,
+       against a target of +10 ps.
+     - medium
+     - The top's margin is 20 ps, never lowered, and the hold repair is
+       repeated after the wire ECO when it moves registers or leaf drivers.
+     - sign-off hold at FF
+     - top not rebuilt yet
+   * - R24
+     - ``runs/signoff.csv`` holds an earlier build's 92.47 mW, and a 5%
+       power cut fails the record check at a release.
+     - medium
+     - The baseline is the release 1.0 rebuild's 92.36 mW, and 1.1 is
+       recorded with ``--record`` before its clean rebuild.
+     - ``signoff run --release``
+     - not run yet

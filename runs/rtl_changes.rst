@@ -411,6 +411,14 @@ gate's clock pin sits ahead of its flops. The 256 row gates of the beat-kind
 store share ``stage_write`` and ``write_pointer``, and ``input_kind`` drives
 257 loads in the unbuffered synthesized netlist.
 
+On the top's first clock tree with these gates (``make clock-gates-top`` on
+the tree stage, with release 1.0's lane views), the clock pin of
+``u_outbuf.u_skid0_gate`` arrived 132 ps ahead of the free tree's mean and
+its enable, which follows ``m_axis_tready``, missed the clock-gate check by
+51.5 ps. Skid entry 0 therefore keeps its multiplexer, and the top has 352
+gates. ``make bench-compare`` passed again over the 24 runs, and
+``make synth-top`` gave 33,031 cells.
+
 Checks
 ~~~~~~
 
