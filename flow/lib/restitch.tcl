@@ -17,6 +17,7 @@ set stitch_guard_share 0.2
 set stitch_guard_least 5.0
 set stitch_reach 20.0
 set stitch_limit 20.0
+set stitch_window 64
 set unsafe_cost 50.0
 set shortfall_cost 5.0
 set split_distance 8.0
@@ -519,9 +520,36 @@ proc calibrate {segments} {
     $stitch_offset [lindex $offsets [expr {[llength $offsets] / 2}]] [lindex $offsets 0] [llength $offsets]]
 }
 
+# A segment is ordered in windows of the old order that share their end flops. A window whose new
+# order keeps a stitch over the length limit, which happens where two channels between macros meet
+# as dead ends, keeps its old order.
+proc order_windows {segment} {
+  global stitch_limit stitch_window kept_windows
+  set count [llength $segment]
+  if {$count <= 2} {
+    return $segment
+  }
+  set path [list [lindex $segment 0]]
+  for {set start 0} {$start < $count - 1} {incr start $stitch_window} {
+    set window [lrange $segment $start [expr {min($start + $stitch_window, $count - 1)}]]
+    set ordered [shorten [order_segment $window] $stitch_limit 1]
+    set longest 0.0
+    foreach a [lrange $ordered 0 end-1] b [lrange $ordered 1 end] {
+      set longest [expr {max($longest, [stitch_length $a $b])}]
+    }
+    if {$longest > $stitch_limit} {
+      set ordered $window
+      incr kept_windows
+    }
+    lappend path {*}[lrange $ordered 1 end]
+  }
+  return $path
+}
+
 proc restitch {block segments} {
-  # Stitches over the length limit that the leaf order left are mended by length alone, ends kept.
-  set ordered [lmap segment $segments { shorten [order_segment $segment] $::stitch_limit 1 }]
+  set ::kept_windows 0
+  set ordered [lmap segment $segments { order_windows $segment }]
+  utl::info FLW 131 "$::kept_windows windows kept their old order for the length limit"
   foreach old $segments new $ordered {
     if {[lsort $old] ne [lsort $new] || [lindex $old 0] ne [lindex $new 0] || [lindex $old end] ne [lindex $new end]} {
       utl::error FLW 126 "segment of [[lindex $old 0] getName] lost its members or its ends"
