@@ -47,8 +47,10 @@ foreach layer $keepout_layers {
 
 # rows under the keep-out and beside back-to-back macros
 # The rows are cut, because the M1 and M2 rails follow the rows and a routing blockage does not stop
-# the power grid, and a placement blockage left taps off their rows.
+# the power grid, and a placement blockage left taps off their rows. A piece shorter than a strap step
+# can miss every strap and leave its rails unfed, so it is dropped.
 proc cut_rows {x0 y0 x1 y1} {
+  global strap_step
   set block [ord::get_db_block]
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -63,12 +65,13 @@ proc cut_rows {x0 y0 x1 y1} {
     set orientation [$row getOrient]
     odb::dbRow_destroy $row
     set west_sites [expr {([dbu $x0] - $origin_x) / $step}]
-    if {$west_sites > 0} {
+    set least_sites [expr {int(ceil([dbu $strap_step] / double($step)))}]
+    if {$west_sites >= $least_sites} {
       odb::dbRow_create $block ${name}_west $row_site $origin_x $origin_y $orientation HORIZONTAL $west_sites $step
     }
     set east_start [expr {$origin_x + (([dbu $x1] - $origin_x + $step - 1) / $step) * $step}]
     set east_sites [expr {($end_x - $east_start) / $step}]
-    if {$east_sites > 0} {
+    if {$east_sites >= $least_sites} {
       odb::dbRow_create $block ${name}_east $row_site $east_start $origin_y $orientation HORIZONTAL $east_sites $step
     }
   }
