@@ -51,7 +51,7 @@ $(LANE)/3_scan.odb: $(LANE)/3_scan.stamp
 # clock tree and routing, timed at SS for setup and FF for hold
 $(LANE)/4_cts.odb: $(LANE)/4_cts.stamp
 	$(lane_env) CORNERS="SS FF" DESIGN_IN=$(LANE)/3_scan.odb $(OPENROAD) -log $(LANE)/4_1_cts.log flow/lib/cts.tcl
-	$(lane_env) CORNERS="SS FF" SDC=constraints/sfc_lane_shift.sdc DESIGN_IN=$(LANE)/4_1_cts.odb DESIGN_OUT=$@ $(OPENROAD) -log $(LANE)/4_cts.log flow/lib/shift_hold.tcl
+	$(lane_env) CORNERS="SS FF" SDC=constraints/sfc_lane_shift.sdc DESIGN_IN=$(LANE)/4_1_cts.odb ORPHANS_IN=$(LANE)/4_1_cts_orphans.txt DESIGN_OUT=$@ $(OPENROAD) -log $(LANE)/4_cts.log flow/lib/shift_hold.tcl
 
 $(LANE)/5_1_grt.odb: $(LANE)/5_1_grt.stamp
 	$(lane_env) CORNERS="SS FF" DESIGN_IN=$(LANE)/4_cts.odb DESIGN_OUT=$(LANE)/5_1_grt_func.odb SEGMENTS_OUT=$(LANE)/5_1_grt_func.segs \

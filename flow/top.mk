@@ -81,7 +81,7 @@ $(TOP)/3_scan.odb: $(TOP)/3_scan.stamp
 # The top's tree reads the lanes' insertion delay from all three timing views.
 $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
 	$(top_env) CORNERS="SS FF" DESIGN_IN=$(TOP)/3_scan.odb $(TOP_OPENROAD) -log $(TOP)/4_1_cts.log flow/lib/cts.tcl
-	$(top_env) CORNERS="SS FF" SDC=constraints/sfc_top_shift.sdc DESIGN_IN=$(TOP)/4_1_cts.odb DESIGN_OUT=$@ $(TOP_OPENROAD) -log $(TOP)/4_cts.log flow/lib/shift_hold.tcl
+	$(top_env) CORNERS="SS FF" SDC=constraints/sfc_top_shift.sdc DESIGN_IN=$(TOP)/4_1_cts.odb ORPHANS_IN=$(TOP)/4_1_cts_orphans.txt DESIGN_OUT=$@ $(TOP_OPENROAD) -log $(TOP)/4_cts.log flow/lib/shift_hold.tcl
 
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.stamp
 	$(top_env) CORNERS="SS FF" DESIGN_IN=$(TOP)/4_cts.odb DESIGN_OUT=$(TOP)/5_1_grt_func.odb SEGMENTS_OUT=$(TOP)/5_1_grt_func.segs \

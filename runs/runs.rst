@@ -35,7 +35,8 @@ Records: `first synthesis <first_synthesis.rst>`_, `lane placement <lane_placeme
 `top routing and sign-off <top_route.rst>`_, `last RTL changes <rtl_changes.rst>`_,
 `rebuilt design and its sign-off <signoff_rebuilt.rst>`_, `closure at the specification's outline
 <closure.rst>`_, `flat timing with the top's own port reference <flat_timing.rst>`_,
-`known risks <known_risks.rst>`_, `clean rebuild and release 1.0 <clean_rebuild.rst>`_.
+`known risks <known_risks.rst>`_, `clean rebuild and release 1.0 <clean_rebuild.rst>`_,
+`scan stitches by clock arrival <stitch_arrival.rst>`_.
 
 CI on a clean clone
 -------------------

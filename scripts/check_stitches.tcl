@@ -11,10 +11,12 @@ proc result {ok name detail} {
 
 # A stitch passes when its capture clock arrives at most the allowance later than its launch clock
 # at FF, as the hold check sees the two with the derates and without the common path's pessimism,
-# or else when its hold is met without the hold buffers on it. The least clock to QN of a scan flop
-# at FF is 31.5 ps on the final lane, and the hold time, the 10 ps uncertainty and the wire take at
-# most 18.5 ps of it, so a stitch within 12 ps meets hold without a buffer.
-set allowance 12.0
+# or else when its hold is met without the hold buffers on it. The allowance is the least clock to
+# QN of a scan flop at FF (31.5 ps in the final lane, 33.0 ps at the top's global route) less the
+# largest sum of hold time, 10 ps uncertainty and wire that the tree stage read (18.5 and 22.9 ps),
+# so a stitch within it meets hold without a buffer.
+set allowances {sfc_lane {12.0 18.5} sfc_top {10.0 23.0}}
+lassign [dict get $allowances $::env(BLOCK)] allowance offset
 set stitch_corner ff
 
 if {[catch {
@@ -25,6 +27,9 @@ if {[catch {
   set_propagated_clock [all_clocks]
   if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
+  } elseif {[info exists ::env(SEGMENTS)]} {
+    read_global_route_segments $::env(SEGMENTS)
+    estimate_parasitics -global_routing
   } else {
     estimate_parasitics -placement
   }
@@ -182,9 +187,9 @@ if {[catch {
   result [expr {[llength $over] == 0}] "stitch clocks" \
     [format "%d stitches, %d over the %.0f ps allowance that miss hold without their buffers, latest capture %.1f ps after launch (%s) %s" \
     $stitches [llength $over] $allowance $worst $worst_name [lrange $over 0 2]]
-  result [expr {$least_clock_to_q >= $allowance + 18.5}] "stitch clock to QN" \
-    [format "least clock to QN at %s %.1f ps, at least the allowance of %.0f ps and 18.5 ps for hold time, uncertainty and wire" \
-    $stitch_corner $least_clock_to_q $allowance]
+  result [expr {$least_clock_to_q >= $allowance + $offset}] "stitch clock to QN" \
+    [format "least clock to QN at %s %.1f ps, at least the allowance of %.0f ps and %.1f ps for hold time, uncertainty and wire" \
+    $stitch_corner $least_clock_to_q $allowance $offset]
   puts [format "note: %d of %d stitches pass through hold buffers" $buffered $stitches]
 } message]} {
   result 0 "stitch clocks" "could not run: $message"

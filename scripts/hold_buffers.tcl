@@ -1,6 +1,7 @@
 # hold buffers by the pin they serve
-# Each buffer that hold repair inserted (instances hold*) is followed down its chain of buffers to the
-# pins it feeds, and counted once for each kind of pin at the chain's end.
+# Each buffer that hold repair inserted (instances named hold and a number, which leaves out the
+# hold_data flops) is followed down its chain of buffers to the pins it feeds, and counted once for each
+# kind of pin at the chain's end.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
@@ -16,7 +17,7 @@ proc end_pins {inst} {
     foreach load [$net getITerms] {
       if {$load eq $iterm || [$load isOutputSignal]} continue
       set cell [$load getInst]
-      if {[string match hold* [$cell getName]]} {
+      if {[regexp {^hold\d+$} [$cell getName]]} {
         lappend pins {*}[end_pins $cell]
       } else {
         lappend pins $load
@@ -47,7 +48,7 @@ set buffers 0
 set kinds {}
 set served {}
 foreach inst [$block getInsts] {
-  if {![string match hold* [$inst getName]]} continue
+  if {![regexp {^hold\d+$} [$inst getName]]} continue
   incr buffers
   set reached {}
   foreach pin [end_pins $inst] {

@@ -556,25 +556,39 @@ utl::info FLW 125 "first round: [stitch_summary $ordered]; [slack_summary $order
 set ordered [restitch $block $ordered]
 
 # buffers of the old stitches that drive nothing now
-set removed 0
+# They are only cut loose here and deleted by the next session, because deleting a cell after the
+# resizer has listed its drivers left it a stale pin, and repair_design crashed on it.
+set orphans {}
 set buffers [lsort -unique $old_buffers]
 while {1} {
   set kept {}
   foreach buffer $buffers {
     set output [[$buffer findITerm Y] getNet]
-    if {$output ne "NULL" && ([$output getITermCount] > 1 || [$output getBTermCount] > 0)} {
-      lappend kept $buffer
-      continue
-    }
-    odb::dbInst_destroy $buffer
+    set loads 0
     if {$output ne "NULL"} {
-      odb::dbNet_destroy $output
+      set loads [expr {[$output getBTermCount] + [llength [lmap iterm [$output getITerms] {
+        if {![$iterm isInputSignal] || [lsearch -exact $orphans [$iterm getInst]] >= 0} continue
+        set iterm
+      }]]}]
     }
-    incr removed
+    if {$loads > 0} {
+      lappend kept $buffer
+    } else {
+      lappend orphans $buffer
+    }
   }
   if {[llength $kept] == [llength $buffers]} break
   set buffers $kept
 }
+set out [open $build/4_1_cts_orphans.txt w]
+foreach buffer $orphans {
+  set output [[$buffer findITerm Y] getNet]
+  puts $out "[$buffer getName] [expr {$output eq "NULL" ? {} : [$output getName]}]"
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+}
+close $out
+set removed [llength $orphans]
 
 # the database must hold the new order, and the chain list says so
 lassign [trace_chains $block] chains
@@ -586,4 +600,4 @@ foreach segment $ordered traced_segment $traced {
 }
 write_chains $build/scan_chains.txt $chains
 estimate_parasitics -placement
-utl::info FLW 128 "arrival order: [stitch_summary $ordered]; [slack_summary $ordered]; $removed old scan buffers removed"
+utl::info FLW 128 "arrival order: [stitch_summary $ordered]; [slack_summary $ordered]; $removed old scan buffers cut loose"

@@ -10,6 +10,21 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# scan buffers that the tree stage's restitching cut loose
+if {[info exists ::env(ORPHANS_IN)]} {
+  set block [ord::get_db_block]
+  set lines [split [string trim [read [open $::env(ORPHANS_IN)]]] "\n"]
+  foreach line $lines {
+    lassign [split $line " "] name net_name
+    odb::dbInst_destroy [$block findInst $name]
+    set net [$block findNet $net_name]
+    if {$net_name ne "" && $net ne "NULL" && [$net getITermCount] == 0 && [$net getBTermCount] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  utl::info FLW 129 "[llength $lines] loose scan buffers deleted"
+}
+
 # The enable is left free: a clock gate whose SE is held at 1 passes no edge in the timer, which
 # left the flops behind the gates, first flops of some segments among them, untimed here.
 unset_case_analysis [get_ports scan_en]
