@@ -36,7 +36,9 @@ Records: `first synthesis <first_synthesis.rst>`_, `lane placement <lane_placeme
 `rebuilt design and its sign-off <signoff_rebuilt.rst>`_, `closure at the specification's outline
 <closure.rst>`_, `flat timing with the top's own port reference <flat_timing.rst>`_,
 `known risks <known_risks.rst>`_, `clean rebuild and release 1.0 <clean_rebuild.rst>`_,
-`power by group <power_groups.rst>`_.
+`power by group <power_groups.rst>`_, `scan stitches by clock arrival <stitch_arrival.rst>`_,
+`clock gates and the balanced tree <clock_gates_tree.rst>`_, `long nets split before routing
+<wire_buffering.rst>`_.
 
 CI on a clean clone
 -------------------
