@@ -17,7 +17,6 @@ set stitch_guard_share 0.2
 set stitch_guard_least 5.0
 set stitch_reach 20.0
 set stitch_limit 20.0
-set stitch_window 64
 set unsafe_cost 50.0
 set shortfall_cost 5.0
 set split_distance 8.0
@@ -520,12 +519,16 @@ proc calibrate {segments} {
     $stitch_offset [lindex $offsets [expr {[llength $offsets] / 2}]] [lindex $offsets 0] [llength $offsets]]
 }
 
-# A segment is ordered in windows of the old order that share their end flops. A window whose new
-# order keeps a stitch over the length limit, which happens where two channels between macros meet
-# as dead ends, keeps its old order.
+# Where a level holds its stitches to a length limit (stitch_window set), a segment is ordered in
+# windows of the old order that share their end flops. A window whose new order keeps a stitch over
+# the length limit, which happens where two channels between macros meet as dead ends, keeps its old
+# order. Other levels order each segment whole.
 proc order_windows {segment} {
   global stitch_limit stitch_window kept_windows
   set count [llength $segment]
+  if {![info exists stitch_window]} {
+    return [order_segment $segment]
+  }
   if {$count <= 2} {
     return $segment
   }
