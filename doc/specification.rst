@@ -449,27 +449,27 @@ by ``scan_en`` at the top, so it is low and constant in ``func``.
 Floorplan
 ---------
 
-The top is 333.72 x 211.41 um (70,551 um2), 1.58:1. Coordinates are in
+The top is 333.72 x 208.17 um (69,470 um2), 1.60:1. Coordinates are in
 micrometres from the lower left corner.
 
 ==========  ========================================  ===========
 object      area                                      orientation
 ==========  ========================================  ===========
-lane SW     (0, 0) to (160.92, 77.49)                 R0
-lane SE     (172.8, 0) to (333.72, 77.49)             R0
-lane NW     (0, 133.92) to (160.92, 211.41)           MX
-lane NE     (172.8, 133.92) to (333.72, 211.41)       MX
-top band    (0, 77.49) to (333.72, 133.92)
-keep-out    (163.546, 85.705) to (203.546, 125.705)
-``u_cnt0``  (236.736, 84.672) to (245.096, 126.672)   MY
-``u_cnt1``  (265.248, 84.672) to (273.608, 126.672)   R0
-``u_stg0``  (273.888, 84.672) to (290.608, 126.672)   MY
-``u_stg1``  (310.608, 84.672) to (327.328, 126.672)   R0
+lane SW     (0, 0) to (160.92, 75.87)                 R0
+lane SE     (172.8, 0) to (333.72, 75.87)             R0
+lane NW     (0, 132.192) to (160.92, 208.062)         MX
+lane NE     (172.8, 132.192) to (333.72, 208.062)     MX
+top band    (0, 75.87) to (333.72, 132.192)
+keep-out    (163.546, 84.085) to (203.546, 124.085)
+``u_cnt0``  (236.736, 82.944) to (245.096, 124.944)   MY
+``u_cnt1``  (265.248, 82.944) to (273.608, 124.944)   R0
+``u_stg0``  (273.888, 82.944) to (290.608, 124.944)   MY
+``u_stg1``  (310.608, 82.944) to (327.328, 124.944)   R0
 channels    x 160.92 to 172.8 in both lane rows
 clock root  (166.75, 0)
 ==========  ========================================  ===========
 
-A lane is 160.92 x 77.49 um with its pins on its north edge on M5, inputs at the
+A lane is 160.92 x 75.87 um with its pins on its north edge on M5, inputs at the
 west end, outputs at the east end and the clock in the middle. The south lanes
 are placed R0 and the north lanes MX, so every lane's pins face the band and
 the inputs stay at the west end. The 11.88 um channels separate the lanes of
@@ -589,27 +589,30 @@ cells, one lane       24,000      at ``SORT_BLOCK`` = 8 (23,949 synthesized)
 cells, top            15,000      corrected to the 45,600 synthesized
 cells, placed in all  111,000     corrected to about 157,000
 macro area            13,343 um2  18 x 702.24 + 2 x 351.12
-lane area             9,768 um2   148 x 66, built 160.92 x 77.49 (12,470 um2)
+lane area             9,768 um2   148 x 66, built 160.92 x 75.87 (12,209 um2)
 lane utilization      54%         placed cells and macros over the lane's core
-top area              59,136 um2  308 x 192, built 333.72 x 211.41 (70,551 um2)
+top area              59,136 um2  308 x 192, built 333.72 x 208.17 (69,470 um2)
 ====================  ==========  =============================================
 
 Utilization is the area of the placed cells and the macros over the core,
 measured on the routed lane. The placed cells include the scan flops, the
 clock tree, the repair and hold buffers and the spare cells. Tap cells and
-fill are left out. The first full pass put 6,568 um2 of cells and macros in
-the routed lane: 3,378 um2 of logic and scan flops, 206 um2 of hold buffers,
-175 um2 of clock tree and 2,809 um2 in the four macros. With about 40 um2 of
-spare cells, 54% needs a core of 12,240 um2. The core is 159.84 um wide, so
-that a row of two lanes with an 11.88 um channel puts the east lane 32 strap
-steps from the west lane, and 76.41 um (283 rows) high, with 0.54 um from the
-core to the die edge. The lane is therefore 160.92 x 77.49 um (12,470 um2).
-The first plan of 148 x 66 um had a core too small for the lane's cells at
-54%, and the first full pass kept the width and grew the lane to 81.54 um,
-which made the top 1.38:1.
+fill are left out. The routed lane of release 1.0 held 6,556 um2: 2,809 um2 in
+the four macros, 1,656 um2 of scan flops, 1,699 um2 of logic, 172 um2 of clock
+tree, 202 um2 of hold buffers and 16 um2 of spare cells. The clock gates of
+release 1.1 take about 21 um2 of logic out, and the stitches ordered by clock
+arrival leave at most 1,000 hold buffers (about 80 um2), so the lane holds
+about 6,410 um2, and 54% needs a core of 11,870 um2. The core is 159.84 um
+wide, so that a row of two lanes with an 11.88 um channel puts the east lane
+32 strap steps from the west lane, and 74.79 um (277 rows) high, with 0.54 um
+from the core to the die edge. The lane is therefore 160.92 x 75.87 um
+(12,209 um2). The first plan of 148 x 66 um had a core too small for the
+lane's cells at 54%, and release 1.0 was 160.92 x 77.49 um with its 2,500
+hold buffers.
 
-The top is two lane rows and the band, 77.49 + 56.43 + 77.49 = 211.41 um tall
-and 160.92 + 11.88 + 160.92 = 333.72 um wide, 1.58:1. The band's height is set
+The top is two lane rows and the band, 75.87 + 56.32 + 75.87 = 208.06 um,
+rounded up to 208.17 um by whole rows, tall and 160.92 + 11.88 + 160.92 =
+333.72 um wide, 1.60:1. The band's height is set
 by the keep-out and its clearances, 40 + 8.2 + 8.2 = 56.4 um, rounded to the
 macro grid, and not by the top's cells. The top's cells were planned at about
 1,550 um2 and with the macros (2,107 um2) would fill about 20% of the band and
