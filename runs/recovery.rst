@@ -1,0 +1,183 @@
+Power and area recovery for release 1.1
+=======================================
+
+Release 1.0 (commit b19b9fd) clocks every loaded register of the top every
+cycle, with a multiplexer in front of it, because ASAP7 has no enable flop
+(*First synthesis and the sort block size*). Its chains are stitched on the
+placement before the clock tree exists, so most of each lane's hold buffers
+end at scan inputs. Release 1.1 replaces the multiplexers of the wide register
+groups by clock gates, stitches the chains again on the tree from the clock
+arrivals, buffers long nets before global routing and refits both outlines.
+The locked benches, their runs and their time limits are those of 1.0.
+
+The 1.0 column of every table comes from the clean rebuild of release 1.0
+(*Clean rebuild and release 1.0*), read with the same scripts as the 1.1
+build. The 1.1 lane was built by ``make lane-gds lane-views`` at commit
+7c25e42 and signed off by ``signoff run signoff/sfc_lane.toml`` in the same
+build folder. Later commits change ``flow/lib/restitch.tcl`` and the lane's
+tree settings without changing what the lane's tree stage does, but their
+content changes the lane's stamps, so ``make`` builds the lane again from its
+tree stage.
+
+RTL
+---
+
+*Last RTL changes* gives each change with its reason. The top has 352 clock
+gates, one for each group with one enable, and the lane 12 (9 at 1.0). Every
+gate's enable holds the group's synchronous reset or clear, and ``scan_en``
+opens every gate in shift. ``make bench-compare`` runs the locked top and lane
+benches on the RTL of b19b9fd and on the working RTL and compares every output
+of ``sfc_top`` and of each lane in every cycle::
+
+   PASS cycle compare: working RTL is cycle-exact to b19b9fd at every output of sfc_top and sfc_lane over 24 runs
+
+``make bench-compare-bad`` delays the lane's ``bist_done`` by one cycle in a
+copy of the RTL and fails.
+
+=============================  ===========  ===========
+synthesized (``make synth-*``)  1.0          1.1
+=============================  ===========  ===========
+top's own cells                49,693       33,031
+top's flops                    8,603        8,603
+top's clock gates              1            352
+lane cells                     23,949       23,644
+lane flops                     4,579        4,579
+lane clock gates               9            12
+=============================  ===========  ===========
+
+The top's own logic is under the target of 45,000 cells. ``make unit-cells``
+gives the split by unit in *Last RTL changes*. Skid entry 0 of the output
+buffer keeps its multiplexer, because its enable follows ``m_axis_tready``
+and missed its clock-gate check by 51.5 ps on the first tree. The groups that
+keep a multiplexer because their load comes from a deep decision are listed
+there too, and two shallow groups of the top (the re-compression counters and
+the output buffer's pointers) were not gated.
+
+Clock tree
+----------
+
+The tree builder hangs the gates on a tree of their own and matches the free
+registers to it by a chain of delay buffers at the root, so the top's
+registers arrive about 490 ps after the clock port at SS, against 341 to
+389 ps at 1.0. After the tree, the lane moves its gated branches onto the mean
+of its registers (*Clock gates and the balanced tree*), and the top puts a
+chain of delay buffers ahead of each gate whose branch comes early, within its
+enable's slack (``flow/sfc_top/cts_after.tcl``)::
+
+   [INFO FLW-0082] round 0: branch means about 493.8 ps, spread 17.9 ps
+   [INFO FLW-0087] 24 buffers ahead of 124 gates; branch means about 493.8 ps, spread 15.0 ps
+
+``insert_buffer`` ignores its net argument on a gate whose clock net has one
+load (``RSZ-0069``), and the count of 24 buffers comes from the instance
+names, so some gates may have taken a buffer under another name. This was not
+checked.
+
+Scan stitches
+-------------
+
+*Scan stitches by clock arrival* describes the re-stitching on the tree
+database and its guard. In the lane a segment is ordered in windows of 64
+flops of the placement order, and a window whose new order keeps a stitch over
+20 um keeps its old order, since the lane holds its stitches to 25 um. The
+placement order itself now moves a run beside a long stitch between two other
+neighbours (``shorten`` in ``flow/lib/stitch.tcl``): the 277-row lane's
+placement order had a stitch of 40.4 um between the two macro channels, and
+now has 16.2 um at most.
+
+Hold buffers by the kind of pin at the end of their chain
+(``scripts/hold_buffers.tcl`` on each final database):
+
+=============================  ===========  ===========
+lane                           1.0          1.1
+=============================  ===========  ===========
+hold buffers                   2,434        823
+ending at an SI pin            1,749        290
+ending at a D pin              152          79
+ending at a macro pin          14           14
+ending at another pin          605          453
+=============================  ===========  ===========
+
+The 1.0 figures of 2,500 and 1,815 that earlier records give counted the 66
+``hold_data`` flops as buffers. Both lane targets are met: at most 1,000 hold
+buffers, at most 300 of them at SI pins. The windows cost the lane some of the
+stitches that a whole-segment order keeps safe (572 unsafe stitches at the
+tree stage, against 195 without windows), and the stitch clock check on the
+final lane fails::
+
+   FAIL stitch clocks          4575 stitches, 21 over the 12 ps allowance that miss hold without their buffers,
+   latest capture 38.2 ps after launch
+
+These stitches enter a leaf that arrives later than every leaf near it. A
+lockup latch on such a stitch, or a stitch order that enters the late leaf
+from a flop of a later branch, would meet them by construction; neither was
+tried.
+
+Outline
+-------
+
+==============================  ===========================  ===========================
+figure                          1.0                          1.1
+==============================  ===========================  ===========================
+lane outline                    160.92 x 77.49 um            160.92 x 75.87 um
+lane ``die_area_um2``           12,470                       12,209
+lane utilization (check)        53.7%                        54.0%
+top outline                     333.72 x 211.41 um, 1.579:1  333.72 x 208.17 um, 1.603:1
+top ``die_area_um2``            70,552                       69,470 (floorplan)
+==============================  ===========================  ===========================
+
+The lane's width sets its strap steps and the channels, so only its height
+changed, to 277 rows. The top follows from the lane and the 56 um band. The
+keep-out stays at 55% of the width and half the height, the channels are
+11.88 um, and the floorplan checks of CI pass at the new outline. Rows cut
+beside the top's macros and the keep-out now drop pieces shorter than a strap
+step: the new outline left ten pieces of 0.16 um whose rails no strap fed
+(``PSM-0069``).
+
+Power
+-----
+
+``make power-groups`` splits sign-off's power of the workload by group
+(*Power by group*):
+
+=====================  ==========  ==========
+lane, mW               1.0         1.1
+=====================  ==========  ==========
+``power_mw``           15.011      14.853
+clock tree             1.377       1.332
+registers              1.239       1.234
+SRAM macros            11.287      11.287
+=====================  ==========  ==========
+
+The lane's 1.1 clock and register figures are sign-off's own
+(``clock_power_mw``, ``sequential_power_mw``). The four macros take three
+quarters of the lane's power, because their Liberty charges every clock edge
+whether or not the macro is enabled, and the lane's new gates serve only 147
+of its 4,579 flops. The top counts each lane at the lane's own power.
+
+Margins and sign-off
+--------------------
+
+``signoff run signoff/sfc_lane.toml`` on the 1.1 lane passed every check but
+``record``, whose figures moved by more than 2%::
+
+   FAIL  record       11 of 15 items passed, 0 s
+           fail cell_area_um2: 3642, recorded as 3747 (within 74.9)
+           fail core_area_um2: 11954, recorded as 12213 (within 244)
+           fail die_area_um2: 12209, recorded as 12470 (within 249)
+           fail wire_length_um: 1.2978e+05, recorded as 1.2406e+05 (within 2.48e+03)
+
+=========================  ==========  ==========
+lane, sign-off             1.0         1.1
+=========================  ==========  ==========
+setup, func SS             +19.3 ps    +18.6 ps
+hold, func FF              +13.5 ps    +11.5 ps
+IR drop                    0.13%       0.27%
+clock skew (sign-off)      47.0 ps     36.9 ps
+clock slew                 55.3 ps     51.5 ps
+placed cells               27,163      25,509
+=========================  ==========  ==========
+
+``signoff run signoff/sfc_lane.toml --record`` on the same build then wrote
+the lane's figures to ``runs/signoff.csv`` and passed::
+
+   SIGNOFF PASS sfc_lane: 29 passed; not applicable: frozen, antenna, levels, faults, record
