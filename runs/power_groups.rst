@@ -27,7 +27,7 @@ group              rule
 macros, lanes      a block master, the lanes being ``sfc_lane``
 spare cells        instances named ``spare_*``
 taps and fill      well taps and fill cells
-hold buffers       instances named ``hold*``, the names that hold repair gives
+hold buffers       instances named ``hold`` and a number, the names that hold repair gives
 clock gates        ``ICG`` cells
 registers          sequential cells (flops and latches)
 clock tree         buffers and inverters with an input on a net that the tree
@@ -66,8 +66,8 @@ lane               cells   internal  switching  leakage  total
 =================  ======  ========  =========  =======  =======
 clock tree         1,111   0.7797    0.5927     0.0044   1.3769
 clock gates        9       0.0040    0.0012     0.0000   0.0052
-registers          4,513   1.1600    0.0776     0.0013   1.2389
-hold buffers       2,500   0.1278    0.0286     0.0002   0.1567
+registers          4,579   1.2407    0.0776     0.0014   1.3197
+hold buffers       2,434   0.0471    0.0286     0.0002   0.0759
 other buffers      1,065   0.0800    0.3820     0.0017   0.4637
 combinational      17,718  0.2369    0.2412     0.0040   0.4821
 macros (4)         4       10.7626   0.0088     0.5156   11.2870
@@ -128,9 +128,11 @@ clock edge whether or not the macro is enabled, so the 20 macros take
 56.4 mW of the 92.36 mW (4 x 11.29 in the lanes and 11.28 at the top). The
 top's clock tree and registers take another 19.9 mW, almost all of it
 internal power at the clock pins of 8,602 scan flops and the tree's
-``BUFx8`` leaves. The hold buffers take 0.16 mW in each lane and 0.03 mW at
-the top, 0.66 mW in all, so fewer hold buffers on the scan stitches can give
-at most that part of the 4.62 mW that release 1.1 must recover. The rest has
+``BUFx8`` leaves. The hold buffers take 0.08 mW in each lane and 0.03 mW at
+the top, 0.34 mW in all, so fewer hold buffers on the scan stitches can give
+at most that part of the 4.62 mW that release 1.1 must recover. (A first
+version of the script counted the lane's 66 ``hold_data`` flops as hold
+buffers and gave 0.16 mW a lane.) The rest has
 to come from gating the registers' and the macros' clocks.
 
 Not covered

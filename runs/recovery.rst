@@ -67,10 +67,14 @@ enable's slack (``flow/sfc_top/cts_after.tcl``)::
    [INFO FLW-0082] round 0: branch means about 493.8 ps, spread 17.9 ps
    [INFO FLW-0087] 24 buffers ahead of 124 gates; branch means about 493.8 ps, spread 15.0 ps
 
-``insert_buffer`` ignores its net argument on a gate whose clock net has one
-load (``RSZ-0069``), and the count of 24 buffers comes from the instance
-names, so some gates may have taken a buffer under another name. This was not
-checked.
+Only 24 of the 124 gates took their chains. On the others, whose clock net
+has the gate as its one load, ``insert_buffer`` printed ``RSZ-0069`` (its net
+argument ignored) and inserted nothing: every other gate of the tree stage's
+database is driven by a leaf buffer of the tree. The stage counts the gates
+that it tried, not those that took a buffer, and the alignment therefore
+narrowed the branch means only from 17.9 to 15.0 ps. Inserting on the driver's
+net with the gate's pin as the load list, or moving such a gate to a later
+leaf, is the next step.
 
 Scan stitches
 -------------

@@ -129,7 +129,8 @@ if {$annotated_pct < 95.0} {
 }
 
 # groups
-# Hold repair names its buffers hold*, and the spare cells are spare_*. Clock tree cells are buffers and
+# Hold repair names its buffers hold and a number (the lane's hold_data flops are registers), and the
+# spare cells are spare_*. Clock tree cells are buffers and
 # inverters with an input on a net that the tree builder marked as a clock, its dummy loads included.
 set group_names {
   "clock tree" "clock gates" registers "hold buffers" "other buffers" combinational macros lanes
@@ -167,7 +168,7 @@ proc group_of {inst} {
   if {$liberty eq "NULL"} {
     return ""
   }
-  if {[string match hold* $name]} {
+  if {[regexp {^hold\d+$} $name]} {
     return "hold buffers"
   }
   if {[string match ICG* [$master getName]]} {
