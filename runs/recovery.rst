@@ -67,14 +67,12 @@ enable's slack (``flow/sfc_top/cts_after.tcl``)::
    [INFO FLW-0082] round 0: branch means about 493.8 ps, spread 17.9 ps
    [INFO FLW-0087] 24 buffers ahead of 124 gates; branch means about 493.8 ps, spread 15.0 ps
 
-Only 24 of the 124 gates took their chains. On the others, whose clock net
-has the gate as its one load, ``insert_buffer`` printed ``RSZ-0069`` (its net
-argument ignored) and inserted nothing: every other gate of the tree stage's
-database is driven by a leaf buffer of the tree. The stage counts the gates
-that it tried, not those that took a buffer, and the alignment therefore
-narrowed the branch means only from 17.9 to 15.0 ps. Inserting on the driver's
-net with the gate's pin as the load list, or moving such a gate to a later
-leaf, is the next step.
+Few branches come early by more than half a buffer (26 ps), so 24 buffers
+went ahead of gates. The count of 124 gates in that line also took the gates
+whose branches come late, which get no buffer; the stage now counts only the
+gates that take one. The late gated branches, and the free registers west of
+the keep-out that arrive about 30 ps after the free tree's mean, are left
+where the tree builder put them.
 
 Scan stitches
 -------------
@@ -147,15 +145,19 @@ Power
 lane, mW               1.0         1.1
 =====================  ==========  ==========
 ``power_mw``           15.011      14.853
-clock tree             1.377       1.332
-registers              1.239       1.234
+clock tree             1.377       1.323
+clock gates            0.005       0.009
+registers              1.320       1.234
+hold buffers           0.076       0.039
+other buffers          0.464       0.482
+combinational          0.482       0.479
 SRAM macros            11.287      11.287
 =====================  ==========  ==========
 
-The lane's 1.1 clock and register figures are sign-off's own
-(``clock_power_mw``, ``sequential_power_mw``). The four macros take three
-quarters of the lane's power, because their Liberty charges every clock edge
-whether or not the macro is enabled, and the lane's new gates serve only 147
+Both columns come from ``make power-groups`` on sign-off's activity of the
+locked workload. The four macros take three quarters of the lane's power,
+because their Liberty charges every clock edge whether or not the macro is
+enabled, and the lane's new gates serve only 147
 of its 4,579 flops. The top counts each lane at the lane's own power.
 
 Margins and sign-off
@@ -185,3 +187,30 @@ placed cells               27,163      25,509
 the lane's figures to ``runs/signoff.csv`` and passed::
 
    SIGNOFF PASS sfc_lane: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Worst paths of the lane
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst setup path (func SS) runs from the ``out_ready`` port, whose budget
+leaves 400 ps of the cycle, through a 57-load select net to the output queue::
+
+   Startpoint: out_ready (input port clocked by clk)
+   Endpoint: queue_data[9]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+       57   46.3128    0.0934    0.0410    1.0307 ^ place1180/Y (BUFx6f_ASAP7_75t_SL)
+        1    0.5801    0.0460    0.0706    1.1014 v _20717_/Y (NOR2x1_ASAP7_75t_R)
+                                           0.0186   slack (MET)
+
+The sorter's compare-exchange, the worst path of 1.0, is no longer the worst.
+A useful-skew buffer on its capture leaf took it from +15.9 to +46.4 ps at
+global route in a trial (*Clock gates and the balanced tree*), but every
+stage has compare-exchange paths within 10 ps of each other, so it was not
+kept, and a cloned select driver was not tried. The queue's select net above
+is the next candidate for a split by load position.
+
+The worst hold path (func FF) is a write data input of a run store macro,
+whose pins need about 50 ps of hold at every corner::
+
+   Startpoint: sorted_data[3]$_DFF_P_
+   Endpoint: u_ram3.u_macro (rising edge-triggered flip-flop clocked by clk)
+                     0.0327    0.0098    0.2409 v u_ram3.u_macro/wd_in[3] (fakeram_256x64)
+                                           0.0115   slack (MET)

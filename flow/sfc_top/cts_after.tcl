@@ -19,7 +19,7 @@ dict for {owner entry} $means {
   while {$count > 0 && $slack - 1.1 * $count * $used < $enable_margin} {
     incr count -1
   }
-  if {$count == 0} continue
+  if {$count <= 0} continue
   set before [clock_latency $owner/CLK]
   lassign [iterm_center [$gate findITerm CLK]] x y
   for {set index 0} {$index < $count} {incr index} {
