@@ -214,3 +214,46 @@ whose pins need about 50 ps of hold at every corner::
    Endpoint: u_ram3.u_macro (rising edge-triggered flip-flop clocked by clk)
                      0.0327    0.0098    0.2409 v u_ram3.u_macro/wd_in[3] (fakeram_256x64)
                                            0.0115   slack (MET)
+
+Top of release 1.1
+------------------
+
+The top was built by ``make`` from the 1.1 lane's views, with the top's
+inputs of commit 5891573 (later commits change the gate alignment's count
+only). Its tree stage read::
+
+   [INFO FLW-0082] round 0: branch means about 493.8 ps, spread 17.9 ps
+   [INFO FLW-0125] placement order: 8584 stitches, 6844 to another leaf, 6703 not safe for hold,
+   longest 50.9 um; 5761 SI pins below the 20 ps margin, worst -65.7 ps
+   [INFO FLW-0128] arrival order: 8584 stitches, 1817 to another leaf, 1648 not safe for hold,
+   longest 92.7 um; 1166 SI pins below the 20 ps margin, worst -42.8 ps; 12 old scan buffers cut loose
+   [INFO RSZ-0032] Inserted 3016 hold buffers.
+
+and ended at +11.4 ps of setup and +9.1 ps of hold, with 336 more hold
+buffers in shift. ``scripts/clock_gates.tcl`` on the stage's database, at SS
+with placement parasitics, gives the spread that the gates cost:
+
+===========================  ====================================
+top's clk registers, SS      arrival
+===========================  ====================================
+1.0, final layout            341 to 389 ps (``make sta-clocks``)
+1.1, tree stage              460.8 to 547.0 ps
+1.1 free tree                471.2 to 516.5 ps
+1.1 gated branches           460.8 to 547.0 ps
+1.1 worst enable slack       11.7 ps
+===========================  ====================================
+
+The tree builder puts the 352 gates on a tree of their own, delays the free
+registers behind a chain of delay buffers to match it, and leaves some gated
+branches 50 ps after the free tree's mean. Such a late launch costs the paths
+into the free registers their setup: global routing opened with
+``u_front.skid_word[11]`` at -60.3 ps and 739 failing endpoints, against
+-1.1 ps and 78 at 1.0, and its repair had not ended after an hour. The
+re-stitching also leaves 1,166 SI pins below the 20 ps margin at the top,
+against 42 on release 1.0's tree, because the gated branches spread the
+arrivals that it orders by.
+
+A tree whose gates stand where the leaf buffers would, one gate clone a leaf
+cluster with the leaf's own delay, or a tree built over all registers with
+the gates put back on their leaves afterwards, would keep the gated
+registers within the free tree's spread. That is the next step for the top.
