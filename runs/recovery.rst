@@ -246,9 +246,19 @@ top's clk registers, SS      arrival
 The tree builder puts the 352 gates on a tree of their own, delays the free
 registers behind a chain of delay buffers to match it, and leaves some gated
 branches 50 ps after the free tree's mean. Such a late launch costs the paths
-into the free registers their setup: global routing opened with
-``u_front.skid_word[11]`` at -60.3 ps and 739 failing endpoints, against
--1.1 ps and 78 at 1.0, and its repair had not ended after an hour. The
+into the free registers their setup. The global route stage's repair found
+739 failing endpoints and ended after about an hour, still failing::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -306.695 |   -41383.2 |   -36637.8 |    739 | u_merge4.head_data\[0\]\[9\]$_DFFE_PP_/D
+    final |       7 |     613 |      141 |      3 |    29 |    +0.0% | -125.548 |   -12628.7 |    -6260.0 |     82 | u_merge4.head_data\[0\]\[9\]$_DFFE_PP_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 1568 endpoints with hold violations.
+
+Release 1.0's same repair opened at -1.1 ps with 78 endpoints. The run was
+stopped there, since it could not close: the top of 1.1 has no routed
+layout, sign-off, power figure or record. The tree stage's +11.4 ps against
+-306.7 ps on the global routes was not explained; the clock wires of the
+gated branches, which the tree stage estimates on M5, are the first suspect. The
 re-stitching also leaves 1,166 SI pins below the 20 ps margin at the top,
 against 42 on release 1.0's tree, because the gated branches spread the
 arrivals that it orders by.

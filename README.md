@@ -46,8 +46,9 @@ before global routing, and both outlines refitted to the smaller content
 1.0, and every RTL change is cycle-exact to it (`make bench-compare`).
 
 It is not released. The lane of 1.1 passes sign-off and is recorded in
-`runs/signoff.csv`; the top of 1.1, its sign-off and record, and the clean
-rebuild are still to come, and `signoff/pending` lists what fails. The
+`runs/signoff.csv`. The top of 1.1 does not close yet (see Status), so its
+sign-off and record and the clean rebuild are still to come, and
+`signoff/pending` lists what fails. The
 figures of 1.1 below come from the build in `runs/recovery.rst`, those of 1.0
 from its clean rebuild.
 
@@ -55,11 +56,11 @@ from its clean rebuild.
 |---|---|---|---|---|
 | synthesized cells (top: own logic) | 23,949 | 23,644 | 49,693 | 33,031 |
 | clock gates | 9 | 12 | 1 | 352 |
-| hold buffers (at SI pins) | 2,434 (1,749) | 823 (290) | 2,028 (1,125) | not measured yet |
+| hold buffers (at SI pins) | 2,434 (1,749) | 823 (290) | 2,028 (1,125) | 3,352 at the tree stage, not routed |
 | `power_mw` | 15.01 | 14.85 | 92.36 | not measured yet (target at most 87.74) |
 | `die_area_um2` | 12,470 | 12,209 | 70,552 | 69,470 (floorplan) |
-| worst setup, SS | +19.3 ps | +18.6 ps | +13.9 ps | not routed yet |
-| worst hold, FF | +13.5 ps | +11.5 ps | +4.96 ps | not routed yet |
+| worst setup, SS | +19.3 ps | +18.6 ps | +13.9 ps | -125.5 ps at global route, not closed |
+| worst hold, FF | +13.5 ps | +11.5 ps | +4.96 ps | not routed |
 
 Release 1.0 stays buildable from its commit: a fresh clone checked out at
 b19b9fd, with an empty build folder, rebuilds and signs it off with `make
@@ -123,9 +124,10 @@ Open:
 
 - Release 1.1 is not closed (`runs/recovery.rst`, `signoff/pending`). With
   352 clock gates the top's tree spreads its registers over 86 ps at the
-  tree stage, against 48 ps at 1.0, and the top has not been taken through
-  routing and sign-off. The lane's stitch clock check fails on 21 stitches
-  into late leaves.
+  tree stage, against 48 ps at 1.0, and the global route stage's repair ends
+  at -125.5 ps on the merge's head registers, so the top of 1.1 has no routed
+  layout or sign-off. The lane's stitch clock check fails on 21 stitches into
+  late leaves.
 - The hand-off SPEF of each level is the one extraction of the kit's single
   rule set, which serves SS, TT and FF alike, so there is no SPEF a corner.
 - The top's hold margin is 4.96 ps, on a scan stitch whose capture leaf
