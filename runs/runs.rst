@@ -27,6 +27,8 @@ top, 15% held back         sfc_top     sign-off FAIL      +9.3      0         +8
 lane, clean rebuild        sfc_lane    sign-off PASS      +19.3     0         +13.5       0         0      6,556 (53.7%)
 top, clean rebuild         sfc_top     sign-off FAIL      +14.1     0         +8.5        0         0      slew, see record
 top, wire ECO              sfc_top     sign-off PASS      +13.9     0         +4.96       0         0      see record
+lane, release 1.1 build    sfc_lane    sign-off PASS      +18.6     0         +11.5       0         0      6,451 (54.0%)
+top, release 1.1 build     sfc_top     global route FAIL  -125.5    -12,629   not run     0         n/a    see recovery record
 =========================  ==========  =================  ========  ========  ==========  ========  =====  ====================
 
 Records: `first synthesis <first_synthesis.rst>`_, `lane placement <lane_placement.rst>`_,
@@ -38,7 +40,7 @@ Records: `first synthesis <first_synthesis.rst>`_, `lane placement <lane_placeme
 `known risks <known_risks.rst>`_, `clean rebuild and release 1.0 <clean_rebuild.rst>`_,
 `power by group <power_groups.rst>`_, `scan stitches by clock arrival <stitch_arrival.rst>`_,
 `clock gates and the balanced tree <clock_gates_tree.rst>`_, `long nets split before routing
-<wire_buffering.rst>`_.
+<wire_buffering.rst>`_, `power and area recovery for release 1.1 <recovery.rst>`_.
 
 CI on a clean clone
 -------------------
