@@ -34,6 +34,10 @@ if {![info exists cts_extra] && [file exists $block_dir/cts.tcl]} {
 if {[info exists cts_extra]} {
   source $cts_extra
 }
+if {[info exists gates_at_leaves] && $gates_at_leaves} {
+  source [file dirname [info script]]/gate_leaves.tcl
+  lift_gates $block
+}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $cts_buffers -sink_clustering_enable \
   -repair_clock_nets {*}[expr {[info exists cts_arguments] ? $cts_arguments : {}}]
 
@@ -43,6 +47,9 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $cts_buffers -sink_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 move_stray_registers $block
+if {[info exists gates_at_leaves] && $gates_at_leaves} {
+  lower_gates $block
+}
 balance_branches $block $balance_reference 10 BUFx4_ASAP7_75t_L
 if {[file exists $block_dir/cts_after.tcl]} {
   source $block_dir/cts_after.tcl
@@ -81,6 +88,10 @@ foreach {iterm root} $macro_clocks {
   $iterm connect $best
   dict set taken_leaves [$best getName] 1
   utl::info FLW 71 [format "%s clock from %s, %.1f um away" [[$iterm getInst] getName] [$best getName] $best_distance]
+}
+
+if {[info exists gates_at_leaves] && $gates_at_leaves} {
+  refit_leaves $block [dict keys $taken_leaves]
 }
 
 # The macro wires join the leaves after the tree was built, so long leaf nets get repeaters.

@@ -18,9 +18,17 @@ proc load_groups {loads groups} {
 # times span, while repair_design times the net on a Steiner tree with the platform's mean wire
 # RC and finds nothing to mend. Such nets are cut by their loads' positions into groups, each
 # behind a buffer in its middle.
+# A level may spare its critical nets (long_net_slack set): a buffer stage costs a net's far loads
+# 30 to 100 ps, so a net whose driver has less setup slack at SS than that is left to the timing
+# repair after global routing. At the top the split of an unspared net put a BUFx4f with 31 fF on the
+# merge's worst path and took it 100 ps further down.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $long_net_buffer]
+if {[info exists long_net_slack]} {
+  estimate_parasitics -placement
+}
 set long_nets {}
+set spared 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
   set iterms [$net getITerms]
@@ -46,9 +54,19 @@ foreach net [$block getNets] {
   set xs [lmap load $loads {lindex $load 0}]
   set ys [lmap load $loads {lindex $load 1}]
   set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
-  if {[llength $loads] * $span > $long_net_limit} {
-    lappend long_nets [list $net $loads $span]
+  if {[llength $loads] * $span <= $long_net_limit} continue
+  if {[info exists long_net_slack]} {
+    set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set slack [get_property $pin slack_max]
+    if {$slack < $long_net_slack} {
+      incr spared
+      continue
+    }
   }
+  lappend long_nets [list $net $loads $span]
+}
+if {[info exists long_net_slack]} {
+  utl::info FLW 112 [format "%d long nets with less than %.0f ps of setup slack left to timing repair" $spared $long_net_slack]
 }
 
 # split
@@ -87,4 +105,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+# The timer's estimate is redone after the database edits, or the repair after global routing
+# stops on it (EST-0104).
+if {[info exists long_net_slack]} {
+  estimate_parasitics -placement
 }

@@ -11,3 +11,5 @@ set route_adjustment 0.15
 set long_net_limit 1500
 set long_net_group 16
 set long_net_buffer BUFx4f_ASAP7_75t_L
+# Nets whose driver has less than 100 ps of setup slack keep their loads on the driver.
+set long_net_slack 100.0

@@ -1,0 +1,327 @@
+# clock gates at the leaves
+# The tree builder treats a clock gate as a macro: it hangs the gates on a tree of their own, builds a
+# tree below each gate and delays the free registers to match. With 352 gates at the top this put
+# the registers 86 ps apart at SS and the free tree behind 14 delay buffers.
+#
+# Here each gate's registers are cut by position into clusters of at most gate_cluster, and each
+# cluster is represented in the tree's build by one plain flop at its middle, whose clock pin the tree
+# builder clusters and balances with the free registers. After the tree, each such flop gives way to
+# a gate of its own on the same leaf, which drives the cluster. The first gate of a cluster set keeps
+# the gate's name and its gated net's name, the others add _leaf and a count. The free registers of
+# each leaf then take a buffer of their own on the leaf, which stands for the gate's delay, and every
+# gate and such buffer is sized so that its registers arrive at the gated registers' mean. The lanes,
+# which the tree builder balanced against the stand-ins, are delayed by as much as the registers
+# moved.
+
+set gate_cluster 14
+set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+set gate_stand_in DFFHQNx1_ASAP7_75t_R
+set free_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set lane_delay_cell BUFx4_ASAP7_75t_L
+set lane_clock clk
+
+# loads {x y item} cut into groups of at most size by halving along the wider side
+proc position_groups {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set loads [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set groups [expr {int(ceil([llength $loads] / double($size)))}]
+  set cut [expr {round([llength $loads] * double(($groups + 1) / 2) / $groups)}]
+  return [concat [position_groups [lrange $loads 0 [expr {$cut - 1}]] $size] \
+    [position_groups [lrange $loads $cut end] $size]]
+}
+
+# Gates on a clock port's net whose loads are all scan flops leave the netlist, and a stand-in flop
+# on the gate's clock net takes the place of each cluster of their registers.
+proc lift_gates {block} {
+  global lifted_clusters gate_cluster gate_stand_in
+  set lifted_clusters {}
+  set stand_in [[ord::get_db] findMaster $gate_stand_in]
+  set lifted 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set clock [[$inst findITerm CLK] getNet]
+    set gated [[$inst findITerm GCLK] getNet]
+    set enable [[$inst findITerm ENA] getNet]
+    set test [[$inst findITerm SE] getNet]
+    if {$clock eq "NULL" || $gated eq "NULL" || $enable eq "NULL" || $test eq "NULL" \
+          || [llength [$clock getBTerms]] == 0 || [llength [$gated getBTerms]] > 0} {
+      incr kept
+      continue
+    }
+    set loads {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      if {![string match SDFH* [[[$iterm getInst] getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+        set loads {}
+        break
+      }
+      lassign [iterm_center $iterm] x y
+      lappend loads [list $x $y $iterm]
+    }
+    if {![llength $loads]} {
+      incr kept
+      continue
+    }
+    set name [$inst getName]
+    set gated_name [$gated getName]
+    set index 0
+    foreach group [position_groups $loads $gate_cluster] {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      set proxy [odb::dbInst_create $block $stand_in ${name}_stand_in$index]
+      $proxy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      $proxy setPlacementStatus PLACED
+      [$proxy findITerm CLK] connect $clock
+      set sinks {}
+      foreach load $group {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        lappend sinks "[[$iterm getInst] getName]"
+      }
+      set gate_name [expr {$index == 0 ? $name : "${name}_leaf$index"}]
+      set net_name [expr {$index == 0 ? $gated_name : "${gated_name}_leaf$index"}]
+      lappend lifted_clusters [list [$proxy getName] $gate_name $net_name [$enable getName] [$test getName] $sinks]
+      incr index
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $gated
+    incr lifted
+  }
+  utl::info FLW 150 [format "%d clock gates lifted in %d clusters for the tree, %d kept" \
+    $lifted [llength $lifted_clusters] $kept]
+}
+
+# mean clock latency of a list of pins, {} when none is timed
+proc mean_latency {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set latency [clock_latency $pin]
+    if {$latency ne {}} {
+      set sum [expr {$sum + $latency}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : {}}]
+}
+
+proc gate_size_for {loads} {
+  global gate_sizes
+  return [lindex $gate_sizes [expr {$loads <= 4 ? 0 : ($loads <= 8 ? 1 : ($loads <= 12 ? 2 : 3))}]]
+}
+
+# Each stand-in gives way to its cluster's gate, the free registers of each leaf take a buffer, and
+# both are sized to the gated registers' mean.
+proc lower_gates {block} {
+  global lifted_clusters gate_sizes free_sizes lane_delay_cell
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  # the mean of the core clock's registers on the tree as built, stand-ins counted, which the lanes
+  # were balanced to
+  set register_pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [clock_port_of_net [buffered_from $net]] ne $::lane_clock} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK" \
+            && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend register_pins "[[$iterm getInst] getName]/CLK"
+      }
+    }
+  }
+  set ::register_mark [mean_latency $register_pins]
+  set lane_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "sfc_lane"} {
+      lappend lane_pins [$inst getName]/clk
+    }
+  }
+
+  # gates in place of the stand-ins
+  set made {}
+  foreach cluster $lifted_clusters {
+    lassign $cluster proxy_name gate_name net_name enable_name test_name sinks
+    set proxy [$block findInst $proxy_name]
+    set leaf [[$proxy findITerm CLK] getNet]
+    if {$leaf eq "NULL"} {
+      utl::error FLW 153 "$proxy_name has no clock after the tree"
+    }
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster [gate_size_for [llength $sinks]]] $gate_name]
+    $gate setLocation {*}[$proxy getLocation]
+    $gate setPlacementStatus PLACED
+    odb::dbInst_destroy $proxy
+    set gated [odb::dbNet_create $block $net_name]
+    $gated setSigType CLOCK
+    [$gate findITerm CLK] connect $leaf
+    [$gate findITerm ENA] connect [$block findNet $enable_name]
+    [$gate findITerm SE] connect [$block findNet $test_name]
+    [$gate findITerm GCLK] connect $gated
+    set pins {}
+    foreach sink $sinks {
+      [[$block findInst $sink] findITerm CLK] connect $gated
+      lappend pins $sink/CLK
+    }
+    lappend made [list $gate $pins $gate_sizes]
+  }
+
+  # a buffer for the free registers of each leaf
+  # The timer's parasitics are estimated again first, since insert_buffer stops on nets that changed
+  # in the database alone (EST-0104).
+  estimate_parasitics -placement
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set free {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend free $iterm
+      }
+    }
+    if {![llength $free]} continue
+    set x 0.0
+    set y 0.0
+    foreach iterm $free {
+      lassign [iterm_center $iterm] sink_x sink_y
+      set x [expr {$x + $sink_x}]
+      set y [expr {$y + $sink_y}]
+    }
+    set pins [lmap iterm $free { expr {"[[$iterm getInst] getName]/CLK"} }]
+    set buffer_name freeleaf_[incr count]
+    insert_buffer -buffer_cell [lindex $free_sizes 2] -net [get_nets -of_objects [sta::find_pin [lindex $pins 0]]] \
+      -load_pins [lmap pin $pins { sta::find_pin $pin }] -location [list [expr {$x / [llength $free]}] [expr {$y / [llength $free]}]] \
+      -buffer_name $buffer_name -net_name $buffer_name
+    # insert_buffer may add a count to the name, so the buffer is found as the registers' driver
+    set buffer [[[[lindex $free 0] getNet] getFirstOutput] getInst]
+    lappend made [list $buffer $pins $free_sizes]
+  }
+  utl::info FLW 152 [format "%d clock gates at the leaves, %d leaf buffers for the free registers" [llength $lifted_clusters] $count]
+
+  # sizes: each cell steps one size toward the gated mean in each round and keeps the best size it met
+  set best {}
+  for {set round 0} {$round < 5} {incr round} {
+    estimate_parasitics -placement
+    # one target for each clock: the mean of its gated registers
+    if {$round == 0} {
+      set gated_pins {}
+      set root_of {}
+      foreach entry $made {
+        set inst [lindex $entry 0]
+        set input [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
+        set root [clock_port_of_net [buffered_from $input]]
+        dict set root_of [$inst getName] $root
+        if {[string match ICG* [[$inst getMaster] getName]] || ![dict exists $gated_pins $root]} {
+          dict lappend gated_pins $root {*}[lindex $entry 1]
+        }
+      }
+      set targets {}
+      dict for {root pins} $gated_pins {
+        dict set targets $root [mean_latency $pins]
+      }
+      set ::leaf_targets $targets
+    }
+    set changed 0
+    foreach entry $made {
+      lassign $entry inst pins sizes
+      set latency [mean_latency $pins]
+      if {$latency eq {}} continue
+      set name [$inst getName]
+      set offset [expr {$latency - [dict get $targets [dict get $root_of $name]]}]
+      set size [[$inst getMaster] getName]
+      if {![dict exists $best $name] || abs($offset) < abs([lindex [dict get $best $name] 1])} {
+        dict set best $name [list $size $offset]
+      }
+      set index [lsearch -exact $sizes $size]
+      if {$offset > 3.0 && $index < [llength $sizes] - 1} {
+        incr index
+      } elseif {$offset < -3.0 && $index > 0} {
+        incr index -1
+      } else {
+        continue
+      }
+      set next [lindex $sizes $index]
+      if {[dict exists $best $name,tried,$next]} continue
+      dict set best $name,tried,$next 1
+      $inst swapMaster [[ord::get_db] findMaster $next]
+      incr changed
+    }
+    utl::info FLW 151 [format "leaf sizing round %d toward %s ps: %d cells resized" $round \
+      [join [lmap {root value} $targets { format "%.1f at %s" $value $root }] ", "] $changed]
+    if {$changed == 0} break
+  }
+  set offsets {}
+  foreach entry $made {
+    set inst [lindex $entry 0]
+    set name [$inst getName]
+    if {![dict exists $best $name]} continue
+    lassign [dict get $best $name] size offset
+    if {[[$inst getMaster] getName] ne $size} {
+      $inst swapMaster [[ord::get_db] findMaster $size]
+    }
+    lappend offsets $offset
+  }
+  set offsets [lsort -real $offsets]
+  utl::info FLW 154 [format "leaf groups from %.1f to %.1f ps of the gated mean (median %.1f)" \
+    [lindex $offsets 0] [lindex $offsets end] [lindex $offsets [expr {[llength $offsets] / 2}]]]
+
+  # the lanes move with the registers
+  estimate_parasitics -placement
+  foreach pin_name $lane_pins {
+    set pin [sta::find_pin $pin_name]
+    set before [clock_latency $pin_name]
+    set goal [expr {$before + [dict get $targets $::lane_clock] - $::register_mark}]
+    set step {}
+    set added 0
+    while {1} {
+      set now [clock_latency $pin_name]
+      set short [expr {$goal - $now}]
+      if {$step eq {} ? $short < 10.0 : $short < $step / 2.0} break
+      lassign [iterm_center [[$block findInst [lindex [split $pin_name /] 0]] findITerm clk]] x y
+      insert_buffer -buffer_cell $lane_delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list $x $y] -buffer_name lanealign -net_name lanealign
+      estimate_parasitics -placement
+      set step [expr {[clock_latency $pin_name] - $now}]
+      if {[incr added] >= 8} break
+    }
+    utl::info FLW 155 [format "%s from %.1f to %.1f ps behind %d delay buffers (goal %.1f)" \
+      $pin_name $before [clock_latency $pin_name] $added $goal]
+  }
+}
+
+# A leaf buffer that took a macro's clock pin after the tree is sized again for its new load.
+proc refit_leaves {block net_names} {
+  global free_sizes leaf_targets
+  estimate_parasitics -placement
+  foreach net_name $net_names {
+    set net [$block findNet $net_name]
+    set driver [[$net getFirstOutput] getInst]
+    set index [lsearch -exact $free_sizes [[$driver getMaster] getName]]
+    if {$index < 0} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lappend pins "[[$iterm getInst] getName]/CLK"
+      }
+    }
+    set target [dict get $leaf_targets [clock_port_of_net [buffered_from $net]]]
+    set before [mean_latency $pins]
+    set offset [expr {$before - $target}]
+    while {$offset > 3.0 && $index < [llength $free_sizes] - 1} {
+      incr index
+      $driver swapMaster [[ord::get_db] findMaster [lindex $free_sizes $index]]
+      estimate_parasitics -placement
+      set offset [expr {[mean_latency $pins] - $target}]
+    }
+    utl::info FLW 156 [format "%s with its macro from %.1f to %.1f ps of the gated mean at %s" \
+      $net_name [expr {$before - $target}] $offset [[$driver getMaster] getName]]
+  }
+}
