@@ -166,3 +166,83 @@ Not run
 The complete sign-off of the rebuilt lane, the top's flow after the tree,
 ``make sta-clocks`` at the top and ``make sta-merge`` were not run. The slew
 miss above stands open.
+
+Gates at the leaves (the top of release 1.1)
+--------------------------------------------
+
+On the top with the 1.1 RTL the tree builder's own handling of the 352 gates
+put the top's clk registers from 460.8 to 547.0 ps at SS, behind a chain of 14
+delay buffers at the root of the free tree, and the tree stage inserted 3,016
+hold buffers and 336 more in shift (*Power and area recovery for release
+1.1*). The top now builds one tree over all its registers
+(``flow/lib/gate_leaves.tcl``, set by ``gates_at_leaves`` in
+``flow/sfc_top/cts.tcl``):
+
+- Before the tree, each gate leaves the netlist. Its registers are cut by
+  position into clusters of at most 14, and each cluster is represented by a
+  plain flop at its middle on the gate's clock net. The tree builder clusters
+  and balances these stand-ins with the free registers.
+- After the tree, each stand-in gives way to a gate of its own on the same
+  leaf, which drives the cluster. The first gate of a set keeps the RTL
+  gate's name and its gated net's name; the others add ``_leaf`` and a count.
+- The free registers of each leaf get a buffer of their own on the leaf, which
+  stands for the gate's delay. Every such buffer (BUFx2 to BUFx8) and every
+  gate (ICGx1 to ICGx5) is sized in up to five rounds toward the mean of its
+  clock's gated registers, keeping the best size it met.
+- A leaf buffer that takes a macro's clock pin afterwards is sized again for
+  that load, and each lane's clock pin gets delay buffers until it has moved
+  by as much as the registers' mean did, since the tree builder balanced the
+  lanes against the stand-ins.
+
+Three earlier forms were tried on the same stitched placement at 8 threads and
+dropped:
+
+==================================================  =============================================
+form                                                result at the tree stage
+==================================================  =============================================
+a gate for each gate's registers on each leaf       3,097 gates, 2.3 registers a gate
+(no stand-ins)
+stand-ins, gates on the net that feeds the leaf     feed nets of 42 to 90 loads; gated registers
+buffer (in place of the leaf buffer)                35 ps after their leaf (median), up to 122 ps
+stand-ins, gates on the leaf, one target for both   TCK groups sized toward the clk mean; the
+clocks                                              macros' leaves 40 ps late
+==================================================  =============================================
+
+The top's tree stage of commit f5006bd (``make top-final``, 12 threads) read::
+
+   [INFO FLW-0150] 352 clock gates lifted in 763 clusters for the tree, 0 kept
+   [INFO FLW-0152] 763 clock gates at the leaves, 208 leaf buffers for the free registers
+   [INFO FLW-0154] leaf groups from -34.0 to 23.0 ps of the gated mean (median -2.3)
+   [INFO FLW-0155] u_lane0/clk from 168.8 to 209.5 ps behind 1 delay buffers (goal 219.2)
+   [INFO FLW-0082] round 0: branch means about 431.7 ps, spread 19.8 ps
+   [INFO FLW-0128] arrival order: 8584 stitches, 1297 to another leaf, 1339 not safe for hold,
+   longest 73.2 um; 1028 SI pins below the 20 ps margin, worst -24.0 ps; 12 old scan buffers cut loose
+   [INFO RSZ-0032] Inserted 1415 hold buffers.
+
+==================================  ==================  ==================
+top, tree stage (SS, placement)     gates as macros     gates at the leaves
+==================================  ==================  ==================
+branch means                        about 493.8 ps      about 431.7 ps
+spread of the branch means          17.9 ps             19.8 ps
+hold buffers, func                  3,016               1,415
+hold buffers, shift                 336                 249
+setup after the stage's repair      +11.4 ps            +12.9 ps
+hold after the stage's repair       +9.1 ps             +12.7 ps
+==================================  ==================  ==================
+
+The first column is the run of commit 5891573. A run of the old form with the
+stitch windows of the lane at the top as well (``stitch_window`` 64) inserted
+4,720 hold buffers, so the top orders each segment whole. The gates add 411
+clock gates to the netlist's 352, and 208 leaf buffers.
+
+Its global route stage opened its repair at -158.4 ps on 797 endpoints
+(``u_merge4.head_data[0][9]``), where the run of 5891573 opened at -306.7 ps
+on 739, and ended its second round at -14.2 ps on 2 endpoints
+(``g_lane_link[0].u_out_slice.out_ready``), where that run ended at -125.5 ps.
+
+A guide that held the output buffer, re-compression, the BIST logic and the
+east lanes' output slices east of the keep-out for global placement kept the
+merge west of it (40 to 160 um) and passed the placement stage at +0.6 ps, but
+its tree stage ended at -80.1 ps on the ``m_axis_tready`` input into the output
+skid's entry 0, and its global route needed extra iterations to remove
+overflow; it was stopped there and is not in the flow.

@@ -56,23 +56,28 @@ the output buffer's pointers) were not gated.
 Clock tree
 ----------
 
-The tree builder hangs the gates on a tree of their own and matches the free
-registers to it by a chain of delay buffers at the root, so the top's
-registers arrive about 490 ps after the clock port at SS, against 341 to
-389 ps at 1.0. After the tree, the lane moves its gated branches onto the mean
-of its registers (*Clock gates and the balanced tree*), and the top puts a
-chain of delay buffers ahead of each gate whose branch comes early, within its
-enable's slack (``flow/sfc_top/cts_after.tcl``)::
+At first the top kept the tree builder's own handling of the gates: it
+hangs them on a tree of their own and matches the free registers to it by a
+chain of delay buffers at the root, so the top's registers arrived about
+490 ps after the clock port at SS, against 341 to 389 ps at 1.0, and the top
+put a chain of delay buffers ahead of each gate whose branch came early
+(``flow/sfc_top/cts_after.tcl``)::
 
    [INFO FLW-0082] round 0: branch means about 493.8 ps, spread 17.9 ps
    [INFO FLW-0087] 24 buffers ahead of 124 gates; branch means about 493.8 ps, spread 15.0 ps
 
-Few branches come early by more than half a buffer (26 ps), so 24 buffers
-went ahead of gates. The count of 124 gates in that line also took the gates
-whose branches come late, which get no buffer; the stage now counts only the
-gates that take one. The late gated branches, and the free registers west of
-the keep-out that arrive about 30 ps after the free tree's mean, are left
-where the tree builder put them.
+The count of 124 gates in that line also took the gates whose branches came
+late, which get no buffer; the stage now counts only the gates that take
+one. The lane still moves its gated branches onto the mean of its registers
+(*Clock gates and the balanced tree*).
+
+The top now puts its gates at the leaves of one tree over all its registers
+(``flow/lib/gate_leaves.tcl``, *Clock gates and the balanced tree*, section
+*Gates at the leaves*): each gate's registers go to the tree builder in
+clusters of at most 14 as stand-in flops, each cluster gets a gate of its own
+on its leaf after the tree, the free registers of each leaf get a buffer, and
+all are sized to the gated registers' mean. The 352 gates of the RTL become
+763 at the leaves, with 208 leaf buffers for the free registers.
 
 Scan stitches
 -------------
@@ -255,15 +260,90 @@ into the free registers their setup. The global route stage's repair found
    [INFO RSZ-0046] Found 1568 endpoints with hold violations.
 
 Release 1.0's same repair opened at -1.1 ps with 78 endpoints. The run was
-stopped there, since it could not close: the top of 1.1 has no routed
-layout, sign-off, power figure or record. The tree stage's +11.4 ps against
--306.7 ps on the global routes was not explained; the clock wires of the
-gated branches, which the tree stage estimates on M5, are the first suspect. The
-re-stitching also leaves 1,166 SI pins below the 20 ps margin at the top,
-against 42 on release 1.0's tree, because the gated branches spread the
-arrivals that it orders by.
+stopped there, since it could not close.
 
-A tree whose gates stand where the leaf buffers would, one gate clone a leaf
-cluster with the leaf's own delay, or a tree built over all registers with
-the gates put back on their leaves afterwards, would keep the gated
-registers within the free tree's spread. That is the next step for the top.
+The cause was found afterwards on that run's tree database, timed in a
+session of its own with placement parasitics and again after a fresh global
+route (``estimate_parasitics -global_routing``), both at SS. The worst path
+went from -18.3 to -331.4 ps, from ``u_merge4.head_data[2][61]`` to
+``u_merge4.head_data[0][9]``. On the clock side its launch leaf buffer took
+77.8 ps on the global routes, where leaf buffers on placement parasitics took
+36 to 44 ps. Two data stages gave most of the rest:
+
+- The long-net split of the global route stage had put one of its BUFx4f
+  buffers on the path, with 10 loads and 30.9 fF, for 104 ps. Its slew made
+  the next NOR2 take 102.4 ps instead of 44.5 ps.
+- The launch flop drives a buffer 41 um away, at the other side of the
+  keep-out and inside the keep-out's height, so that the route goes round it:
+  18.5 fF and 203.6 ps on the flop's QN.
+
+With 1.1's gates the global placer put the 256 rows of the output buffer's
+kind store west of the keep-out (60 to 120 um), where release 1.0 had the
+merge, and split the 4-way merge about the keep-out (163.5 to 203.5 um): 869
+of its 2,149 cells at 120 to 160 um, 456 at 160 to 200 um and 824 at 200 to
+240 um, against 2,109 of 2,120 west of 200 um at 1.0. A guide that held the merge and the west lanes' output slices
+west of the keep-out for global placement only (an exclusive region removed
+after it) made placement worse, -740 ps after global placement and -44.7 ps
+after the placement stage's repair, against -374 and +10.4 ps without it, and
+was dropped.
+
+The split now leaves alone every net whose driver has less than 100 ps of
+setup slack (``long_net_slack`` in ``flow/sfc_top/route.tcl``, 26 nets at the
+top), and the top's tree puts the gates at the leaves of one register tree
+(*Clock gates and the balanced tree*).
+
+Second build of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With the gates at the leaves and the split's slack guard, ``make top-final``
+at commit f5006bd (12 threads, the 1.1 lane's views, the stitched placement
+of the first build, whose inputs did not change) ran the tree stage, global
+route, detailed route and the ECO stage, and stopped in the wire ECO:
+
+===================================  ======================  ======================
+top, SS setup and FF hold            first build (5891573)   second build (f5006bd)
+===================================  ======================  ======================
+tree stage, after its repair         +11.4 / +9.1 ps         +12.9 / +12.7 ps
+hold buffers, tree stage and shift   3,016 + 336             1,415 + 249
+unsafe stitches after re-stitching   1,648                   1,339
+global route, repair opens at        -306.7 ps, 739 ends     -158.4 ps, 797 ends
+global route, repair ends at         -125.5 ps (stopped)     -14.2 ps, 2 ends
+detailed route                       not run                 0 violations
+routed, extracted, after the ECO     not run                 -26.15 / +13.92 ps
+===================================  ======================  ======================
+
+``scripts/hold_buffers.tcl`` on the ECO stage's database counts 2,868 hold
+buffers at the top: 764 end at SI pins, 697 at D pins, 126 at macro pins,
+1,692 at other pins (logic on the way to a D pin) and 411 at more than one
+kind. Release 1.0's final top had 2,028, 1,125 of them at SI pins. The top's
+hold buffers at SI pins went down, but the others went up, and the global
+route stage alone added 1,145 at its 20 ps margin.
+
+The routed top misses setup in the merge alone (a session of its own on the
+ECO stage's database with the routed SPEF, at SS)::
+
+   g_lane_link[0].u_out_slice.out_ready$_SDFF_PN0_/D   -26.15 (VIOLATED)
+   u_merge4.head_data[2][57]$_DFFE_PP_/D               -24.28 (VIOLATED)
+   u_merge4.head_data[0][9]$_DFFE_PP_/D                -24.16 (VIOLATED)
+   u_merge4.store_count[0][2]$_SDFF_PN0_/D             -14.25 (VIOLATED)
+
+These are the merge's head loop and the ready that it sends to lane 0's
+output slice, with the merge still split about the keep-out. The wire ECO
+(``flow/lib/eco_wires.tcl``) moved 56 leaf drivers (gates at the leaves and
+leaf buffers) to the middle of their sinks and then stopped in its detailed
+route::
+
+   [ERROR DRT-1231] Pin u_merge4.store\[1154\]$_DFF_P_/SE does not have access point
+
+That is the trap that the sign-off tool's notes on closing name for an ECO's
+detailed route on a routed block, on a net that the ECO did not touch. The
+flop's neighbourhood was not looked into. Destroying the wires of that pin's
+nets too, and routing again, is the next step there. The top of 1.1 therefore has no final layout, sign-off,
+power figure or record yet.
+
+A guide that held the output buffer, re-compression, the BIST logic and the
+east lanes' output slices east of the keep-out kept the merge west of it,
+but traded the merge's paths for the ``m_axis_tready`` input into the output
+skid (-80.1 ps at its tree stage) and needed extra global-route iterations
+for overflow (*Clock gates and the balanced tree*). Keeping the merge whole
+without crowding the keep-out's gaps is the open placement question.

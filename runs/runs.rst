@@ -29,6 +29,7 @@ top, clean rebuild         sfc_top     sign-off FAIL      +14.1     0         +8
 top, wire ECO              sfc_top     sign-off PASS      +13.9     0         +4.96       0         0      see record
 lane, release 1.1 build    sfc_lane    sign-off PASS      +18.6     0         +11.5       0         0      6,451 (54.0%)
 top, release 1.1 build     sfc_top     global route FAIL  -125.5    -12,629   not run     0         n/a    see recovery record
+top, gates at the leaves   sfc_top     routed, ECO        -26.15    -318      +13.92      0         0      see recovery record
 =========================  ==========  =================  ========  ========  ==========  ========  =====  ====================
 
 Records: `first synthesis <first_synthesis.rst>`_, `lane placement <lane_placement.rst>`_,

@@ -121,3 +121,27 @@ and the cause was not found.
 start that rebuild. The command of its recipe was run instead. The record of the clean rebuild gives 152 ps as the wire
 delay to the AO22 input of the decoder path. On the final layout of release 1.0 that wire delay is
 67.2 ps (202.9 ps of slew at the pin), and the 152 ps is the wire and the AO22 together.
+
+Critical nets spared
+--------------------
+
+The first 1.1 top's global route stage opened its repair at -306.7 ps. On
+that run's tree database, after a fresh global route, the worst path
+(``u_merge4.head_data[2][61]`` to ``u_merge4.head_data[0][9]``) passed one of
+the split's BUFx4f buffers with 10 loads and 30.9 fF, which took 104 ps and
+slowed the next NOR2 from 44.5 to 102.4 ps (*Power and area recovery for
+release 1.1*). A level may now set ``long_net_slack``: a net whose driver has
+less setup slack than that at SS, on placement parasitics just before the
+split, keeps its loads on its driver and is left to the timing repair that
+follows global routing. The top sets 100 ps; the lane sets none, so the
+lane's split is as before. At commit f5006bd the top's global route stage
+read::
+
+   [INFO FLW-0112] 26 long nets with less than 100 ps of setup slack left to timing repair
+   [INFO FLW-0111] 132 nets over 1500 load-um split behind 452 buffers
+
+and its repair ended at -14.2 ps, against -125.5 ps on the first build, with
+the tree changed as well, so the two changes are not separated in that
+figure. The split's own estimate after its database edits is redone, since
+the repair after global routing otherwise stopped with ``EST-0104``
+(inconsistent parasitics state).
