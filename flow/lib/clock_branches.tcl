@@ -295,7 +295,7 @@ proc balance_branches {block reference margin delay_cell} {
       set before [clock_latency $name/CLK]
       lassign [iterm_center $clock] x y
       set buffer [insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [sta::find_pin $name/CLK]] \
-        -load_pins [sta::find_pin $name/CLK] -location [list $x $y] -buffer_name gatedelay -net_name gatedelay]
+        -load_pins [sta::find_pin $name/CLK] -location [list $x $y] -buffer_name gatedelay -net_name gatedelay_net]
       estimate_parasitics -placement
       set ::delay_step [expr {[clock_latency $name/CLK] - $before}]
       set new_cost [lindex [branch_cost [branch_means [clock_branches $block [get_clocks clk]]] $reference] 0]

@@ -196,10 +196,12 @@ proc lower_gates {block} {
       set y [expr {$y + $sink_y}]
     }
     set pins [lmap iterm $free { expr {"[[$iterm getInst] getName]/CLK"} }]
+    # The new net's name is the buffer's with _net: insert_buffer numbers the two names apart, and a
+    # net that took a cell's name stopped yosys on the final netlist (lanealign5810 at the top).
     set buffer_name freeleaf_[incr count]
     insert_buffer -buffer_cell [lindex $free_sizes 2] -net [get_nets -of_objects [sta::find_pin [lindex $pins 0]]] \
       -load_pins [lmap pin $pins { sta::find_pin $pin }] -location [list [expr {$x / [llength $free]}] [expr {$y / [llength $free]}]] \
-      -buffer_name $buffer_name -net_name $buffer_name
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
     # insert_buffer may add a count to the name, so the buffer is found as the registers' driver
     set buffer [[[[lindex $free 0] getNet] getFirstOutput] getInst]
     lappend made [list $buffer $pins $free_sizes]
@@ -287,7 +289,7 @@ proc lower_gates {block} {
       if {$step eq {} ? $short < 10.0 : $short < $step / 2.0} break
       lassign [iterm_center [[$block findInst [lindex [split $pin_name /] 0]] findITerm clk]] x y
       insert_buffer -buffer_cell $lane_delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
-        -location [list $x $y] -buffer_name lanealign -net_name lanealign
+        -location [list $x $y] -buffer_name lanealign -net_name lanealign_net
       estimate_parasitics -placement
       set step [expr {[clock_latency $pin_name] - $now}]
       if {[incr added] >= 8} break

@@ -24,7 +24,7 @@ dict for {owner entry} $means {
   lassign [iterm_center [$gate findITerm CLK]] x y
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [sta::find_pin $owner/CLK]] \
-      -load_pins [sta::find_pin $owner/CLK] -location [list $x $y] -buffer_name gatealign -net_name gatealign
+      -load_pins [sta::find_pin $owner/CLK] -location [list $x $y] -buffer_name gatealign -net_name gatealign_net
   }
   if {$step eq {}} {
     estimate_parasitics -placement
