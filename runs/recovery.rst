@@ -162,8 +162,60 @@ SRAM macros            11.287      11.287
 Both columns come from ``make power-groups`` on sign-off's activity of the
 locked workload. The four macros take three quarters of the lane's power,
 because their Liberty charges every clock edge whether or not the macro is
-enabled, and the lane's new gates serve only 147
-of its 4,579 flops. The top counts each lane at the lane's own power.
+enabled, and the lane's new gates serve only 147 of its 4,579 flops. The top
+counts each lane at the lane's own power.
+
+The top's 1.1 column comes from its second build (commit f5006bd), whose wire
+ECO stopped (*Second build of the top*): the final stage
+(``flow/lib/finish.tcl`` and ``flow/gds.sh``) was run directly on the ECO
+stage's database, and the four nets that shared a name with their lane
+alignment buffers (``lanealign5810`` to ``5813``, which stopped sign-off's
+netlist reader) were renamed in that database by a one-off script before
+``signoff run signoff/sfc_top.toml --only power`` gave::
+
+   figures: power_mw=78.7
+   SIGNOFF PARTIAL sfc_top (not signed off): 1 passed
+
+``make power-groups`` then read that run's activity:
+
+=====================  ==========  ==========
+top, mW                1.0         1.1
+=====================  ==========  ==========
+``power_mw``           92.356      78.700
+clock tree             9.836       4.360
+clock gates            0.0004      0.410
+registers              10.105      2.357
+hold buffers           0.032       0.094
+other buffers          0.576       0.399
+combinational          0.487       0.390
+macros (4)             11.277      11.277
+lanes (4)              60.042      59.412
+top's own              32.314      19.288
+=====================  ==========  ==========
+
+The top is 13.66 mW (14.8%) below release 1.0, under the target of
+87.74 mW. Most of it is the registers' internal power (10.02 to 2.26 mW),
+since a gated register's clock pin no longer toggles every cycle, and the
+clock tree (9.84 to 4.36 mW), whose gated part stops behind the gates. The
+figure is that of a layout that misses setup and had no wire ECO, so it is
+not a sign-off figure, and the wire ECO's effect on it was not measured.
+
+The same final database, timed by ``signoff run signoff/sfc_top.toml --only
+slack,clocks,electrical``, gave::
+
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.026148 ns (at least 0), u_merge4.head_data[0][23]$_DFFE_PP_/QN to
+           g_lane_link[0].u_out_slice.out_ready$_SDFF_PN0_/D; 40 of 18498 endpoints miss, by 0.3182 ns in all
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 120.41 ps (at most 60), u_outbuf.input_kind[1]$_SDFF_PP0_/CLK; 376 of 8622 pins over
+   PASS  electrical   13 of 13 items passed
+   figures: period_ns=1 setup_slack_ns=-0.026148 hold_slack_ns=0.013917
+
+The worst slew is on a gate at the leaves: ``u_outbuf.u_input_gate.u_icg``,
+already the largest size (ICGx5), drives 14 flops on ``u_outbuf.input_clk``.
+The other 375 pins over the limit were not looked into. The gates at the leaves
+are sized for latency alone, with no bound on their output slew, and a cluster
+cut by halving along its wider side can be wide; both are the first suspects.
 
 Margins and sign-off
 --------------------

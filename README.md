@@ -57,7 +57,7 @@ from its clean rebuild.
 | synthesized cells (top: own logic) | 23,949 | 23,644 | 49,693 | 33,031 |
 | clock gates | 9 | 12 | 1 | 352 in the RTL, 763 at the leaves of the tree |
 | hold buffers (at SI pins) | 2,434 (1,749) | 823 (290) | 2,028 (1,125) | 2,868 (764), routed, before the wire ECO |
-| `power_mw` | 15.01 | 14.85 | 92.36 | not measured yet (target at most 87.74) |
+| `power_mw` | 15.01 | 14.85 | 92.36 | 78.70 on the routed top before the wire ECO, not signed off (target at most 87.74) |
 | `die_area_um2` | 12,470 | 12,209 | 70,552 | 69,470 (floorplan) |
 | worst setup, SS | +19.3 ps | +18.6 ps | +13.9 ps | -26.15 ps, routed, before the wire ECO |
 | worst hold, FF | +13.5 ps | +11.5 ps | +4.96 ps | +13.92 ps, routed, before the wire ECO |
@@ -125,7 +125,9 @@ Open:
 - Release 1.1 is not closed (`runs/recovery.rst`, `signoff/pending`). The
   top's gates now stand at the leaves of one register tree, and the second
   build of the top routed clean but misses setup by 26.15 ps in the 4-way
-  merge, which the global placer splits about the keep-out. Its wire ECO
+  merge, which the global placer splits about the keep-out, and clock slew
+  at 376 of its 8,622 register clock pins. Its power on that layout is
+  78.70 mW, under the 87.74 mW target, but not signed off. Its wire ECO
   stopped on a pin without an access point (`DRT-1231`), so the top of 1.1
   has no final layout or sign-off. The lane's stitch clock check fails on 21
   stitches into late leaves.
