@@ -257,7 +257,10 @@ says where the covering check runs, or that it has not been run yet.
        by a guard, and the arrivals are checked again on the final layout.
      - stitch clock check of ``check-final-lane`` and ``check-final-top``
        and its bad case, hold buffer counts
-     - lane rebuilt; top not rebuilt yet
+     - lane rebuilt; top rebuilt with its gates at the leaves and routed
+       (1,339 unsafe stitches at the tree stage, 764 of its 2,868 hold buffers
+       at SI pins); ``check-final-top`` not run, since the top has no final
+       layout
    * - R23
      - The top repairs hold to 12 ps on global-route parasitics, and the
        paths land 3.5 to 7 ps lower after extraction and the wire ECO,
@@ -266,7 +269,9 @@ says where the covering check runs, or that it has not been run yet.
      - The top's margin is 20 ps, never lowered, and the hold repair is
        repeated after the wire ECO when it moves registers or leaf drivers.
      - sign-off hold at FF
-     - top not rebuilt yet
+     - top routed (commit f5006bd): +13.9 ps of hold at FF by sign-off's
+       slack check on the ECO stage's database; its wire ECO stopped, so the
+       repair after it has not run
    * - R24
      - ``runs/signoff.csv`` holds an earlier build's 92.47 mW, and a 5%
        power cut fails the record check at a release.
