@@ -246,3 +246,24 @@ merge west of it (40 to 160 um) and passed the placement stage at +0.6 ps, but
 its tree stage ended at -80.1 ps on the ``m_axis_tready`` input into the output
 skid's entry 0, and its global route needed extra iterations to remove
 overflow; it was stopped there and is not in the flow.
+
+Sign-off's clock check on the second build's routed top (commit f5006bd, final
+stage run on the ECO stage's database) failed clock slew at 376 of 8,622
+register clock pins (120.4 ps against 60 ps at TT, worst on
+``u_outbuf.u_input_gate.u_icg``, an ICGx5 with 14 flops): the gates at the
+leaves were sized for latency alone. The sizing now ends with a slew pass: a
+gate or free leaf buffer whose output slew at SS passes 70 ps on placement
+parasitics steps up until it meets it or has no larger size (BUFx10 and
+BUFx12f were added to the free leaf buffers' sizes). The tree stage alone, run
+at 6 threads on the same stitched placement, read::
+
+   [INFO FLW-0157] slew: 122 steps up to meet 70 ps at SS, 3 cells still over
+   [INFO FLW-0082] round 0: branch means about 431.7 ps, spread 18.7 ps
+   [INFO RSZ-0032] Inserted 1458 hold buffers.
+
+and ended at -55.6 ps of setup on the ``m_axis_tready`` input into the output
+skid's entry 0, whose capture registers are free registers 86 ps before the
+port's reference register (early against late). The 12-thread build ended the
+same stage at +12.9 ps, and the 8-thread trial of the first working form at
+-22.0 ps on that path, so it moves with the run and is not settled. The slew
+pass has not been taken past the tree stage.

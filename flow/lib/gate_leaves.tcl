@@ -16,9 +16,10 @@
 set gate_cluster 14
 set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 set gate_stand_in DFFHQNx1_ASAP7_75t_R
-set free_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set free_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set lane_delay_cell BUFx4_ASAP7_75t_L
 set lane_clock clk
+set leaf_slew_limit 70.0
 
 # loads {x y item} cut into groups of at most size by halving along the wider side
 proc position_groups {loads size} {
@@ -271,6 +272,29 @@ proc lower_gates {block} {
     }
     lappend offsets $offset
   }
+  # slew: a cell whose output slew at SS passes leaf_slew_limit on placement parasitics steps up
+  # until it meets it or has no larger size, latency aside. Sized for latency alone, the routed top
+  # had 376 register clock pins over sign-off's 60 ps at TT (120.4 ps at worst).
+  estimate_parasitics -placement
+  set upsized 0
+  set still 0
+  foreach entry $made {
+    lassign $entry inst pins sizes
+    set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+    set pin [sta::find_pin "[$inst getName]/$output"]
+    set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+    while {[get_property $pin slew_max] > $::leaf_slew_limit && $index < [llength $sizes] - 1} {
+      incr index
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index]]
+      set pin [sta::find_pin "[$inst getName]/$output"]
+      incr upsized
+    }
+    if {[get_property $pin slew_max] > $::leaf_slew_limit} {
+      incr still
+    }
+  }
+  utl::info FLW 157 [format "slew: %d steps up to meet %.0f ps at SS, %d cells still over" $upsized $::leaf_slew_limit $still]
+
   set offsets [lsort -real $offsets]
   utl::info FLW 154 [format "leaf groups from %.1f to %.1f ps of the gated mean (median %.1f)" \
     [lindex $offsets 0] [lindex $offsets end] [lindex $offsets [expr {[llength $offsets] / 2}]]]
