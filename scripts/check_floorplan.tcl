@@ -287,6 +287,7 @@ check "scan chains" {
     set bterm [$block findBTerm $name]
     set net [$bterm getNet]
     set length 0
+    set flops 0
     set previous {}
     set kinds {}
     while {1} {
@@ -310,13 +311,17 @@ check "scan chains" {
       set previous $here
       lappend kinds [[$cell getMaster] getName]
       incr length
+      if {[string match SDFH* [[$cell getMaster] getName]]} {
+        incr flops
+      }
       set net [[$cell findITerm $output] getNet]
       if {$net eq "NULL" || $length > 100000} {
         lappend problems "[$bterm getName] ends at [$cell getName]"
         break
       }
     }
-    lappend lengths $length
+    # A chain's length is its shift cycles: its scan flops, since a lockup latch adds none.
+    lappend lengths $flops
     if {$level eq "sfc_top" && [lindex $kinds end] eq "lane" && ![string match DLL* [lindex $kinds end-1]]} {
       lappend problems "[$bterm getName] enters its lane without a lockup latch"
     }

@@ -19,28 +19,32 @@ set gate_stand_in DFFHQNx1_ASAP7_75t_R
 set free_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set lane_delay_cell BUFx4_ASAP7_75t_L
 set lane_clock clk
-set leaf_slew_limit 70.0
+set leaf_slew_limit 75.0
+set leaf_span 20.0
+set leaf_delay_cell BUFx2_ASAP7_75t_L
+set leaf_early 8.0
 
-# loads {x y item} cut into groups of at most size by halving along the wider side
-proc position_groups {loads size} {
-  if {[llength $loads] <= $size} {
-    return [list $loads]
-  }
+# loads {x y item} cut into groups of at most size, and at most span um along either side, by halving
+# along the wider side
+proc position_groups {loads size {span 1e9}} {
   set xs [lmap load $loads {lindex $load 0}]
   set ys [lmap load $loads {lindex $load 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= 1 || ([llength $loads] <= $size && max($width, $height) <= $span)} {
+    return [list $loads]
+  }
   set loads [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
-  set groups [expr {int(ceil([llength $loads] / double($size)))}]
+  set groups [expr {max(2, int(ceil([llength $loads] / double($size))))}]
   set cut [expr {round([llength $loads] * double(($groups + 1) / 2) / $groups)}]
-  return [concat [position_groups [lrange $loads 0 [expr {$cut - 1}]] $size] \
-    [position_groups [lrange $loads $cut end] $size]]
+  return [concat [position_groups [lrange $loads 0 [expr {$cut - 1}]] $size $span] \
+    [position_groups [lrange $loads $cut end] $size $span]]
 }
 
 # Gates on a clock port's net whose loads are all scan flops leave the netlist, and a stand-in flop
 # on the gate's clock net takes the place of each cluster of their registers.
 proc lift_gates {block} {
-  global lifted_clusters gate_cluster gate_stand_in
+  global lifted_clusters gate_cluster gate_stand_in leaf_span
   set lifted_clusters {}
   set stand_in [[ord::get_db] findMaster $gate_stand_in]
   set lifted 0
@@ -74,7 +78,7 @@ proc lift_gates {block} {
     set name [$inst getName]
     set gated_name [$gated getName]
     set index 0
-    foreach group [position_groups $loads $gate_cluster] {
+    foreach group [position_groups $loads $gate_cluster $leaf_span] {
       set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
       set proxy [odb::dbInst_create $block $stand_in ${name}_stand_in$index]
@@ -117,6 +121,66 @@ proc mean_latency {pins} {
 proc gate_size_for {loads} {
   global gate_sizes
   return [lindex $gate_sizes [expr {$loads <= 4 ? 0 : ($loads <= 8 ? 1 : ($loads <= 12 ? 2 : 3))}]]
+}
+
+proc leaf_input {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+
+proc leaf_output {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+}
+
+# Each cell steps one size toward its clock's target in each round, never below its floor, and keeps
+# the best size it met; returns each cell's offset from the target at that size.
+proc size_leaves {made targets root_of floors} {
+  set best {}
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    foreach entry $made {
+      lassign $entry inst pins sizes
+      set latency [mean_latency $pins]
+      if {$latency eq {}} continue
+      set name [$inst getName]
+      set offset [expr {$latency - [dict get $targets [dict get $root_of $name]]}]
+      set size [[$inst getMaster] getName]
+      if {![dict exists $best $name] || abs($offset) < abs([lindex [dict get $best $name] 1])} {
+        dict set best $name [list $size $offset]
+      }
+      set index [lsearch -exact $sizes $size]
+      if {$offset > 3.0 && $index < [llength $sizes] - 1} {
+        incr index
+      } elseif {$offset < -3.0 && $index > [dict get $floors $name]} {
+        incr index -1
+      } else {
+        continue
+      }
+      set next [lindex $sizes $index]
+      if {[dict exists $best $name,tried,$next]} continue
+      dict set best $name,tried,$next 1
+      $inst swapMaster [[ord::get_db] findMaster $next]
+      incr changed
+    }
+    utl::info FLW 151 [format "leaf sizing round %d toward %s ps: %d cells resized" $round \
+      [join [lmap {root value} $targets { format "%.1f at %s" $value $root }] ", "] $changed]
+    if {$changed == 0} break
+  }
+  set offsets {}
+  foreach entry $made {
+    set inst [lindex $entry 0]
+    set name [$inst getName]
+    if {![dict exists $best $name]} {
+      dict set offsets $name {}
+      continue
+    }
+    lassign [dict get $best $name] size offset
+    if {[[$inst getMaster] getName] ne $size} {
+      $inst swapMaster [[ord::get_db] findMaster $size]
+    }
+    dict set offsets $name $offset
+  }
+  return $offsets
 }
 
 # Each stand-in gives way to its cluster's gate, the free registers of each leaf take a buffer, and
@@ -172,7 +236,7 @@ proc lower_gates {block} {
     lappend made [list $gate $pins $gate_sizes]
   }
 
-  # a buffer for the free registers of each leaf
+  # a buffer for each group of free registers of a leaf, cut by position as the gates' clusters are
   # The timer's parasitics are estimated again first, since insert_buffer stops on nets that changed
   # in the database alone (EST-0104).
   estimate_parasitics -placement
@@ -185,119 +249,100 @@ proc lower_gates {block} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend free $iterm
+        lassign [iterm_center $iterm] x y
+        lappend free [list $x $y $iterm]
       }
     }
     if {![llength $free]} continue
-    set x 0.0
-    set y 0.0
-    foreach iterm $free {
-      lassign [iterm_center $iterm] sink_x sink_y
-      set x [expr {$x + $sink_x}]
-      set y [expr {$y + $sink_y}]
+    foreach group [position_groups $free $::gate_cluster $::leaf_span] {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      set pins [lmap load $group { expr {"[[[lindex $load 2] getInst] getName]/CLK"} }]
+      # The new net's name is the buffer's with _net: insert_buffer numbers the two names apart, and a
+      # net that took a cell's name stopped yosys on the final netlist (lanealign5810 at the top).
+      set buffer_name freeleaf_[incr count]
+      insert_buffer -buffer_cell [lindex $free_sizes 2] -net [get_nets -of_objects [sta::find_pin [lindex $pins 0]]] \
+        -load_pins [lmap pin $pins { sta::find_pin $pin }] -location [list $x $y] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+      # insert_buffer may add a count to the name, so the buffer is found as the registers' driver
+      set buffer [[[[lindex $group 0 2] getNet] getFirstOutput] getInst]
+      lappend made [list $buffer $pins $free_sizes]
     }
-    set pins [lmap iterm $free { expr {"[[$iterm getInst] getName]/CLK"} }]
-    # The new net's name is the buffer's with _net: insert_buffer numbers the two names apart, and a
-    # net that took a cell's name stopped yosys on the final netlist (lanealign5810 at the top).
-    set buffer_name freeleaf_[incr count]
-    insert_buffer -buffer_cell [lindex $free_sizes 2] -net [get_nets -of_objects [sta::find_pin [lindex $pins 0]]] \
-      -load_pins [lmap pin $pins { sta::find_pin $pin }] -location [list [expr {$x / [llength $free]}] [expr {$y / [llength $free]}]] \
-      -buffer_name $buffer_name -net_name ${buffer_name}_net
-    # insert_buffer may add a count to the name, so the buffer is found as the registers' driver
-    set buffer [[[[lindex $free 0] getNet] getFirstOutput] getInst]
-    lappend made [list $buffer $pins $free_sizes]
   }
   utl::info FLW 152 [format "%d clock gates at the leaves, %d leaf buffers for the free registers" [llength $lifted_clusters] $count]
 
-  # sizes: each cell steps one size toward the gated mean in each round and keeps the best size it met
-  set best {}
-  for {set round 0} {$round < 5} {incr round} {
-    estimate_parasitics -placement
-    # one target for each clock: the mean of its gated registers
-    if {$round == 0} {
-      set gated_pins {}
-      set root_of {}
-      foreach entry $made {
-        set inst [lindex $entry 0]
-        set input [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
-        set root [clock_port_of_net [buffered_from $input]]
-        dict set root_of [$inst getName] $root
-        if {[string match ICG* [[$inst getMaster] getName]] || ![dict exists $gated_pins $root]} {
-          dict lappend gated_pins $root {*}[lindex $entry 1]
-        }
-      }
-      set targets {}
-      dict for {root pins} $gated_pins {
-        dict set targets $root [mean_latency $pins]
-      }
-      set ::leaf_targets $targets
-    }
-    set changed 0
-    foreach entry $made {
-      lassign $entry inst pins sizes
-      set latency [mean_latency $pins]
-      if {$latency eq {}} continue
-      set name [$inst getName]
-      set offset [expr {$latency - [dict get $targets [dict get $root_of $name]]}]
-      set size [[$inst getMaster] getName]
-      if {![dict exists $best $name] || abs($offset) < abs([lindex [dict get $best $name] 1])} {
-        dict set best $name [list $size $offset]
-      }
-      set index [lsearch -exact $sizes $size]
-      if {$offset > 3.0 && $index < [llength $sizes] - 1} {
-        incr index
-      } elseif {$offset < -3.0 && $index > 0} {
-        incr index -1
-      } else {
-        continue
-      }
-      set next [lindex $sizes $index]
-      if {[dict exists $best $name,tried,$next]} continue
-      dict set best $name,tried,$next 1
-      $inst swapMaster [[ord::get_db] findMaster $next]
-      incr changed
-    }
-    utl::info FLW 151 [format "leaf sizing round %d toward %s ps: %d cells resized" $round \
-      [join [lmap {root value} $targets { format "%.1f at %s" $value $root }] ", "] $changed]
-    if {$changed == 0} break
-  }
-  set offsets {}
+  # one target for each clock: the mean of its gated registers
+  estimate_parasitics -placement
+  set gated_pins {}
+  set root_of {}
   foreach entry $made {
     set inst [lindex $entry 0]
-    set name [$inst getName]
-    if {![dict exists $best $name]} continue
-    lassign [dict get $best $name] size offset
-    if {[[$inst getMaster] getName] ne $size} {
-      $inst swapMaster [[ord::get_db] findMaster $size]
+    set root [clock_port_of_net [buffered_from [[$inst findITerm [leaf_input $inst]] getNet]]]
+    dict set root_of [$inst getName] $root
+    if {[string match ICG* [[$inst getMaster] getName]] || ![dict exists $gated_pins $root]} {
+      dict lappend gated_pins $root {*}[lindex $entry 1]
     }
-    lappend offsets $offset
   }
-  # slew: a cell whose output slew at SS passes leaf_slew_limit on placement parasitics steps up
-  # until it meets it or has no larger size, latency aside. Sized for latency alone, the routed top
-  # had 376 register clock pins over sign-off's 60 ps at TT (120.4 ps at worst).
-  estimate_parasitics -placement
-  set upsized 0
+  set targets {}
+  dict for {root pins} $gated_pins {
+    dict set targets $root [mean_latency $pins]
+  }
+  set ::leaf_targets $targets
+
+  # slew floor: the least size of each cell whose output slew at SS meets leaf_slew_limit on
+  # placement parasitics. Sized for latency alone, the routed top had 376 register clock pins over
+  # sign-off's 60 ps at TT (120.4 ps at worst); placement parasitics at SS read 1.3 to 1.6 times the
+  # routed slew at TT on compact leaves there, and less on leaves over 40 um wide, which the span
+  # limit above cuts.
+  set floors {}
   set still 0
   foreach entry $made {
     lassign $entry inst pins sizes
-    set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
-    set pin [sta::find_pin "[$inst getName]/$output"]
-    set index [lsearch -exact $sizes [[$inst getMaster] getName]]
-    while {[get_property $pin slew_max] > $::leaf_slew_limit && $index < [llength $sizes] - 1} {
+    set output [leaf_output $inst]
+    set index 0
+    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes 0]]
+    while {[get_property [sta::find_pin "[$inst getName]/$output"] slew_max] > $::leaf_slew_limit \
+             && $index < [llength $sizes] - 1} {
       incr index
       $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index]]
-      set pin [sta::find_pin "[$inst getName]/$output"]
-      incr upsized
     }
-    if {[get_property $pin slew_max] > $::leaf_slew_limit} {
+    if {[get_property [sta::find_pin "[$inst getName]/$output"] slew_max] > $::leaf_slew_limit} {
       incr still
     }
+    dict set floors [$inst getName] $index
   }
-  utl::info FLW 157 [format "slew: %d steps up to meet %.0f ps at SS, %d cells still over" $upsized $::leaf_slew_limit $still]
+  utl::info FLW 157 [format "slew floor at %.0f ps at SS: %d cells over it at their largest size" \
+    $::leaf_slew_limit $still]
 
-  set offsets [lsort -real $offsets]
-  utl::info FLW 154 [format "leaf groups from %.1f to %.1f ps of the gated mean (median %.1f)" \
-    [lindex $offsets 0] [lindex $offsets end] [lindex $offsets [expr {[llength $offsets] / 2}]]]
+  # latency: sizes at or above the floor toward the target, then a delay buffer ahead of each cell
+  # that is still early by more than leaf_early at its floor, and the sizes again
+  set delayed 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set offsets [size_leaves $made $targets $root_of $floors]
+    set early {}
+    foreach entry $made {
+      lassign $entry inst pins sizes
+      set name [$inst getName]
+      set offset [dict get $offsets $name]
+      if {$offset ne {} && $offset < -$::leaf_early \
+            && [lsearch -exact $sizes [[$inst getMaster] getName]] == [dict get $floors $name]} {
+        lappend early $inst
+      }
+    }
+    if {$pass == 2 || ![llength $early]} break
+    estimate_parasitics -placement
+    foreach inst $early {
+      set input [sta::find_pin "[$inst getName]/[leaf_input $inst]"]
+      lassign [iterm_center [$inst findITerm [leaf_input $inst]]] x y
+      insert_buffer -buffer_cell $::leaf_delay_cell -net [get_nets -of_objects $input] -load_pins $input \
+        -location [list $x $y] -buffer_name leafdelay -net_name leafdelay_net
+      incr delayed
+    }
+    utl::info FLW 158 [format "pass %d: a delay buffer ahead of %d early cells" $pass [llength $early]]
+  }
+  set values [lsort -real [lsearch -all -inline -not -exact [dict values $offsets] {}]]
+  utl::info FLW 154 [format "leaf groups from %.1f to %.1f ps of the gated mean (median %.1f), %d delay buffers" \
+    [lindex $values 0] [lindex $values end] [lindex $values [expr {[llength $values] / 2}]] $delayed]
 
   # the lanes move with the registers
   estimate_parasitics -placement

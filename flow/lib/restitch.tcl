@@ -21,6 +21,10 @@ set unsafe_cost 50.0
 set shortfall_cost 5.0
 set split_distance 8.0
 set long_cost 1000.0
+# a lockup latch on each stitch that the order leaves unsafe (a level may set 0 before this file)
+if {![info exists stitch_lockups]} {
+  set stitch_lockups 1
+}
 
 # chains as the database holds them
 # Each chain is followed from its scan_in port through buffers to the next scan input until a port or
@@ -587,6 +591,36 @@ utl::info FLW 124 [calibrate $ordered]
 utl::info FLW 125 "first round: [stitch_summary $ordered]; [slack_summary $ordered]"
 set ordered [restitch $block $ordered]
 
+# lockup latches on the stitches that the order leaves unsafe for hold
+# A stitch whose capture clock may still arrive too late for it, by the model above with its margin
+# and guard, gets a latch that is transparent while the launch clock is low, on the launch flop's own
+# clock net, between the two flops. The next SI then changes half a cycle after the launch edge, so
+# the stitch meets hold by construction and not by buffers, which toggle with the data in functional
+# mode because SI hangs on QN. A latch adds no shift cycle.
+set lockup_cell DLLx1_ASAP7_75t_R
+set latched 0
+set expected {}
+foreach segment $ordered {
+  set run [list [lindex $segment 0]]
+  foreach a [lrange $segment 0 end-1] b [lrange $segment 1 end] {
+    if {$stitch_lockups && ![stitch_safe $a $b]} {
+      set name stitch_lockup_[incr latched]
+      set latch [new_cell $block $lockup_cell $name [list [expr {($stitch_x($a) + $stitch_x($b)) / 2}] \
+        [expr {($stitch_y($a) + $stitch_y($b)) / 2}]]]
+      [$latch findITerm CLK] connect [[$a findITerm CLK] getNet]
+      [$latch findITerm D] connect [[$a findITerm QN] getNet]
+      set net [odb::dbNet_create $block ${name}_net]
+      [$latch findITerm Q] connect $net
+      [$b findITerm SI] disconnect
+      [$b findITerm SI] connect $net
+      lappend expected $run
+      set run {}
+    }
+    lappend run $b
+  }
+  lappend expected $run
+}
+
 # buffers of the old stitches that drive nothing now
 # They are only cut loose here and deleted by the next session, because deleting a cell after the
 # resizer has listed its drivers left it a stale pin, and repair_design crashed on it.
@@ -625,11 +659,11 @@ set removed [llength $orphans]
 # the database must hold the new order, and the chain list says so
 lassign [trace_chains $block] chains
 set traced [chain_segments $chains]
-foreach segment $ordered traced_segment $traced {
+foreach segment $expected traced_segment $traced {
   if {$segment ne $traced_segment} {
     utl::error FLW 127 "the stitched segment of [[lindex $segment 0] getName] differs from its order"
   }
 }
 write_chains $build/scan_chains.txt $chains
 estimate_parasitics -placement
-utl::info FLW 128 "arrival order: [stitch_summary $ordered]; [slack_summary $ordered]; $removed old scan buffers cut loose"
+utl::info FLW 128 "arrival order: [stitch_summary $ordered]; [slack_summary $expected]; $latched lockup latches; $removed old scan buffers cut loose"
