@@ -605,8 +605,7 @@ foreach segment $ordered {
   foreach a [lrange $segment 0 end-1] b [lrange $segment 1 end] {
     if {$stitch_lockups && ![stitch_safe $a $b]} {
       set name stitch_lockup_[incr latched]
-      set latch [new_cell $block $lockup_cell $name [list [expr {($stitch_x($a) + $stitch_x($b)) / 2}] \
-        [expr {($stitch_y($a) + $stitch_y($b)) / 2}]]]
+      set latch [new_cell $block $lockup_cell $name [list $stitch_x($a) $stitch_y($a)]]
       [$latch findITerm CLK] connect [[$a findITerm CLK] getNet]
       [$latch findITerm D] connect [[$a findITerm QN] getNet]
       set net [odb::dbNet_create $block ${name}_net]
