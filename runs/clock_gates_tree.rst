@@ -267,3 +267,44 @@ port's reference register (early against late). The 12-thread build ended the
 same stage at +12.9 ps, and the 8-thread trial of the first working form at
 -22.0 ps on that path, so it moves with the run and is not settled. The slew
 pass has not been taken past the tree stage.
+
+Slew floor, cluster span and delay buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed second build showed why the slew pass was the wrong order. A
+timing run on its final database with the TT SPEF (a session of its own)
+found 37 leaf nets with a register clock pin over 60 ps. Most were gates that
+the latency sizing had taken down to ICGx1 to delay them (86 to 88 ps at 13
+or 14 flops). The rest were clusters or leaf groups spread wide: the worst
+gate had its 14 flops over 68.5 x 31.9 um, and one BUFx2 drove 3 free
+registers 47 um apart. Stepping such cells up for slew afterwards, latency aside,
+made their registers earlier.
+Placement parasitics at SS read 1.3 to 1.6 times the routed slew at TT on
+compact leaves, and less on the wide ones. The leaf cells are now sized in
+this order:
+
+- Clusters and free-register groups are cut to at most 14 registers and at
+  most 20 um on either side.
+- Each gate and free leaf buffer gets a size floor: the least size whose
+  output slew at SS meets 75 ps on placement parasitics.
+- The latency sizing steps toward the gated mean, never below the floor.
+- A cell still early by more than 8 ps at its floor gets a BUFx2 ahead of its
+  clock pin, and the sizes are stepped again (two passes).
+
+The tree stage alone, run at 8 threads on the same stitched placement
+(commit 4ebbb12, whose latches stood half way along their stitches), read::
+
+   [INFO FLW-0150] 352 clock gates lifted in 872 clusters for the tree, 0 kept
+   [INFO FLW-0152] 872 clock gates at the leaves, 231 leaf buffers for the free registers
+   [INFO FLW-0157] slew floor at 75 ps at SS: 0 cells over it at their largest size
+   [INFO FLW-0154] leaf groups from -12.8 to 29.1 ps of the gated mean (median 0.6), 644 delay buffers
+   [INFO FLW-0082] round 0: branch means about 447.3 ps, spread 7.0 ps
+
+After the stage's repair its clk registers arrived from 435.7 to 483.8 ps at
+SS on placement parasitics (1st to 99th percentile 437.6 to 467.0 ps), read by
+a timing session of its own on the stage's database. The stage ended at
+-11.2 ps of setup on the ``m_axis_tready`` input into skid entry 0: its setup
+repair reached +10.1 ps, and the hold repair then put a hold buffer on the
+port's net ahead of the input buffer. The port's reference, chosen by the
+signoff SDC helper as the register nearest the mean, was one of the lockup
+latches there.

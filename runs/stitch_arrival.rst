@@ -172,6 +172,55 @@ The release top adds no hold buffer after global routing, so its count at
 global route is also its final count. The top's worst hold at global route is
 above 10 ps in both modes. Sign-off's figure on a final top was not made.
 
+Lockup latches on unsafe stitches
+---------------------------------
+
+The order alone left stitches that are not safe for hold, since a leaf that
+arrives later than every leaf near it must be entered from an earlier one
+(572 of the lane's 4,575 stitches, 1,339 of the top's 8,584 in the second
+1.1 build). Their hold buffers toggle with the data in functional mode, and on
+the final lane of the first 1.1 build 21 of them missed hold without their
+buffers. Each stitch that the final order leaves unsafe (modelled slack below
+the margin and its guard) now gets a DLLx1 lockup latch on the launch flop's
+own clock net, beside the launch flop, between its QN and the next SI
+(``flow/lib/restitch.tcl``). The latch is transparent while the clock is
+low, so the next SI changes half a cycle after the launch edge, and the
+stitch meets hold by construction. A latch adds no shift cycle, so the
+floorplan check counts a chain's length in scan flops. Latches first stood
+half way along the stitch, which put up to 40 um of the top's longest stitches
+on a clock leaf (one latch arrived about 70 ps after the registers' mean at
+SS), so they stand beside the launch flop. Sign-off allows them by name
+(``stitch_lockup_*`` under ``[[allow]]`` at both levels).
+
+The lane built by ``make lane-gds lane-views LANE_THREADS=4`` at commit
+b5b62c4 (from its stitched placement of 7c25e42, unchanged):
+
+===================================  ==============  ==============
+lane                                 1.1, 7c25e42    b5b62c4
+===================================  ==============  ==============
+lockup latches on stitches           0               572
+SI pins below the 20 ps margin       294             30
+(tree stage, after re-stitching)
+hold buffers, final                  823             611
+ending at an SI pin                  290             13
+setup / hold, final (flow report)    +18.6 / +11.5   +16.9 / +14.2
+utilization (``check-final-lane``)   54.0%           54.9%
+stitch check (``check-final-lane``)  21 over         0 over
+===================================  ==============  ==============
+
+The 1.1 column's setup and hold are sign-off's; the b5b62c4 column's are the
+flow's final report. ``check-final-lane`` on the new lane passed every item::
+
+   PASS utilization            54.9% of the core (6561 of 11954 um2, taps and fill left out), target 54% +-1 points
+   PASS stitch clocks          4003 stitches, 0 over the 12 ps allowance that miss hold without their buffers,
+   latest capture 17.6 ps after launch (u_sorter.g_stage\[1\].data\[478\]$_DFF_P_ to hold_data\[20\]$_DFF_P_)
+   PASS stitch clock to QN     least clock to QN at ff 32.3 ps, at least the allowance of 12 ps and 18.5 ps for hold time, uncertainty and wire
+
+The check traces stitches from a scan flop's QN to the next SI through buffers
+only, so the 572 latched stitches are not among its 4,003. The utilization is
+within a point of the target's top: the latches added about 110 um2 and the
+hold buffers they replaced gave back less.
+
 Stitch check on the final layout
 --------------------------------
 

@@ -83,3 +83,10 @@ built = "build/handoff/sfc_lane/sfc_lane.lef"
 [[rebuilt]]
 committed = "views/sfc_lane_*.lib"
 built = "build/handoff/sfc_lane/sfc_lane_*.lib"
+
+# lockup latches on scan stitches, transparent while their clock is low, each on its launch flop's
+# clock net, where the stitch's capture clock may arrive later than the launch clock
+[[allow]]
+what = "latch"
+names = ["stitch_lockup_*"]
+reason = "lockup latches on scan stitches into later clock leaves, so that those stitches meet hold by half a cycle and not by buffers"

@@ -65,11 +65,12 @@ modes = ["func"]
 input_ns = [0.0, 2.5]
 
 # scan lockup latches, transparent while their clock is low, one before each lane segment and one
-# after the TCK flops of a segment
+# after the TCK flops of a segment, and one on each stitch into a later clock leaf, on its launch
+# flop's clock net
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches between the top's scan segments and the lanes, and between TCK and clk flops"
+names = ["scan_lockup_*", "stitch_lockup_*"]
+reason = "lockup latches between the top's scan segments and the lanes, between TCK and clk flops, and on scan stitches into later clock leaves, so that those stitches meet hold by half a cycle and not by buffers"
 
 [[allow]]
 what = "constant_output"

@@ -250,6 +250,30 @@ foreach inst_name [dict keys $moved] {
     dict set touched $name 1
   }
 }
+# The router reads pin access again beside a moved cell, and a neighbour's pin on a net left routed
+# then had no access point (DRT-1231 on u_merge4.store[1154]/SE, a flop beside a moved leaf buffer).
+# The nets of every cell within a row of a moved one are routed again with it.
+set reach [ord::microns_to_dbu 0.3]
+set neighbours 0
+foreach inst_name [dict keys $moved] {
+  set box [[$block findInst $inst_name] getBBox]
+  set x1 [expr {[$box xMin] - $reach}]
+  set y1 [expr {[$box yMin] - $reach}]
+  set x2 [expr {[$box xMax] + $reach}]
+  set y2 [expr {[$box yMax] + $reach}]
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock] || [[$other getMaster] getType] ne "CORE"} continue
+    set obox [$other getBBox]
+    if {[$obox xMax] < $x1 || [$obox xMin] > $x2 || [$obox yMax] < $y1 || [$obox yMin] > $y2} continue
+    foreach name [signal_nets $other] {
+      if {![dict exists $touched $name]} {
+        dict set touched $name 1
+        incr neighbours
+      }
+    }
+  }
+}
+utl::info FLW 113 "$neighbours nets of the moved cells' neighbours routed again with them"
 foreach name [dict keys $touched] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {

@@ -16,6 +16,53 @@ if {[file exists $block_dir/route.tcl]} {
 if {[info exists long_net_limit]} {
   source [file dirname [info script]]/split_nets.tcl
 }
+
+# inputs kept free of hold buffers
+# A level may name input ports whose paths have little setup slack (protected_inputs). Hold buffers
+# that an earlier stage put between such a port and its first other cell are taken out, and the
+# port's net and the net behind its input buffer are kept from buffering in this stage, so that hold
+# is mended on the short branches behind them and not on the path that every branch shares.
+proc input_loads {net} {
+  return [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+}
+
+proc protect_inputs {ports} {
+  set removed {}
+  set kept {}
+  foreach name $ports {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 114 "protected input $name has no net"
+    }
+    while {1} {
+      set loads [input_loads $net]
+      if {[llength $loads] != 1} break
+      set inst [[lindex $loads 0] getInst]
+      if {![string match hold* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} break
+      set next [[$inst findITerm Y] getNet]
+      set moved [input_loads $next]
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+      foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      odb::dbNet_destroy $next
+    }
+    lappend kept $net
+    set loads [input_loads $net]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      lappend kept [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+  }
+  foreach net $kept {
+    $net setDoNotTouch 1
+  }
+  utl::info FLW 115 "protected inputs [join $ports {, }]: [llength $removed] hold buffers taken out ([join $removed {, }]), [llength $kept] nets kept"
+  return $kept
+}
+set protected_nets [expr {[info exists protected_inputs] ? [protect_inputs $protected_inputs] : {}}]
+
 set_global_routing_layer_adjustment M2-$max_route_layer [expr {[info exists route_adjustment] ? $route_adjustment : 0.25}]
 pin_access
 global_route -congestion_report_file $build/5_1_congestion.rpt -verbose
@@ -40,6 +87,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair2.rpt
 estimate_parasitics -global_routing
+
+foreach net $protected_nets {
+  $net setDoNotTouch 0
+}
 
 set reports $build/5_1_grt.rpt
 file delete $reports

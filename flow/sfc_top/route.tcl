@@ -13,3 +13,7 @@ set long_net_group 16
 set long_net_buffer BUFx4f_ASAP7_75t_L
 # Nets whose driver has less than 100 ps of setup slack keep their loads on the driver.
 set long_net_slack 100.0
+
+# The tree stage's hold repair put a buffer on m_axis_tready's net, ahead of its input buffer: 26 ps
+# on the path into the output skid's entry 0, which is left with about 10 ps of setup at that stage.
+set protected_inputs {m_axis_tready}
