@@ -94,15 +94,21 @@ now has 16.2 um at most.
 Hold buffers by the kind of pin at the end of their chain
 (``scripts/hold_buffers.tcl`` on each final database):
 
-=============================  ===========  ===========
-lane                           1.0          1.1
-=============================  ===========  ===========
-hold buffers                   2,434        823
-ending at an SI pin            1,749        290
-ending at a D pin              152          79
-ending at a macro pin          14           14
-ending at another pin          605          453
-=============================  ===========  ===========
+=============================  ===========  =============  ==============
+lane                           1.0          1.1, 7c25e42   1.1, b5b62c4
+=============================  ===========  =============  ==============
+hold buffers                   2,434        823            611
+ending at an SI pin            1,749        290            13
+ending at a D pin              152          79             82
+ending at a macro pin          14           14             13
+ending at another pin          605          453            503
+stitch lockup latches          0            0              572
+=============================  ===========  =============  ==============
+
+The b5b62c4 lane puts a lockup latch on each stitch that the arrival order
+leaves unsafe for hold (*Scan stitches by clock arrival*, section *Lockup
+latches on unsafe stitches*); it was built by ``make lane-gds lane-views
+LANE_THREADS=4`` from the same stitched placement.
 
 The 1.0 figures of 2,500 and 1,815 that earlier records give counted the 66
 ``hold_data`` flops as buffers. Both lane targets are met: at most 1,000 hold
@@ -114,10 +120,11 @@ final lane fails::
    FAIL stitch clocks          4575 stitches, 21 over the 12 ps allowance that miss hold without their buffers,
    latest capture 38.2 ps after launch
 
-These stitches enter a leaf that arrives later than every leaf near it. A
-lockup latch on such a stitch, or a stitch order that enters the late leaf
-from a flop of a later branch, would meet them by construction; neither was
-tried.
+These stitches enter a leaf that arrives later than every leaf near it. With
+a lockup latch on each unsafe stitch (b5b62c4), ``check-final-lane`` passes::
+
+   PASS stitch clocks          4003 stitches, 0 over the 12 ps allowance that miss hold without their buffers,
+   latest capture 17.6 ps after launch
 
 Outline
 -------
@@ -229,16 +236,31 @@ Margins and sign-off
            fail die_area_um2: 12209, recorded as 12470 (within 249)
            fail wire_length_um: 1.2978e+05, recorded as 1.2406e+05 (within 2.48e+03)
 
-=========================  ==========  ==========
-lane, sign-off             1.0         1.1
-=========================  ==========  ==========
-setup, func SS             +19.3 ps    +18.6 ps
-hold, func FF              +13.5 ps    +11.5 ps
-IR drop                    0.13%       0.27%
-clock skew (sign-off)      47.0 ps     36.9 ps
-clock slew                 55.3 ps     51.5 ps
-placed cells               27,163      25,509
-=========================  ==========  ==========
+=========================  ==========  =============  =============
+lane, sign-off             1.0         1.1, 7c25e42   1.1, b5b62c4
+=========================  ==========  =============  =============
+setup, func SS             +19.3 ps    +18.6 ps       +11.7 ps
+hold, func FF              +13.5 ps    +11.5 ps       +14.2 ps
+``power_mw``               15.011      14.853         14.952
+cell area                  3,747 um2   3,642 um2      3,752 um2
+IR drop                    0.13%       0.27%          0.27%
+clock skew (sign-off)      47.0 ps     36.9 ps        48.1 ps
+clock slew                 55.3 ps     51.5 ps        53.6 ps
+utilisation (sign-off)     54.1%       not read       55.3%
+placed cells               27,163      25,509         25,869
+=========================  ==========  =============  =============
+
+``signoff run signoff/sfc_lane.toml --record`` on the b5b62c4 lane passed and
+wrote its figures to ``runs/signoff.csv``::
+
+   SIGNOFF PASS sfc_lane: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The latches came with 0.1 mW and 110 um2 more, and the worst setup came out
+6.9 ps lower, still above the +10 ps margin. Two figures now stand near their
+bounds: the register skew at 48.1 ps against 50 ps, and the utilization, 54.9%
+by ``check-final-lane`` (taps and fill left out) and 55.3% by sign-off's
+``utilisation_pct``, against 54% +-1. The skew's rise from 36.9 ps was not
+looked into.
 
 ``signoff run signoff/sfc_lane.toml --record`` on the same build then wrote
 the lane's figures to ``runs/signoff.csv`` and passed::
@@ -389,8 +411,18 @@ route::
 
 That is the trap that the sign-off tool's notes on closing name for an ECO's
 detailed route on a routed block, on a net that the ECO did not touch. The
-flop's neighbourhood was not looked into. Destroying the wires of that pin's
-nets too, and routing again, is the next step there. The top of 1.1 therefore has no final layout, sign-off,
+wire ECO now also routes again the nets of every cell within 0.3 um of a cell
+that it moved. Run alone on the same ECO stage database (commit 9a8fe7a, 4
+threads, TT with that build's routed SPEF), it moved the same 56 leaf drivers,
+routed 1,122 nets again (982 of them the neighbours'), and its detailed route
+ended with no violation::
+
+   [INFO FLW-0113] 982 nets of the moved cells' neighbours routed again with them
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0096] 1122 nets routed again, 0 split buffers, 56 cells moved
+
+The extraction and the hold repair that follow in that stage were not run on
+it. The top of 1.1 therefore has no final layout, sign-off,
 power figure or record yet.
 
 A guide that held the output buffer, re-compression, the BIST logic and the

@@ -58,6 +58,11 @@ proc protect_inputs {ports} {
   foreach net $kept {
     $net setDoNotTouch 1
   }
+  # The timer's parasitics follow edits made in the database alone only once estimated again, and
+  # estimate_parasitics -global_routing stops on them otherwise (EST-0104).
+  if {[llength $removed]} {
+    estimate_parasitics -placement
+  }
   utl::info FLW 115 "protected inputs [join $ports {, }]: [llength $removed] hold buffers taken out ([join $removed {, }]), [llength $kept] nets kept"
   return $kept
 }
