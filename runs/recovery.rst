@@ -431,3 +431,29 @@ but traded the merge's paths for the ``m_axis_tready`` input into the output
 skid (-80.1 ps at its tree stage) and needed extra global-route iterations
 for overflow (*Clock gates and the balanced tree*). Keeping the merge whole
 without crowding the keep-out's gaps is the open placement question.
+
+Two more global-placement guides were tried at commit 9a8fe7a, each holding
+the output buffer's kind store (its 768 flops and 256 row gates) in a box on
+the band's whole height for global placement only, then the placement stage
+(4 threads, on the lane views of b5b62c4). Release 1.0's placement, read the
+same way from its clean rebuild, had the merge at 80 to 200 um and the kind
+store at 160 to 240 um, east of the merge; 1.1's has the kind store at 60 to
+140 um and the merge at 120 to 240 um.
+
+==================================  ===================  ===================
+kind store held at                  20 to 90 um (west)   204.5 to 262 um (east)
+==================================  ===================  ===================
+merge (flops by 20 um column)       140 to 240 um        40 to 160 um, whole
+global placement, worst slack       -229.3 ps            -221.0 ps
+placement stage, worst slack        met (+10.2 ps)       -48.5 ps
+placement stage, worst endpoint     none                 ``u_outbuf.skid_data[24]``
+==================================  ===================  ===================
+
+The west box pushed the decoder east and the merge with it, still about the
+keep-out. The east box put the merge back west of the keep-out in one piece,
+as at 1.0, but spread re-compression from 100 to 300 um and left the
+``m_axis_tready`` path into skid entry 0 at -48.5 ps after the placement
+stage's repair. A first east box of 204.5 to 236 um stopped global placement
+(``GPL-0301``, the box's free area far below the store's cells). Neither was
+taken past placement. The kind-store box east of the keep-out, with the
+output skid's pop logic held by the ports, is the next trial.
