@@ -101,7 +101,7 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.stamp
 # slew misses of routed wires, by new wires: registers off branch nets, leaf drivers to their
 # sinks' middle and slow nets split behind buffers, then hold again where clocks moved
 $(TOP)/5_4_wires.odb: $(TOP)/5_4_wires.stamp
-	$(top_env) CORNERS=TT SPEF_IN=$(TOP)/5_2_route.spef DESIGN_IN=$(TOP)/5_3_eco.odb DESIGN_OUT=$(TOP)/5_4_wires_slew.odb \
+	$(top_env) CORNERS=TT SPEF_IN=$(TOP)/5_2_route.spef ROUTE_DRC=$(TOP)/5_2_route_drc.rpt DESIGN_IN=$(TOP)/5_3_eco.odb DESIGN_OUT=$(TOP)/5_4_wires_slew.odb \
 	  MOVES_OUT=$(TOP)/5_4_wires_moves.txt $(TOP_OPENROAD) -log $(TOP)/5_4_wires.log flow/lib/eco_wires.tcl
 	DESIGN_IN=$(TOP)/5_4_wires_slew.odb SPEF_OUT=$(TOP)/5_4_wires_slew.spef $(TOP_OPENROAD) -log $(TOP)/5_4_extract.log flow/lib/extract.tcl
 	$(top_env) CORNERS="SS FF" SPEF_IN=$(TOP)/5_4_wires_slew.spef DESIGN_IN=$(TOP)/5_4_wires_slew.odb MOVES_IN=$(TOP)/5_4_wires_moves.txt \

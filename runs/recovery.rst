@@ -422,8 +422,60 @@ ended with no violation::
    [INFO FLW-0096] 1122 nets routed again, 0 split buffers, 56 cells moved
 
 The extraction and the hold repair that follow in that stage were not run on
-it. The top of 1.1 therefore has no final layout, sign-off,
-power figure or record yet.
+it.
+
+Third build of the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-final`` (12 threads) on the lane views of b5b62c4 and the same
+stitched placement (its stamps did not change) ran the tree stage at commit
+b5b62c4 (the slew floor, cluster span and delay buffers of the gates at the
+leaves, and the stitch lockups), global route at 1e2dd5c (the protected
+``m_axis_tready``), and the wire ECO at the commit that adds this section
+(a register on a TCK branch now finds its leaf, and the nets of the route
+stage's markers are routed again).
+
+===================================  ======================  ======================
+top, SS setup and FF hold            second build (f5006bd)  third build
+===================================  ======================  ======================
+gates at the leaves, leaf buffers    763, 208                872, 231, 644 delay
+leaf groups against the gated mean   -34.0 to +23.0 ps       -12.8 to +29.1 ps
+spread of the branch means           19.8 ps                 7.0 ps
+stitch lockup latches                0                       1,490
+SI pins below the 20 ps margin       1,028                   189
+tree stage, after its repair         +12.9 / +12.7 ps        -10.1 / +14.0 ps
+hold buffers, tree stage and shift   1,415 + 249             1,383 + 196
+global route, repair opens at        -158.4 ps, 797 ends     -172.8 ps, 819 ends
+global route, repair ends at         -14.2 ps, 2 ends        -21.7 ps, 26 ends
+hold buffers, global route           1,145 + 15              721 + 21
+detailed route                       0 violations            1 (M4 spacing at the
+                                                             keep-out's west edge)
+routed, after the ECO stage          -26.15 / +13.92 ps      -3.29 / +11.41 ps
+===================================  ======================  ======================
+
+The tree stage's worst path was the ``m_axis_tready`` input into skid entry 0
+(-10.1 ps), with a hold buffer on the port's net; global route took that
+buffer out (``hold7706``) and kept the port's two first nets from buffering.
+After the ECO stage's flavor swaps one endpoint fails, by 3.29 ps (a session
+of its own on the ECO stage's database with the routed SPEF, at SS)::
+
+   g_lane_link[0].u_out_slice.out_ready$_SDFF_PN0_/D   -3.29 (VIOLATED)
+   u_merge4.store_count[0][2]$_SDFF_PN0_/D              8.12 (MET)
+   u_merge4.head_data[1][16]$_DFFE_PP_/D                8.47 (MET)
+
+Its path runs from ``u_merge4.head_data[3][22]`` through the merge's compare
+to lane 0's output-slice ready, with two AO221x2 and AO21x2 stages that each
+drive about 21 fF of wire (69.9 and 51.0 ps, and 49.5 and 62.5 ps in the
+buffers after them): the merge is still split about the keep-out. The swaps
+found no faster flavor on it.
+
+The wire ECO's first run on this build stopped with ``FLW-0091``: the lockup
+latch ``scan_lockup_tck_13`` hangs on a branch of the TCK tree, whose nets are
+named ``clknet_2_3__leaf_jtag_tck`` and the like, and the stage looked for leaves
+by the clk tree's name pattern. It now takes the nearest clock net buffered
+from the same root that drives registers and no clock buffer; that moved the
+latch to a leaf 59.9 um from its driver. Its report mode had found 3 clock pins
+over 57 ps at TT on that one TCK net, and no other.
 
 A guide that held the output buffer, re-compression, the BIST logic and the
 east lanes' output slices east of the keep-out kept the merge west of it,

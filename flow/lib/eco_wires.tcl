@@ -1,6 +1,7 @@
 set design $::env(DESIGN_IN)
 source [file dirname [info script]]/setup.tcl
 source $block_dir/place.tcl
+source [file dirname [info script]]/stitch.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -142,15 +143,29 @@ foreach pin $sinks {
   if {$branch && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
     utl::warn FLW 97 "$name is a clock gate on branch [$net getName] and is left in place"
   } elseif {$branch} {
-    # A register that the tree builder hung on a branch net moves to the nearest leaf of its tree.
-    set tree [regsub {^clknet_(leaf_[0-9]+|[0-9]+_[0-9]+_[0-9]+)_} [$net getName] {}]
+    # A register that the tree builder hung on a branch net moves to the nearest leaf of its tree: a
+    # clock net buffered from the same root that drives registers and no clock buffer. (The TCK tree's
+    # nets are named clknet_2_3__leaf_jtag_tck and the like, which a name pattern of the clk tree's
+    # leaves missed.)
+    set root [buffered_from $net]
     lassign [location $iterm] x y
     set best NULL
     set best_distance 1e12
     foreach candidate [$block getNets] {
-      if {![string match clknet_leaf_*_$tree [$candidate getName]]} continue
+      if {[$candidate getSigType] ne "CLOCK" || $candidate eq $net} continue
       set driver [net_driver $candidate]
-      if {$driver eq "NULL"} continue
+      if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} continue
+      set registers 0
+      set buffers 0
+      foreach load [$candidate getITerms] {
+        if {$load eq $driver} continue
+        if {[is_clock_buffer [$load getInst]]} {
+          incr buffers
+        } elseif {[[$load getMTerm] getName] eq "CLK"} {
+          incr registers
+        }
+      }
+      if {$buffers > 0 || $registers == 0 || [buffered_from $candidate] ne $root} continue
       lassign [location $driver] dx dy
       set distance [expr {abs($dx - $x) + abs($dy - $y)}]
       if {$distance < $best_distance} {
@@ -159,7 +174,7 @@ foreach pin $sinks {
       }
     }
     if {$best eq "NULL"} {
-      utl::error FLW 91 "$name hangs on branch [$net getName] and no leaf of $tree is found"
+      utl::error FLW 91 "$name hangs on branch [$net getName] and no leaf of its tree is found"
     }
     $iterm disconnect
     $iterm connect $best
@@ -274,6 +289,21 @@ foreach inst_name [dict keys $moved] {
   }
 }
 utl::info FLW 113 "$neighbours nets of the moved cells' neighbours routed again with them"
+# The nets named by the route stage's own markers are routed again too, so that the stage also mends
+# what the full detailed route left (one M4 spacing marker at the keep-out's edge on the third 1.1 build).
+set marked 0
+if {[info exists ::env(ROUTE_DRC)] && [file exists $::env(ROUTE_DRC)]} {
+  set report [open $::env(ROUTE_DRC)]
+  foreach name [regexp -all -inline -line {net:(\S+)} [read $report]] {
+    if {[string match net:* $name]} continue
+    if {[$block findNet $name] ne "NULL" && ![dict exists $touched $name]} {
+      dict set touched $name 1
+      incr marked
+    }
+  }
+  close $report
+}
+utl::info FLW 116 "$marked nets of the route stage's markers routed again"
 foreach name [dict keys $touched] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
