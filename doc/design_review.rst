@@ -257,10 +257,12 @@ says where the covering check runs, or that it has not been run yet.
        by a guard, and the arrivals are checked again on the final layout.
      - stitch clock check of ``check-final-lane`` and ``check-final-top``
        and its bad case, hold buffer counts
-     - lane rebuilt; top rebuilt with its gates at the leaves and routed
-       (1,339 unsafe stitches at the tree stage, 764 of its 2,868 hold buffers
-       at SI pins); ``check-final-top`` not run, since the top has no final
-       layout
+     - lane rebuilt with a lockup latch on each unsafe stitch (b5b62c4):
+       ``check-final-lane`` passes, 13 of its 611 hold buffers end at SI
+       pins; top's third build with 1,490 such latches: its stitch check
+       passes 7,094 stitches and fails its clock-to-QN item (31.1 ps), 65 of
+       2,334 hold buffers at SI pins, on a final stage run on the ECO
+       stage's database
    * - R23
      - The top repairs hold to 12 ps on global-route parasitics, and the
        paths land 3.5 to 7 ps lower after extraction and the wire ECO,
@@ -269,9 +271,9 @@ says where the covering check runs, or that it has not been run yet.
      - The top's margin is 20 ps, never lowered, and the hold repair is
        repeated after the wire ECO when it moves registers or leaf drivers.
      - sign-off hold at FF
-     - top routed (commit f5006bd): +13.9 ps of hold at FF by sign-off's
-       slack check on the ECO stage's database; its wire ECO stopped, so the
-       repair after it has not run
+     - top's third build: -1.46 ps of hold in shift at SS on one scan input
+       by sign-off's slack check on the ECO stage's database; its wire ECO
+       did not end clean, so the repair after it has not run
    * - R24
      - ``runs/signoff.csv`` holds an earlier build's 92.47 mW, and a 5%
        power cut fails the record check at a release.

@@ -185,20 +185,28 @@ netlist reader) were renamed in that database by a one-off script before
 
 ``make power-groups`` then read that run's activity:
 
-=====================  ==========  ==========
-top, mW                1.0         1.1
-=====================  ==========  ==========
-``power_mw``           92.356      78.700
-clock tree             9.836       4.360
-clock gates            0.0004      0.410
-registers              10.105      2.357
-hold buffers           0.032       0.094
-other buffers          0.576       0.399
-combinational          0.487       0.390
-macros (4)             11.277      11.277
-lanes (4)              60.042      59.412
-top's own              32.314      19.288
-=====================  ==========  ==========
+=====================  ==========  ==============  =============
+top, mW                1.0         1.1, second     1.1, third
+=====================  ==========  ==============  =============
+``power_mw``           92.356      78.700          80.425
+clock tree             9.836       4.360           5.476
+clock gates            0.0004      0.410           0.463
+registers              10.105      2.357           2.522
+hold buffers           0.032       0.094           0.091
+other buffers          0.576       0.399           0.399
+combinational          0.487       0.390           0.389
+macros (4)             11.277      11.277          11.277
+lanes (4)              60.042      59.412          59.808
+top's own              32.314      19.288          20.617
+=====================  ==========  ==============  =============
+
+The third build's column (*Third build of the top*) comes from ``signoff run
+signoff/sfc_top.toml --only power`` on its final stage run on the ECO stage's
+database (``power_mw=80.425``, SIGNOFF PARTIAL) and ``make power-groups`` on
+that run's activity and the recorded lane's. Its clock tree costs 1.1 mW more
+than the second build's: 644 delay buffers ahead of early leaf cells and the
+larger gates of the slew floor. Its registers include the 1,494 lockup
+latches.
 
 The top is 13.66 mW (14.8%) below release 1.0, under the target of
 87.74 mW. Most of it is the registers' internal power (10.02 to 2.26 mW),
@@ -223,6 +231,26 @@ already the largest size (ICGx5), drives 14 flops on ``u_outbuf.input_clk``.
 The other 375 pins over the limit were not looked into. The gates at the leaves
 are sized for latency alone, with no bound on their output slew, and a cluster
 cut by halving along its wider side can be wide; both are the first suspects.
+
+On the third build's layout (the same way), ``--only slack,clocks,electrical``
+gave::
+
+   FAIL  slack        34 of 36 items passed
+           fail setup/func/SS: -0.00329 ns (at least 0), u_merge4.head_data[3][22]$_DFFE_PP_/QN to
+           g_lane_link[0].u_out_slice.out_ready$_SDFF_PN0_/D; 1 of 20097 endpoints miss
+           fail hold/shift/SS: -0.001455 ns (at least 0), scan_in[14] to u_merge4.head_data[3][45]$_DFFE_PP_/SI;
+           1 of 20108 endpoints miss
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 80.406 ps (at most 60), scan_lockup_tck_13/CLK; 1 of 10112 pins over
+   PASS  electrical   13 of 13 items passed
+
+The clock slew misses went from 376 pins to the one TCK latch that the wire ECO
+moves. The top's own clk registers and macros, read from that run's clock
+arrivals, spread from 409.6 to 480.4 ps at SS (70.7 ps; 1.0: 48 ps; second
+build: 394 to 486 ps), and its lockup latches, stitch and partition, from
+391.7 to 504.6 ps. The
+hold miss in shift is at the first flop of a chain, from its scan input port;
+the wire ECO's hold repair, which would have run next, was not reached.
 
 Margins and sign-off
 --------------------
@@ -475,7 +503,20 @@ named ``clknet_2_3__leaf_jtag_tck`` and the like, and the stage looked for leave
 by the clk tree's name pattern. It now takes the nearest clock net buffered
 from the same root that drives registers and no clock buffer; that moved the
 latch to a leaf 59.9 um from its driver. Its report mode had found 3 clock pins
-over 57 ps at TT on that one TCK net, and no other.
+over 57 ps at TT on that one TCK net, and no other. Its second run routed the
+marker's net (``net4694``) and the latch's nets again; its detailed route came
+down to 1 violation by the 20th iteration and stayed there, and it was
+stopped at the 24th. As in the second build, the final stage
+(``flow/lib/finish.tcl`` and ``flow/gds.sh``) was then run directly on the
+ECO stage's database for the figures below; that layout still holds the
+route stage's marker and the 3 TCK clock pins over the limit, and it is not a
+make product.
+
+.. image:: sfc_top_1_1_third.png
+
+The picture (``scripts/layout_dump.tcl`` and ``scripts/layout_picture.py`` on
+that final stage's database) shows the cells of the top's band, the keep-out
+(pink) and the macros and lanes (blue).
 
 A guide that held the output buffer, re-compression, the BIST logic and the
 east lanes' output slices east of the keep-out kept the merge west of it,

@@ -30,6 +30,8 @@ top, wire ECO              sfc_top     sign-off PASS      +13.9     0         +4
 lane, release 1.1 build    sfc_lane    sign-off PASS      +18.6     0         +11.5       0         0      6,451 (54.0%)
 top, release 1.1 build     sfc_top     global route FAIL  -125.5    -12,629   not run     0         n/a    see recovery record
 top, gates at the leaves   sfc_top     routed, ECO        -26.15    -318      +13.92      0         0      see recovery record
+lane, stitch lockups       sfc_lane    sign-off PASS      +11.7     0         +14.2       0         0      6,561 (54.9%)
+top, third 1.1 build       sfc_top     routed, ECO        -3.29     -3.3      -1.46       0         1      see recovery record
 =========================  ==========  =================  ========  ========  ==========  ========  =====  ====================
 
 Records: `first synthesis <first_synthesis.rst>`_, `lane placement <lane_placement.rst>`_,

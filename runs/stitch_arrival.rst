@@ -217,7 +217,22 @@ flow's final report. ``check-final-lane`` on the new lane passed every item::
    PASS stitch clock to QN     least clock to QN at ff 32.3 ps, at least the allowance of 12 ps and 18.5 ps for hold time, uncertainty and wire
 
 The check traces stitches from a scan flop's QN to the next SI through buffers
-only, so the 572 latched stitches are not among its 4,003. The utilization is
+only, so the 572 latched stitches are not among its 4,003.
+
+The top's third build (*Power and area recovery for release 1.1*, section
+*Third build of the top*) put 1,490 lockup latches on its 8,584 stitches, and
+the SI pins below the margin after re-stitching fell from 1,028 to 189. The
+stitch check on its final stage, run on the ECO stage's database, passes its
+stitches and fails its consistency item::
+
+   PASS stitch clocks          7094 stitches, 0 over the 10 ps allowance that miss hold without their buffers,
+   latest capture 17.9 ps after launch
+   FAIL stitch clock to QN     least clock to QN at ff 31.1 ps, at least the allowance of 10 ps and 23.0 ps
+   for hold time, uncertainty and wire
+
+The 23.0 ps offset is the first 1.1 build's tree-stage reading; this build's
+tree stage read 19.0 ps. Whether the offset follows each build or the least
+clock to QN is held up is not settled, and the check is unchanged. The utilization is
 within a point of the target's top: the latches added about 110 um2 and the
 hold buffers they replaced gave back less.
 
