@@ -252,6 +252,28 @@ build: 394 to 486 ps), and its lockup latches, stitch and partition, from
 hold miss in shift is at the first flop of a chain, from its scan input port;
 the wire ECO's hold repair, which would have run next, was not reached.
 
+Mutants
+-------
+
+CI's sign-off step of the top (``signoff run signoff/sfc_top.toml --only``
+its function checks, in ``bash .ci/run`` on a clean clone of commit 55dc852)
+passed the mutant bars with three survivors::
+
+   survivor 6 (all): rtl/sfc_bist_march.sv:52: u_lane1.bist_req_q stuck at 0 as the condition of
+   'armed <= 1'b1;', in the logic of u_lane1.u_bist.armed
+   survivor 13 (all): rtl/sfc_clock_gate.sv:8: u_lane0.u_sorter.g_stage[0].u_stage_gate.scan_en inverted
+   at pin SE of u_outbuf.g_kind_row[163].u_gate.u_icg
+   survivor 107 (control): rtl/sfc_outbuf.sv:126: 'write_pointer == 8'(row)' inverted, in the logic of
+   u_outbuf.g_kind_row[90].u_gate.enable
+
+Survivor 6 is release 1.0's (README, Status). Survivors 13 and 107 are new,
+and both sit in a clock gate's enable of the kind store's rows, which 1.1
+added: one holds a row's gate open in mission mode, the other opens row 90's
+gate on every write but its own. Either changes what that row holds;
+that they survive suggests that the locked workload does not read those rows
+after such a write, which was not traced. The benches stay locked, so they are listed here and not
+mended.
+
 Margins and sign-off
 --------------------
 
