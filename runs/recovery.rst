@@ -547,7 +547,7 @@ skid (-80.1 ps at its tree stage) and needed extra global-route iterations
 for overflow (*Clock gates and the balanced tree*). Keeping the merge whole
 without crowding the keep-out's gaps is the open placement question.
 
-Two more global-placement guides were tried at commit 9a8fe7a, each holding
+Three more global-placement guides were tried at commit 9a8fe7a, each holding
 the output buffer's kind store (its 768 flops and 256 row gates) in a box on
 the band's whole height for global placement only, then the placement stage
 (4 threads, on the lane views of b5b62c4). Release 1.0's placement, read the
@@ -555,20 +555,29 @@ same way from its clean rebuild, had the merge at 80 to 200 um and the kind
 store at 160 to 240 um, east of the merge; 1.1's has the kind store at 60 to
 140 um and the merge at 120 to 240 um.
 
-==================================  ===================  ===================
-kind store held at                  20 to 90 um (west)   204.5 to 262 um (east)
-==================================  ===================  ===================
-merge (flops by 20 um column)       140 to 240 um        40 to 160 um, whole
-global placement, worst slack       -229.3 ps            -221.0 ps
-placement stage, worst slack        met (+10.2 ps)       -48.5 ps
-placement stage, worst endpoint     none                 ``u_outbuf.skid_data[24]``
-==================================  ===================  ===================
+==================================  ===================  ======================  ======================
+kind store held at                  20 to 90 um (west)   204.5 to 262 um (east)  246 to 333 um (east)
+==================================  ===================  ======================  ======================
+merge (flops by 20 um column)       140 to 240 um        40 to 160 um, whole     100 to 160 um, whole
+re-compression                      220 to 300 um        100 to 300 um           140 to 240 um
+global placement, worst slack       -229.3 ps            -221.0 ps               -234.8 ps
+placement stage, worst slack        met (+10.2 ps)       -48.5 ps                met (+10.4 ps)
+placement stage, worst endpoint     none                 ``u_outbuf.skid_data``  none
+floorplan check (placed, no scan)   not run              not run                 ``u_stg0`` orientation
+                                                                                 fails (-7.3 um)
+==================================  ===================  ======================  ======================
 
 The west box pushed the decoder east and the merge with it, still about the
 keep-out. The east box put the merge back west of the keep-out in one piece,
 as at 1.0, but spread re-compression from 100 to 300 um and left the
 ``m_axis_tready`` path into skid entry 0 at -48.5 ps after the placement
 stage's repair. A first east box of 204.5 to 236 um stopped global placement
-(``GPL-0301``, the box's free area far below the store's cells). Neither was
-taken past placement. The kind-store box east of the keep-out, with the
-output skid's pop logic held by the ports, is the next trial.
+(``GPL-0301``, the box's free area far below the store's cells). A third box, from 246 um to the east edge,
+put the kind store at 240 to 260 um, re-compression at 200 to 220 um for the
+most part and the merge whole at 100 to 160 um, as at 1.0, and the placement
+stage met. But the floorplan check on that placed database (``check_floorplan.tcl``,
+its chain items not applicable before scan) found ``u_stg0``'s logic 7.3 um on
+the wrong side of its middle, so the guide is not in the flow, since CI's
+floorplan check of the top would fail. None of the three was taken past
+placement; the third, with the staging macros' logic kept on their pin sides,
+is the next trial, to be judged at global route.
