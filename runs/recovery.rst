@@ -580,4 +580,6 @@ its chain items not applicable before scan) found ``u_stg0``'s logic 7.3 um on
 the wrong side of its middle, so the guide is not in the flow, since CI's
 floorplan check of the top would fail. None of the three was taken past
 placement; the third, with the staging macros' logic kept on their pin sides,
-is the next trial, to be judged at global route.
+is the next trial, to be judged at global route. A box between the counter
+macros (245.3 to 265 um), which would leave the staging macros' channels
+free, stopped global placement with ``GPL-0307`` (divergence).
