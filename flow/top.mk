@@ -62,7 +62,8 @@ top_5_2_route_inputs := $(TOP)/5_1_grt.odb $(top_common) flow/lib/detail_route.t
 $(TOP)/5_3_eco.stamp: $(TOP)/5_2_route.odb
 top_5_3_eco_inputs := $(TOP)/5_2_route.odb $(top_common) flow/lib/extract.tcl flow/lib/eco.tcl
 $(TOP)/5_4_wires.stamp: $(TOP)/5_3_eco.odb
-top_5_4_wires_inputs := $(TOP)/5_3_eco.odb $(top_common) flow/lib/eco_wires.tcl flow/sfc_top/route.tcl flow/lib/extract.tcl flow/lib/eco_hold.tcl
+top_5_4_wires_inputs := $(TOP)/5_3_eco.odb $(top_common) flow/lib/eco_wires.tcl flow/sfc_top/route.tcl flow/lib/extract.tcl flow/lib/eco_hold.tcl \
+  constraints/sfc_top_shift.sdc flow/lib/stitch.tcl
 $(TOP)/6_final.stamp: $(TOP)/5_4_wires.odb
 top_6_final_inputs := $(TOP)/5_4_wires.odb $(top_common) flow/lib/finish.tcl
 
@@ -99,13 +100,17 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.stamp
 	$(top_env) CORNERS="SS FF" SPEF_IN=$(TOP)/5_2_route.spef DESIGN_IN=$(TOP)/5_2_route.odb $(TOP_OPENROAD) -log $(TOP)/5_3_eco.log flow/lib/eco.tcl
 
 # slew misses of routed wires, by new wires: registers off branch nets, leaf drivers to their
-# sinks' middle and slow nets split behind buffers, then hold again where clocks moved
+# sinks' middle and slow nets split behind buffers, then the last setup misses by later capture
+# clocks and hold again, in mission mode and then in shift mode
 $(TOP)/5_4_wires.odb: $(TOP)/5_4_wires.stamp
 	$(top_env) CORNERS=TT SPEF_IN=$(TOP)/5_2_route.spef ROUTE_DRC=$(TOP)/5_2_route_drc.rpt DESIGN_IN=$(TOP)/5_3_eco.odb DESIGN_OUT=$(TOP)/5_4_wires_slew.odb \
 	  MOVES_OUT=$(TOP)/5_4_wires_moves.txt $(TOP_OPENROAD) -log $(TOP)/5_4_wires.log flow/lib/eco_wires.tcl
 	DESIGN_IN=$(TOP)/5_4_wires_slew.odb SPEF_OUT=$(TOP)/5_4_wires_slew.spef $(TOP_OPENROAD) -log $(TOP)/5_4_extract.log flow/lib/extract.tcl
 	$(top_env) CORNERS="SS FF" SPEF_IN=$(TOP)/5_4_wires_slew.spef DESIGN_IN=$(TOP)/5_4_wires_slew.odb MOVES_IN=$(TOP)/5_4_wires_moves.txt \
-	  DESIGN_OUT=$@ $(TOP_OPENROAD) -log $(TOP)/5_4_hold.log flow/lib/eco_hold.tcl
+	  DESIGN_OUT=$(TOP)/5_4_hold_func.odb $(TOP_OPENROAD) -log $(TOP)/5_4_hold.log flow/lib/eco_hold.tcl
+	DESIGN_IN=$(TOP)/5_4_hold_func.odb SPEF_OUT=$(TOP)/5_4_hold_func.spef $(TOP_OPENROAD) -log $(TOP)/5_4_extract_hold.log flow/lib/extract.tcl
+	$(top_env) CORNERS="SS FF" SDC=constraints/sfc_top_shift.sdc SPEF_IN=$(TOP)/5_4_hold_func.spef DESIGN_IN=$(TOP)/5_4_hold_func.odb \
+	  MOVES_IN=$(TOP)/5_4_wires_moves.txt DESIGN_OUT=$@ $(TOP_OPENROAD) -log $(TOP)/5_4_hold_shift.log flow/lib/eco_hold.tcl
 
 # what the wire ECO would mend on the global routes of the func pass, at TT, with no edit
 $(TOP)/5_1_grt_wires.rpt: $(TOP)/5_1_grt.odb flow/lib/eco_wires.tcl

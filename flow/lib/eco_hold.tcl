@@ -12,24 +12,110 @@ foreach corner [string tolower $corners] {
 # hold after the wire ECO
 # A register moved to another clock net, or a leaf driver moved to the middle of its sinks, changes
 # the arrivals there, so hold is repaired again on the extracted wires with the route stage's margin.
+# The shift session (SDC of the shift mode) repairs the scan paths the same way: the detailed routes
+# moved a scan input's hold 17 ps from its global route on the third 1.1 top build.
 set moves [split [string trim [read [open $::env(MOVES_IN)]]] "\n"]
-tee -variable before {report_worst_slack -min}
-if {[llength $moves] == 0} {
-  utl::info FLW 130 "the wire ECO moved no register or leaf driver; [string trim $before]"
-  write_db $::env(DESIGN_OUT)
-  exit
+set shift [expr {[string match *_shift.sdc $::env(SDC)]}]
+if {$shift} {
+  # as in the shift stage: a clock gate whose SE is held at 1 passes no edge in the timer
+  unset_case_analysis [get_ports scan_en]
+  set repair_margin 15
+} else {
+  set repair_margin $hold_margin
 }
+tee -variable before {report_worst_slack -min}
+tee -variable before_setup {report_worst_slack -max}
 
 set existing {}
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
+
+# last setup misses by a later capture clock
+# A register whose setup slack is under skew_setup_target, with setup slack to spare on its own
+# paths out and hold slack to spare on its paths in, gets a delay buffer ahead of its clock pin.
+# The buffer is kept only if, timed again, the register's setup improved and its hold in and setup
+# out stay above the margins; otherwise it is taken out. A register may get a second one in a later round.
+set skew_setup_target 12.0
+# the leaves' delay cell (gate_leaves.tcl)
+set skew_cell BUFx2_ASAP7_75t_L
+set skewed 0
+set tried 0
+set refused {}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc register_slack {cell kind} {
+  set worst 1e9
+  if {$kind eq "from"} {
+    set path [lindex [find_timing_paths -from $cell -path_delay max] 0]
+    if {$path ne ""} {
+      set worst [get_property $path slack]
+    }
+  } else {
+    foreach corner [string tolower $::corners] {
+      set path [lindex [find_timing_paths -to $cell -path_delay min -corner $corner] 0]
+      if {$path ne ""} {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+    }
+  }
+  return $worst
+}
+for {set round 0} {!$shift && $round < 3} {incr round} {
+  set kept $skewed
+  # The endpoints are read out by name first, because later timing queries free the path objects.
+  set ends [lmap path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $skew_setup_target] { list [get_full_name [get_property $path endpoint]] [get_property $path slack] }]
+  foreach end $ends {
+    lassign $end pin_name slack
+    set cell [get_cells -of_objects [get_pins $pin_name]]
+    if {![string match SDFH* [get_property $cell ref_name]] || [dict exists $refused [get_full_name $cell]]} continue
+    set clock_pin [get_pins [get_full_name $cell]/CLK]
+    set clock_net [get_nets -of_objects $clock_pin]
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    lassign [[$iterm getInst] getLocation] x y
+    set out_before [register_slack $cell from]
+    set in_before [register_slack $cell to]
+    if {$out_before < $skew_setup_target + 10 || $in_before < $repair_margin} continue
+    set name skewdelay_[incr tried]
+    insert_buffer -buffer_cell $skew_cell -net $clock_net -load_pins $clock_pin \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    set new_net [$iterm getNet]
+    set buffer [[net_driver $new_net] getInst]
+    set inst [$buffer getName]
+    set after [get_property [lindex [find_timing_paths -to $cell -path_delay max] 0] slack]
+    set out_after [register_slack $cell from]
+    set in_after [register_slack $cell to]
+    if {$after <= $slack || $out_after < $skew_setup_target || $in_after < $repair_margin} {
+      # undo: the clock pin back on its net, the buffer and its net removed
+      $iterm disconnect
+      $iterm connect [$block findNet [get_full_name $clock_net]]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $new_net
+      dict set refused [get_full_name $cell] 1
+      utl::info FLW 135 [format "%s: a later clock (%s) gave setup %.2f from %.2f, out %.2f, hold in %.2f; taken out" \
+        [get_full_name $cell] $inst $after $slack $out_after $in_after]
+      continue
+    }
+    incr skewed
+    utl::info FLW 134 [format "%s: %s ahead of its clock pin, setup %.2f to %.2f ps, out %.2f to %.2f, hold in %.2f to %.2f" \
+      [get_full_name $cell] $inst $slack $after $out_before $out_after $in_before $in_after]
+  }
+  if {$skewed == $kept} break
+}
+
 if {[file exists $block_dir/route.tcl]} {
   source $block_dir/route.tcl
 }
 set_global_routing_layer_adjustment M2-$max_route_layer [expr {[info exists route_adjustment] ? $route_adjustment : 0.25}]
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -hold -hold_margin $repair_margin -allow_setup_violations
 set added [lmap inst [$block getInsts] { if {[dict exists $existing [$inst getName]]} continue; set inst }]
 
 # legalize the new buffers alone, then route their nets
@@ -79,5 +165,7 @@ if {[llength $added] > 0} {
   }
 }
 tee -variable after {report_worst_slack -min}
-utl::info FLW 133 "[llength $moves] registers and leaf drivers moved, [llength $added] hold buffers added, [dict size $touched] nets routed again; before: [string trim $before]; after, on the old extraction: [string trim $after]"
+tee -variable after_setup {report_worst_slack -max}
+set mode [expr {$shift ? "shift" : "func"}]
+utl::info FLW 133 "$mode: [llength $moves] registers and leaf drivers moved, [expr {[llength $added] - $skewed}] hold buffers and $skewed clock delay buffers added, [dict size $touched] nets routed again; before: [string trim $before], [string trim $before_setup]; after, on the old extraction: [string trim $after], [string trim $after_setup]"
 write_db $::env(DESIGN_OUT)

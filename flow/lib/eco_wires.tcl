@@ -93,6 +93,26 @@ foreach line [split $violators "\n"] {
   dict set slow_nets [[$iterm getNet] getName] 1
 }
 
+# the route stage's own markers
+# Each marker of the full detailed route names its sources (nets, obstructions) and a box. Their nets
+# are routed again here, and a cell of a marked net that stands beside an obstruction is moved away
+# from it first: on the third 1.1 top build, a buffer that abutted the keep-out's west edge left an
+# M4 spacing marker against the keep-out's obstruction that rerouting alone did not clear.
+set route_markers {}
+if {[info exists ::env(ROUTE_DRC)] && [file exists $::env(ROUTE_DRC)]} {
+  set report [open $::env(ROUTE_DRC)]
+  set text [read $report]
+  close $report
+  foreach entry [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $entry -> x1 y1 x2 y2 layer]} {
+      utl::error FLW 117 "unparsed marker in $::env(ROUTE_DRC): [string range [string trim $entry] 0 80]"
+    }
+    set nets [lmap name [regexp -all -inline {net:\S+} $entry] { string range $name 4 end }]
+    set obstruction [regexp {obstruction:} $entry]
+    lappend route_markers [list $nets $obstruction [lmap v [list $x1 $y1 $x2 $y2] { ord::microns_to_dbu $v }] $layer]
+  }
+}
+
 # report only
 # REPORT names a file for what the stage would mend, and the stage stops before any edit.
 if {[info exists ::env(REPORT)]} {
@@ -115,8 +135,8 @@ if {[info exists ::env(REPORT)]} {
   exit
 }
 
-if {[llength $sinks] == 0 && [dict size $slow_nets] == 0} {
-  utl::info FLW 95 "no slew miss left for new wires"
+if {[llength $sinks] == 0 && [dict size $slow_nets] == 0 && [llength $route_markers] == 0} {
+  utl::info FLW 95 "no slew miss and no route marker left for new wires"
   write_clock_moves {}
   write_db $::env(DESIGN_OUT)
   exit
@@ -248,6 +268,59 @@ foreach net_name [dict keys $slow_nets] {
   utl::info FLW 94 "$net_name: [llength $loads] loads in $groups groups behind $split_buffer"
 }
 
+# cells of marked nets beside an obstruction step away from it, by keepout_step, and keep keepout_pad
+# sites clear on its side
+set keepout_step [ord::microns_to_dbu 1.0]
+set near [ord::microns_to_dbu 1.0]
+set keepout_pad 8
+set stepped 0
+foreach marker $route_markers {
+  lassign $marker nets obstruction box layer
+  if {!$obstruction} continue
+  lassign $box mx1 my1 mx2 my2
+  # the obstruction that the marker touches, on the marker's layer
+  set obox {}
+  foreach obs [$block getObstructions] {
+    set b [$obs getBBox]
+    if {[[$b getTechLayer] getName] ne $layer} continue
+    if {[$b xMax] < $mx1 - $near || [$b xMin] > $mx2 + $near || [$b yMax] < $my1 - $near || [$b yMin] > $my2 + $near} continue
+    set obox [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+    break
+  }
+  if {$obox eq {}} {
+    utl::warn FLW 118 "no obstruction of the top on $layer beside the marker at [lmap v $box { expr {$v / 1000.0} }]; its nets are only routed again"
+    continue
+  }
+  lassign $obox ox1 oy1 ox2 oy2
+  foreach net_name $nets {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" || [dict exists $moved [$inst getName]]} continue
+      set ib [$inst getBBox]
+      if {[$ib xMax] < $mx1 - $near || [$ib xMin] > $mx2 + $near || [$ib yMax] < $my1 - $near || [$ib yMin] > $my2 + $near} continue
+      lassign [$inst getLocation] x y
+      # Padding on the obstruction's side keeps the legalizer from putting the cell back on its old site.
+      if {[$ib xMax] <= $ox1 + $near} {
+        set x [expr {$x - $keepout_step}]
+        set_placement_padding -instances [get_cells [$inst getName]] -right $keepout_pad
+      } elseif {[$ib xMin] >= $ox2 - $near} {
+        set x [expr {$x + $keepout_step}]
+        set_placement_padding -instances [get_cells [$inst getName]] -left $keepout_pad
+      } elseif {[$ib yMax] <= $oy1 + $near} {
+        set y [expr {$y - $keepout_step}]
+      } else {
+        set y [expr {$y + $keepout_step}]
+      }
+      $inst setLocation $x $y
+      dict set moved [$inst getName] 1
+      incr stepped
+      utl::info FLW 119 "[$inst getName] steps away from the obstruction at the marker on $layer for $net_name"
+    }
+  }
+}
+
 # legalize the moved and new cells alone, then route their nets again
 global_connect
 set locked {}
@@ -289,21 +362,17 @@ foreach inst_name [dict keys $moved] {
   }
 }
 utl::info FLW 113 "$neighbours nets of the moved cells' neighbours routed again with them"
-# The nets named by the route stage's own markers are routed again too, so that the stage also mends
-# what the full detailed route left (one M4 spacing marker at the keep-out's edge on the third 1.1 build).
+# The nets named by the route stage's own markers are routed again too.
 set marked 0
-if {[info exists ::env(ROUTE_DRC)] && [file exists $::env(ROUTE_DRC)]} {
-  set report [open $::env(ROUTE_DRC)]
-  foreach name [regexp -all -inline -line {net:(\S+)} [read $report]] {
-    if {[string match net:* $name]} continue
+foreach marker $route_markers {
+  foreach name [lindex $marker 0] {
     if {[$block findNet $name] ne "NULL" && ![dict exists $touched $name]} {
       dict set touched $name 1
       incr marked
     }
   }
-  close $report
 }
-utl::info FLW 116 "$marked nets of the route stage's markers routed again"
+utl::info FLW 116 "$marked nets of the route stage's markers routed again, $stepped cells stepped away from obstructions"
 foreach name [dict keys $touched] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
