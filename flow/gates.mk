@@ -52,3 +52,10 @@ bench-compare:
 
 bench-compare-bad:
 	CYCLE_COMPARE_DIR=$(CYCLE_COMPARE) bash scripts/cycle_compare.sh bad
+
+# staging fifo and kind store rows 90 and 163 over every top bench run, from a probe bound into sfc_outbuf
+KIND_STORE := $(BUILD)/kind_store
+
+.PHONY: bench-kind-store
+bench-kind-store:
+	KIND_STORE_DIR=$(KIND_STORE) bash scripts/kind_store_probe.sh
