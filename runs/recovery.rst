@@ -268,11 +268,38 @@ passed the mutant bars with three survivors::
 
 Survivor 6 is release 1.0's (README, Status). Survivors 13 and 107 are new,
 and both sit in a clock gate's enable of the kind store's rows, which 1.1
-added: one holds a row's gate open in mission mode, the other opens row 90's
-gate on every write but its own. Either changes what that row holds;
-that they survive suggests that the locked workload does not read those rows
-after such a write, which was not traced. The benches stay locked, so they are listed here and not
-mended.
+added. Mutant 13 holds row 163's gate open in mission mode, so that the row
+takes the input kind every cycle. Mutant 107 opens row 90's gate on every
+staging write but its own, so that the row holds the kind of the last write
+to any other row.
+
+``make bench-kind-store`` (``scripts/kind_store_probe.sh``, with a probe bound
+into ``sfc_outbuf``, commit 4c18bf4) runs every run of the top bench and counts
+the staging FIFO's traffic. Only ``test=stalls,seed=3`` fills the FIFO past
+row 4: 560 writes and reads, 2 wraps of the write pointer. In every other run
+the FIFO takes at most 5 writes, and mostly none, since the output is not
+stalled and beats bypass the FIFO. Rows 90 and 163 are each written twice and
+read twice, all in that one run, and every read beat reaches ``m_axis``:
+
+=============  ====  ============  ====================  ======================
+probe cycle    row   kind written  kind under 13 / 107   other-row writes between
+=============  ====  ============  ====================  ======================
+6134           90    1             1 / 1                 49 (3 of another kind)
+6578           163   1             1 / 1                 94 (6 of another kind)
+6958           90    1             1 / 1                 12 (1 of another kind)
+10401          163   1             1 / 1                 0
+=============  ====  ============  ====================  ======================
+
+At each of the four reads, the last beat taken in before the read, and the
+last write to another row, were payload (kind 1), as was the row's own beat,
+so either mutant leaves the read kind unchanged. The survivors are an accident
+of that one run's timing and not a blind spot of the bench for this kind of
+fault. Applied by hand to a copy of ``sfc_outbuf.sv``, both pass all 12 runs,
+while the same faults on row 3 (gate held open) and row 17 (gate opened by
+other rows) fail the bench with 31 beats of kind 3 where 32 were expected.
+Over all 256 rows, 120 rows with a held-open gate and 135 rows with a gate
+opened by other rows would change a kind at ``m_axis`` in that run. The
+benches stay locked, so the two survivors are listed here and not mended.
 
 Margins and sign-off
 --------------------
