@@ -85,7 +85,7 @@ for {set round 0} {!$shift && $round < 3} {incr round} {
     if {$out_before < $skew_setup_target + 10 || $in_before < $repair_margin} continue
     set name skewdelay_[incr tried]
     insert_buffer -buffer_cell $skew_cell -net $clock_net -load_pins $clock_pin \
-      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
     set new_net [$iterm getNet]
     set buffer [[net_driver $new_net] getInst]
     set inst [$buffer getName]
@@ -115,7 +115,10 @@ if {[file exists $block_dir/route.tcl]} {
 }
 set_global_routing_layer_adjustment M2-$max_route_layer [expr {[info exists route_adjustment] ? $route_adjustment : 0.25}]
 global_route -start_incremental
-repair_timing -hold -hold_margin $repair_margin -allow_setup_violations
+# In mission mode a hold buffer may not cost an endpoint its setup this late. The shift session
+# times the mission paths at its own slow clock, so its setup says nothing of them.
+set setup_rule [expr {$shift ? "-allow_setup_violations" : ""}]
+repair_timing -hold -hold_margin $repair_margin {*}$setup_rule
 set added [lmap inst [$block getInsts] { if {[dict exists $existing [$inst getName]]} continue; set inst }]
 
 # legalize the new buffers alone, then route their nets
