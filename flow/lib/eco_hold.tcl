@@ -134,17 +134,55 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-set touched {}
-foreach inst $added {
+proc unroute {inst touched_name} {
+  upvar $touched_name touched
+  set count 0
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
     dict set touched [$net getName] 1
+    incr count
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  return $count
 }
+set touched {}
+foreach inst $added {
+  unroute $inst touched
+}
+
+# The router reads pin access again beside a new cell, and a neighbour's pin on a net left routed
+# then had no access point (DRT-1231 on dec_data[214]/SI beside a hold buffer). The nets of every
+# cell within reach of a new one are routed again with it, as in the wire ECO.
+set reach [ord::microns_to_dbu 0.3]
+set bin [ord::microns_to_dbu 5.0]
+set bins {}
+foreach other [$block getInsts] {
+  if {[[$other getMaster] isBlock] || [[$other getMaster] getType] ne "CORE"} continue
+  set box [$other getBBox]
+  dict lappend bins "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $other
+}
+set neighbours 0
+foreach inst $added {
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] - $reach}]
+  set y1 [expr {[$box yMin] - $reach}]
+  set x2 [expr {[$box xMax] + $reach}]
+  set y2 [expr {[$box yMax] + $reach}]
+  for {set bx [expr {$x1 / $bin - 1}]} {$bx <= $x2 / $bin} {incr bx} {
+    for {set by [expr {$y1 / $bin - 1}]} {$by <= $y2 / $bin} {incr by} {
+      if {![dict exists $bins "$bx $by"]} continue
+      foreach other [dict get $bins "$bx $by"] {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x1 || [$obox xMin] > $x2 || [$obox yMax] < $y1 || [$obox yMin] > $y2} continue
+        incr neighbours [unroute $other touched]
+      }
+    }
+  }
+}
+utl::info FLW 136 "$neighbours nets of the new cells' neighbours routed again with them"
 global_route -end_incremental
 if {[llength $added] > 0} {
   detailed_route -output_drc $build/5_4_hold_drc.rpt -verbose 1
