@@ -164,28 +164,87 @@ foreach other [$block getInsts] {
   set box [$other getBBox]
   dict lappend bins "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $other
 }
-set neighbours 0
-foreach inst $added {
-  set box [$inst getBBox]
+proc cells_near {box reach} {
   set x1 [expr {[$box xMin] - $reach}]
   set y1 [expr {[$box yMin] - $reach}]
   set x2 [expr {[$box xMax] + $reach}]
   set y2 [expr {[$box yMax] + $reach}]
-  for {set bx [expr {$x1 / $bin - 1}]} {$bx <= $x2 / $bin} {incr bx} {
-    for {set by [expr {$y1 / $bin - 1}]} {$by <= $y2 / $bin} {incr by} {
-      if {![dict exists $bins "$bx $by"]} continue
-      foreach other [dict get $bins "$bx $by"] {
+  set found {}
+  for {set bx [expr {$x1 / $::bin - 1}]} {$bx <= $x2 / $::bin} {incr bx} {
+    for {set by [expr {$y1 / $::bin - 1}]} {$by <= $y2 / $::bin} {incr by} {
+      if {![dict exists $::bins "$bx $by"]} continue
+      foreach other [dict get $::bins "$bx $by"] {
         set obox [$other getBBox]
         if {[$obox xMax] < $x1 || [$obox xMin] > $x2 || [$obox yMax] < $y1 || [$obox yMin] > $y2} continue
-        incr neighbours [unroute $other touched]
+        lappend found $other
       }
     }
+  }
+  return $found
+}
+set neighbours 0
+foreach inst $added {
+  foreach other [cells_near [$inst getBBox] $reach] {
+    incr neighbours [unroute $other touched]
   }
 }
 utl::info FLW 136 "$neighbours nets of the new cells' neighbours routed again with them"
 global_route -end_incremental
+
+# The router can still stop on a pin that had access points when it started (DRT-1231 on
+# dec_data[214]/SI in the second optimization pass, with its net and its neighbours' nets routed
+# anew). The new cells beside that pin, or else the pin's own cell, then step two sites away from
+# it and the route runs again.
+set route_log $build/5_4_hold_route.txt
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+for {set attempt 0} {[llength $added] > 0} {incr attempt} {
+  file delete $route_log
+  if {![catch {tee -file $route_log {detailed_route -output_drc $build/5_4_hold_drc.rpt -verbose 1}} message]} break
+  set text [expr {[file exists $route_log] ? [read [open $route_log]] : ""}]
+  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+    utl::error FLW 137 "detailed route of the hold repair stopped: $message"
+  }
+  set pin_name [string map {\\ ""} $pin_name]
+  set pin_inst [$block findInst [file dirname $pin_name]]
+  if {$pin_inst eq "NULL"} {
+    utl::error FLW 138 "detailed route stopped on $pin_name, whose cell is not found"
+  }
+  global_route -start_incremental
+  set pin_box [$pin_inst getBBox]
+  set steps [lmap other [cells_near $pin_box [ord::microns_to_dbu 1.0]] {
+    if {[dict exists $existing [$other getName]]} continue
+    set other
+  }]
+  if {![llength $steps]} {
+    set steps [list $pin_inst]
+  }
+  foreach inst $steps {
+    lassign [$inst getLocation] x y
+    set direction [expr {[[$inst getBBox] xMin] >= [$pin_box xMin] && $inst ne $pin_inst ? 1 : -1}]
+    $inst setLocation [expr {$x + $direction * 2 * $site}] $y
+    $inst setPlacementStatus PLACED
+    utl::info FLW 139 "[$inst getName] steps two sites away from $pin_name (attempt [expr {$attempt + 1}])"
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $steps $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $steps {
+    unroute $inst touched
+    foreach other [cells_near [$inst getBBox] $reach] {
+      unroute $other touched
+    }
+  }
+  global_route -end_incremental
+}
 if {[llength $added] > 0} {
-  detailed_route -output_drc $build/5_4_hold_drc.rpt -verbose 1
   set markers 0
   if {[file exists $build/5_4_hold_drc.rpt]} {
     set report [open $build/5_4_hold_drc.rpt]
