@@ -204,8 +204,11 @@ for {set attempt 0} {[llength $added] > 0} {incr attempt} {
   if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
     utl::error FLW 137 "detailed route of the hold repair stopped: $message"
   }
-  set pin_name [string map {\\ ""} $pin_name]
+  # the database keeps the bus brackets of a name escaped, as the router prints it
   set pin_inst [$block findInst [file dirname $pin_name]]
+  if {$pin_inst eq "NULL"} {
+    set pin_inst [$block findInst [string map {\\ ""} [file dirname $pin_name]]]
+  }
   if {$pin_inst eq "NULL"} {
     utl::error FLW 138 "detailed route stopped on $pin_name, whose cell is not found"
   }
