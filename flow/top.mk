@@ -63,7 +63,7 @@ $(TOP)/5_3_eco.stamp: $(TOP)/5_2_route.odb
 top_5_3_eco_inputs := $(TOP)/5_2_route.odb $(top_common) flow/lib/extract.tcl flow/lib/eco.tcl
 $(TOP)/5_4_wires.stamp: $(TOP)/5_3_eco.odb
 top_5_4_wires_inputs := $(TOP)/5_3_eco.odb $(top_common) flow/lib/eco_wires.tcl flow/sfc_top/route.tcl flow/lib/extract.tcl flow/lib/eco_hold.tcl \
-  constraints/sfc_top_shift.sdc flow/lib/stitch.tcl
+  constraints/sfc_top_shift.sdc flow/lib/stitch.tcl flow/lib/eco_route.tcl
 $(TOP)/6_final.stamp: $(TOP)/5_4_wires.odb
 top_6_final_inputs := $(TOP)/5_4_wires.odb $(top_common) flow/lib/finish.tcl
 

@@ -191,18 +191,33 @@ foreach inst $added {
 utl::info FLW 136 "$neighbours nets of the new cells' neighbours routed again with them"
 global_route -end_incremental
 
-# The router can still stop on a pin that had access points when it started (DRT-1231 on
-# dec_data[214]/SI in the second optimization pass, with its net and its neighbours' nets routed
-# anew). The new cells beside that pin, or else the pin's own cell, then step two sites away from
-# it and the route runs again.
-set route_log $build/5_4_hold_route.txt
+# The router can stop on a pin that had access points when it started (DRT-1231 on dec_data[214]/SI
+# in its second pass, with that pin's net and its neighbours' nets routed anew), and a second
+# detailed_route in the same session then did not converge. So the route runs in a session of its
+# own. On that stop, the new cells beside the pin, or else the pin's own cell, step two sites away,
+# with their neighbours' nets unrouted, and the route session runs again, up to three times.
+set mode [expr {$shift ? "shift" : "func"}]
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set routed 0
 for {set attempt 0} {[llength $added] > 0} {incr attempt} {
-  file delete $route_log
-  if {![catch {tee -file $route_log {detailed_route -output_drc $build/5_4_hold_drc.rpt -verbose 1}} message]} break
-  set text [expr {[file exists $route_log] ? [read [open $route_log]] : ""}]
+  set unrouted $build/5_4_hold_${mode}_unrouted.odb
+  set nets_file $build/5_4_hold_${mode}_nets.txt
+  set route_log $build/5_4_hold_${mode}_route.log
+  write_db $unrouted
+  set out [open $nets_file w]
+  puts $out [join [dict keys $touched] "\n"]
+  close $out
+  set ::env(DESIGN_IN) $unrouted
+  set ::env(NETS_IN) $nets_file
+  set ::env(DRC_OUT) $build/5_4_hold_${mode}_drc.rpt
+  if {![catch {exec openroad -exit -no_init -threads $::env(THREADS) -log $route_log \
+         [file dirname [info script]]/eco_route.tcl >/dev/null 2>@1} message]} {
+    set routed 1
+    break
+  }
+  set text [read [open $route_log]]
   if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
-    utl::error FLW 137 "detailed route of the hold repair stopped: $message"
+    utl::error FLW 137 "the ECO's route session stopped, see $route_log"
   }
   # the database keeps the bus brackets of a name escaped, as the router prints it
   set pin_inst [$block findInst [file dirname $pin_name]]
@@ -210,7 +225,7 @@ for {set attempt 0} {[llength $added] > 0} {incr attempt} {
     set pin_inst [$block findInst [string map {\\ ""} [file dirname $pin_name]]]
   }
   if {$pin_inst eq "NULL"} {
-    utl::error FLW 138 "detailed route stopped on $pin_name, whose cell is not found"
+    utl::error FLW 138 "the ECO's route stopped on $pin_name, whose cell is not found"
   }
   global_route -start_incremental
   set pin_box [$pin_inst getBBox]
@@ -225,7 +240,6 @@ for {set attempt 0} {[llength $added] > 0} {incr attempt} {
     lassign [$inst getLocation] x y
     set direction [expr {[[$inst getBBox] xMin] >= [$pin_box xMin] && $inst ne $pin_inst ? 1 : -1}]
     $inst setLocation [expr {$x + $direction * 2 * $site}] $y
-    $inst setPlacementStatus PLACED
     utl::info FLW 139 "[$inst getName] steps two sites away from $pin_name (attempt [expr {$attempt + 1}])"
   }
   set locked {}
@@ -239,36 +253,15 @@ for {set attempt 0} {[llength $added] > 0} {incr attempt} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  foreach inst $steps {
+  foreach inst [concat $steps [cells_near $pin_box [ord::microns_to_dbu 1.0]]] {
     unroute $inst touched
-    foreach other [cells_near [$inst getBBox] $reach] {
-      unroute $other touched
-    }
   }
   global_route -end_incremental
 }
-if {[llength $added] > 0} {
-  set markers 0
-  if {[file exists $build/5_4_hold_drc.rpt]} {
-    set report [open $build/5_4_hold_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type} [read $report]]
-    close $report
-  }
-  if {$markers > 0} {
-    utl::error FLW 131 "$markers routing markers after the hold repair, see $build/5_4_hold_drc.rpt"
-  }
-  set open {}
-  foreach name [dict keys $touched] {
-    if {[[$block findNet $name] getWire] eq "NULL"} {
-      lappend open $name
-    }
-  }
-  if {[llength $open]} {
-    utl::error FLW 132 "[llength $open] nets of the new hold buffers have no wires: [lrange $open 0 4]"
-  }
-}
 tee -variable after {report_worst_slack -min}
 tee -variable after_setup {report_worst_slack -max}
-set mode [expr {$shift ? "shift" : "func"}]
 utl::info FLW 133 "$mode: [llength $moves] registers and leaf drivers moved, [expr {[llength $added] - $skewed}] hold buffers and $skewed clock delay buffers added, [dict size $touched] nets routed again; before: [string trim $before], [string trim $before_setup]; after, on the old extraction: [string trim $after], [string trim $after_setup]"
-write_db $::env(DESIGN_OUT)
+# the route session wrote the stage's database
+if {!$routed} {
+  write_db $::env(DESIGN_OUT)
+}
