@@ -67,6 +67,13 @@ proc register_slack {cell kind} {
   }
   return $worst
 }
+# The global router follows only the nets made after its incremental mode starts, so it starts
+# ahead of the delay buffers.
+if {[file exists $block_dir/route.tcl]} {
+  source $block_dir/route.tcl
+}
+set_global_routing_layer_adjustment M2-$max_route_layer [expr {[info exists route_adjustment] ? $route_adjustment : 0.25}]
+global_route -start_incremental
 for {set round 0} {!$shift && $round < 3} {incr round} {
   set kept $skewed
   # The endpoints are read out by name first, because later timing queries free the path objects.
@@ -110,11 +117,6 @@ for {set round 0} {!$shift && $round < 3} {incr round} {
   if {$skewed == $kept} break
 }
 
-if {[file exists $block_dir/route.tcl]} {
-  source $block_dir/route.tcl
-}
-set_global_routing_layer_adjustment M2-$max_route_layer [expr {[info exists route_adjustment] ? $route_adjustment : 0.25}]
-global_route -start_incremental
 # In mission mode a hold buffer may not cost an endpoint its setup this late. The shift session
 # times the mission paths at its own slow clock, so its setup says nothing of them.
 set setup_rule [expr {$shift ? "-allow_setup_violations" : ""}]
