@@ -12,10 +12,10 @@ proc result {ok name detail} {
 # A stitch passes when its capture clock arrives at most the allowance later than its launch clock
 # at FF, as the hold check sees the two with the derates and without the common path's pessimism,
 # or else when its hold is met without the hold buffers on it. The allowance is the least clock to
-# QN of a scan flop at FF (31.5 ps in the final lane, 33.0 ps at the top's global route) less the
-# largest sum of hold time, 10 ps uncertainty and wire that the tree stage read (18.5 and 22.9 ps),
-# so a stitch within it meets hold without a buffer.
-set allowances {sfc_lane {12.0 18.5} sfc_top {10.0 23.0}}
+# QN of a scan flop at FF (31.5 ps in the final lane, 31.1 ps in the final top) less the largest
+# sum of hold time, 10 ps uncertainty and wire that the tree stage read (18.5 and 22.9 ps), so a
+# stitch within it meets hold without a buffer.
+set allowances {sfc_lane {12.0 18.5} sfc_top {8.0 23.0}}
 lassign [dict get $allowances $::env(BLOCK)] allowance offset
 set stitch_corner ff
 
