@@ -230,8 +230,10 @@ says where the covering check runs, or that it has not been run yet.
        because their loads come from deep logic.
      - reset runs of the locked bench, ``make bench-compare``, gate-level
        four-state bench
-     - bench-compare passed over 24 runs; four-state on the 1.1 netlist not
-       run yet
+     - bench-compare passed over 24 runs; four-state on the 1.1 final
+       netlists fails on a merge pointer flop that synthesis maps with its
+       reset folded into a term of its own output (not a gate enable); the
+       RTL change that avoids it takes effect with the next top build
    * - R21
      - The merge FIFO's push depends on six 48-bit compares. As a gate
        enable it must arrive ahead of the gate's early clock pin, and 1.0's
@@ -260,9 +262,9 @@ says where the covering check runs, or that it has not been run yet.
      - lane rebuilt with a lockup latch on each unsafe stitch (b5b62c4):
        ``check-final-lane`` passes, 13 of its 611 hold buffers end at SI
        pins; top's third build with 1,490 such latches: its stitch check
-       passes 7,094 stitches and fails its clock-to-QN item (31.1 ps), 65 of
-       2,334 hold buffers at SI pins, on a final stage run on the ECO
-       stage's database
+       passes 7,094 stitches; after the ECO closure, ``check-final-top``
+       passes with an 8 ps allowance from the final least clock to QN
+       (31.1 ps), 342 of 2,726 hold buffers at SI pins
    * - R23
      - The top repairs hold to 12 ps on global-route parasitics, and the
        paths land 3.5 to 7 ps lower after extraction and the wire ECO,
@@ -271,9 +273,9 @@ says where the covering check runs, or that it has not been run yet.
      - The top's margin is 20 ps, never lowered, and the hold repair is
        repeated after the wire ECO when it moves registers or leaf drivers.
      - sign-off hold at FF
-     - top's third build: -1.46 ps of hold in shift at SS on one scan input
-       by sign-off's slack check on the ECO stage's database; its wire ECO
-       did not end clean, so the repair after it has not run
+     - top's third build after the ECO closure: the repair after the wire
+       ECO ran in both modes (390 and 2 buffers), and sign-off reads
+       +18.55 ps (func FF) and +14.37 ps (shift FF)
    * - R24
      - ``runs/signoff.csv`` holds an earlier build's 92.47 mW, and a 5%
        power cut fails the record check at a release.

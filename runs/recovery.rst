@@ -610,3 +610,155 @@ placement; the third, with the staging macros' logic kept on their pin sides,
 is the next trial, to be judged at global route. A box between the counter
 macros (245.3 to 265 um), which would leave the staging macros' channels
 free, stopped global placement with ``GPL-0307`` (divergence).
+
+ECO closure of the third build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third build's routed database was taken to a final layout by ``make
+top-final`` (12 threads), whose wire ECO stage (``5_4_wires``) now ends with
+two more steps. Neither changes an earlier stage, so the tree, global route,
+detailed route and flavor swaps are those of the third build.
+
+The route stage's one marker was an M4 spacing between ``net4694`` and the
+keep-out's obstruction, at the end of a wire leaving ``place4696``, a
+BUFx6f that abuts the row's end cap at the keep-out's west edge. The wire ECO
+now reads each marker of the route stage with its box, and a cell of a marked
+net within 1 um of an obstruction steps 1 um away from it, with 8 sites of
+padding on that side, before the moved cells are legalized (``FLW-0119``).
+The buffer moved 1.5 um west and one row up, and the ECO's detailed route ended with 0
+violations, after routing the lockup latch ``scan_lockup_tck_13`` onto a TCK
+leaf as before.
+
+The hold ECO (``flow/lib/eco_hold.tcl``) then mends the last setup misses by
+a later capture clock. Each register below 12 ps of setup at SS, with setup
+to spare on its own paths out and at least the 20 ps repair margin of hold on
+its paths in, gets a BUFx2 ahead of its clock pin. The buffer is kept only if
+the register's setup improves and its paths out and in stay above those
+margins when timed again (``FLW-0134``); otherwise it is taken out
+(``FLW-0135``). On the extracted wires of the wire ECO, six were kept and
+seven taken out:
+
+=========================================  ================  ===============  ===============
+register (SS setup, FF hold)               setup             setup out        hold in
+=========================================  ================  ===============  ===============
+``g_lane_link[0].u_out_slice.out_ready``   -3.82 to 9.40     368.5 to 353.2   29.3 to 21.1
+``u_merge4.store_count[0][2]``             7.60 to 17.74     503.1 to 488.6   29.0 to 20.6
+``u_merge4.head_data[1][16]``              8.30 to 21.84     51.1 to 36.5     31.5 to 25.0
+``u_merge4.head_data[0][3]``               9.20 to 20.46     401.8 to 386.8   37.4 to 28.8
+``u_merge4.write_index[0][0]``             10.19 to 19.48    358.9 to 347.0   30.7 to 24.2
+``u_merge4.head_data[0][14]``              10.44 to 21.52    617.1 to 603.3   55.9 to 49.6
+=========================================  ================  ===============  ===============
+
+A second buffer on ``out_ready`` would have given 22.5 ps of setup but left
+19.1 ps of hold on its paths in, under the margin, so it was taken out. The
+hold repair that follows, at the 20 ps margin on the extracted wires, may not
+take any endpoint's setup below zero. It added 390 hold buffers in mission
+mode, and a session of its own with the shift SDC added 2 more at its 15 ps
+margin, where the worst shift hold had been 2.08 ps::
+
+   [INFO FLW-0133] func: 1 registers and leaf drivers moved, 390 hold buffers and 6 clock delay buffers added,
+   5941 nets routed again; before: worst slack min 11.40, worst slack max -3.82; after, on the old extraction:
+   worst slack min 20.00, worst slack max 5.23
+   [INFO FLW-0133] shift: 1 registers and leaf drivers moved, 2 hold buffers and 0 clock delay buffers added,
+   39 nets routed again; before: worst slack min 2.08, worst slack max 404.51; after, on the old extraction:
+   worst slack min 17.26, worst slack max 404.51
+
+The first route of the mission-mode repair stopped in its second pass with
+``DRT-1231`` on ``dec_data[214]/SI``, although pin access had found points for
+every pin and the nets of every cell within 0.3 um of a new cell were routed
+again. A second ``detailed_route`` in the same session then stalled at 454
+violations, so the ECO's route now runs in an OpenROAD session of its own
+(``flow/lib/eco_route.tcl``). When that session stops on a pin without access
+point, the new cells within 1 um of the pin, or else the pin's own cell, step
+two sites away, and the route session runs again. Here the flop itself moved
+two sites, and the second route session ended with 0 violations.
+
+The final stage ran on that database (``make top-final``), and ``signoff run
+signoff/sfc_top.toml --record`` judged it, after the lane's own
+sign-off had been run again in its default folder (the top's ``levels``
+check reads it there):
+
+   SIGNOFF PASS sfc_top: 31 passed; not applicable: frozen, antenna, record
+
+=================================  =======================  ============================
+top, final layout                  third build, before ECO  third build, ECO closure
+=================================  =======================  ============================
+setup, func SS (sign-off)          -3.29 ps                 +0.41 ps
+hold, func FF / shift FF           +11.41 / +10.34 ps       +18.55 / +14.37 ps
+hold, shift SS                     -1.46 ps                 +19.98 ps
+clock slew (sign-off, TT)          80.4 ps, one TCK latch   58.98 ps
+hold buffers (at SI pins)          2,334 (65)               2,726 (342)
+clock delay buffers (skew)         0                        6
+router markers                     1                        0
+``power_mw``                       80.425                   80.441
+=================================  =======================  ============================
+
+The worst setup path is now the ``m_axis_tready`` input into the output
+skid, at +0.41 ps, where the flow's own final report, with the same port
+reference and its own extraction, reads +9.40 ps at the slice's
+``out_ready``. The flow's timing and sign-off agreed within 0.1 ps on the
+``out_ready`` path before the ECO. Why they part by about 9 ps on the port path
+was not traced. The func hold repair at the 20 ps margin put 277 more buffers
+on SI pins, since the mission-mode SDC times the scan inputs too.
+
+``make sta-flat`` met timing in all four sessions: setup +0.17 ps at func SS
+(the same port path), hold +12.71 ps at func FF, +10.87 ps at shift FF and
++20.46 ps at shift SS. ``make sta-clocks`` reads the top's registers from
+371.4 to 482.7 ps at SS, a spread of 111.3 ps (48 ps at 1.0). ``make sta-vt``
+gives SLVT shares of 0.4% in the lane and 2.3% in the top's own cells.
+``make check-final-top`` passes every item, with the top's stitch allowance
+of 8 ps derived from the final layout's least clock to QN (31.1 ps at FF)::
+
+   PASS stitch clocks          7094 stitches, 0 over the 8 ps allowance that miss hold without their buffers,
+   latest capture 18.7 ps after launch
+   PASS stitch clock to QN     least clock to QN at ff 31.1 ps, at least the allowance of 8 ps and 23.0 ps for
+   hold time, uncertainty and wire
+
+The gate-level scan shift and BIST benches pass on the final netlists (``make
+gates-scan``, ``make gates-bist``, with the stuck bit's flag 00200). The
+four-state bench fails (``make gates-four-state``)::
+
+   FAIL 1527.0 ns: m_axis_tvalid is x
+   FAIL tile: s_axis_tready unknown in 2157 of 2203 cycles, first at 1529.0 ns
+
+The X comes from one flop of the synthesized top, not from the clock gates'
+model. ``u_merge4.write_index[2][0]`` stays unknown through reset, because
+synthesis folded the pointer's wrap to zero into its synchronous reset as
+``AOI21(QN, r, AND2(INV(QN), r'))``, with both ``r`` and ``r'`` from
+``core_rst_n``. During reset its D is 0 whatever QN holds, which the silicon
+resolves but a four-state simulator reads as X. Lane 2's first push at
+1515.5 ns then gives the clock gates of two merge FIFO entries an unknown
+enable, and the X reaches the output buffer's control gate and
+``m_axis_tvalid`` by 1527 ns. The synthesized netlist alone (before scan and
+layout) fails at the same times, and with that one flop held to 0 or to 1
+during reset the bench passes. The RTL, simulated four-state through a yosys
+translation with the same bench, passes.
+
+Writing ``write_index``'s update as ``read_index``'s already is (an add with
+the wrap subtracted) makes synthesis map it as a plain synchronous reset. It
+is the same function modulo 8 (a yosys equivalence check of the two
+``sfc_merge4`` versions proves every cell equal, and fails on a wrap to 1),
+and the bench then passes on the synthesized netlist. Since synthesis of the
+flat top changes with it, the top must be rebuilt from synthesis, so this
+change is not in this build.
+
+.. image:: sfc_top_1_1_final.png
+
+The picture (``scripts/layout_dump.tcl`` and ``scripts/layout_picture.py``)
+shows the final layout of the ECO closure.
+
+Still open after the closure, with what limits each:
+
+- Setup at SS is met by 0.41 ps, against the +10 ps margin. The merge
+  is still split about the keep-out, and the ECO's later capture clocks
+  stop where a register's hold in would drop under the 20 ps margin
+  (``out_ready`` reached +9.40 ps in the flow's timing). The kind-store
+  placement guide that keeps the merge whole, with the staging macros'
+  logic held to their pin sides, is the next trial at placement.
+- The top's registers spread over 111.3 ps at SS. The gated leaves and the
+  delay buffers did not bring the gated branches to the free tree's mean.
+- The lane's utilisation by sign-off is 55.3%, above 54% +-1. A lane core
+  one row taller would bring it under 55%, but it changes the top's
+  floorplan and every later stage.
+- The func hold repair after the wire ECO added 390 buffers, so the top has
+  more hold buffers than at 1.0 (2,726 against 2,028).

@@ -13,16 +13,16 @@ sfc_lane,synth_cells,23640
 sfc_lane,timed_endpoints,20152
 sfc_lane,wire_length_um,131229
 sfc_top,bench_tile_cycles,5374
-sfc_top,cell_area_um2,7265.71
-sfc_top,core_area_um2,70551.7
-sfc_top,die_area_um2,70551.7
+sfc_top,cell_area_um2,6439.67
+sfc_top,core_area_um2,69470.5
+sfc_top,die_area_um2,69470.5
 sfc_top,excepted_endpoints,277
 sfc_top,exceptions,16
-sfc_top,hold_slack_ns,0.00825
+sfc_top,hold_slack_ns,0.014372
 sfc_top,max_delays_ns,6
 sfc_top,period_ns,1
-sfc_top,power_mw,92.4652
-sfc_top,setup_slack_ns,0.009318
-sfc_top,synth_cells,49685
-sfc_top,timed_endpoints,35643
-sfc_top,wire_length_um,343572
+sfc_top,power_mw,80.4407
+sfc_top,setup_slack_ns,0.000406
+sfc_top,synth_cells,33023
+sfc_top,timed_endpoints,40363
+sfc_top,wire_length_um,302776
