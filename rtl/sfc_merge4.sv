@@ -109,13 +109,13 @@ module sfc_merge4 (
       for (int lane = 0; lane < 4; lane++) begin
         store_count[lane] <= store_count_next[lane];
         lane_ready[lane] <= ~(head_valid_next[lane] & (store_count_next[lane] == 3'(DEPTH)));
-        // The wrap is a subtraction, because synthesis folded a wrap to zero into the reset and left
+        // The wraps are subtractions, because synthesis folded a wrap to zero into the reset and left
         // the flop reading its own output, which stays unknown through the reset in gate simulation.
         if (head_from_store[lane]) begin
           read_index[lane] <= read_index[lane] + 3'd1 - ((read_index[lane] == 3'(DEPTH - 1)) ? 3'(DEPTH) : 3'd0);
         end
         if (store_push[lane]) begin
-          write_index[lane] <= (write_index[lane] == 3'(DEPTH - 1)) ? 3'd0 : write_index[lane] + 3'd1;
+          write_index[lane] <= write_index[lane] + 3'd1 - ((write_index[lane] == 3'(DEPTH - 1)) ? 3'(DEPTH) : 3'd0);
         end
       end
     end

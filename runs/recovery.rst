@@ -706,6 +706,9 @@ on SI pins, since the mission-mode SDC times the scan inputs too.
 +20.46 ps at shift SS. ``make sta-clocks`` reads the top's registers from
 371.4 to 482.7 ps at SS, a spread of 111.3 ps (48 ps at 1.0). ``make sta-vt``
 gives SLVT shares of 0.4% in the lane and 2.3% in the top's own cells.
+``make sta-power`` puts the peak at the workload, 81.86 mW at TT with the
+macros at the specification's estimates, against 74.46 mW for BIST on all 20
+macros (93.71 mW at 1.0), and sign-off's IR drop check passed at 0.92%.
 ``make check-final-top`` passes every item, with the top's stitch allowance
 of 8 ps derived from the final layout's least clock to QN (31.1 ps at FF)::
 

@@ -455,3 +455,37 @@ Not run on this change: sign-off's ``equiv`` and ``rtl`` checks, which need a
 final netlist, the gate-level simulations, mutants, placement and timing with
 a clock tree. The unit testbenches had ``scan_en`` connected to 0 but were not
 run.
+
+Four-state simulation, release 1.1
+----------------------------------
+
+The four-state bench on the final netlists of the ECO-closed third 1.1 build
+failed as the note on ``read_index`` above foresaw, this time on
+``write_index`` of the same merge::
+
+   FAIL 1527.0 ns: m_axis_tvalid is x
+   FAIL tile: s_axis_tready unknown in 2157 of 2203 cycles, first at 1529.0 ns
+
+Synthesis mapped ``u_merge4.write_index[2][0]`` as
+``AOI21(QN, r, AND2(INV(QN), r'))``, with ``r`` and ``r'`` from the reset, so
+the flop stays unknown through the reset in simulation. Lane 2's first push
+then gave two FIFO entries' clock gates an unknown enable. ``write_index`` now
+wraps by subtraction too, which is the same function modulo 8 (a yosys
+equivalence check of the two versions of ``sfc_merge4``), and ``make
+bench-compare`` passed on it::
+
+   PASS cycle compare: working RTL is cycle-exact to b19b9fd at every output of sfc_top and sfc_lane over 24 runs
+
+On a synthesis of the changed RTL (the netlist before placement) the bench
+passes, and the four ``write_index`` registers map with a plain synchronous
+reset.
+
+==================  ====================================================  ==============================
+unit                change                                                reason
+==================  ====================================================  ==============================
+``sfc_merge4``      write index wraps by subtraction                      four-state run, release 1.1
+==================  ====================================================  ==============================
+
+The layout of release 1.1 in the recovery record was built before this
+change, so its final netlists still hold the old mapping, and the change
+takes effect with the next top build from synthesis.
