@@ -709,6 +709,11 @@ gives SLVT shares of 0.4% in the lane and 2.3% in the top's own cells.
 ``make sta-power`` puts the peak at the workload, 81.86 mW at TT with the
 macros at the specification's estimates, against 74.46 mW for BIST on all 20
 macros (93.71 mW at 1.0), and sign-off's IR drop check passed at 0.92%.
+``make power-groups`` on the final layout, with sign-off's activity of the
+workload, splits the top's 80.44 mW into the four lanes (59.81 mW), the top's
+macros (11.28 mW), its clock tree (5.49 mW), registers (2.52 mW), clock gates
+(0.46 mW), other buffers (0.40 mW), combinational cells (0.39 mW) and hold
+buffers (0.10 mW).
 ``make check-final-top`` passes every item, with the top's stitch allowance
 of 8 ps derived from the final layout's least clock to QN (31.1 ps at FF)::
 
