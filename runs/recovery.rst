@@ -673,7 +673,12 @@ point, the new cells within 1 um of the pin, or else the pin's own cell, step
 two sites away, and the route session runs again. Here the flop itself moved
 two sites, and the second route session ended with 0 violations.
 
-The final stage ran on that database (``make top-final``), and ``signoff run
+The hold ECO was mended on this build three times (the delay buffers'
+location in microns, the guides of their nets, and the route session of its
+own). Each time the stage's stamp was brought up to date and its later
+commands were run as the recipe gives them, on the wire ECO's database of the
+first run, whose inputs had not changed since. The final stage ran on that
+database (``make top-final``), and ``signoff run
 signoff/sfc_top.toml --record`` judged it, after the lane's own
 sign-off had been run again in its default folder (the top's ``levels``
 check reads it there):
