@@ -107,6 +107,7 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 source [file dirname [info script]]/restitch.tcl
+estimate_parasitics -placement
 
 # timing repair
 unset_case_analysis [get_ports scan_en]

@@ -26,6 +26,20 @@ if {![info exists stitch_lockups]} {
   set stitch_lockups 1
 }
 
+# the parasitics that the stitch timing reads
+# A level whose tree was balanced on its global route (restitch_on_global_route, set before the tree
+# stage) is timed on that route, routed again for the stitches just made, since the placement
+# estimate puts its leaves 30 to 50 ps from where the global route and the final layout have them.
+# Every other level reads the placement estimate.
+proc stitch_parasitics {} {
+  if {[info exists ::restitch_on_global_route] && $::restitch_on_global_route} {
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
 # chains as the database holds them
 # Each chain is followed from its scan_in port through buffers to the next scan input until a port or
 # a lane pin. The buffers met on the way are kept, so that those that lose their loads can go.
@@ -574,10 +588,11 @@ proc restitch {block segments} {
       }
     }
   }
-  estimate_parasitics -placement
+  stitch_parasitics
   return $ordered
 }
 
+stitch_parasitics
 lassign [trace_chains $block] chains old_buffers
 set segments [chain_segments $chains]
 read_stitch_timing $segments
@@ -670,5 +685,5 @@ foreach segment $expected traced_segment $traced {
   }
 }
 write_chains $build/scan_chains.txt $chains
-estimate_parasitics -placement
+stitch_parasitics
 utl::info FLW 128 "arrival order: [stitch_summary $ordered]; [slack_summary $expected]; $latched lockup latches; $removed old scan buffers cut loose"

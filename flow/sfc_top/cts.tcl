@@ -3,3 +3,5 @@
 # as the gates move the registers. The balance that follows moves only the gated branches.
 set balance_reference free
 set gates_at_leaves 1
+# The tree is balanced on its global route (cts_after.tcl), so the stitches are ordered on it too.
+set restitch_on_global_route 1

@@ -39,6 +39,16 @@ set means [branch_means [clock_branches $block [get_clocks clk]]]
 lassign [branch_cost $means free] cost target
 utl::info FLW 87 [format "%d buffers ahead of %d gates; branch means about %.1f ps, spread %.1f ps" $chained $aligned $target $cost]
 
+# the merge's head loop on a branch of its own
+# The merge's heads, read indices and counts time against each other every cycle through the
+# four-way compare, and they lie on both sides of the keep-out, where the tree splits at its root. On
+# the fourth build of release 1.1 their arrivals spread over 38.6 ps at SS, and the worst setup path of
+# the top (-5.78 ps, from head_data[0] to head_data[2]) had 55 ps of launch after capture, half of it
+# the derates on the tree below the root. On a branch of their own they share all but their leaf.
+source [file dirname [info script]]/../lib/own_branch.tcl
+own_branch $block clk {u_merge4.*} mergebranch BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_L 16 20.0
+estimate_parasitics -placement
+
 # the tree on its global route
 # The balance above reads placement parasitics; the tree is routed globally once and balanced again
 # on that route (flow/lib/routed_balance.tcl). Leaves may stay up to 16 ps behind the latest leaf,
