@@ -46,8 +46,10 @@ utl::info FLW 87 [format "%d buffers ahead of %d gates; branch means about %.1f 
 # the top (-5.78 ps, from head_data[0] to head_data[2]) had 55 ps of launch after capture, half of it
 # the derates on the tree below the root. On a branch of their own they share all but their leaf.
 source [file dirname [info script]]/../lib/own_branch.tcl
-own_branch $block clk {u_merge4.*} mergebranch BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_L 16 20.0
-estimate_parasitics -placement
+source [file dirname [info script]]/../lib/routed_balance.tcl
+source [file dirname [info script]]/route.tcl
+own_branch $block clk {u_merge4.*} mergebranch BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_L 16 20.0 \
+  $max_route_layer $route_adjustment 16.0 5.0
 
 # the tree on its global route
 # The balance above reads placement parasitics; the tree is routed globally once and balanced again
@@ -55,8 +57,6 @@ estimate_parasitics -placement
 # which with one BUFx2 step of rounding below and 4.7 ps of routed spread on either side keeps the
 # registers within the 48 ps of release 1.0. The gated mean that the macros' leaves are sized to
 # moves with the registers.
-source [file dirname [info script]]/../lib/routed_balance.tcl
-source [file dirname [info script]]/route.tcl
 set moved [balance_on_global_route $block clk $max_route_layer $route_adjustment 16.0 BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L]
 dict set leaf_targets clk [expr {[dict get $leaf_targets clk] + $moved}]
 estimate_parasitics -placement
