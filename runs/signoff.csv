@@ -1,17 +1,17 @@
 name,figure,value
 sfc_lane,bench_tile_cycles,5374
-sfc_lane,cell_area_um2,3775.56
+sfc_lane,cell_area_um2,3773.07
 sfc_lane,core_area_um2,12213.4
 sfc_lane,die_area_um2,12469.7
 sfc_lane,excepted_endpoints,76
 sfc_lane,exceptions,6
-sfc_lane,hold_slack_ns,0.018746
+sfc_lane,hold_slack_ns,0.019026
 sfc_lane,period_ns,1
-sfc_lane,power_mw,15.0234
-sfc_lane,setup_slack_ns,0.011817
+sfc_lane,power_mw,15.0167
+sfc_lane,setup_slack_ns,0.018331
 sfc_lane,synth_cells,23640
-sfc_lane,timed_endpoints,20222
-sfc_lane,wire_length_um,130650
+sfc_lane,timed_endpoints,20204
+sfc_lane,wire_length_um,130731
 sfc_top,bench_tile_cycles,5374
 sfc_top,cell_area_um2,6439.67
 sfc_top,core_area_um2,69470.5
