@@ -64,8 +64,10 @@ top_5_3_eco_inputs := $(TOP)/5_2_route.odb $(top_common) flow/lib/extract.tcl fl
 $(TOP)/5_4_wires.stamp: $(TOP)/5_3_eco.odb
 top_5_4_wires_inputs := $(TOP)/5_3_eco.odb $(top_common) flow/lib/eco_wires.tcl flow/sfc_top/route.tcl flow/lib/extract.tcl flow/lib/eco_hold.tcl \
   constraints/sfc_top_shift.sdc flow/lib/stitch.tcl flow/lib/eco_route.tcl
-$(TOP)/6_final.stamp: $(TOP)/5_4_wires.odb
-top_6_final_inputs := $(TOP)/5_4_wires.odb $(top_common) flow/lib/finish.tcl
+$(TOP)/5_5_clocks.stamp: $(TOP)/5_4_wires.odb
+top_5_5_clocks_inputs := $(TOP)/5_4_wires.odb $(top_common) flow/lib/extract.tcl flow/lib/eco_clock_sinks.tcl
+$(TOP)/6_final.stamp: $(TOP)/5_5_clocks.odb
+top_6_final_inputs := $(TOP)/5_5_clocks.odb $(top_common) flow/lib/finish.tcl
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.stamp
 	@mkdir -p $(TOP)
@@ -120,8 +122,14 @@ $(TOP)/5_1_grt_wires.rpt: $(TOP)/5_1_grt.odb flow/lib/eco_wires.tcl
 .PHONY: top-wires-report
 top-wires-report: $(TOP)/5_1_grt_wires.rpt
 
+# clock pins over the slew limit at TT: their drivers to the SLVT flavor, with no new wire
+$(TOP)/5_5_clocks.odb: $(TOP)/5_5_clocks.stamp
+	DESIGN_IN=$(TOP)/5_4_wires.odb SPEF_OUT=$(TOP)/5_4_wires.spef $(TOP_OPENROAD) -log $(TOP)/5_5_extract.log flow/lib/extract.tcl
+	$(top_env) CORNERS=TT SPEF_IN=$(TOP)/5_4_wires.spef DESIGN_IN=$(TOP)/5_4_wires.odb DESIGN_OUT=$@ \
+	  $(TOP_OPENROAD) -log $(TOP)/5_5_clocks.log flow/lib/eco_clock_sinks.tcl
+
 $(TOP)/6_final.odb: $(TOP)/6_final.stamp
-	$(top_env) CORNERS="SS FF" DESIGN_IN=$(TOP)/5_4_wires.odb $(TOP_OPENROAD) -log $(TOP)/6_final.log flow/lib/finish.tcl
+	$(top_env) CORNERS="SS FF" DESIGN_IN=$(TOP)/5_5_clocks.odb $(TOP_OPENROAD) -log $(TOP)/6_final.log flow/lib/finish.tcl
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE)/6_final.gds flow/gds.sh
 	bash flow/gds.sh $(TOP) sfc_top fakeram_256x64 fakeram7_256x32 $(VIEWS)/sfc_lane.lef $(LANE)/6_final.gds

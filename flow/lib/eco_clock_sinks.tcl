@@ -6,14 +6,15 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF_IN)
 
-# clock pins over the slew limit on the routed lane, by the leaf driver's SLVT flavor
-# The lane's macros take a leaf of their own after the tree is built, and such a leaf can keep a
-# register far from its driver: on the fifth 1.1 build, clknet_leaf_57_clk_regs (BUFx8, LVT) ran
-# 42 um west to sorted_data[15] and its stitch lockup latch, 61.1 ps at TT against sign-off's 60 ps,
-# and 35 um south to a macro's clock pin. The driver of each clock pin over the wire ECO's limit
-# (60 ps at TT with 3 ps in hand) takes the SLVT flavor of its cell, which has the same footprint
-# and pins, so no wire moves. On that lane the two pins came to 57.0 ps, and the lane's abstract and
-# its three timing views were the same, byte for byte, as before the swap.
+# clock pins over the slew limit on the routed level, by their driver's SLVT flavor
+# A leaf can keep a register far from its driver, or a small gate can drive a full cluster: on the
+# fifth 1.1 build, the lane's clknet_leaf_57_clk_regs (BUFx8, LVT), which also serves a macro's
+# clock pin 35 um away, reached sorted_data[15] and its stitch lockup latch 42 um west at 61.1 ps at
+# TT, against sign-off's 60 ps, and at the top an ICGx1 (RVT) of the recompression's slots drove its
+# ten pins at 61.2 ps. The driver of each clock pin over the wire ECO's limit (60 ps at TT with 3 ps
+# in hand) takes the SLVT flavor of its cell, which has the same footprint and pins, so no wire
+# moves. On that lane the two pins came to 57.0 ps, and the lane's abstract and its three timing
+# views were the same, byte for byte, as before the swap.
 if {$corners ne "TT"} {
   utl::error FLW 180 "the clock sink ECO reads slews at TT alone, not at $corners"
 }
