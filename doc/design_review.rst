@@ -234,7 +234,8 @@ says where the covering check runs, or that it has not been run yet.
        build's netlists on a merge pointer flop that synthesis mapped with its
        reset folded into a term of its own output (not a gate enable), and
        passes on the fourth build's, rebuilt from synthesis with the merge's
-       write index changed (no unknown control output in 1,586 cycles)
+       write index changed (no unknown control output in 1,586 cycles), and
+       on the fifth build's
    * - R21
      - The merge FIFO's push depends on six 48-bit compares. As a gate
        enable it must arrive ahead of the gate's early clock pin, and 1.0's
@@ -246,8 +247,8 @@ says where the covering check runs, or that it has not been run yet.
        keeps its multiplexer (output skid entry 0, on ``m_axis_tready``).
      - ``make clock-gates-top`` and ``clock-gates-lane`` at SS, locked
        bench cycle totals, ``make bench-compare``
-     - gate check run on the top's tree; sign-off's gating check on the 1.1
-       layout not run yet
+     - gate check run on the top's tree; the locked bench's cycle totals
+       pass at both levels' sign-off on the fifth build
    * - R22
      - The chains are stitched on the placement, before the tree exists.
        The arrivals then move by up to 30 ps after global routing and
@@ -271,8 +272,11 @@ says where the covering check runs, or that it has not been run yet.
        channels (d3fc1f7) removes on the same placement; the top fails one
        of 6,989 stitches (23.4 ps against 8 ps), and two of its latches
        followed synchronizer first stages and failed sign-off's crossing
-       check, which the flow now avoids (846549f); neither change is built
-       yet
+       check, which the flow now avoids (846549f); fifth build, with the
+       top restitched on its global route: the lane passes (3,977 stitches,
+       125 of 811 hold buffers at SI pins), the top's crossing check passes,
+       and the top fails 2 of 7,323 stitches (20.5 and 18.8 ps, hold met only
+       through their buffers), 639 of its 2,803 hold buffers at SI pins
    * - R23
      - The top repairs hold to 12 ps on global-route parasitics, and the
        paths land 3.5 to 7 ps lower after extraction and the wire ECO,
@@ -285,7 +289,8 @@ says where the covering check runs, or that it has not been run yet.
        ECO ran in both modes (390 and 2 buffers), and sign-off reads
        +18.55 ps (func FF) and +14.37 ps (shift FF); the 283-row lane, which
        kept 8.6 ps after routing, now has a hold ECO stage too (166 buffers)
-       and sign-off reads +18.7 ps; the fourth top build reads +15.14 ps
+       and sign-off reads +18.7 ps; the fourth top build reads +15.14 ps;
+       the fifth build reads +19.0 ps (lane) and +13.58 ps (top)
    * - R24
      - ``runs/signoff.csv`` holds an earlier build's 92.47 mW, and a 5%
        power cut fails the record check at a release.
@@ -293,4 +298,7 @@ says where the covering check runs, or that it has not been run yet.
      - The baseline is the release 1.0 rebuild's 92.36 mW, and 1.1 is
        recorded with ``--record`` before its clean rebuild.
      - ``signoff run --release``
-     - not run yet
+     - the fifth build's lane is recorded (59d4393) and passes with
+       ``--release``; the top is recorded on that build after its clock stage (20035fc); the
+       top's ``--release`` and the clean rebuild from the release commit
+       have not been run

@@ -35,6 +35,9 @@ top, third 1.1 build       sfc_top     routed, ECO        -3.29     -3.3      -1
 top, third build, ECO      sfc_top     sign-off PASS      +0.41     0         +14.37      0         0      57,491 (83%, lanes in)
 lane, 283 rows, hold ECO   sfc_lane    sign-off PASS      +11.8     0         +18.7       0         0      6,635 (54.3%)
 top, fourth 1.1 build      sfc_top     sign-off FAIL      -5.78     -5.8      +15.14      0         0      58,577 (83%, lanes in)
+lane, fifth 1.1 build      sfc_lane    sign-off PASS      +18.3     0         +19.0       0         0      6,582 (54.3%)
+top, fifth 1.1 build       sfc_top     sign-off FAIL      +11.10    0         +13.58      0         0      see recovery record
+top, fifth, clock stage    sfc_top     sign-off PASS      +9.51     0         +13.55      0         0      58,452 (83%, lanes in)
 =========================  ==========  =================  ========  ========  ==========  ========  =====  ====================
 
 Records: `first synthesis <first_synthesis.rst>`_, `lane placement <lane_placement.rst>`_,
