@@ -2,7 +2,8 @@ GATES := $(BUILD)/gates
 GATES_TOP ?= $(BUILD)/sfc_top/6_final.v
 GATES_LANE ?= $(BUILD)/sfc_lane/6_final.v
 GATES_DOC ?= doc/test
-GATES_TOP_LIST ?= $(dir $(GATES_TOP))scan_chains.txt
+# the top's list as its stitch latch stage left it
+GATES_TOP_LIST ?= $(dir $(GATES_TOP))5_6_scan_chains.txt
 GATES_LANE_LIST ?= $(dir $(GATES_LANE))scan_chains.txt
 gates_env := GATES_DIR=$(GATES) GATES_TOP=$(GATES_TOP) GATES_LANE=$(GATES_LANE) GATES_EXPECT=$(GATES)/expect
 

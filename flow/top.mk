@@ -66,8 +66,11 @@ top_5_4_wires_inputs := $(TOP)/5_3_eco.odb $(top_common) flow/lib/eco_wires.tcl 
   constraints/sfc_top_shift.sdc flow/lib/stitch.tcl flow/lib/eco_route.tcl
 $(TOP)/5_5_clocks.stamp: $(TOP)/5_4_wires.odb
 top_5_5_clocks_inputs := $(TOP)/5_4_wires.odb $(top_common) flow/lib/extract.tcl flow/lib/eco_clock_sinks.tcl
-$(TOP)/6_final.stamp: $(TOP)/5_5_clocks.odb
-top_6_final_inputs := $(TOP)/5_5_clocks.odb $(top_common) flow/lib/finish.tcl
+$(TOP)/5_6_last.stamp: $(TOP)/5_5_clocks.odb
+top_5_6_last_inputs := $(TOP)/5_5_clocks.odb $(top_common) flow/lib/eco_last_setup.tcl scripts/check_stitches.tcl flow/lib/eco_stitch_latches.tcl \
+  flow/lib/stitch.tcl flow/lib/eco_route.tcl flow/sfc_top/route.tcl
+$(TOP)/6_final.stamp: $(TOP)/5_6_last.odb
+top_6_final_inputs := $(TOP)/5_6_last.odb $(top_common) flow/lib/finish.tcl
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.stamp
 	@mkdir -p $(TOP)
@@ -128,8 +131,23 @@ $(TOP)/5_5_clocks.odb: $(TOP)/5_5_clocks.stamp
 	$(top_env) CORNERS=TT SPEF_IN=$(TOP)/5_4_wires.spef DESIGN_IN=$(TOP)/5_4_wires.odb DESIGN_OUT=$@ \
 	  $(TOP_OPENROAD) -log $(TOP)/5_5_clocks.log flow/lib/eco_clock_sinks.tcl
 
+# last setup misses by flavor swaps, timed on the wire ECO's extraction (the clock stage moved no
+# wire), then lockup latches on the stitches that the final stitch check would fail, or nearly: that
+# check, run on the swapped database, lists every stitch with its clock arrivals, and the latch ECO
+# reads the list
+$(TOP)/5_6_last.odb: $(TOP)/5_6_last.stamp
+	$(top_env) CORNERS="SS FF" SPEF_IN=$(TOP)/5_4_wires.spef DESIGN_IN=$(TOP)/5_5_clocks.odb DESIGN_OUT=$(TOP)/5_6_setup.odb \
+	  $(TOP_OPENROAD) -log $(TOP)/5_6_setup.log flow/lib/eco_last_setup.tcl
+	rm -f $(TOP)/5_6_skews.txt
+	$(top_env) THREADS=4 CORNERS="SS FF" ODB=$(TOP)/5_6_setup.odb SPEF=$(TOP)/5_4_wires.spef SKEWS=$(TOP)/5_6_skews.txt \
+	  $(CHECK_STITCHES) > $(TOP)/5_6_check.log 2>&1; \
+	  grep -E '^(PASS|FAIL) stitch clocks +[0-9]+ stitches, ' $(TOP)/5_6_check.log && test -s $(TOP)/5_6_skews.txt || \
+	  { echo "the stitch check on the swapped database gave no stitch list, see $(TOP)/5_6_check.log"; exit 1; }
+	$(top_env) CORNERS=SS SKEWS_IN=$(TOP)/5_6_skews.txt DESIGN_IN=$(TOP)/5_6_setup.odb DESIGN_OUT=$@ \
+	  $(TOP_OPENROAD) -log $(TOP)/5_6_stitches.log flow/lib/eco_stitch_latches.tcl
+
 $(TOP)/6_final.odb: $(TOP)/6_final.stamp
-	$(top_env) CORNERS="SS FF" DESIGN_IN=$(TOP)/5_5_clocks.odb $(TOP_OPENROAD) -log $(TOP)/6_final.log flow/lib/finish.tcl
+	$(top_env) CORNERS="SS FF" DESIGN_IN=$(TOP)/5_6_last.odb $(TOP_OPENROAD) -log $(TOP)/6_final.log flow/lib/finish.tcl
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE)/6_final.gds flow/gds.sh
 	bash flow/gds.sh $(TOP) sfc_top fakeram_256x64 fakeram7_256x32 $(VIEWS)/sfc_lane.lef $(LANE)/6_final.gds
