@@ -69,8 +69,8 @@ input_ns = [0.0, 2.5]
 # flop's clock net
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*", "stitch_lockup_*"]
-reason = "lockup latches between the top's scan segments and the lanes, between TCK and clk flops, and on scan stitches into later clock leaves, so that those stitches meet hold by half a cycle and not by buffers"
+names = ["scan_lockup_*", "stitch_lockup_*", "stitch_latch_*"]
+reason = "lockup latches between the top's scan segments and the lanes, between TCK and clk flops, and on scan stitches into later clock leaves (stitch_latch_* from the routed layout's stitch check, the others from the tree stage), so that those stitches meet hold by half a cycle and not by buffers"
 
 [[allow]]
 what = "constant_output"
