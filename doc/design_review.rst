@@ -276,7 +276,11 @@ says where the covering check runs, or that it has not been run yet.
        top restitched on its global route: the lane passes (3,977 stitches,
        125 of 811 hold buffers at SI pins), the top's crossing check passes,
        and the top fails 2 of 7,323 stitches (20.5 and 18.8 ps, hold met only
-       through their buffers), 639 of its 2,803 hold buffers at SI pins
+       through their buffers), 639 of its 2,803 hold buffers at SI pins;
+       sixth build: stage ``5_6_last`` puts a lockup latch on the 5 stitches
+       that the final check fails or nearly fails on the routed top, and
+       ``check-final-top`` passes (7,318 stitches, none over the allowance
+       with hold missed without its buffers)
    * - R23
      - The top repairs hold to 12 ps on global-route parasitics, and the
        paths land 3.5 to 7 ps lower after extraction and the wire ECO,
@@ -290,7 +294,8 @@ says where the covering check runs, or that it has not been run yet.
        +18.55 ps (func FF) and +14.37 ps (shift FF); the 283-row lane, which
        kept 8.6 ps after routing, now has a hold ECO stage too (166 buffers)
        and sign-off reads +18.7 ps; the fourth top build reads +15.14 ps;
-       the fifth build reads +19.0 ps (lane) and +13.58 ps (top)
+       the fifth build reads +19.0 ps (lane) and +13.58 ps (top); the
+       sixth build's top reads +14.00 ps (shift FF)
    * - R24
      - ``runs/signoff.csv`` holds an earlier build's 92.47 mW, and a 5%
        power cut fails the record check at a release.
@@ -299,6 +304,8 @@ says where the covering check runs, or that it has not been run yet.
        recorded with ``--record`` before its clean rebuild.
      - ``signoff run --release``
      - the fifth build's lane is recorded (59d4393) and passes with
-       ``--release``; the top is recorded on that build after its clock stage (20035fc); the
-       top's ``--release`` and the clean rebuild from the release commit
-       have not been run
+       ``--release``; the top is recorded on the sixth build (f584b9b), and
+       at f584b9b ``make signoff`` passes every step and ``--release``
+       passes at both levels; that build is the fifth build's folder
+       brought to the release commit by ``make``, which redid the top from
+       stage ``5_6_last``, not a second rebuild from an empty folder

@@ -13,7 +13,7 @@ in *Sailing-SFC specification*.
 The tables included below are generated from the final layouts by ``make
 integration-tables`` and name their generator and source in their first line.
 The copies in this revision were generated from the final layouts of
-release 1.0.
+release 1.1 (commit f584b9b).
 
 Outline and pins
 ----------------

@@ -38,6 +38,7 @@ top, fourth 1.1 build      sfc_top     sign-off FAIL      -5.78     -5.8      +1
 lane, fifth 1.1 build      sfc_lane    sign-off PASS      +18.3     0         +19.0       0         0      6,582 (54.3%)
 top, fifth 1.1 build       sfc_top     sign-off FAIL      +11.10    0         +13.58      0         0      see recovery record
 top, fifth, clock stage    sfc_top     sign-off PASS      +9.51     0         +13.55      0         0      58,452 (83%, lanes in)
+top, sixth 1.1 build       sfc_top     sign-off PASS      +11.20    0         +14.00      0         0      58,454 (83%, lanes in)
 =========================  ==========  =================  ========  ========  ==========  ========  =====  ====================
 
 Records: `first synthesis <first_synthesis.rst>`_, `lane placement <lane_placement.rst>`_,

@@ -10,7 +10,7 @@ is built in ASAP7 at 1.0 GHz with 20 SRAM macros and production test: a
 
 ![sfc_top after routing](runs/sfc_top_routed.png)
 
-The picture shows the routed top at 333.72 x 211.41 um: the four lanes
+The picture (`make pictures`, release 1.1 build) shows the routed top at 333.72 x 211.41 um: the four lanes
 (blue, as hardened blocks), the band of top logic between them, the keep-out
 (red) and the four top macros at the east end of the band.
 
@@ -36,41 +36,51 @@ then mended). `signoff run
 
 `signoff/pending` is empty. What remains open is listed under Status.
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 recovers power and area: clock gates in place of the enable
-multiplexers of the top's wide register groups and some of the lane's, scan
-stitches ordered by clock arrival on the clock tree, long nets buffered
-before global routing, and both outlines refitted to the smaller content
-(`runs/recovery.rst`). The benches that sign-off runs are those of release
-1.0, and every RTL change is cycle-exact to it (`make bench-compare`).
+Release 1.1 is commit f584b9b. It recovers power and area: clock gates in
+place of the enable multiplexers of the top's wide register groups and some
+of the lane's, scan stitches ordered by clock arrival on the clock tree, long
+nets buffered before global routing, and both outlines refitted to the
+smaller content (`runs/recovery.rst`). The benches that sign-off runs are
+those of release 1.0, and every RTL change is cycle-exact to it (`make
+bench-compare`).
 
-It is not released. The fifth build (`runs/recovery.rst`, *Fifth build*)
-ran in a fresh clone with an empty build folder. Its lane passes sign-off,
-also with `--release`, and is recorded in `runs/signoff.csv` (59d4393).
-Its top passes sign-off after a last ECO stage on the routed database
-(SLVT flavors for two clock gates over the clock slew limit) and is
-recorded there too (20035fc), but the project's `make check-final-top`
-fails its stitch clock check on 2 of 7,323 stitches, so `make signoff`
-cannot pass every step.
-The release commit, its clean rebuild with `make signoff` passing every
-step, `signoff run --release` at the top and the regenerated integration
-tables have not been made (see Status and `signoff/pending`). The figures
-of 1.1 below come from the fourth and fifth builds, and those of 1.0 from
+Its build is the sixth 1.1 build (`runs/recovery.rst`, *Sixth build*). The
+fifth build ran `make` in a fresh clone of 5105d19 with an empty build
+folder (8 threads for the lane, 12 for the top). The sixth adds one top
+stage after the clock stage, `5_6_last` (9c09ac7), and `make` in the same
+folder redid the top from that stage alone, since no other stage's input
+changed (each stage keeps a checksum of its inputs' content). The lane and
+every earlier top stage are therefore those of the fifth build, not of a
+second rebuild from an empty folder. In that folder at f584b9b, `make
+signoff` passed all 16 of its steps, and `signoff run --release` passed at
+both levels (the lane at dd8e96e, whose lane inputs, records and views are
+those of f584b9b):
+
+    SIGNOFF PASS sfc_lane: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS sfc_top: 32 passed; not applicable: frozen, antenna
+
+`signoff/pending` is empty. Later commits change only records and
+documents. The figures below come from that build, and those of 1.0 from
 its clean rebuild.
 
-| figure | 1.0 lane | 1.1 lane (fifth build) | 1.0 top | 1.1 top, fourth build | 1.1 top, fifth build |
-|---|---|---|---|---|---|
-| sign-off | PASS | PASS, recorded, PASS with `--release` | PASS | FAIL (setup, crossings) | PASS, recorded (`check-final-top` fails 2 stitches) |
-| synthesized cells (top: own logic) | 23,949 | 23,640 | 49,693 | 32,953 | 32,945 (sign-off's `synth_cells`) |
-| clock gates | 9 | 12 | 1 | 352 in the RTL, 840 at the leaves | 352 in the RTL, 842 at the leaves |
-| hold buffers (at SI pins) | 2,434 (1,749) | 811 (125) | 2,028 (1,125) | 2,541 (335) | 2,803 (639) |
-| stitch lockup latches | 0 | 598 | 0 | 1,596 | 1,263 |
-| `power_mw` | 15.01 | 15.02 | 92.36 | 81.67 | 82.29 (-10.9%; target at most 87.74) |
-| `die_area_um2` | 12,470 | 12,470 | 70,552 | 70,552 | 70,552 |
-| worst setup, SS (sign-off) | +19.3 ps | +18.3 ps | +13.9 ps | -5.78 ps | +9.51 ps (target +10 ps) |
-| worst hold, FF (sign-off) | +13.5 ps | +19.0 ps | +4.96 ps | +15.14 ps | +13.55 ps |
-| registers' spread, SS (`make sta-clocks`) | 47.0 ps (sign-off) | 43.0 ps | 48 ps | 54.3 ps | 53.3 ps (target at most 48 ps) |
+| figure | 1.0 lane | 1.1 lane | 1.0 top | 1.1 top |
+|---|---|---|---|---|
+| sign-off | PASS, `--release` | PASS, recorded, `--release` | PASS, `--release` | PASS, recorded, `--release` |
+| synthesized cells (top: own logic) | 23,949 | 23,640 | 49,693 | 32,945 (sign-off's `synth_cells`; target at most 45,000) |
+| clock gates | 9 | 12 | 1 | 352 in the RTL, 842 at the leaves |
+| hold buffers (at SI pins) | 2,434 (1,749) | 811 (125) | 2,028 (1,125) | 2,803 (639) |
+| stitch lockup latches | 0 | 598 | 0 | 1,268 |
+| `power_mw` | 15.01 | 15.02 | 92.36 | 82.29 (-10.9%; target at most 87.74) |
+| `die_area_um2` | 12,470 | 12,470 | 70,552 | 70,552 |
+| worst setup, SS (sign-off) | +19.3 ps | +18.3 ps | +13.9 ps | +11.20 ps |
+| worst hold, FF (sign-off) | +13.5 ps | +19.0 ps | +4.96 ps | +14.00 ps |
+| registers' spread, SS (`make sta-clocks`) | 47.0 ps (sign-off) | 43.0 ps | 48 ps | 53.4 ps (target at most 48 ps) |
+
+The hold buffer counts are by `scripts/hold_buffers.tcl` on the final
+layouts. One target of the release is missed, and listed under Status: the
+top's own registers spread over 53.4 ps at SS, wider than 1.0's 48 ps.
 
 Release 1.0 stays buildable from its commit: a fresh clone checked out at
 b19b9fd, with an empty build folder, rebuilds and signs it off with `make
@@ -132,18 +142,27 @@ tables generated by `make integration-tables` from the final layouts.
 
 Open:
 
-- Release 1.1 is not released (`runs/recovery.rst`, `signoff/pending`).
-  On the fifth build the lane passes sign-off, also with `--release`, and
-  is recorded. The top passes sign-off and is recorded, at +9.51 ps of setup at SS against the +10 ps target and 82.29 mW. `make check-final-top` fails one item: 2 of
-  7,323 top stitches have their capture clock more than the 8 ps allowance
-  after their launch (20.5 and 18.8 ps at FF) and meet hold only through
-  their hold buffers (-2.0 and -0.0 ps without them), both between entries
-  of the merge's FIFO. The restitch on the global route did not remove such
-  stitches (the fourth build had one), and why they moved past its guard was
-  not traced. A post-route stage that puts a lockup latch on each such stitch
-  is the next step. The top's registers spread over 53.3 ps against 48 ps.
-  The clean rebuild from the release commit, `make signoff` with every step
-  passing and `--release` at the top are still to come.
+- Release 1.1 misses one of its targets: the top's own registers spread
+  over 53.4 ps at SS (`make sta-clocks`), against release 1.0's 48 ps. The
+  balance on the global route leaves leaves up to 16 ps behind its target,
+  and its buffer step was 31.5 ps (`runs/recovery.rst`, *Fifth build*).
+- The release build is the fifth build's folder brought to the release
+  commit by `make`, which redid the top from its stage `5_6_last`; no second
+  rebuild from an empty folder was made at the release commit.
+- The top's stitches that the restitch on the global route took as safe can
+  still move past its guard by the final layout (2 on the fifth build); why
+  was not traced. Stage `5_6_last` puts a lockup latch on each stitch that
+  the final stitch check fails or nearly fails (5 on the sixth build).
+- The top keeps 639 hold buffers that end at SI pins (the lane, 125), and
+  the balance on the global route added 1,266 delay buffers.
+- The stage's flavor swap and its route session repeat code of the route
+  ECO (`flow/lib/eco.tcl`) and the hold ECO (`flow/lib/eco_hold.tcl`); they
+  were not folded, since both are lane stage inputs and a change would
+  rebuild the lane and, through its views, the top.
+- `make gates-description` compares the lane's stitching list with the
+  traced chains and reports a difference on every lane segment, because it
+  counts the lane's lockup latches in the list but not in the trace. It is
+  a note, not a failure, and was not mended.
 - The hand-off SPEF of each level is the one extraction of the kit's single
   rule set, which serves SS, TT and FF alike, so there is no SPEF a corner.
 - At release 1.0 the top's hold margin is 4.96 ps, on a scan stitch whose
