@@ -153,6 +153,10 @@ Open:
   still move past its guard by the final layout (2 on the fifth build); why
   was not traced. Stage `5_6_last` puts a lockup latch on each stitch that
   the final stitch check fails or nearly fails (5 on the sixth build).
+- Flat timing of the top with its four routed lanes (`make sta-flat`) is
+  met in all four sessions, but its shift FF hold is +8.20 ps, on the static
+  BIST lane select from TCK into `u_lane2`, under the +10 ps that sign-off
+  reads with the lanes' views (+14.00 ps).
 - The top keeps 639 hold buffers that end at SI pins (the lane, 125), and
   the balance on the global route added 1,266 delay buffers.
 - The stage's flavor swap and its route session repeat code of the route
