@@ -552,6 +552,18 @@ def describe(top, lane, library):
     return chains, errors
 
 
+def chain_order(chain):
+    """The chain's flops and lockup latches in shift order, top and lane alike."""
+    latches = {}
+    for latch in chain["lockup_latches"]:
+        latches.setdefault(latch["after_position"], []).append(latch["name"])
+    order = list(latches.get(-1, []))
+    for position, cell in enumerate(chain["cells"]):
+        order.append(cell[1])
+        order.extend(latches.get(position, []))
+    return order
+
+
 def compare_intended(chains, path, level):
     """The flow's own list of the order it stitched, compared cell by cell with the trace."""
     intended = {}
@@ -563,23 +575,17 @@ def compare_intended(chains, path, level):
             intended.setdefault(int(fields[0]), []).append(fields[2].replace("\\", ""))
     notes = []
     for chain in chains:
+        order = chain_order(chain)
         if level == "sfc_lane":
+            # the lane's list holds its own segments, flops and latches, named inside the lane
             if chain["lane"] != "u_lane0":
                 continue
             key = chain["lane_segment"]
-            traced = [cell[1].split(".", 1)[1] for cell in chain["cells"] if cell[1].startswith("u_lane")]
-            wanted = intended.get(key, [])
+            traced = [name.split(".", 1)[1] for name in order if name.startswith("u_lane0.")]
         else:
             key = chain["chain"]
-            flops = [cell[1] for cell in chain["cells"] if not cell[1].startswith("u_lane")]
-            latches = {latch["after_position"]: latch["name"] for latch in chain["lockup_latches"]}
-            traced = []
-            for position in range(-1, len(flops)):
-                if position >= 0:
-                    traced.append(flops[position])
-                if position in latches:
-                    traced.append(latches[position])
-            wanted = intended.get(key, [])
+            traced = [name for name in order if not name.startswith("u_lane")]
+        wanted = intended.get(key, [])
         if traced == wanted:
             continue
         first = next((i for i, (a, b) in enumerate(zip(traced, wanted)) if a != b), min(len(traced), len(wanted)))

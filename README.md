@@ -163,10 +163,14 @@ Open:
   ECO (`flow/lib/eco.tcl`) and the hold ECO (`flow/lib/eco_hold.tcl`); they
   were not folded, since both are lane stage inputs and a change would
   rebuild the lane and, through its views, the top.
-- `make gates-description` compares the lane's stitching list with the
-  traced chains and reports a difference on every lane segment, because it
-  counts the lane's lockup latches in the list but not in the trace. It is
-  a note, not a failure, and was not mended.
+- `make gates-description` compares the flow's stitching lists with the
+  traced chains as notes, not as a verdict. Until commit 7536df2 it counted
+  the lane's lockup latches in the lane's list but not in the trace, and
+  reported a difference on every lane segment; it now follows the latches
+  at both levels. On the release build, run from the next commit, the
+  traced order matches both lists, and a lane list with two entries swapped
+  is reported at the swap, as is the top's tree-stage list, which lacks
+  the five latches of stage `5_6_last`.
 - The hand-off SPEF of each level is the one extraction of the kit's single
   rule set, which serves SS, TT and FF alike, so there is no SPEF a corner.
 - At release 1.0 the top's hold margin is 4.96 ps, on a scan stitch whose
