@@ -61,8 +61,10 @@ those of f584b9b):
     SIGNOFF PASS sfc_lane: 30 passed; not applicable: frozen, antenna, levels, faults
     SIGNOFF PASS sfc_top: 32 passed; not applicable: frozen, antenna
 
-`signoff/pending` is empty. Later commits change only records and
-documents. The figures below come from that build, and those of 1.0 from
+`signoff/pending` is empty. Later commits change records and documents,
+and the comparison notes of `scripts/scan_description.py`, whose output
+files stay the same byte for byte on the release build. The figures below
+come from that build, and those of 1.0 from
 its clean rebuild.
 
 | figure | 1.0 lane | 1.1 lane | 1.0 top | 1.1 top |
