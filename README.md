@@ -133,9 +133,11 @@ Closed: the specification (`doc/`), the RTL, the reference model with its
 generated cases, the top testbench and a lane-level testbench, the
 constraints of both levels and modes, and the flow of both levels from
 synthesis to GDS: scan stitching in placement order with lockup latches,
-spare cells, clock trees, routing, two ECO stages on the routed database
-(flavor swaps for setup and slew, and at the top new wires for slew misses
-that swaps can't mend), fill, GDS and the hand-off views (`make handoff`,
+spare cells, clock trees, routing, ECO stages on the routed database
+(flavor swaps for setup and slew; at the top new wires for slew misses that
+swaps can't mend; hold repair after them; SLVT flavors for clock drivers
+over the slew limit; and at the top a last setup swap and lockup latches on
+the stitches that the final stitch check would fail), fill, GDS and the hand-off views (`make handoff`,
 with a manifest; `make views` copies the LEF and Liberty into `views/`). The
 chain and TAP register description (`doc/test/`) is generated from the final
 netlists by `make gates-description`, and the gate-level benches take their
