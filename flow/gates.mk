@@ -6,6 +6,9 @@ GATES_DOC ?= doc/test
 GATES_TOP_LIST ?= $(dir $(GATES_TOP))5_6_scan_chains.txt
 GATES_LANE_LIST ?= $(dir $(GATES_LANE))scan_chains.txt
 gates_env := GATES_DIR=$(GATES) GATES_TOP=$(GATES_TOP) GATES_LANE=$(GATES_LANE) GATES_EXPECT=$(GATES)/expect
+# GATES_DESCRIBED=1 runs a bench on the description already written, so that benches can run side by
+# side without writing it again each
+gates_description := $(if $(GATES_DESCRIBED),,gates-description)
 
 # chain and TAP register description, and the benches' expectations
 .PHONY: gates-description gates-scan gates-bist gates-four-state gates-bad
@@ -17,7 +20,7 @@ gates-description:
 	  --intended sfc_top=$(GATES_TOP_LIST) sfc_lane=$(GATES_LANE_LIST) \
 	  > $(GATES)/description.log; status=$$?; cat $(GATES)/description.log; exit $$status
 
-gates-scan: gates-description
+gates-scan: $(gates_description)
 	$(gates_env) bash scripts/gates_sim.sh scan_shift good +expect=$(GATES)/expect/scan_expect.txt
 
 # a clean run, then a stuck bit in run store 1 of lane 2, whose flag the description names and which
@@ -25,16 +28,16 @@ gates-scan: gates-description
 STUCK_MACRO := u_lane2.u_ram1.u_macro
 flag_of := import json, sys; print(*[flag["flag"] for flag in json.load(open(sys.argv[1]))["bist"]["fail_flags"] if flag["instance"] == sys.argv[2]])
 
-gates-bist: gates-description
+gates-bist: $(gates_description)
 	$(gates_env) bash scripts/gates_sim.sh bist good
 	flag=$$(python3 -c '$(flag_of)' $(GATES_DOC)/tap_registers.json $(STUCK_MACRO)); \
 	  if [ -z "$$flag" ]; then echo "FAIL bist: the description names no fail flag of $(STUCK_MACRO)"; exit 1; fi; \
 	  $(gates_env) bash scripts/gates_sim.sh bist stuck_flag$$flag +stuck_macro=$(STUCK_MACRO) +stuck_bit=17 +expect_fail=$$flag
 
-gates-four-state: gates-description
+gates-four-state: $(gates_description)
 	$(gates_env) bash scripts/gates_sim.sh four_state good
 
-gates-bad: gates-description
+gates-bad: $(gates_description)
 	$(gates_env) GATES_DOC=$(GATES_DOC) bash scripts/gates_bad.sh
 
 # largest head latency over every top bench run, from a probe bound into the top

@@ -87,3 +87,40 @@ sta-merge:
 	  $(sta_env) CORNER=$$corner OUT=$(STA)/merge $(STA_RUN) scripts/merge_path.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL) ' $$log || { echo "FAIL merge at $$corner: no verdict, see $$log"; status=1; }; \
 	done; exit $$status
+
+# layout digests
+# Each level's final DEF and netlist by SHA-256, and each GDS layer by its shapes, sorted, so that dates
+# and shape order do not count. 'digests' writes them under build; 'digests-check' compares them with
+# the committed copy, and 'digests-commit' replaces that copy. 'digests-bad' moves one shape of the
+# lane's GDS on M3 (30/0) in a copy and requires the comparison to fail on that layer alone.
+DIGESTS := $(BUILD)/digests
+DIGESTS_COMMITTED ?= views/layout_digests.txt
+LAYOUT_DIGEST := python3 scripts/layout_digest.py
+digest_levels := sfc_lane:$(LANE)/6_final.def:$(LANE)/6_final.v:$(LANE)/6_final.gds \
+  sfc_top:$(TOP)/6_final.def:$(TOP)/6_final.v:$(TOP)/6_final.gds
+
+.PHONY: digests digests-check digests-commit digests-bad
+digests:
+	@mkdir -p $(DIGESTS)
+	$(LAYOUT_DIGEST) write $(DIGESTS)/layout_digests.txt $(digest_levels) > $(DIGESTS)/digests.log
+
+digests-check: digests
+	$(LAYOUT_DIGEST) compare $(DIGESTS_COMMITTED) $(DIGESTS)/layout_digests.txt
+
+digests-commit: digests
+	cp $(DIGESTS)/layout_digests.txt $(DIGESTS_COMMITTED)
+
+digests-bad: digests
+	@mkdir -p $(DIGESTS)/bad
+	python3 scripts/gds_move_shape.py $(LANE)/6_final.gds $(DIGESTS)/bad/sfc_lane.gds 30/0 > $(DIGESTS)/bad/move.log
+	$(LAYOUT_DIGEST) write $(DIGESTS)/bad/layout_digests.txt sfc_lane:$(LANE)/6_final.def:$(LANE)/6_final.v:$(DIGESTS)/bad/sfc_lane.gds \
+	  sfc_top:$(TOP)/6_final.def:$(TOP)/6_final.v:$(TOP)/6_final.gds > $(DIGESTS)/bad/digests.log
+	@if $(LAYOUT_DIGEST) compare $(DIGESTS)/layout_digests.txt $(DIGESTS)/bad/layout_digests.txt > $(DIGESTS)/bad/compare.log; then \
+	  echo "FAIL digests-bad: a shape moved on the lane's M3 passed the comparison"; exit 1; \
+	fi; \
+	rows=$$(grep -c '^differs ' $(DIGESTS)/bad/compare.log); \
+	if [ "$$rows" = 1 ] && grep -q '^differs sfc_lane gds layer 30/0: ' $(DIGESTS)/bad/compare.log; then \
+	  cat $(DIGESTS)/bad/move.log; echo "PASS digests-bad: $$(grep '^FAIL' $(DIGESTS)/bad/compare.log)"; \
+	else \
+	  echo "FAIL digests-bad: the comparison did not fail on the lane's layer 30/0 alone"; cat $(DIGESTS)/bad/compare.log; exit 1; \
+	fi

@@ -62,6 +62,7 @@ SIGNOFF_FUNCTION=${SIGNOFF_FUNCTION:-lock,design,bench,mutants,coverage}
 
 step model python3 tests/test_model.py
 step cases cases_current
+step layout_digest python3 tests/test_layout_digest.py
 step signoff_lane signoff_function sfc_lane
 step signoff_top signoff_function sfc_top
 step head_latency make bench-head-latency

@@ -23,7 +23,9 @@ done
 folder=$gates/$bench
 mkdir -p "$folder"
 log=$folder/$run.log
-python3 scripts/gates_models.py --out "$gates/cells.v" > /dev/null || { echo "FAIL $bench $run: no cell models"; exit 1; }
+# Benches run side by side, so the models are written under a name of their own and renamed.
+python3 scripts/gates_models.py --out "$gates/cells.v.$$" > /dev/null && mv -f "$gates/cells.v.$$" "$gates/cells.v" ||
+  { echo "FAIL $bench $run: no cell models"; exit 1; }
 
 # Icarus warns about every cell that has no timescale of its own and about the specify blocks it
 # ignores, so only errors are kept.

@@ -1,9 +1,12 @@
 #!/usr/bin/env bash
-# make signoff: every level from its sources to GDS and views, the sign-off command at each level and
-# the project's own checks on the final netlists and layouts. The lane's sign-off runs while the top
-# is built, and the top's sign-off runs beside the project's checks, which only read the final files.
-# The top's levels check reads the lane's run, so the top's sign-off waits for it. Every step runs
-# even when an earlier one fails.
+# make signoff: every level from its sources to GDS and views, the sign-off command at each level, the
+# project's own checks on the final netlists and layouts, and the layout digests against the committed
+# ones. The lane's sign-off runs while the top is built. Once the top is built, the checks, which only
+# read the final files and each write a folder of their own, run side by side in four groups: the
+# top's sign-off; the gate-level benches (the chain description first, then the three benches and
+# the bad inputs together); the timing reports, the final floorplan checks and the digests; and the
+# peak power, then the bad timing inputs. Every step runs even when an earlier one fails, and each
+# prints its wall time.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -29,20 +32,32 @@ verdict() {
     signoff run "signoff/$1.toml" -j "$2" || return 1
 }
 
+# the benches read the description that the chains step wrote
 gates() {
     step chains make gates-description
-    step scan_shift make gates-scan
-    step bist make gates-bist
-    step four_state make gates-four-state
-    step gates_bad make gates-bad
+    step scan_shift make gates-scan GATES_DESCRIBED=1 &
+    step bist make gates-bist GATES_DESCRIBED=1 &
+    step four_state make gates-four-state GATES_DESCRIBED=1 &
+    step gates_bad make gates-bad GATES_DESCRIBED=1 GATES_BAD_JOBS=3 &
+    wait
 }
 
 timing() {
     step flat_timing make sta-flat
     step clock_tree make sta-clocks
     step vt_share make sta-vt
+    step floorplan_top make check-final-top
+    step digests make digests-check digests-bad
 }
 
+# The workload's and BIST's activity windows are simulated side by side; the bad timing inputs read
+# them, so they come after.
+power() {
+    step power_peak make -j 2 sta-power
+    step sta_bad make sta-bad
+}
+
+start=$SECONDS
 step build_lane make lane-gds lane-views handoff-lane
 {
     step signoff_lane verdict sfc_lane 4
@@ -52,16 +67,14 @@ lane_checks=$!
 
 step build make all
 wait $lane_checks
+built=$SECONDS
 
 step signoff_top verdict sfc_top 6 &
-top_signoff=$!
-step floorplan_top make check-final-top
 gates &
-gates_run=$!
-timing
-step power_peak make sta-power
-step sta_bad make sta-bad
-wait $top_signoff $gates_run
+timing &
+power &
+wait
+echo "build $((built - start)) s, checks after it $((SECONDS - built)) s"
 
 echo
 failed=$(grep -l '^FAIL' "$out"/*.status 2>/dev/null | xargs -r -n 1 basename | sed 's/\.status$//' | tr '\n' ' ')
@@ -69,8 +82,8 @@ if [ -n "$failed" ]; then
     echo "failed: $failed"
     exit 1
 fi
-if [ "$(ls "$out"/*.status | wc -l)" -ne 16 ]; then
-    echo "failed: $(ls "$out"/*.status | wc -l) of 16 steps reported"
+if [ "$(ls "$out"/*.status | wc -l)" -ne 17 ]; then
+    echo "failed: $(ls "$out"/*.status | wc -l) of 17 steps reported"
     exit 1
 fi
 echo "every step passed"
