@@ -1,10 +1,17 @@
 #!/usr/bin/env bash
 # Compares two build folders stage by stage: every database, DEF, netlist, parasitics file, segment
 # list and stage list of synthesis, the lane views and both levels, in the order the first build wrote
-# them, by SHA-256. Prints one row a file and, for each folder, the first file that differs.
+# them, by SHA-256 (a SPEF without its *DATE line). Prints one row a file and, for each folder, the
+# first file that differs.
 # usage: scripts/compare_builds.sh BUILD_A BUILD_B
 # Exits 1 when a file differs or is missing from one build, 2 when a folder is missing.
 set -uo pipefail
+digest() {
+    case $1 in
+        *.spef) grep -v '^\*DATE ' "$1" | sha256sum | cut -c1-64 ;;
+        *) sha256sum < "$1" | cut -c1-64 ;;
+    esac
+}
 a=${1:?usage: compare_builds.sh BUILD_A BUILD_B}
 b=${2:?usage: compare_builds.sh BUILD_A BUILD_B}
 status=0
@@ -19,8 +26,8 @@ for folder in synth sfc_lane lane_views sfc_top top_views; do
             echo "only-in-A $name"
             row=missing
         else
-            sum_a=$(sha256sum < "$file" | cut -c1-64)
-            sum_b=$(sha256sum < "$b/$name" | cut -c1-64)
+            sum_a=$(digest "$file")
+            sum_b=$(digest "$b/$name")
             if [ "$sum_a" = "$sum_b" ]; then
                 echo "equal     $name $sum_a"
                 equal=$((equal + 1))
