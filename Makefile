@@ -29,10 +29,10 @@ lane_netlist := $(SYNTH)/sfc_lane$(if $(SORT_BLOCK),_sb$(SORT_BLOCK))
 synth_scripts := flow/synth/libraries.tcl flow/synth/map.tcl flow/synth/delay.abc
 
 $(lane_netlist).stamp: FORCE
-	@scripts/stamp.sh $@ flow/synth/sfc_lane.tcl $(synth_scripts) $(rtl) -- $(SORT_BLOCK) $(SYNTH_VT) $(SYNTH_FLOP_VT) $(SYNTH_DELAY)
+	@scripts/stamp.sh $@ flow/synth/sfc_lane.tcl $(synth_scripts) $(rtl) -- $(SORT_BLOCK) $(SYNTH_VT) $(SYNTH_FLOP_VT) $(SYNTH_DELAY) $(TOOLS_ID)
 
 $(SYNTH)/sfc_top.stamp: FORCE
-	@scripts/stamp.sh $@ flow/synth/sfc_top.tcl $(synth_scripts) $(rtl) -- $(SYNTH_VT) $(SYNTH_FLOP_VT) $(SYNTH_DELAY)
+	@scripts/stamp.sh $@ flow/synth/sfc_top.tcl $(synth_scripts) $(rtl) -- $(SYNTH_VT) $(SYNTH_FLOP_VT) $(SYNTH_DELAY) $(TOOLS_ID)
 
 $(lane_netlist).v: $(lane_netlist).stamp $(synth_libs)
 	SYNTH_OUT=$(lane_netlist) SORT_BLOCK=$(SORT_BLOCK) yosys -q -l $(lane_netlist).log -c flow/synth/sfc_lane.tcl

@@ -2,6 +2,10 @@ LANE := $(BUILD)/sfc_lane
 LANE_THREADS ?= 8
 OPENROAD := openroad -exit -no_init -threads $(LANE_THREADS)
 STAMP := scripts/stamp.sh
+# The tools count as a stage input too: the content of the OpenROAD and Yosys programs (a wrapper
+# script and the program it starts) is one checksum, taken once a make run, so that a stage built by
+# another build of either tool is redone.
+TOOLS_ID := $(shell for tool in openroad yosys; do path=$$(command -v $$tool) && cat $$path $$(sed -n 's|.*exec \([^ ]*\.bin\).*|\1|p' $$path); done | sha256sum | cut -c1-16)
 
 lane_env := BLOCK=sfc_lane BUILD_DIR=$(LANE) MACROS=fakeram_256x64 SDC=constraints/sfc_lane_func.sdc THREADS=$(LANE_THREADS)
 lane_common := flow/lib/setup.tcl flow/lib/checks.tcl flow/sfc_lane/place.tcl constraints/sfc_lane_func.sdc
@@ -12,7 +16,7 @@ lane_common := flow/lib/setup.tcl flow/lib/checks.tcl flow/sfc_lane/place.tcl co
 FORCE:
 
 $(LANE)/%.stamp: FORCE
-	@$(STAMP) $@ $(lane_$*_inputs)
+	@$(STAMP) $@ $(lane_$*_inputs) -- $(TOOLS_ID)
 
 $(LANE)/2_floorplan.stamp: $(SYNTH)/sfc_lane.v
 lane_2_floorplan_inputs := $(SYNTH)/sfc_lane.v $(lane_common) flow/lib/floorplan.tcl flow/lib/straps.tcl flow/lib/scan.tcl flow/lib/pdn.tcl \

@@ -15,7 +15,7 @@ view_env := DESIGN_IN=$(lane_db) SDC=constraints/sfc_lane_func.sdc $(view_spef)
 lane_views_inputs := flow/lib/abstract.tcl constraints/sfc_lane_func.sdc
 
 $(VIEWS)/views.stamp: FORCE $(lane_db)
-	@$(STAMP) $@ $(lane_views_inputs) $(lane_db) -- $(LANE_VIEW_SOURCE)
+	@$(STAMP) $@ $(lane_views_inputs) $(lane_db) -- $(LANE_VIEW_SOURCE) $(TOOLS_ID)
 
 $(VIEWS)/sfc_lane.lef $(VIEWS)/sfc_lane_ss.lib &: $(VIEWS)/views.stamp
 	@mkdir -p $(VIEWS)
@@ -39,38 +39,39 @@ top_common := flow/lib/setup.tcl flow/lib/checks.tcl flow/sfc_top/place.tcl flow
   constraints/sfc_top_func.sdc
 
 $(TOP)/%.stamp: FORCE
-	@$(STAMP) $@ $(top_$*_inputs)
+	@$(STAMP) $@ $(top_$*_inputs) -- $(TOOLS_ID)
 
-# Floorplan and placement are redone when the lane's abstract changes. They read the lane's slow
-# view for timing-driven placement but are not redone for it alone; the tree and later stages are.
+# Every stage reads the lane's abstract and the timing views of its corners, so each counts them
+# among its inputs: floorplan the abstract, placement and stitching the slow view too (placement is
+# timing-driven), and the tree and every later stage all three views.
 $(TOP)/2_floorplan.stamp: $(SYNTH)/sfc_top.v $(top_views)
 top_2_floorplan_inputs := $(SYNTH)/sfc_top.v $(VIEWS)/sfc_lane.lef $(top_common) flow/lib/floorplan.tcl flow/lib/straps.tcl flow/lib/scan.tcl flow/lib/pdn.tcl \
   flow/lib/bumps.tcl flow/sfc_top/floorplan.tcl flow/sfc_top/macros.tcl flow/sfc_top/pins.tcl flow/sfc_top/pdn.tcl
 $(TOP)/3_1_global.stamp: $(TOP)/2_floorplan.odb
-top_3_1_global_inputs := $(TOP)/2_floorplan.odb $(top_common) flow/lib/global_place.tcl
+top_3_1_global_inputs := $(TOP)/2_floorplan.odb $(top_views) $(top_common) flow/lib/global_place.tcl
 $(TOP)/3_place.stamp: $(TOP)/3_1_global.odb
-top_3_place_inputs := $(TOP)/3_1_global.odb $(top_common) flow/lib/place.tcl flow/lib/spares.tcl flow/lib/stitch.tcl flow/sfc_top/macro_logic.tcl
+top_3_place_inputs := $(TOP)/3_1_global.odb $(top_views) $(top_common) flow/lib/place.tcl flow/lib/spares.tcl flow/lib/stitch.tcl flow/sfc_top/macro_logic.tcl
 $(TOP)/3_scan.stamp: $(TOP)/3_place.odb
-top_3_scan_inputs := $(TOP)/3_place.odb $(top_common) flow/lib/scan_stitch.tcl flow/lib/stitch.tcl flow/sfc_top/scan.tcl
+top_3_scan_inputs := $(TOP)/3_place.odb $(top_views) $(top_common) flow/lib/scan_stitch.tcl flow/lib/stitch.tcl flow/sfc_top/scan.tcl
 $(TOP)/4_cts.stamp: $(TOP)/3_scan.odb $(all_views)
 top_4_cts_inputs := $(TOP)/3_scan.odb flow/lib/shift_hold.tcl constraints/sfc_top_shift.sdc $(all_views) $(top_common) flow/lib/cts.tcl flow/lib/restitch.tcl flow/lib/stitch.tcl \
   flow/lib/clock_branches.tcl flow/sfc_top/cts.tcl flow/sfc_top/cts_after.tcl flow/lib/gate_leaves.tcl flow/lib/tree_detours.tcl flow/lib/routed_balance.tcl flow/lib/own_branch.tcl flow/sfc_top/route.tcl
 $(TOP)/5_1_grt.stamp: $(TOP)/4_cts.odb
-top_5_1_grt_inputs := $(TOP)/4_cts.odb $(top_common) flow/lib/route.tcl flow/lib/split_nets.tcl flow/sfc_top/route.tcl flow/lib/shift_hold.tcl constraints/sfc_top_shift.sdc
+top_5_1_grt_inputs := $(TOP)/4_cts.odb $(all_views) $(top_common) flow/lib/route.tcl flow/lib/split_nets.tcl flow/sfc_top/route.tcl flow/lib/shift_hold.tcl constraints/sfc_top_shift.sdc
 $(TOP)/5_2_route.stamp: $(TOP)/5_1_grt.odb
-top_5_2_route_inputs := $(TOP)/5_1_grt.odb $(top_common) flow/lib/detail_route.tcl
+top_5_2_route_inputs := $(TOP)/5_1_grt.odb $(all_views) $(top_common) flow/lib/detail_route.tcl
 $(TOP)/5_3_eco.stamp: $(TOP)/5_2_route.odb
-top_5_3_eco_inputs := $(TOP)/5_2_route.odb $(top_common) flow/lib/extract.tcl flow/lib/eco.tcl
+top_5_3_eco_inputs := $(TOP)/5_2_route.odb $(all_views) $(top_common) flow/lib/extract.tcl flow/lib/eco.tcl
 $(TOP)/5_4_wires.stamp: $(TOP)/5_3_eco.odb
-top_5_4_wires_inputs := $(TOP)/5_3_eco.odb $(top_common) flow/lib/eco_wires.tcl flow/sfc_top/route.tcl flow/lib/extract.tcl flow/lib/eco_hold.tcl \
+top_5_4_wires_inputs := $(TOP)/5_3_eco.odb $(all_views) $(top_common) flow/lib/eco_wires.tcl flow/sfc_top/route.tcl flow/lib/extract.tcl flow/lib/eco_hold.tcl \
   constraints/sfc_top_shift.sdc flow/lib/stitch.tcl flow/lib/eco_route.tcl
 $(TOP)/5_5_clocks.stamp: $(TOP)/5_4_wires.odb
-top_5_5_clocks_inputs := $(TOP)/5_4_wires.odb $(top_common) flow/lib/extract.tcl flow/lib/eco_clock_sinks.tcl
+top_5_5_clocks_inputs := $(TOP)/5_4_wires.odb $(all_views) $(top_common) flow/lib/extract.tcl flow/lib/eco_clock_sinks.tcl
 $(TOP)/5_6_last.stamp: $(TOP)/5_5_clocks.odb
-top_5_6_last_inputs := $(TOP)/5_5_clocks.odb $(top_common) flow/lib/eco_last_setup.tcl scripts/check_stitches.tcl flow/lib/eco_stitch_latches.tcl \
+top_5_6_last_inputs := $(TOP)/5_5_clocks.odb $(all_views) $(top_common) flow/lib/eco_last_setup.tcl scripts/check_stitches.tcl flow/lib/eco_stitch_latches.tcl \
   flow/lib/stitch.tcl flow/lib/eco_route.tcl flow/sfc_top/route.tcl
 $(TOP)/6_final.stamp: $(TOP)/5_6_last.odb
-top_6_final_inputs := $(TOP)/5_6_last.odb $(top_common) flow/lib/finish.tcl
+top_6_final_inputs := $(TOP)/5_6_last.odb $(all_views) $(top_common) flow/lib/finish.tcl
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.stamp
 	@mkdir -p $(TOP)
