@@ -67,9 +67,10 @@ What the comparison found:
 The top's stage ``5_4_wires`` ran in both builds as far as its wire ECO,
 whose database (``5_4_wires_slew.odb``), list of moves and extraction are
 equal in A and B, A's from the run after the stop. At the time of this record
-B was in the hold ECO's route session of the same stage and A was held
-(``SIGSTOP``) ahead of it, to leave memory for the experiment below; the
-final layouts of the top were not yet compared.
+B had passed the hold ECO and was in stage ``5_6_last``, and A was held
+(``SIGSTOP``) at the start of its hold ECO from 06:12, to leave memory for
+the experiment below; A did not reach its final layout in the session, so
+the top's final layouts of A and B are not compared.
 
 The cause
 ---------
@@ -95,11 +96,17 @@ and a956d09, and this machine's clean builds of a956d09 repeat the release
 build's ``5_3_eco``.
 
 The likeliest cause left is a dependence of the top's detailed route on the
-machine: the number of processors it sees, or its instruction set, or the
-build of OpenROAD installed. The experiment to tell the first apart reruns
-the top's detailed route of build A from its global route database with 12
-threads on 8 visible processors (``taskset -c 0-7``), and compares the
-routed database with A's.
+machine. One form of it was tested and ruled out: the top's detailed route
+of build A, run again from A's global route database with 12 threads on 8
+visible processors (``taskset -c 0-7``, from 06:11 to 07:10 beside build B),
+gave a routed database equal byte for byte to A's and B's
+(``d7f45fc4...``), with the same violation counts in every iteration
+(14,088, 2,041, 1,391, ... 7, 0). So the processors that the route may run
+on do not change it. Not tested: the processor count that the system
+reports whatever the affinity, the instruction set, and the build of
+OpenROAD on the second machine, which the stamps did not record until
+``TOOLS_ID``. A build there, with the same comparison stage by stage, is
+the way to settle it.
 
 The fix
 -------
