@@ -72,6 +72,27 @@ B had passed the hold ECO and was in stage ``5_6_last``, and A was held
 the experiment below; A did not reach its final layout in the session, so
 the top's final layouts of A and B are not compared.
 
+B's later top stages repeat the release build's logged figures line for
+line (*Power and area recovery for release 1.1*, *Fifth build* and *Sixth
+build*)::
+
+   [INFO FLW-0133] func: 2 registers and leaf drivers moved, 622 hold buffers and 7 clock delay buffers added,
+   7675 nets routed again; before: worst slack min 13.72, worst slack max 8.82; after, on the old extraction:
+   worst slack min 20.01, ...
+   [INFO FLW-0133] shift: 2 registers and leaf drivers moved, 6 hold buffers and 0 clock delay buffers added,
+   106 nets routed again; before: worst slack min 0.19, worst slack max 380.28; ...
+   [INFO FLW-0202] _52934_ from AND4x1_ASAP7_75t_L to AND4x1_ASAP7_75t_SL
+   [INFO FLW-0204] 1 swaps; before: worst slack max 7.37, worst slack min 19.08; after: worst slack max 11.10,
+   worst slack min 19.08
+   FAIL stitch clocks          7323 stitches, 2 over the 8 ps allowance that miss hold without their buffers, ...
+   [INFO FLW-0195] 5 lockup latches on 7323 stitches
+
+and its five ``stitch_latch_*`` lines name the release build's stitches with
+the same capture and hold figures. The second machine's build gave 632 and 8
+hold and clock delay buffers and no setup swap there. B's latch route session
+was still running when this record was written, so its final DEF, netlist,
+GDS and top views were not compared with the release build's views.
+
 The cause
 ---------
 

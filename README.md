@@ -103,6 +103,10 @@ They agree byte for byte from synthesis through the top's first ECO stage
 DEF, guides and access points are equal and whose next stage is equal again;
 and on this machine the top's first ECO repeats the release build's figures
 (79 flavor swaps from -8.56 to +8.45 ps), not those of the second machine.
+One of them repeats every later figure that the release build logged, up to
+its five stitch lockup latches. A rerun of the top's detailed route on 8 of
+the 15 processors, at 12 threads, gave the same routed database, so the
+processors it may use are not the cause.
 The cause is not settled, and release 1.1.1 is not cut: neither clean
 build of this machine had reached its final layout when this was written,
 so no layout digests are committed yet and `make signoff` fails its step
