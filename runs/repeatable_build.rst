@@ -152,6 +152,13 @@ What landed with this record:
 - ``make signoff`` runs its checks after the build in four groups side by
   side (see the README).
 
+On the lanes of A and B, ``scripts/layout_digest.py`` gave 37 rows each
+(DEF, netlist, the cells and 34 layers), all equal, while the two GDS files
+differ from their 22nd byte on (the library's dates). A copy of A's lane GDS
+with one M3 shape moved 4 database units (``scripts/gds_move_shape.py``, a
+path of net ``_00015_``) failed the comparison on one row, ``sfc_lane gds
+layer 30/0``, as ``make digests-bad`` requires.
+
 Not done: the digests file is not committed, since neither build of this
 machine had reached the final layout when this record was written, so
 ``make signoff`` fails its step ``digests`` until ``make digests-commit``
