@@ -90,44 +90,53 @@ build*)::
 and its five ``stitch_latch_*`` lines name the release build's stitches with
 the same capture and hold figures. The second machine's build gave 632 and 8
 hold and clock delay buffers and no setup swap there. B's latch route session
-was still running when this record was written, so its final DEF, netlist,
-GDS and top views were not compared with the release build's views.
+ended, as the release build's, with 5 latches placed and 211 nets routed
+again, and its final stage reads +11.20 ps of setup, the release build's
+sign-off figure. B's final digests:
+
+===============================  ====================================================================  ===================
+file                             SHA-256, build B of a956d09 on this machine                           second machine
+===============================  ====================================================================  ===================
+``build/sfc_lane/6_final.def``   febc8444875c0d651e4a2b0931ed643f76e696c3f25c0e1f4313afbe714d8aa8      equal
+``build/sfc_lane/6_final.v``     9f81c24d0e1dd98fdd1c94676e18ac8d07701e9dc66c5f494ac8375229144dcb      equal
+``build/sfc_top/6_final.def``    d5ae609220b54681820aa94f7debbf0dc4b8b773da8af8bf618493ad7622aee3      differs
+``build/sfc_top/6_final.v``      ff8d32d7328e4dc2e2fa4b716681592a85516966286167314b0f9277a9c37ba2      differs
+===============================  ====================================================================  ===================
+
+A's lane digests are B's; A's top stopped before its hold ECO, so its final
+top digests do not exist. B's top views (``make all``, one corner a session) equal the
+release 1.1 views committed in ``views/`` byte for byte but for the hand-off's
+first line, which names their generator, and so do its lane views: a clean
+build of a956d09 on this machine gives release 1.1's top. Its layout digests
+(92 rows: DEF, netlist, cells and layers of each level, 19 s) are committed
+as ``views/layout_digests.txt``.
 
 The cause
 ---------
 
-Not settled. What the runs show:
+- **Between two builds of this machine** no stage of either level differs
+  in its layout: the only differing files are the global route stage's two
+  databases at each level, whose DEF, guides and access points are equal and
+  whose next stage is equal again.
+- **Between this machine and the second machine** the first differing stage
+  is the top's detailed route (``5_2_route``) or its extraction: the first
+  figure that differs is the worst setup slack that ``5_3_eco`` reads on
+  them (-8.56 ps here, -2.93 ps there). The stages before it give the same
+  figures on both machines, and the lane, routed at 8 threads, is equal to
+  the last byte.
+- **The build being assembled at three commits is not the cause** of the
+  failed ``rebuilt``: a clean build of one commit on this machine gives the
+  release build's top views exactly.
+- **The processors that the route may use are not the cause**: the top's
+  detailed route on 8 of the 15 processors, at 12 threads, equals the
+  route on all 15.
 
-- On this machine the flow repeats: two clean builds agree at every stage
-  compared, and their first ECO of the routed top repeats the release
-  build's figures, made on a machine of this kind in an earlier session.
-- The clean rebuild on the second machine repeats the lane exactly, at
-  8 threads, and the top up to its global route, and parts from it in or
-  after the detailed route, the first stage of the top whose figures it
-  gives that differ. That stage runs at 12 threads. The detailed route of
-  the lane, at 8 threads, repeated there.
-
-So the first differing stage between the second machine's build and the
-builds of this machine is the top's detailed route (``5_2_route``), or its
-extraction, which ``5_3_eco`` reads; the two builds of this machine give no
-differing stage after the global route's database. A build assembled at
-three commits is not the cause of that difference: no input of the top's
-route stages changed between 6c7a68c, where they ran for the release build,
-and a956d09, and this machine's clean builds of a956d09 repeat the release
-build's ``5_3_eco``.
-
-The likeliest cause left is a dependence of the top's detailed route on the
-machine. One form of it was tested and ruled out: the top's detailed route
-of build A, run again from A's global route database with 12 threads on 8
-visible processors (``taskset -c 0-7``, from 06:11 to 07:10 beside build B),
-gave a routed database equal byte for byte to A's and B's
-(``d7f45fc4...``), with the same violation counts in every iteration
-(14,088, 2,041, 1,391, ... 7, 0). So the processors that the route may run
-on do not change it. Not tested: the processor count that the system
-reports whatever the affinity, the instruction set, and the build of
-OpenROAD on the second machine, which the stamps did not record until
-``TOOLS_ID``. A build there, with the same comparison stage by stage, is
-the way to settle it.
+What on the second machine makes its top route differ is not known: the
+processor count it reports whatever the affinity, its instruction set and
+the build of OpenROAD it ran were not recorded there, and no stage database
+of that build was compared. The stamps now carry the tools' content
+(``TOOLS_ID``), and ``scripts/compare_builds.sh`` compares two folders stage
+by stage, so the next build elsewhere can name its first differing database.
 
 The fix
 -------
@@ -159,7 +168,21 @@ with one M3 shape moved 4 database units (``scripts/gds_move_shape.py``, a
 path of net ``_00015_``) failed the comparison on one row, ``sfc_lane gds
 layer 30/0``, as ``make digests-bad`` requires.
 
-Not done: the digests file is not committed, since neither build of this
-machine had reached the final layout when this record was written, so
-``make signoff`` fails its step ``digests`` until ``make digests-commit``
-has run on a build whose layout is to be released.
+The digests committed in ``views/layout_digests.txt`` are build B's, made
+at a956d09 (same stage inputs as this commit, before the stamps took the
+views and tools in). The lane's rows are also build A's.
+
+Not done
+--------
+
+- Release 1.1.1 is not cut. No ``make signoff`` ran on a clean clone of the
+  commit that holds the digests, so the digest step has not yet been seen to
+  pass on a rebuild, and no ``signoff run --release`` of the top ran on build
+  B. The lane's ``--release`` ran on build A at a956d09 and passed (30
+  passed; not applicable: frozen, antenna, levels, faults) with the
+  release's recorded figures, setup +18.3 ps and hold +19.0 ps.
+- Build A's top was not finished, so the two builds' final top layouts are
+  not compared; B's is compared with the release build's views.
+- The parallel checks of ``make signoff`` did not run in this session, so
+  their step times are not yet measured.
+- The cause on the second machine is not settled.

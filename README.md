@@ -107,10 +107,13 @@ One of them repeats every later figure that the release build logged, up to
 its five stitch lockup latches. A rerun of the top's detailed route on 8 of
 the 15 processors, at 12 threads, gave the same routed database, so the
 processors it may use are not the cause.
-The cause is not settled, and release 1.1.1 is not cut: neither clean
-build of this machine had reached its final layout when this was written,
-so no layout digests are committed yet and `make signoff` fails its step
-`digests` until they are.
+That build's top views equal release 1.1's in `views/` byte for byte but
+for the generator line, so the release build's history at three commits is
+not why the second machine's rebuild failed `rebuilt`; what on that machine
+makes its top route differ is not settled. That build's layout digests are
+committed as `views/layout_digests.txt`, and `make signoff` compares every
+rebuild with them. Release 1.1.1 is not cut: no clean `make signoff` has
+yet run at a commit that holds the digests.
 
 ### How a release is rebuilt
 
@@ -184,10 +187,11 @@ Open:
 - Release 1.1's layout does not repeat on every machine: a clean rebuild of
   a956d09 on a second machine failed the top's `rebuilt` check, while two
   clean builds on this machine agree stage by stage and repeat the release
-  build's figures (`runs/repeatable_build.rst`). Why the second machine's
-  top parts after its detailed route is not settled, release 1.1.1 is not
-  cut, and `views/layout_digests.txt` is not yet committed, so `make
-  signoff` fails its step `digests`.
+  build's figures and views (`runs/repeatable_build.rst`). Why the second
+  machine's top parts after its detailed route is not settled, and release
+  1.1.1 is not cut: a clean `make signoff` at a commit that holds
+  `views/layout_digests.txt`, and `signoff run --release` of the top on it,
+  have not run.
 - The global route stage's database differs in bytes between two builds of
   one commit at both levels, while its DEF, guides and access points are
   equal and the detailed route after it is equal; what differs was not
