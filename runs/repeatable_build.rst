@@ -109,7 +109,12 @@ release 1.1 views committed in ``views/`` byte for byte but for the hand-off's
 first line, which names their generator, and so do its lane views: a clean
 build of a956d09 on this machine gives release 1.1's top. Its layout digests
 (92 rows: DEF, netlist, cells and layers of each level, 19 s) are committed
-as ``views/layout_digests.txt``.
+as ``views/layout_digests.txt``. In B's folder, ``signoff run
+signoff/sfc_top.toml --only rebuilt`` (and the lane's) passed 4 of 4 items:
+the check that failed on the second machine passes on a clean build here.
+B's ``make all`` took 7 h 03 min of wall time, beside build A, the
+experiment and a CI run on 15 cores; that is not the build time of one
+build alone.
 
 The cause
 ---------
