@@ -69,7 +69,7 @@ whose database (``5_4_wires_slew.odb``), list of moves and extraction are
 equal in A and B, A's from the run after the stop. At the time of this record
 B had passed the hold ECO and was in stage ``5_6_last``, and A was held
 (``SIGSTOP``) at the start of its hold ECO from 06:12, to leave memory for
-the experiment below; A did not reach its final layout in the session, so
+the experiment below; A did not reach its final layout before this record was written, so
 the top's final layouts of A and B are not compared.
 
 B's later top stages repeat the release build's logged figures line for
@@ -188,6 +188,6 @@ Not done
   release's recorded figures, setup +18.3 ps and hold +19.0 ps.
 - Build A's top was not finished, so the two builds' final top layouts are
   not compared; B's is compared with the release build's views.
-- The parallel checks of ``make signoff`` did not run in this session, so
+- The parallel checks of ``make signoff`` have not run yet, so
   their step times are not yet measured.
 - The cause on the second machine is not settled.
