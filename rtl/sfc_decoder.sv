@@ -61,7 +61,6 @@ module sfc_decoder (
   logic [15:0]  config_len0;
   logic [15:0]  config_len1;
   logic [9:0]   config_groups;
-  logic [1:0]   config_final_slot;
   logic [3:0]   config_final_mask;
   logic [1:0]   select_outer;
   logic [1:0]   select_middle;
@@ -73,7 +72,6 @@ module sfc_decoder (
   logic [1:0]   field2;
   logic [1:0]   field1;
   logic [1:0]   field0;
-  logic [1:0]   final_slot;
   logic [3:0]   final_mask;
   logic         pointer_mode;
   logic         three_levels;
@@ -84,6 +82,8 @@ module sfc_decoder (
   logic         to_slice;
   logic         to_coord;
   logic         payload_space;
+  logic         slice_space;
+  logic         coord_space;
 
   // source arrays
   logic [HOLD_DEPTH-1:0][127:0] hold_word;
@@ -119,10 +119,13 @@ module sfc_decoder (
   logic [15:0]      value_before;
   logic [1:0]       value_last;
   logic             value_first;
-  logic [17:0]      slice_gap;
+  logic [3:0][16:0] walk_offset;
+  logic [3:0]       slice_reach;
+  logic [3:0]       outer_reach;
+  logic [3:0]       load_reach;
   logic [3:0]       slice_ahead;
+  logic [3:0]       outer_ahead;
   logic [1:0]       walk_moved;
-  logic             slice_moved;
   logic [16:0]      walk_count;
   logic [15:0]      walk_index;
   logic [15:0]      walk_index_next;
@@ -149,6 +152,8 @@ module sfc_decoder (
   logic         slice_load;
   logic         slice_bypass;
   logic         slice_free;
+  logic         slice_read_last;
+  logic [15:0]  slice_read_value;
   logic         outer_valid;
   logic [15:0]  outer_value;
   logic         outer_last;
@@ -156,6 +161,7 @@ module sfc_decoder (
   logic         slice_valid;
   logic [15:0]  slice_end;
   logic [15:0]  slice_index;
+  logic [15:0]  next_index;
   logic         slice_done;
   logic [15:0]  slice_floor;
   logic         slice_behind;
@@ -164,6 +170,7 @@ module sfc_decoder (
   logic         slice_bad;
   logic         slice_take;
   logic [1:0]   slice_ok;
+  logic [1:0]   next_ok;
   logic [1:0]   floor_ok;
 
   // segment queue
@@ -180,6 +187,7 @@ module sfc_decoder (
 
   // labels
   logic [8:0]        group;
+  logic [11:0]       group_end;
   logic [9:0]        groups_left;
   logic              group_final;
   logic              label_active;
@@ -194,7 +202,6 @@ module sfc_decoder (
   logic [3:0]        take0;
   logic [3:0]        take1;
   logic [3:0]        take2;
-  logic [1:0]        last_slot;
   logic              covered;
   logic              label_advance;
   logic              label_progress;
@@ -246,7 +253,6 @@ module sfc_decoder (
   assign config_len0 = beat_data[35:20];
   assign config_len1 = beat_data[51:36];
   assign config_groups = config_nnz[11:2] + {9'd0, config_nnz[1:0] != 2'd0};
-  assign config_final_slot = config_nnz[1:0] - 2'd1;
   assign config_final_mask = config_nnz[1:0] == 2'd0 ? 4'b1111 : ~(4'b1111 << config_nnz[1:0]);
 
   always_comb begin
@@ -282,7 +288,6 @@ module sfc_decoder (
     field2 <= select_outer;
     field1 <= select_middle;
     field0 <= select_inner;
-    final_slot <= config_final_slot;
     final_mask <= config_final_mask;
   end
 
@@ -296,6 +301,12 @@ module sfc_decoder (
   assign to_coord = three_levels & beat_kind == KIND_CRD1;
   assign payload_space = hold_count != 2'(HOLD_DEPTH) | join_fire;
 
+  // While the walk waits for a pointer beat, a full slice or coordinate window takes a beat in the cycle in which
+  // the forced slice step frees the oldest slice beat or the oldest coordinate beat is evicted. The slice term
+  // leaves out the pointer check to keep it off beat_ready, because a bad slice pointer drops the tile anyway.
+  assign slice_space = !slice_count[1] | (segment_wait & !slice_read_done & slice_read_last);
+  assign coord_space = !coord_count[1] | segment_wait;
+
   always_comb begin
     beat_ready = 1'b1;
     if (working) begin
@@ -304,9 +315,9 @@ module sfc_decoder (
       if (to_segment)
         beat_ready = !segment_count[1];
       if (to_slice)
-        beat_ready = !slice_count[1];
+        beat_ready = slice_space;
       if (to_coord)
-        beat_ready = !coord_count[1];
+        beat_ready = coord_space;
     end
   end
 
@@ -341,14 +352,14 @@ module sfc_decoder (
 
     sfc_clock_gate u_slice_gate (
       .clk       (clk),
-      .enable    (beat_valid & working & to_slice & !slice_count[1] & slice_write == 1'(i)),
+      .enable    (beat_valid & working & to_slice & slice_space & slice_write == 1'(i)),
       .scan_en   (scan_en),
       .gated_clk (slice_clk)
     );
 
     sfc_clock_gate u_coord_gate (
       .clk       (clk),
-      .enable    (beat_valid & working & to_coord & !coord_count[1] & coord_write == 1'(i)),
+      .enable    (beat_valid & working & to_coord & coord_space & coord_write == 1'(i)),
       .scan_en   (scan_en),
       .gated_clk (coord_clk)
     );
@@ -478,25 +489,38 @@ module sfc_decoder (
       coord_ok[j] = (coord_beat[j] == coord_low & coord_count != 2'd0) | (coord_beat[j] == coord_next & coord_count == 2'd2);
   end
 
-  // The slice compare is registered and may lag the slice walk by a cycle, which only delays a push.
-  // slice_ahead[m] holds slice_end >= walk_count + m of the cycle before.
-  assign slice_gap = {2'd0, slice_end} - {1'b0, walk_count};
-
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 4; m++)
-      slice_ahead[m] <= !slice_gap[17] & slice_gap[16:0] >= 17'(m);
-    walk_moved <= walk_step;
-    slice_moved <= slice_take;
+  // The slice compares are registered against the walk count of the cycle before. They follow the slice step
+  // and the slice pointer read, so that a fibre of the next slice is pushed without a wait.
+  // slice_ahead[m] and outer_ahead[m] hold slice_end >= walk_count + m and outer_value >= walk_count + m.
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      walk_offset[m] = walk_count + 17'(m);
+      slice_reach[m] = {1'b0, slice_end} >= walk_offset[m];
+      outer_reach[m] = {1'b0, outer_value} >= walk_offset[m];
+      load_reach[m] = {1'b0, slice_read_value} >= walk_offset[m];
+    end
   end
 
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      slice_ahead[m] <= slice_take ? outer_reach[m] : slice_reach[m];
+      outer_ahead[m] <= slice_load ? load_reach[m] : outer_reach[m];
+    end
+    walk_moved <= walk_step;
+  end
+
+  // a fibre lies in the current slice or in the next one
   assign slice_ok[0] = slice_valid & slice_ahead[walk_moved];
   assign slice_ok[1] = slice_valid & slice_ahead[walk_moved + 2'd1];
+  assign next_ok[0] = outer_valid & slice_started & outer_ahead[walk_moved];
+  assign next_ok[1] = outer_valid & slice_started & outer_ahead[walk_moved + 2'd1];
   assign floor_ok[0] = walk_index >= slice_floor;
   assign floor_ok[1] = walk_index_next >= slice_floor;
 
+  // the free space counts the pops of the same cycle
   // the second value waits for the first slot when its own order checks would fail
-  assign walk_push_ok[0] = queue_count != 3'(QUEUE_DEPTH) & (!three_levels | (slice_ok[0] & coord_ok[0]));
-  assign walk_push_ok[1] = queue_count < (read_nonempty[0] ? 3'(QUEUE_DEPTH - 1) : 3'(QUEUE_DEPTH)) & (!three_levels | (slice_ok[1] & coord_ok[1] & floor_ok[1]));
+  assign walk_push_ok[0] = (queue_count != 3'(QUEUE_DEPTH) | pop0) & (!three_levels | ((slice_ok[0] | next_ok[0]) & coord_ok[0]));
+  assign walk_push_ok[1] = (read_nonempty[0] ? queue_count < 3'(QUEUE_DEPTH - 1) | (queue_count != 3'(QUEUE_DEPTH) & pop0) | pop1 : queue_count != 3'(QUEUE_DEPTH) | pop0) & (!three_levels | ((slice_ok[1] | next_ok[1]) & coord_ok[1] & floor_ok[1]));
   assign walk_take[0] = working & read_valid[0] & !read_bad[0] & (!read_nonempty[0] | walk_push_ok[0]);
   assign walk_take[1] = walk_take[0] & read_valid[1] & !read_bad[1] & (!read_nonempty[1] | walk_push_ok[1]);
   assign walk_step = walk_take[1] ? 2'd2 : {1'b0, walk_take[0]};
@@ -533,7 +557,9 @@ module sfc_decoder (
   // slice pointer read
   assign slice_bypass = slice_count == 2'd0;
   assign slice_load = working & three_levels & !slice_read_done & (!slice_bypass | (accept & to_slice)) & (!outer_valid | slice_take);
-  assign slice_free = slice_load & (slice_read_index[2:0] == 3'd7 | slice_read_index == slice_length);
+  assign slice_read_last = slice_read_index[2:0] == 3'd7 | slice_read_index == slice_length;
+  assign slice_free = slice_load & slice_read_last;
+  assign slice_read_value = slice_bypass ? beat_data[16 * slice_read_index[2:0] +: 16] : slice_word[slice_read_index[3]][slice_read_index[2:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n | start) begin
@@ -551,14 +577,15 @@ module sfc_decoder (
 
   always_ff @(posedge clk) begin
     if (slice_load) begin
-      outer_value <= slice_bypass ? beat_data[16 * slice_read_index[2:0] +: 16] : slice_word[slice_read_index[3]][slice_read_index[2:0]];
+      outer_value <= slice_read_value;
       outer_last <= slice_read_index == slice_length;
     end
   end
 
-  // the slice walk follows the segment walk. While the segment walk waits for a pointer beat it is forced over its
-  // oldest beat, and fibres below the forced slices must then be empty.
-  assign slice_behind = {1'b0, slice_end} < walk_count;
+  // The slice walk follows the segment walk, and it steps in the cycle in which the segment walk leaves the slice.
+  // While the segment walk waits for a pointer beat it is forced over its oldest beat, and fibres below the forced
+  // slices must then be empty.
+  assign slice_behind = !slice_ahead[walk_moved] | (walk_take[0] & !slice_ahead[walk_moved + 2'd1]);
   assign slice_normal = !slice_valid | slice_behind;
   assign slice_force = working & beat_valid & to_slice & slice_count == 2'd2 & segment_wait;
   assign slice_bad = outer_valid & (!slice_started ? outer_value != 16'd0 : (outer_value < slice_end | outer_value > slice_limit | (outer_last & outer_value != slice_limit)));
@@ -592,8 +619,9 @@ module sfc_decoder (
   end
 
   // segment queue, head first
-  assign push_outer[0] = three_levels ? slice_index : walk_index;
-  assign push_outer[1] = three_levels ? slice_index : walk_index_next;
+  assign next_index = slice_index + {15'd0, slice_valid};
+  assign push_outer[0] = three_levels ? (slice_ok[0] ? slice_index : next_index) : walk_index;
+  assign push_outer[1] = three_levels ? (slice_ok[1] ? slice_index : next_index) : walk_index_next;
 
   // the write slots are decoded from the count for each number of pops, so that the late pops only select
   always_comb begin
@@ -632,7 +660,6 @@ module sfc_decoder (
   assign have2 = queue_count >= 3'd3;
   assign label_active = groups_left != 10'd0;
   assign pending_any = pending != 4'd0;
-  assign last_slot = group_final ? final_slot : 2'd3;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -645,11 +672,12 @@ module sfc_decoder (
   assign take0 = pending & {4{have0}} & below0;
   assign take1 = pending & {4{have1}} & ~below0 & below1;
   assign take2 = pending & {4{have2}} & ~below1 & below2;
-  assign covered = !pointer_mode | !pending_any | (have0 & below0[last_slot]) | (have1 & below1[last_slot]) | (have2 & below2[last_slot]);
+  // group_end is the entry after the group's last slot, and a segment that ends there is popped with the group
+  assign covered = !pointer_mode | !pending_any | (have0 & queue_end[0] >= group_end) | (have1 & queue_end[1] >= group_end) | (have2 & queue_end[2] >= group_end);
   assign out_free = !out_valid | join_fire;
   assign label_advance = working & label_active & covered & out_free;
-  assign pop0 = working & label_active & pointer_mode & pending_any & have0 & !below0[last_slot];
-  assign pop1 = pop0 & have1 & !below1[last_slot];
+  assign pop0 = working & label_active & pointer_mode & pending_any & have0 & queue_end[0] <= group_end;
+  assign pop1 = pop0 & have1 & queue_end[1] <= group_end;
   assign queue_pop = {pop0 & pop1, pop0 & !pop1};
   assign label_progress = label_active & ((pointer_mode & pending_any & have0) | ((!pointer_mode | !pending_any) & out_free));
 
@@ -687,10 +715,13 @@ module sfc_decoder (
   end
 
   always_ff @(posedge clk) begin
-    if (start)
+    if (start) begin
       group <= 9'd0;
-    else if (label_advance)
+      group_end <= config_groups == 10'd1 ? config_nnz : 12'd4;
+    end else if (label_advance) begin
       group <= group + 9'd1;
+      group_end <= groups_left == 10'd2 ? nnz : group_end + 12'd4;
+    end
     part_outer <= label_outer;
     part_middle <= label_middle;
     if (label_advance) begin
@@ -749,8 +780,7 @@ module sfc_decoder (
   assign done_all = last_seen & (drop | (walk_done & slice_done & !label_active & !out_valid & !hold_valid));
 
   // no progress, no lane holding an entry and a waiting or ended stream mean a broken order
-  // the registered slice compare settles in the cycle after either walk moves, which counts as progress
-  assign progress = walk_moved != 2'd0 | slice_moved | accept | segment_load | walk_take[0] | slice_load | slice_take | coord_pop | label_progress | join_fire;
+  assign progress = accept | segment_load | walk_take[0] | slice_load | slice_take | coord_pop | label_progress | join_fire;
   assign blocked = (beat_valid & !beat_ready) | (last_seen & !done_all);
   assign stuck = working & !progress & lane_valid == 4'd0 & blocked;
 

@@ -317,7 +317,8 @@ module sfc_lane #(
   // lane can then follow it at one entry a cycle and the 4-way merge never waits for a second head
   assign present_now = presenting | queue_valid[2] | (|(queue_valid & queue_last));
   assign out_take = out_ready & present_now;
-  assign out_valid = queue_valid[0] & present_now;
+  // valid falls with the registered reset, so that no entry of a lost tile moves at the first edge after it
+  assign out_valid = queue_valid[0] & present_now & lane_rst_n;
   assign out_last = queue_last[0];
   assign out_data = queue_data[0];
 
@@ -416,12 +417,20 @@ module sfc_lane #(
     if (!lane_rst_n) begin
       state <= LOAD;
       started <= 1'b0;
-      in_ready <= 1'b0;
       last_pop <= 1'b0;
     end else begin
       state <= state_next;
       started <= started_next;
       last_pop <= out_take & queue_valid[0] & queue_last[0];
+    end
+  end
+
+  // The input closes at the first edge that samples rst_n low, a cycle before the registered reset
+  // acts, so that no entry moves at an edge at which the logic behind it is in reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !lane_rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
       // a BIST request closes the input between tiles so that the lane can go idle
       in_ready <= (state_next == LOAD) & ~bist_active & ~tile_end & ~(bist_req_q & ~started_next);
     end

@@ -400,14 +400,14 @@ module sfc_recompress (
 
   sfc_clock_gate u_crd0_gate (
     .clk       (clk),
-    .enable    (close_fire | (open0 & (count0[2:0] == 3'd7))),
+    .enable    ((close_fire & crd0_partial) | (open0 & (count0[2:0] == 3'd7))),
     .scan_en   (scan_en),
     .gated_clk (crd0_clk)
   );
 
   sfc_clock_gate u_crd1_gate (
     .clk       (clk),
-    .enable    (close_fire | (open1 & (count1[2:0] == 3'd7))),
+    .enable    ((close_fire & crd1_partial) | (open1 & (count1[2:0] == 3'd7))),
     .scan_en   (scan_en),
     .gated_clk (crd1_clk)
   );

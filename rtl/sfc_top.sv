@@ -431,8 +431,8 @@ module sfc_top (
   // head latency
   // the beat with the tile's first entry must be valid on the write stream
   // within 10 cycles of the cycle in which every lane has presented a head or
-  // its end marker; a cycle without m_axis_tready ends the check, since the
-  // budget holds only without contention
+  // its end marker; a cycle without m_axis_tready or with the port closed by a
+  // core reset ends the check, since the budget holds only while the beat can leave
   logic [3:0] lane_presented;
   logic [3:0] lane_entry_seen;
   logic       head_timing;
@@ -460,7 +460,7 @@ module sfc_top (
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n || tile_done || payload_out || !m_axis_tready) begin
+    if (!core_rst_n || !port_open || tile_done || payload_out || !m_axis_tready) begin
       head_timing <= 1'b0;
     end else if (all_presented && (lane_presented != 4'hf) && |(lane_entry_seen | (lane_out_valid & ~lane_out_last))) begin
       head_timing <= 1'b1;
@@ -485,7 +485,7 @@ module sfc_top (
   end
 
   always_ff @(posedge clk) begin
-    if (head_check_armed && head_timing && !payload_out) begin
+    if (head_check_armed && port_open && head_timing && !payload_out) begin
       assert (head_age < 5'd10) else $error("head latency: first payload beat not out within 10 cycles");
     end
   end
