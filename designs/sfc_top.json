@@ -59,7 +59,7 @@
       "+test=both_resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_sweep +seed=8 +stuck_macro=u_ram0 +stuck_bit=32",
       "+test=reset_sweep +seed=11",
-      "+test=tap +seed=9",
+      "+test=tap +seed=9 +rate",
       "+test=bist +seed=10"
     ]
   },

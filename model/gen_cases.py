@@ -268,6 +268,53 @@ def flush_wait_tile(rng):
     return build(rng, 3, (0, 1, 2), cells, outer[-1] + 1)
 
 
+def crd1_close_tile(rng):
+    """Eight slices of one fibre each, so that the tile's only crd1 beat is full and still waits when the
+    tile closes."""
+    sizes = [2, 1, 2, 1, 2, 2, 1, 2]
+    slices = {}
+    entry = 0
+    for index, size in enumerate(sizes):
+        slices[index] = [(100 + index, [(entry + k, bf16(rng)) for k in range(size)])]
+        entry += size
+    return m.tile_3d(slices, (0, 1, 2), len(sizes), reserved=noise(rng), pad_seed=rng.getrandbits(32))
+
+
+def whole_crd1_beats_tile(rng, perm, closing):
+    """A small 3-D tile with multiples of eight target segments at both levels. Its last fibre opens
+    the last outer segment, which completes a crd0 and a crd1 beat. When closing is set, that fibre
+    starts on the last slot of a payload beat and holds two entries, so that both beats are still
+    open when the tile closes behind a partial payload beat."""
+    fibres = 8 * rng.randint(1, 3)
+    outer = 8 * rng.randint(1, fibres // 8)
+    owners = sorted(rng.sample(range(1, fibres - 1), outer - 2)) + [fibres - 1]
+    bounds = [0] + owners + [fibres]
+    sizes = [rng.randint(1, 3) for _ in range(fibres - 1)]
+    phase, last = (3, 2) if closing else rng.choice([(3, 1), (3, 3), (2, 2), (0, 2)])
+    while (sum(sizes) - phase) % 4:
+        sizes[rng.randrange(fibres - 1)] += 1
+    sizes.append(last)
+
+    # the target level that comes from c0 takes small values, so that len0 stays small
+    limits = [40 if perm[k] == 0 else 0x10000 for k in range(3)]
+    t0_values = sorted(rng.sample(range(limits[0]), outer))
+    cells = []
+    fibre = 0
+    for segment in range(outer):
+        for t1 in sorted(rng.sample(range(limits[1]), bounds[segment + 1] - bounds[segment])):
+            for t2 in rng.sample(range(limits[2]), sizes[fibre]):
+                target = (t0_values[segment], t1, t2)
+                source = [0, 0, 0]
+                for k in range(3):
+                    source[perm[k]] = target[k]
+                cells.append((tuple(source), bf16(rng)))
+            fibre += 1
+    tile = build(rng, 3, perm, cells, max(c[0] for c, _ in cells) + 1 + rng.randrange(3))
+    result = m.convert(tile)
+    assert (result.n0, result.n1) == (outer, fibres)
+    return tile
+
+
 def random_small(rng, ndims, perm, count):
     sizes = {1: [rng.choice([3, 40, 4096])], 2: [rng.choice([2, 9, 64]), rng.choice([5, 300, 4096])],
              3: [rng.choice([1, 3, 8]), rng.choice([2, 7, 16]), rng.choice([3, 50, 4096])]}[ndims]
@@ -297,6 +344,10 @@ def random_set(seed):
             perm = rng.choice(PERMS[ndims])
             tiles.append(("random", random_small(rng, ndims, perm, rng.randint(2, 300))))
         tiles.append(("flush waits", flush_wait_tile(rng)))
+        tiles.append(("crd1 beat at close", crd1_close_tile(rng)))
+        for index in range(16):
+            tile = whole_crd1_beats_tile(rng, rng.choice(PERMS[3]), index % 4 != 3)
+            tiles.append(("whole crd1 beats", tile))
     else:
         for ndims in (1, 2, 3):
             for perm in PERMS[ndims]:
@@ -314,6 +365,42 @@ def random_set(seed):
             tiles.append(("random", random_small(rng, ndims, perm, rng.randint(100, 600))))
     for prefix, tile in tiles:
         cases.good(short_label(prefix, tile), tile)
+    return cases
+
+
+# decoder rate tiles, whose limits the bench holds in the same order
+
+def rate_set():
+    rng = random.Random(1111)
+    cases = CaseSet("rate")
+
+    def extra():
+        return dict(reserved=noise(rng), pad_seed=rng.getrandbits(32))
+
+    rows = {row: [(column, bf16(rng)) for column in rng.sample(range(0x10000), 2)] for row in range(200)}
+    cases.good("rate 2d 200 rows of 2", m.tile_2d(rows, (0, 1), 200, **extra()))
+
+    # c2 takes few values, so that the target's (t0, t1) fibres stay within 256
+    inner = distinct_values(rng, 6)
+    slices = {index: [(c1, [(c2, bf16(rng)) for c2 in rng.sample(inner, 2)])
+                      for c1 in rng.sample(range(0x10000), 8)] for index in range(33)}
+    cases.good("rate 3d 33 x 8 fibres of 2", m.tile_3d(slices, (2, 0, 1), 33, **extra()))
+
+    middle = distinct_values(rng, 16)
+    inner = distinct_values(rng, 16)
+    slices = {index: [(c1, [(c2, bf16(rng)) for c2 in rng.sample(inner, 2)])
+                      for c1 in rng.sample(middle, 2)] for index in range(512)}
+    cases.good("rate 3d 512 x 2 fibres of 2", m.tile_3d(slices, (2, 1, 0), 512, **extra()))
+
+    fibres = [(rng.getrandbits(16), []) for _ in range(30000)]
+    for index in (0, -1):
+        fibres[index] = (fibres[index][0], [(c2, bf16(rng)) for c2 in distinct_values(rng, 4)])
+    cases.good("rate 3d 30000 fibres, 2 of 4", m.tile_3d({0: fibres}, (0, 1, 2), 1, **extra()))
+
+    # the columns become the outer target level, which holds at most 256 segments
+    columns = distinct_values(rng, 200)
+    rows = {row: [(rng.choice(columns), bf16(rng))] for row in range(2048)}
+    cases.good("rate 2d 2048 rows of 1", m.tile_2d(rows, (1, 0), 2048, **extra()))
     return cases
 
 
@@ -496,6 +583,7 @@ def all_sets():
         random_set(2),
         stalls(),
         errors(),
+        rate_set(),
         traffic("core_reset", 404, [(2, 300), (3, 2048), (2, 500), (2, 2048), (3, 700), (1, 200), (1, 2048),
                                     (1, 600)]),
         traffic("tms_reset", 505, [(2, 400), (3, 300)]),

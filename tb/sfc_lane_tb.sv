@@ -136,11 +136,12 @@ module sfc_lane_tb;
   bit  feed_enable = 1'b1;
   bit  sink_enable = 1'b1;
 
-  // reset requests
+  // reset requests, with out_ready while rst_n is low and at the first edge that samples it high
   int  reset_request = 0;
   int  reset_left = 0;
   bit  reset_busy = 1'b0;
-  bit  reset_short = 1'b0;
+  bit  reset_ready = 1'b0;
+  bit  release_ready = 1'b1;
 
   // monitor state
   longint      cycle = 0;
@@ -148,6 +149,10 @@ module sfc_lane_tb;
   bit          reset_edge = 1'b0;
   bit          reset_edge_1 = 1'b0;
   bit          reset_edge_2 = 1'b0;
+  bit          reset_checks_on = 1'b0;
+  longint      reset_first_edge = 0;
+  longint      reset_last_edge = 0;
+  int          lost_transfers = 0;
   bit          in_taken = 1'b0;
   bit          last_taken = 1'b0;
   logic [63:0] building [$];
@@ -227,6 +232,12 @@ module sfc_lane_tb;
     reset_edge_1 = reset_edge;
     reset_edge = lane_in_reset;
     lane_in_reset = !rst_n;
+    if (lane_in_reset) begin
+      if (!reset_edge) begin
+        reset_first_edge = cycle;
+      end
+      reset_last_edge = cycle;
+    end
 
     // the lane registers rst_n, so its outputs are reset one edge after rst_n is first seen low
     if (reset_edge_1 && (in_ready !== 1'b0 || out_valid !== 1'b0)) begin
@@ -234,6 +245,14 @@ module sfc_lane_tb;
     end
     if (reset_edge_2 && bist_done !== 1'b0) begin
       fail("bist_done high after reset");
+    end
+
+    // Every edge after one that samples rst_n low finds the lane's logic in reset, so in_ready must
+    // be low there, a one-cycle reset included. The first reset is left out, since it starts from
+    // an unknown state.
+    if (reset_checks_on && reset_edge && in_ready !== 1'b0) begin
+      fail($sformatf("in_ready %b at edge %0d of a reset, with the lane's logic in reset%s", in_ready,
+                     cycle - reset_first_edge, in_valid ? " and an entry offered" : ""));
     end
 
     // input link
@@ -287,16 +306,24 @@ module sfc_lane_tb;
     end
 
     // output link
+    // An entry may still leave at an edge that samples rst_n low and is lost with its tile. From the
+    // first edge that samples rst_n high, out_valid stays low until a whole tile is in the lane.
     if (stalled && (out_valid !== 1'b1 || out_data !== stalled_data || out_last !== stalled_last)) begin
       fail("output changed or withdrawn before it was taken");
     end
-    stalled = out_valid && !out_ready && !reset_edge;
+    stalled = out_valid && !out_ready && !reset_edge && !lane_in_reset;
+    if (!lane_in_reset && out_valid === 1'b1 && expected_sizes.size() == 0) begin
+      fail($sformatf("out_valid high with no whole tile in the lane, at edge %0d of a %0d-cycle reset (out_ready %b)",
+                     cycle - reset_first_edge, reset_last_edge - reset_first_edge + 1, out_ready));
+    end
     stalled_data = out_data;
     stalled_last = out_last;
     if (!reset_edge_1 && !reset_edge && out_valid === 1'bx) begin
       fail("out_valid unknown");
     end
-    if (out_valid && out_ready) begin
+    if (out_valid && out_ready && lane_in_reset) begin
+      lost_transfers++;
+    end else if (out_valid && out_ready) begin
       if (expected_sizes.size() == 0) begin
         fail("output transfer with no complete tile in the lane");
       end
@@ -356,9 +383,8 @@ module sfc_lane_tb;
     if (reset_request > 0 && !reset_busy) begin
       rst_n = 1'b0;
       in_valid = 1'b0;
-      out_ready = 1'b0;
-      reset_short = reset_request == 1;
-      reset_left = reset_short ? 2 : reset_request;
+      out_ready = reset_ready;
+      reset_left = reset_request;
       reset_request = 0;
       reset_busy = 1'b1;
       in_gap_left = 0;
@@ -367,20 +393,11 @@ module sfc_lane_tb;
     end else if (reset_busy) begin
       reset_left--;
       if (reset_left == 0) begin
-        // the first cycle after reset offers a transfer on both links
+        // the first edge that samples rst_n high already carries an offer of the next tile
         rst_n = 1'b1;
         reset_busy = 1'b0;
         force_offer = 1'b1;
         last_progress = cycle;
-      end else if (reset_left < 0) begin
-        reset_busy = 1'b0;
-        force_offer = 1'b1;
-      end else if (reset_left == 1 && reset_short) begin
-        // After a one-cycle pulse, in_ready and out_valid from before the reset still show in the
-        // first cycle, because the lane registers rst_n. The links stay idle for that cycle, as the
-        // top's reset sequence keeps them.
-        rst_n = 1'b1;
-        reset_left = -1;
       end
     end
 
@@ -401,12 +418,14 @@ module sfc_lane_tb;
         end
       end
 
-      if (out_stall_left > 0) begin
+      if (force_offer) begin
+        out_ready = release_ready;
+      end else if (out_stall_left > 0) begin
         out_stall_left--;
         out_ready = 1'b0;
       end else if (!sink_enable) begin
         out_ready = 1'b0;
-      end else if (!force_offer && pick(sink_state, 0, 99) < out_stall) begin
+      end else if (pick(sink_state, 0, 99) < out_stall) begin
         out_ready = 1'b0;
         out_stall_left = pick(sink_state, 0, out_stall_burst);
       end else begin
@@ -483,15 +502,26 @@ module sfc_lane_tb;
     wait_tiles(0);
   endtask
 
-  // reset in each stage of a tile, with a transfer offered in the first cycle after it
+  // Reset in each stage of a tile, with the next tile offered at the first edge that samples rst_n
+  // high. The first eight episodes give one-cycle resets, and in the output stage out_ready stays
+  // high through the reset and is high or low at that first edge.
   task automatic run_resets(input int episodes);
     int stage;
     int count;
     int target;
+    int length;
     for (int episode = 0; episode < episodes; episode++) begin
       wait_quiet();
       random_links();
       stage = episode % 4;
+      length = episode < 8 ? 1 : pick(main_state, 1, 5);
+      if (stage == 2) begin
+        reset_ready = 1'b1;
+        release_ready = episode == 2 || (episode != 6 && pick(main_state, 0, 1) == 0);
+      end else begin
+        reset_ready = pick(main_state, 0, 1);
+        release_ready = pick(main_state, 0, 1);
+      end
       count = pick(main_state, 1, 512);
       queue_tile(count, tile_pattern());
       if (stage == 3) begin
@@ -521,10 +551,14 @@ module sfc_lane_tb;
         end
       endcase
       after_last = 80;
-      lane_reset(episode % 8 == 3 ? 1 : pick(main_state, 1, 5));
+      $display("reset %0d: stage %0d, %0d cycles, out_ready %b during it and %b after it", episode, stage, length,
+               reset_ready, release_ready);
+      lane_reset(length);
       queue_tile(tile_size(), tile_pattern());
       queue_tile(tile_size(), tile_pattern());
       wait_reset_done();
+      reset_ready = 1'b0;
+      release_ready = 1'b1;
       wait_tiles(0);
     end
   endtask
@@ -710,6 +744,7 @@ module sfc_lane_tb;
 
     lane_reset(4);
     wait_reset_done();
+    reset_checks_on = 1'b1;
 
     case (test_name)
       "random": run_random(30);
@@ -734,6 +769,7 @@ module sfc_lane_tb;
              entries_checked, tiles_aborted, cycle);
     $display("%0d transfers held after an end marker, %0d cycles with an offer refused outside the load state",
              held_transfers, refused_offers);
+    $display("%0d entries left at an edge that sampled rst_n low", lost_transfers);
     // every traffic test must have reached the held transfer and the refused offers
     if (test_name != "bist_stuck" && (held_transfers == 0 || refused_offers == 0)) begin
       fail("no transfer was offered after an end marker");

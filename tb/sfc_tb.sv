@@ -47,8 +47,16 @@ module sfc_tb;
 
   // The workload tiles are held to their exact totals, because a lane that loses one cycle in a merge
   // pass shows nowhere else. The totals are those that +test=workload printed (signoff run
-  // signoff/sfc_top.toml --only design,bench) and must be taken again whenever the cases are generated.
-  localparam longint WORKLOAD_CYCLES [4] = '{5283, 5537, 5312, 5359};
+  // signoff/sfc_top.toml --only design,bench) and must be taken again whenever the cases are generated
+  // or the datapath's timing changes.
+  localparam longint WORKLOAD_CYCLES [4] = '{5283, 5515, 5312, 5341};
+
+  // Load and whole-tile limits of the rate cases, in their order, 0 for none (Sailing-SFC interface,
+  // Rate). A 3-D tile may take 18 cycles over its beat count. The tile of 30,000 fibres is held to its
+  // 3,750 crd1 beats and a fibre walk of two pointer values a cycle, and the tile of one-entry rows to
+  // the 1,289 cycles that the decoder's unit testbench measures.
+  localparam longint RATE_LOAD_LIMIT [5] = '{127, 223, 853, 18770, 1289};
+  localparam longint RATE_TILE_LIMIT [5] = '{0, 0, 5700, 0, 0};
 
   logic clk = 1'b0;
   logic rst_n;
@@ -241,6 +249,7 @@ module sfc_tb;
   int tiles_aborted = 0;
   longint accepted_beats = 0;
   longint written_beats = 0;
+  longint written_payload_beats = 0;
   longint tile_config_cycle [$];
   longint first_config_cycle = -1;
   longint last_trailer_cycle = 0;
@@ -375,6 +384,7 @@ module sfc_tb;
       fail($sformatf("tile %0d: beat of kind %0d after a later kind", inflight[0], kind));
     capture_phase = phase_of(kind);
     if (kind == KIND_PAYLOAD) begin
+      written_payload_beats++;
       if (captured_count[KIND_PAYLOAD] == 0)
         first_payload_cycle = cycle;
       last_payload_cycle = cycle;
@@ -951,6 +961,34 @@ module sfc_tb;
     $display("FIGURE tile_cycles %0d", (last_trailer_cycle - first_config_cycle) / longint'(tile_count));
   endtask
 
+  // Every rate tile runs to its trailer and is checked before any bound is judged, so that one run
+  // shows the loads of all of them.
+  task automatic test_rate();
+    string over;
+    load_cases("rate");
+    if (tile_count != $size(RATE_LOAD_LIMIT))
+      fail($sformatf("the rate cases hold %0d tiles, and bounds are given for %0d", tile_count,
+                     $size(RATE_LOAD_LIMIT)));
+    gap_percent = 0;
+    long_gap_percent = 0;
+    ready_mode = 0;
+    run_tiles(0, tile_count);
+    over = "";
+    for (int tile = 0; tile < tile_count; tile++) begin
+      $display("rate tile %0d (%s): load %0d cycles for %0d beats (limit %0d), %0d cycles in all", tile,
+               label_of(tile), tile_load_cycles[tile], field(tile, IN_COUNT), RATE_LOAD_LIMIT[tile],
+               tile_total_cycles[tile]);
+      if (tile_load_cycles[tile] > RATE_LOAD_LIMIT[tile])
+        over = {over, $sformatf(" tile %0d loads in %0d cycles, limit %0d;", tile, tile_load_cycles[tile],
+                                RATE_LOAD_LIMIT[tile])};
+      if (RATE_TILE_LIMIT[tile] != 0 && tile_total_cycles[tile] > RATE_TILE_LIMIT[tile])
+        over = {over, $sformatf(" tile %0d takes %0d cycles, limit %0d;", tile, tile_total_cycles[tile],
+                                RATE_TILE_LIMIT[tile])};
+    end
+    if (over != "")
+      fail({"decoder rate:", over});
+  endtask
+
   task automatic test_random();
     start_with_resets();
     gap_percent = 20;
@@ -986,6 +1024,7 @@ module sfc_tb;
     logic [20:0] previous;
     logic [23:0] status;
     logic [19:0] pattern;
+    longint head_offset;
 
     start_with_resets();
     pattern = 20'hA5A5A ^ 20'(seed);
@@ -1048,8 +1087,35 @@ module sfc_tb;
         fail($sformatf("tile 7 after a one-cycle reset: %0d beats took %0d cycles", field(7, IN_COUNT),
                        tile_load_cycles[7]));
     end
-    if (tiles_aborted != 10)
-      fail($sformatf("%0d tiles aborted, expected 10", tiles_aborted));
+
+    // Core resets whose edge 3 closes the write port 0 to 4 cycles before the first payload beat
+    // would leave. That beat's edge is taken from a clean pass of the same tile, which the block
+    // repeats cycle for cycle with neither stream stalled. The head latency limit holds only while
+    // the beat can leave, so no assertion may fire (Sailing-SFC specification, Head latency).
+    run_tiles(5, 1);
+    head_offset = first_payload_cycle - tile_accept_cycle[5];
+    for (int early = 4; early >= 0; early--) begin
+      longint close_ps;
+      longint payload_before;
+      feed_tiles(5, 1);
+      wait_accepted(accepted_beats + 1, 20000);
+      close_ps = first_edge_ps + (tile_accept_cycle[5] + head_offset - early) * period_ps;
+      payload_before = written_payload_beats;
+      tile_started[5] = 0;
+      core_reset_at(close_ps - 2 * period_ps - period_ps / 10, 3, 5);
+      if (written_payload_beats - payload_before != (early == 0 ? 1 : 0))
+        fail($sformatf("port closed %0d cycles before the first payload beat, and %0d payload beats left",
+                       early, written_payload_beats - payload_before));
+      wait_tiles(tiles_checked + 1, 20000);
+      if (first_payload_cycle - tile_accept_cycle[5] != head_offset)
+        fail($sformatf("tile 5 after a core reset: first payload beat %0d cycles after the configuration beat, %0d before",
+                       first_payload_cycle - tile_accept_cycle[5], head_offset));
+      $display("core reset closing the port %0d cycles before the first payload beat, %0d cycles into the tile: %s",
+               early, head_offset, "tile lost, the next converts");
+    end
+
+    if (tiles_aborted != 15)
+      fail($sformatf("%0d tiles aborted, expected 15", tiles_aborted));
   endtask
 
   task automatic test_tms_reset();
@@ -1549,6 +1615,8 @@ module sfc_tb;
       "bist": test_bist();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if ($test$plusargs("rate"))
+      test_rate();
 
     repeat (20) @(posedge clk);
     if (inflight.size() != 0)
@@ -1569,6 +1637,8 @@ module sfc_tb;
       "reset_sweep": watchdog_ns = 450000;
       default: watchdog_ns = 50000;
     endcase
+    if ($test$plusargs("rate"))
+      watchdog_ns += 60000;
     #(watchdog_ns * (period > 1.0 ? period : 1.0));
     fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
   end
