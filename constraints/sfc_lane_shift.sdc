@@ -3,9 +3,6 @@ create_clock -name clk -period 5000 [get_ports clk]
 set_clock_uncertainty -setup 150 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
-# scan shift: the enable is held high while the tester shifts the chains
-set_case_analysis 1 [get_ports scan_en]
-
 # drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -30,6 +27,10 @@ set outside [at_mean_arrival clk]
 # leaves 0.5 ns for the difference between the top's latch clock and the lane's mean arrival.
 set_input_delay {*}$outside -max 3000 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 2000 [get_ports {scan_in[*]}]
+# scan_en is timed, not held: it comes from the top's port through buffers alone, 60% of the period
+# outside as for the links.
+set_input_delay {*}$outside -max 3000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 

@@ -4,9 +4,6 @@ create_clock -name tck -period 5000 [get_ports jtag_tck]
 set_clock_uncertainty -setup 150 [get_clocks {clk tck}]
 set_clock_uncertainty -hold 10 [get_clocks {clk tck}]
 
-# scan shift: the enable is held high while the tester shifts the chains
-set_case_analysis 1 [get_ports scan_en]
-
 # drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -36,8 +33,10 @@ if {[info exists ::port_reference_pins]} {
 }
 
 # scan chains
-set_input_delay {*}$core -max 2500 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+# scan_en is not held by case analysis, so that its own path to every scan flop, clock gate and
+# scan_out gate is timed with the same budget as the chains.
+set_input_delay {*}$core -max 2500 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core -max 2500 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 

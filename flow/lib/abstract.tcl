@@ -36,6 +36,9 @@ read_sdc $::env(SDC)
 rename set_driving_cell {}
 rename set_driving_cell_ignored set_driving_cell
 
+# scan_en is left free, so that the view has its arcs and the level above times it in shift
+unset_case_analysis [get_ports scan_en]
+
 if {[info exists ::env(SPEF)]} {
   set_propagated_clock [all_clocks]
   read_spef $::env(SPEF)
