@@ -143,4 +143,11 @@ foreach method [lrange $methods 1 end] choice [lrange $larger 1 end] {
 }
 close $file
 puts [exec cat $out/power_peak.txt]
-puts "PASS power of both windows, peak is the $peak"
+
+# The IR drop limits of both levels are the specification's 3% at 1.25 times the peak, rescaled to the
+# workload's power, so they hold only while the workload is the peak.
+if {$peak ne "workload"} {
+  stop [format "BIST on all 20 macros is the peak, %.2f mW against the workload's %.2f mW, and the IR drop limits rest on the workload" \
+    $bist $workload]
+}
+puts "PASS power of both windows, peak is the workload"

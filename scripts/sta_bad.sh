@@ -52,6 +52,10 @@ run_case power_bench_fail "bench_fail.log holds no complete power window" \
 run_case power_empty_saif "activity of [0-9.]+% of the pins" \
     CORNER=TT WORKLOAD_SAIF=$power/workload.saif BIST_SAIF=$cases/empty.saif \
     WORKLOAD_LOG=$power/workload_end.log BIST_LOG=$power/bist_end.log $sta_run scripts/power_peak.tcl
+# the two windows swapped, so that the BIST window is the larger
+run_case power_bist_peak "BIST on all 20 macros is the peak" \
+    CORNER=TT WORKLOAD_SAIF=$power/bist.saif BIST_SAIF=$power/workload.saif \
+    WORKLOAD_LOG=$power/bist_end.log BIST_LOG=$power/workload_end.log $sta_run scripts/power_peak.tcl
 run_case power_groups_no_activity "missing-activity.saif is missing or empty" \
     LEVEL=sfc_lane ODB=$lane_odb SPEF=${LANE_SPEF:-build/sfc_lane/6_final.spef} ACTIVITY=$cases/missing-activity.saif \
     SCOPE=sfc_power_tb/bench/dut/u_lane0 openroad -exit -no_init -threads 2 scripts/power_groups.tcl
