@@ -19,6 +19,9 @@ export SYNTH_LIB_DIR := $(SYNTH)/lib
 synth_gz := $(foreach vt,$(SYNTH_VT),$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib.gz))
 synth_libs := $(patsubst $(PLATFORM)/lib/NLDM/%.gz,$(SYNTH_LIB_DIR)/%,$(synth_gz))
 rtl := $(wildcard rtl/*.sv)
+# the lane's synthesis reads only the modules below sfc_lane, which its design file lists
+lane_rtl := $(shell python3 -c 'import json; print(*json.load(open("designs/sfc_lane.json"))["files"])')
+$(if $(lane_rtl),,$(error designs/sfc_lane.json lists no lane sources))
 
 $(SYNTH_LIB_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
 	@mkdir -p $(@D)
@@ -29,7 +32,7 @@ lane_netlist := $(SYNTH)/sfc_lane$(if $(SORT_BLOCK),_sb$(SORT_BLOCK))
 synth_scripts := flow/synth/libraries.tcl flow/synth/map.tcl flow/synth/delay.abc
 
 $(lane_netlist).stamp: FORCE
-	@scripts/stamp.sh $@ flow/synth/sfc_lane.tcl $(synth_scripts) $(rtl) -- $(SORT_BLOCK) $(SYNTH_VT) $(SYNTH_FLOP_VT) $(SYNTH_DELAY) $(TOOLS_ID)
+	@scripts/stamp.sh $@ flow/synth/sfc_lane.tcl $(synth_scripts) $(lane_rtl) -- $(SORT_BLOCK) $(SYNTH_VT) $(SYNTH_FLOP_VT) $(SYNTH_DELAY) $(TOOLS_ID)
 
 $(SYNTH)/sfc_top.stamp: FORCE
 	@scripts/stamp.sh $@ flow/synth/sfc_top.tcl $(synth_scripts) $(rtl) -- $(SYNTH_VT) $(SYNTH_FLOP_VT) $(SYNTH_DELAY) $(TOOLS_ID)
