@@ -90,14 +90,16 @@ Resets
 ``rst_n`` is active low and asynchronous to ``clk`` in both directions. The
 block synchronizes its assertion and its release, so the chip's reset may come
 from any domain. ``clk`` must run while ``rst_n`` is low, and the reset must
-last at least 3 ``clk`` cycles.
+last at least 3 ``clk`` cycles. The edges below are counted as in
+*Sailing-SFC interface*, Core reset, where edge 1 is the first rising edge of
+``clk`` that samples ``rst_n`` low and edge release the last.
 
 ============================  ================================================================
-time                          what the DMAs see
+``clk`` edge                  what the DMAs see
 ============================  ================================================================
-edge 3 after ``rst_n`` falls  ``s_axis_tready`` and ``m_axis_tvalid`` fall, from a ``clk`` flop, even with a write beat pending
-during the reset              both ports closed; the tile in progress is lost with its output
-4 edges after the release     the ports may open again; the block waits for a configuration beat
+3                             ``s_axis_tready`` and ``m_axis_tvalid`` fall after this edge, from a ``clk`` flop, even with a write beat pending
+4 to release + 4              no beat moves, and the tile in progress is lost with its output
+release + 4                   the ports may open after this edge, and the block waits for a configuration beat
 ============================  ================================================================
 
 The read DMA must start its next transfer with a configuration beat, and the
@@ -108,9 +110,9 @@ The TAP has no TRST and is reset by five rising edges of TCK with TMS high,
 from any state including its unknown state after power-up. The TMS reset
 leaves the streams alone unless a BIST run is in progress, which it drops and
 aborts, and the read stream opens again once the request has fallen. The core
-reset does not reset the TAP, its registers or the fail flags of the BIST. A
-BIST run in progress during a core reset is aborted and reported as aborted.
-The chip needs no order between the two resets.
+reset does not reset the TAP, its registers or the fail flags of the BIST. It
+ends a BIST run, which is then reported as given in *Sailing-SFC interface*,
+BIST_STATUS. The chip needs no order between the two resets.
 
 Test access port
 ----------------

@@ -113,18 +113,18 @@ the last payload beat are ignored. An array beat carries values ``8b`` to
 Configuration beat
 ~~~~~~~~~~~~~~~~~~
 
-=======  =========  =============================================================
+=======  =========  ============================================================================
 bits     field      meaning
-=======  =========  =============================================================
+=======  =========  ============================================================================
 1:0      ndims      1, 2 or 3; 0 is a configuration error
 3:2      perm0      source coordinate of ``t0``
 5:4      perm1      source coordinate of ``t1``
 7:6      perm2      source coordinate of ``t2``
 19:8     nnz        entries in the tile, 0 to 2,048
-35:20    len0       rows (2-D) or outer slices (3-D) of the source
-51:36    len1       fibres of a 3-D source
+35:20    len0       rows (2-D) or outer slices (3-D) of the source, ignored in a 1-D tile
+51:36    len1       fibres of a 3-D source, ignored in a 1-D or 2-D tile
 127:52   reserved   ignored
-=======  =========  =============================================================
+=======  =========  ============================================================================
 
 ``perm0`` to ``perm(ndims-1)`` must be a permutation of 0 to ``ndims - 1``;
 fields above ``ndims`` are ignored. ``nnz`` above 2,048 or an invalid
@@ -157,7 +157,8 @@ A payload beat is therefore preceded only by the pointer beats that its first
 entry needs. The pointer beats that its later entries need follow it, and the
 decoder holds the payload beat while they pass. A run of empty rows or fibres
 of any length converts normally. For a 1-D tile with no entries the
-configuration beat carries ``tlast``.
+configuration beat carries ``tlast``. A stream in any other order converts
+exactly or ends its tile with an order error.
 
 Rate
 ~~~~
@@ -207,14 +208,16 @@ tuser  kind      content
 
 Unused slots of the last beat of each array are zero. The trailer carries:
 
-=======  ==========  ================================================
+=======  ==========  ==========================================================
 bits     field       meaning
-=======  ==========  ================================================
+=======  ==========  ==========================================================
 11:0     entries     entries written
-24:16    n0          segments of the outer target level
-40:32    n1          segments of the middle target level
+24:16    n0          segments of the outer target level, 0 in a 1-D tile
+40:32    n1          segments of the middle target level, 0 in a 1-D or 2-D tile
 51:48    error       error mask, equal to ``m_axis_tuser[7:4]``
-=======  ==========  ================================================
+=======  ==========  ==========================================================
+
+Every trailer bit outside these four fields is 0.
 
 Beats of one array leave in ascending order. Payload, ``crd0`` and ``crd1``
 beats are interleaved in a free order. The ``ptr0`` beats follow the last of
@@ -241,11 +244,13 @@ bit    name       cause
 A tile with a configuration error, or one that starts with a beat other than
 a configuration beat, is read and discarded up to ``tlast`` and gives a
 trailer alone. After an order or pointer error the rest of the tile is read
-and discarded up to ``tlast``. After a segment error the level's segment
-count stays at 256, and the entries of later segments are counted into the
-256th. In a tile with any error bit set, only the framing (array beats, then
-pointer beats, then the trailer with ``tlast``) and the error mask are
-specified; the data beats are not.
+and discarded up to ``tlast``. After a segment error the trailer's count
+of that level reads 256, and the entries of later segments are counted into
+the 256th. A tile that breaks several rules sets at least one of their bits.
+For example, a tile with entries whose outer pointer array has a single value
+sets the order bit. In a tile with any error bit set, only the framing (array
+beats, then pointer beats, then the trailer with ``tlast``) and the error mask
+are specified; the data beats are not.
 
 The block accepts the configuration beat of the next tile only once the
 previous tile's trailer has been written. Tiles never overlap.
@@ -255,22 +260,29 @@ Core reset
 
 ``rst_n`` is asynchronous to ``clk`` in both directions, and is synchronized
 on assertion and on release. The minimum length of a core reset pulse is 3
-``clk`` cycles.
+``clk`` cycles. Edges are rising edges of ``clk``, counted from edge 1, the
+first that samples ``rst_n`` low.
 
-============  ===============================================================
-cycle         effect
-============  ===============================================================
-edge 1 to 2   the synchronizer samples ``rst_n`` low
-edge 3        ``s_axis_tready`` and ``m_axis_tvalid`` fall, from a ``clk`` flop
-edge 4        the internal reset reaches the top logic and the lanes
-release + 4   the ports may open again; the block waits for a configuration beat
-============  ===============================================================
+============  ====================================================================
+``clk`` edge  effect
+============  ====================================================================
+1 to 2        the synchronizer samples ``rst_n`` low
+3             ``s_axis_tready`` and ``m_axis_tvalid`` fall, from a ``clk`` flop
+4             the internal reset reaches the top logic and the lanes
+release       the last edge that samples ``rst_n`` low
+release + 4   ``s_axis_tready`` and ``m_axis_tvalid`` may rise, from the same flop
+============  ====================================================================
+
+The ports close after edge 3 and open after edge release + 4, and the block
+then waits for a configuration beat. A beat can therefore still move at
+edge 3, and on an idle block the first beat after the reset moves at edge
+release + 5.
 
 A beat accepted before the ports close belongs to the tile that the reset
-aborts. The tile in progress is lost with its output; the write DMA sees the
-stream stop without ``tlast`` and discards the partial tile. A BIST run in
-progress is aborted and reported as aborted (see below). The TAP and its
-registers are not affected by the core reset.
+aborts. The tile in progress is lost with its output. The write DMA sees the
+stream stop without ``tlast`` and discards the partial tile. A core reset
+ends a BIST run, which is then reported as given under BIST_STATUS. The TAP
+and its registers are not affected by the core reset.
 
 Lane partition sfc_lane
 -----------------------
@@ -302,19 +314,19 @@ port                 dir    width  function
 
 Both links are valid/ready. A lane takes at most 512 entries a tile and
 writes them in ascending key order, followed by one transfer with
-``out_last``. A lane with no entries writes the ``last`` transfer alone. The
-lane starts on the next tile's entries only after its ``out_last`` transfer.
-``in_ready`` is a flop, so one transfer can still be accepted in the cycle
-after the end marker, and the lane holds it for the next tile. The top never
-sends one there, since the next tile's first entry comes through the front
-end only after the trailer has left.
+``out_last``. A lane with no entries writes the ``last`` transfer alone.
+Between an end marker and that tile's ``out_last`` transfer, ``in_ready`` may
+be high or low. Entries taken then belong to later tiles, and tiles leave in
+order.
 
 A lane starts a BIST run on a rise of ``bist_req`` after it has seen
-``bist_req`` low since its reset, and only while idle. ``bist_done`` rises at
-the end of the run and falls after ``bist_req`` falls. A fall of
-``bist_req`` before ``bist_done`` aborts the run at the next operation
-boundary. ``bist_fail`` is cleared at the start of a run and is not changed
-by the reset.
+``bist_req`` low since its reset. While ``bist_req`` is high the lane takes
+no new tile, and a rise of ``bist_req`` while the lane holds a tile starts the
+run once the lane is idle. ``bist_done`` rises at the end of the run and
+falls after ``bist_req`` falls. A fall of ``bist_req`` before ``bist_done``
+aborts the run at the next operation boundary. After a fall in the run's last
+operations, ``bist_done`` may still rise for one cycle. ``bist_fail`` is
+cleared at the start of a run and is not changed by the reset.
 
 Test access port
 ----------------
@@ -354,8 +366,11 @@ bits    field     meaning
 ======  ========  =================================================================
 
 BIST_CTRL captures its current content. The request rises only while
-``done`` is low; a write of ``run`` = 1 while ``done`` is high is ignored. A
-TMS reset clears BIST_CTRL and drops the request.
+``done`` is low. A write of ``run`` = 1 while ``done`` is high leaves the
+request and the status as they are, but loads ``select``. After a core reset
+has dropped the request, ``run`` still reads 1, so a scan that writes it back
+unchanged raises a new request. A TMS reset clears BIST_CTRL and drops the
+request.
 
 Macro numbers: lane ``p``'s run store memory ``j`` is macro ``4p + j``
 (0 to 15), the two segment counter memories are 16 and 17 (they hold the
@@ -369,33 +384,38 @@ BIST_STATUS
 bits     field           meaning
 =======  ==============  ====================================================================
 0        busy            request high and ``done`` low
-1        done            the run has finished; flags are valid
+1        done            the run has finished
 2        aborted         the run was lost to a core reset or dropped before ``done``
 3        core_in_reset   ``rst_n`` is low, synchronized to TCK
-23:4     fail            fail flag of macro k in bit k+4, copied when ``done`` rises
+23:4     fail            fail flag of macro k in bit k+4, valid only while ``done`` is set
 =======  ==============  ====================================================================
 
 A run goes as follows. Write BIST_CTRL with ``run`` = 1, wait at least
 2,700 ``clk`` cycles plus 4 TCK cycles, read BIST_STATUS until ``done`` is
-set, then write BIST_CTRL with ``run`` = 0. ``done`` falls again within 4 TCK
-cycles after that. Writing ``run`` = 0 before ``done`` aborts the run, and
-``aborted`` is then set. ``aborted`` is cleared when a new request is raised
-and by a TMS reset.
+set, then write BIST_CTRL with ``run`` = 0. The wait counts from the Update-DR
+of ``run`` = 1 on an idle datapath, or from the trailer of a tile in flight,
+and ``done`` is set by its end. ``done`` falls again within 4 TCK cycles of
+the write of ``run`` = 0. Writing ``run`` = 0 before ``done`` aborts the run,
+and ``aborted`` is then set. ``aborted`` is cleared when a new request is
+raised and by a TMS reset. ``fail`` is copied when ``done`` rises and kept
+until the next run's ``done``. A TMS reset clears it.
 
-A BIST run starts only with the datapath idle: a request that arrives in
+A BIST run starts only with the datapath idle. A request that arrives in
 mid-tile waits for the tile's trailer, and ``s_axis_tready`` stays low from
-the start of the run until the request falls. The selected macros run March
-C- (10 operations on each of 256 words, solid backgrounds) in parallel, about
-2,600 ``clk`` cycles, and the macros return to the datapath when the run ends
-or is aborted.
+the start of the run until the request falls or a core reset ends the run.
+The selected macros run March C- (10 operations on each of 256 words, solid
+backgrounds) in parallel, about 2,600 ``clk`` cycles, and the macros return
+to the datapath when the run ends or is aborted.
 
-A core reset during a run aborts it. The ``clk`` side keeps a run-lost flag,
-set by the core reset and cleared only once it sees the request low. The flag
-is synchronized to TCK, sets ``aborted`` and drops the request, so a core
-reset of any length is reported as aborted even while TCK is stopped. The fail
-flags are cleared only at the start of a run, never by the core reset, so a
-failure stays readable after a reset that follows the end of a run. A TMS
-reset during a run drops the request and aborts the run.
+A core reset ends a BIST run. The macros return to the datapath, and the read
+stream opens again after edge release + 4 (see Core reset) even while the
+request is still high. A run whose ``done`` had not yet risen on the ``clk``
+side, a request still waiting for the datapath included, reads as aborted,
+and its request is dropped. A run that had finished stays ``done`` with its
+real fail flags until ``run`` = 0 is written, whether or not the TAP saw
+``done`` before the reset, and ``aborted`` stays clear. This holds for a core
+reset of any length, and while TCK is stopped the status follows once TCK
+runs again. A TMS reset during a run drops the request and aborts the run.
 
 Scan
 ----

@@ -312,7 +312,8 @@ Core reset
 ``rst_n`` enters ``sfc_reset_sync`` only, a two-flop synchronizer that
 synchronizes both the assertion and the release. Every flop has a synchronous
 reset or none. The port view of a reset is in *Sailing-SFC interface*, section
-Core reset. Inside, the reset goes as follows.
+Core reset, which also defines the edge numbers. Inside, the reset goes as
+follows.
 
 ===========  ====================================================================================================
 clk edge     effect
@@ -320,8 +321,9 @@ clk edge     effect
 1 to 2       both synchronizer flops sample ``rst_n`` low
 3            the port flop closes ``s_axis_tready`` and ``m_axis_tvalid``
 4            the registered reset reaches the top logic and the lanes' ``rst_n`` pins, and sets the run-lost flag
+release      the last edge that samples ``rst_n`` low
 release + 2  the synchronizer output rises
-release + 4  the top logic leaves reset, and the ports may open
+release + 4  the top logic leaves reset, and the port flop opens the ports
 ===========  ====================================================================================================
 
 The ports close one edge before the logic behind them is reset. A beat that
@@ -353,13 +355,12 @@ TMS reset
 The TAP has no TRST. Five rising edges of TCK with TMS high reach
 Test-Logic-Reset from any state, an unknown state included, so the minimum
 length of a TMS reset is five TCK cycles. In Test-Logic-Reset the instruction
-register selects IDCODE, BIST_CTRL is cleared and ``aborted`` is cleared. The
-request falls with ``run``, and the ``clk`` side aborts a run in progress at
-its next operation boundary and returns the macros to the datapath. A run
-stopped this way is not reported as aborted, because the reset clears
-``aborted``. After a finished run ``done`` falls within 4 TCK cycles, as after a
-write of ``run`` = 0, and BIST_STATUS then reads no run. The fail-flag copy is
-kept.
+register selects IDCODE, and BIST_CTRL, ``aborted`` and the fail-flag copy are
+cleared. The request falls with ``run``, and the ``clk`` side aborts a run in
+progress at its next operation boundary and returns the macros to the
+datapath. A run stopped this way is not reported as aborted, because the reset
+clears ``aborted``. After a finished run ``done`` falls within 4 TCK cycles, as
+after a write of ``run`` = 0, and BIST_STATUS then reads no run.
 
 The TMS reset does not touch the ``clk`` domain otherwise. A tile in progress
 converts normally.
@@ -371,10 +372,11 @@ The two resets are independent, and either may start or end inside the other.
 With both asserted, the core reset sets the run-lost flag and the TMS reset
 drops the request, so the flag clears as soon as the core reset ends and the
 ``clk`` side sees the request low. A request raised while the core is in reset
-is aborted. A request raised within 3 TCK cycles after the core reset ends can
+is aborted. A request raised within 3 TCK cycles of the rise of ``rst_n`` can
 be aborted as well, because the TCK side may still see the run-lost flag
 through its synchronizer. In both cases ``aborted`` is set and the next request
-starts a run normally. In the four-state simulation the TAP reset completes
+starts a run normally. A request raised 4 or more TCK cycles after the rise of
+``rst_n`` runs normally. In the four-state simulation the TAP reset completes
 while ``rst_n`` is still low, and no control output is unknown after either
 reset.
 
@@ -413,20 +415,22 @@ rises and stay stable until the next run starts, so the 20-bit copy into the
 TCK domain needs no synchronizer. Its paths are bounded to one ``clk`` period
 and the copy is taken two TCK edges after the flags settled. A copy taken
 around a core reset that follows the end of a run therefore holds the run's
-real flags, and a run whose ``done`` the TAP never saw reads as aborted. The
-copy is cleared when a request is raised and is valid only while ``done`` is
-set.
+real flags. *Sailing-SFC interface*, BIST_STATUS, gives when the copy is
+valid.
 
-The run-lost flag handles a core reset during a run. The flag is set by the
-core reset and cleared once the ``clk`` side sees the synchronized request low.
-It is synchronized to TCK, and when the TCK side sees it with the request high
-it sets ``aborted`` and drops the request. With the request low it has no
-effect. While TCK is slow or stopped the flag simply waits, and the ``clk``
-side starts nothing because it has not seen the request low. A core reset of
-any length during a run is therefore reported as aborted once TCK runs, and
-BIST never stays busy. ``core_in_reset`` follows the synchronized core reset
-through a TCK synchronizer, so it shows only a reset that lasts longer than
-about two TCK cycles.
+The run-lost flag handles a core reset during a run. The flag is set by every
+core reset and cleared once the ``clk`` side sees the synchronized request
+low. It leaves the ``clk`` side only while the run's finished flag is clear,
+so it reaches the TCK side only after a core reset that came before the run's
+``done``. The finished flag and the request synchronizer have no reset, and
+after a core reset that follows ``done`` they keep ``done`` high instead. When
+the TCK side sees the run-lost flag with the request high it sets ``aborted``
+and drops the request. With the request low it has no effect. While TCK is
+slow or stopped the flag simply waits, and the ``clk`` side starts nothing
+because it has not seen the request low. BIST therefore never stays busy, and
+the outcome of every core reset is as given in *Sailing-SFC interface*,
+BIST_STATUS. ``core_in_reset`` follows ``rst_n`` through a TCK synchronizer,
+so it can miss a core reset shorter than one TCK cycle.
 
 Scan
 ----
@@ -449,27 +453,27 @@ by ``scan_en`` at the top, so it is low and constant in ``func``.
 Floorplan
 ---------
 
-The top is 333.72 x 208.17 um (69,470 um2), 1.60:1. Coordinates are in
+The top is 333.72 x 211.41 um (70,552 um2), 1.579:1. Coordinates are in
 micrometres from the lower left corner.
 
 ==========  ========================================  ===========
 object      area                                      orientation
 ==========  ========================================  ===========
-lane SW     (0, 0) to (160.92, 75.87)                 R0
-lane SE     (172.8, 0) to (333.72, 75.87)             R0
-lane NW     (0, 132.192) to (160.92, 208.062)         MX
-lane NE     (172.8, 132.192) to (333.72, 208.062)     MX
-top band    (0, 75.87) to (333.72, 132.192)
-keep-out    (163.546, 84.085) to (203.546, 124.085)
-``u_cnt0``  (236.736, 82.944) to (245.096, 124.944)   MY
-``u_cnt1``  (265.248, 82.944) to (273.608, 124.944)   R0
-``u_stg0``  (273.888, 82.944) to (290.608, 124.944)   MY
-``u_stg1``  (310.608, 82.944) to (327.328, 124.944)   R0
+lane SW     (0, 0) to (160.92, 77.49)                 R0
+lane SE     (172.8, 0) to (333.72, 77.49)             R0
+lane NW     (0, 133.92) to (160.92, 211.41)           MX
+lane NE     (172.8, 133.92) to (333.72, 211.41)       MX
+top band    (0, 77.49) to (333.72, 133.92)
+keep-out    (163.546, 85.705) to (203.546, 125.705)
+``u_cnt0``  (236.736, 84.672) to (245.096, 126.672)   MY
+``u_cnt1``  (265.248, 84.672) to (273.608, 126.672)   R0
+``u_stg0``  (273.888, 84.672) to (290.608, 126.672)   MY
+``u_stg1``  (310.608, 84.672) to (327.328, 126.672)   R0
 channels    x 160.92 to 172.8 in both lane rows
-clock root  (166.75, 0)
+clock root  (166.764, 0)
 ==========  ========================================  ===========
 
-A lane is 160.92 x 75.87 um with its pins on its north edge on M5, inputs at the
+A lane is 160.92 x 77.49 um with its pins on its north edge on M5, inputs at the
 west end, outputs at the east end and the clock in the middle. The south lanes
 are placed R0 and the north lanes MX, so every lane's pins face the band and
 the inputs stay at the west end. The 11.88 um channels separate the lanes of
@@ -589,35 +593,31 @@ cells, one lane       24,000      at ``SORT_BLOCK`` = 8 (23,949 synthesized)
 cells, top            15,000      corrected to the 45,600 synthesized
 cells, placed in all  111,000     corrected to about 157,000
 macro area            13,343 um2  18 x 702.24 + 2 x 351.12
-lane area             9,768 um2   148 x 66, built 160.92 x 75.87 (12,209 um2)
+lane area             9,768 um2   148 x 66, built 160.92 x 77.49 (12,470 um2)
 lane utilization      54%         placed cells and macros over the lane's core
-top area              59,136 um2  308 x 192, built 333.72 x 208.17 (69,470 um2)
+top area              59,136 um2  308 x 192, built 333.72 x 211.41 (70,552 um2)
 ====================  ==========  =============================================
 
 Utilization is the area of the placed cells and the macros over the core,
 measured on the routed lane. The placed cells include the scan flops, the
 clock tree, the repair and hold buffers and the spare cells. Tap cells and
-fill are left out. The routed lane of release 1.0 held 6,556 um2: 2,809 um2 in
-the four macros, 1,656 um2 of scan flops, 1,699 um2 of logic, 172 um2 of clock
-tree, 202 um2 of hold buffers and 16 um2 of spare cells. The clock gates of
-release 1.1 take about 21 um2 of logic out, and the stitches ordered by clock
-arrival leave at most 1,000 hold buffers (about 80 um2), so the lane holds
-about 6,410 um2, and 54% needs a core of 11,870 um2. The core is 159.84 um
-wide, so that a row of two lanes with an 11.88 um channel puts the east lane
-32 strap steps from the west lane, and 74.79 um (277 rows) high, with 0.54 um
-from the core to the die edge. The lane is therefore 160.92 x 75.87 um
-(12,209 um2). The first plan of 148 x 66 um had a core too small for the
-lane's cells at 54%, and release 1.0 was 160.92 x 77.49 um with its 2,500
-hold buffers.
+fill are left out. The routed lane holds 6,582 um2, 2,809 um2 of it in the
+four macros and 3,773 um2 in placed cells. At 54% that needs a core of about
+12,190 um2. The core is 159.84 um wide (2,960 sites), so that a row of two
+lanes with an 11.88 um channel puts the east lane 32 strap steps from the
+west lane, and 76.41 um (283 rows) high, with 0.54 um from the core to the
+die edge. The core of 12,213 um2 gives 53.9%, and the lane is therefore
+160.92 x 77.49 um (12,470 um2). The planned 148 x 66 um lane has a core too
+small for the lane's cells at 54%.
 
-The top is two lane rows and the band, 75.87 + 56.32 + 75.87 = 208.06 um,
-rounded up to 208.17 um by whole rows, tall and 160.92 + 11.88 + 160.92 =
-333.72 um wide, 1.60:1. The band's height is set
-by the keep-out and its clearances, 40 + 8.2 + 8.2 = 56.4 um, rounded to the
-macro grid, and not by the top's cells. The top's cells were planned at about
-1,550 um2 and with the macros (2,107 um2) would fill about 20% of the band and
-channels outside the keep-out. The built top has about three times the planned
-cells, and its cells and macros fill most of the band.
+The top is two lane rows and the band, 77.49 + 56.43 + 77.49 = 211.41 um
+tall and 160.92 + 11.88 + 160.92 = 333.72 um wide, 1.579:1. The band's height
+is set by the keep-out and its clearances, 40 + 8.2 + 8.2 = 56.4 um, with the
+north lanes rounded up to the macro grid at y = 133.92 um, and not by the
+top's cells. The top's cells were planned at about 1,550 um2 and with the
+macros (2,107 um2) would fill about 20% of the 19,070 um2 of band and channels
+outside the keep-out. The built top has 6,468 um2 of cells, about four times
+the plan, and its cells and macros fill about 45% of that area.
 
 Each 8.2 um gap beside the keep-out carries two lane links of 67 wires, 134 in
 all, on M4 and M6, which offer 170 and 128 tracks across it. The south channel

@@ -40,9 +40,9 @@ then mended). `signoff run
 
 Release 1.1 is commit f584b9b. It recovers power and area: clock gates in
 place of the enable multiplexers of the top's wide register groups and some
-of the lane's, scan stitches ordered by clock arrival on the clock tree, long
-nets buffered before global routing, and both outlines refitted to the
-smaller content (`runs/recovery.rst`). The benches that sign-off runs are
+of the lane's, scan stitches ordered by clock arrival on the clock tree and
+long nets buffered before global routing (`runs/recovery.rst`). Both die
+areas are those of release 1.0 (12,470 and 70,552 um2). The benches that sign-off runs are
 those of release 1.0, and every RTL change is cycle-exact to it (`make
 bench-compare`).
 
