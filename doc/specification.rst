@@ -203,20 +203,30 @@ signoff/sfc_top.toml --only design,bench``, workload run) load as follows:
 tile  source                    beats  load cycles  total cycles
 ====  ========================  =====  ===========  ============
 0     2-D, 256 rows             546    546          5,283
-1     3-D, 907 fibres           744    795          5,537
+1     3-D, 907 fibres           744    773          5,515
 2     2-D, 600 rows             589    589          5,312
-3     3-D, 320 fibres           600    618          5,359
+3     3-D, 320 fibres           600    600          5,341
 ====  ========================  =====  ===========  ============
 
 Tile 1 averages 2.3 entries a fibre, and 82 of its payload beats start three
-fibres or more and take a second label cycle. Tile 3 has no such beat and
-still takes 18 cycles more than its beat count, as does the 3-D tile of 256
-fibres in the decoder's unit testbench. The difference is consistent with a
-single wait at the start of a 3-D tile, where the first payload beat waits for
-both pointer walks, but it was not traced. The limiting case is one entry in
-every row or fibre. A 2-D tile of 2,048 rows with one entry each (770 beats) loads in
-1,289 cycles in the decoder's unit testbench, against 1,025 for the segment walk
-and 1,024 for the labels alone.
+fibres or more and take a second label cycle, so it loads in 29 cycles more
+than its beat count. Tile 3 has no such beat and loads at one beat a cycle.
+The tiles of the bench's rate run (``+rate``) load as follows:
+
+=====================================================  =====  ===========  ============
+source                                                 beats  load cycles  total cycles
+=====================================================  =====  ===========  ============
+2-D, 200 rows of two entries                           127    127          938
+3-D, 33 slices of 8 fibres of two entries              205    205          1,377
+3-D, 512 slices of 2 fibres of two entries             835    835          5,578
+3-D, one slice of 30,000 fibres, two of four entries   7,505  18,744       18,808
+2-D, 2,048 rows of one entry                           770    1,023        5,749
+=====================================================  =====  ===========  ============
+
+The tile of 30,000 fibres is held by its 3,750 ``crd1`` beats and a fibre walk
+of 15,001 cycles. The limiting case is one entry in every row or fibre: the
+tile of 2,048 one-entry rows loads in 1,023 cycles, against 1,025 for the
+segment walk and 1,024 for the labels alone.
 
 The budget is 5,600 cycles at B = 8, and the accepted range gives at most
 about 6,100 cycles, within the goal of 6,400. The workload run measures the

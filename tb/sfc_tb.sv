@@ -52,10 +52,10 @@ module sfc_tb;
   localparam longint WORKLOAD_CYCLES [4] = '{5283, 5515, 5312, 5341};
 
   // Load and whole-tile limits of the rate cases, in their order, 0 for none (Sailing-SFC interface,
-  // Rate). A 3-D tile may take 18 cycles over its beat count. The tile of 30,000 fibres is held to its
-  // 3,750 crd1 beats and a fibre walk of two pointer values a cycle, and the tile of one-entry rows to
-  // the 1,289 cycles that the decoder's unit testbench measures.
-  localparam longint RATE_LOAD_LIMIT [5] = '{127, 223, 853, 18770, 1289};
+  // Rate). A tile whose rows or fibres all hold two entries or more loads in its beat count. The tile
+  // of 30,000 fibres is held to its 3,750 crd1 beats and a fibre walk of two pointer values a cycle,
+  // and the tile of one-entry rows to the row walk's 1,025 cycles for 2,049 pointer values.
+  localparam longint RATE_LOAD_LIMIT [5] = '{127, 205, 835, 18770, 1025};
   localparam longint RATE_TILE_LIMIT [5] = '{0, 0, 5700, 0, 0};
 
   logic clk = 1'b0;
