@@ -416,8 +416,8 @@ request seen since its own reset, and only with the datapath idle. A request
 left high from before a core reset, or found high from a random start, starts
 nothing. A fall of the request before ``done`` stops the run at the next
 operation boundary, and ``done`` stays low. A write of ``run`` = 0 that meets
-the end of a run sets ``aborted``, and ``done`` can then read high for up to 4
-TCK cycles with the flags of the complete run.
+the end of a run before the TCK side has seen ``done`` sets ``aborted``.
+``done`` then stays low, and the fail flags are not copied.
 
 The fail flags are sticky in the ``clk`` domain and are cleared only at the
 start of a run, never by the core reset. They stop changing before ``done``
@@ -533,8 +533,8 @@ columns of the lane clock pins, which lie symmetric about the die's centre.
 Each branch rises to the middle of the band and splits north and south, 28 um
 each way, to the pins of the two lanes above and below it.
 
-Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
-power only.
+Partitions route signals on M2 to M6 and the top on M2 to M7, above the cells'
+pins and rails on M1. M8 and M9 carry power only.
 
 Power grid and bumps
 --------------------
