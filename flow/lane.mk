@@ -40,7 +40,8 @@ $(LANE)/5_4_hold.stamp: $(LANE)/5_3_eco.odb
 lane_5_4_hold_inputs := $(LANE)/5_3_eco.odb $(lane_common) flow/lib/extract.tcl flow/lib/eco_hold.tcl flow/lib/eco_route.tcl \
   constraints/sfc_lane_shift.sdc
 $(LANE)/5_5_clocks.stamp: $(LANE)/5_4_hold.odb
-lane_5_5_clocks_inputs := $(LANE)/5_4_hold.odb $(lane_common) flow/lib/extract.tcl flow/lib/eco_clock_sinks.tcl
+lane_5_5_clocks_inputs := $(LANE)/5_4_hold.odb $(lane_common) flow/lib/extract.tcl flow/lib/eco_clock_sinks.tcl \
+  flow/lib/eco_clock_drivers.tcl flow/lib/eco_route.tcl
 $(LANE)/6_final.stamp: $(LANE)/5_5_clocks.odb
 lane_6_final_inputs := $(LANE)/5_5_clocks.odb $(lane_common) flow/lib/finish.tcl
 
@@ -91,11 +92,14 @@ $(LANE)/5_4_hold.odb: $(LANE)/5_4_hold.stamp
 	$(lane_env) CORNERS="SS FF" SDC=constraints/sfc_lane_shift.sdc SPEF_IN=$(LANE)/5_4_hold_func.spef DESIGN_IN=$(LANE)/5_4_hold_func.odb \
 	  MOVES_IN=$(LANE)/5_4_moves.txt DESIGN_OUT=$@ $(OPENROAD) -log $(LANE)/5_4_hold_shift.log flow/lib/eco_hold.tcl
 
-# clock pins over the slew limit at TT: their leaf drivers to the SLVT flavor, with no new wire
+# clock pins over the slew limit at TT: their leaf drivers to the SLVT flavor, with no new wire, and
+# the drivers of pins still over it one size up, with their nets routed again
 $(LANE)/5_5_clocks.odb: $(LANE)/5_5_clocks.stamp
 	DESIGN_IN=$(LANE)/5_4_hold.odb SPEF_OUT=$(LANE)/5_4_hold.spef $(OPENROAD) -log $(LANE)/5_5_extract.log flow/lib/extract.tcl
-	$(lane_env) CORNERS=TT SPEF_IN=$(LANE)/5_4_hold.spef DESIGN_IN=$(LANE)/5_4_hold.odb DESIGN_OUT=$@ \
+	$(lane_env) CORNERS=TT SPEF_IN=$(LANE)/5_4_hold.spef DESIGN_IN=$(LANE)/5_4_hold.odb DESIGN_OUT=$(LANE)/5_5_sinks.odb \
 	  $(OPENROAD) -log $(LANE)/5_5_clocks.log flow/lib/eco_clock_sinks.tcl
+	$(lane_env) CORNERS=TT SPEF_IN=$(LANE)/5_4_hold.spef DESIGN_IN=$(LANE)/5_5_sinks.odb DESIGN_OUT=$@ \
+	  $(OPENROAD) -log $(LANE)/5_5_drivers.log flow/lib/eco_clock_drivers.tcl
 
 $(LANE)/6_final.odb: $(LANE)/6_final.stamp
 	$(lane_env) CORNERS="SS FF" DESIGN_IN=$(LANE)/5_5_clocks.odb $(OPENROAD) -log $(LANE)/6_final.log flow/lib/finish.tcl
