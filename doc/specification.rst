@@ -305,7 +305,7 @@ clock    port          ``func``                      ``shift``                  
 mode       ``scan_en``  timed paths
 =========  ===========  ===============================================================================
 ``func``   0            mission logic with BIST and the TAP, at 1.0 GHz and 50 MHz
-``shift``  1            scan shift at 200 MHz with both clocks in phase, functional outputs not strobed
+``shift``  timed        scan shift at 200 MHz with both clocks in phase, functional outputs not strobed
 =========  ===========  ===============================================================================
 
 Setup closes at SS (0.63 V, 100 C) and hold at FF, with 5% OCV. Every path
@@ -313,8 +313,10 @@ between ``clk`` and ``tck`` in ``func`` passes a two-flop synchronizer or is
 held stable by the BIST handshake. Such paths carry ``set_max_delay`` of one
 ``clk`` period without clock latency and a hold false path, never a clock
 group. Clock gates are ``sfc_clock_gate`` cells, whose SE pin on ``scan_en``
-keeps every gated clock running in shift. SLVT cells make up at most 25% of
-the cells.
+keeps every gated clock running in shift. In ``shift`` ``scan_en`` is not held
+by case analysis but timed as an input with the scan ports' budget, so its
+paths to every scan flop, clock gate and ``scan_out`` gate are checked. SLVT
+cells make up at most 25% of the cells.
 
 Core reset
 ----------

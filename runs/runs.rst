@@ -39,6 +39,8 @@ lane, fifth 1.1 build      sfc_lane    sign-off PASS      +18.3     0         +1
 top, fifth 1.1 build       sfc_top     sign-off FAIL      +11.10    0         +13.58      0         0      see recovery record
 top, fifth, clock stage    sfc_top     sign-off PASS      +9.51     0         +13.55      0         0      58,452 (83%, lanes in)
 top, sixth 1.1 build       sfc_top     sign-off PASS      +11.20    0         +14.00      0         0      58,454 (83%, lanes in)
+lane, repaired RTL         sfc_lane    sign-off FAIL      +10.85    0         +17.40      0         0      6,584 (54.3%)
+lane, clock driver ECO     sfc_lane    sign-off FAIL      +11.20    0         +15.43      0         0      6,584 (54.3%)
 =========================  ==========  =================  ========  ========  ==========  ========  =====  ====================
 
 Records: `first synthesis <first_synthesis.rst>`_, `lane placement <lane_placement.rst>`_,
@@ -50,7 +52,7 @@ Records: `first synthesis <first_synthesis.rst>`_, `lane placement <lane_placeme
 `known risks <known_risks.rst>`_, `clean rebuild and release 1.0 <clean_rebuild.rst>`_,
 `power by group <power_groups.rst>`_, `scan stitches by clock arrival <stitch_arrival.rst>`_,
 `clock gates and the balanced tree <clock_gates_tree.rst>`_, `long nets split before routing
-<wire_buffering.rst>`_, `power and area recovery for release 1.1 <recovery.rst>`_.
+<wire_buffering.rst>`_, `power and area recovery for release 1.1 <recovery.rst>`_, `repair of release 1.1 <rtl_repair.rst>`_.
 
 CI on a clean clone
 -------------------

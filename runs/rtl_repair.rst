@@ -1,0 +1,238 @@
+Repair of release 1.1
+=====================
+
+Four RTL defects and two checks that were weaker than the specification
+were mended together, so that the block is laid out once more for all of
+them. The RTL and bench changes are in commits 67f7c91 and 1bf0cc1, the
+rate bounds in da41bd6, the shift constraints and views in 1c20f0c, the
+peak power check in e6ee6dd and the lane's clock driver ECO in 79c688c.
+
+Defects and their tests
+-----------------------
+
+Each new test was run on the RTL of commit 7b20ff1 (before the repair) and
+on the repaired RTL, with Verilator and the command line that sign-off uses.
+
+=====================================  ===========================  ==========================================================
+defect                                 test                         on the RTL before the repair
+=====================================  ===========================  ==========================================================
+last ``crd1`` beat of a 3-D tile       random run, seed 1: the      ``BENCH FAIL tile 28 (crd1 beat at close 3d p012 n13):
+written as zeros                       described tile and 16 small  kind 3 beat 0 is 0000...0000, expected
+                                       3-D tiles                    006b006a006900680067006600650064``; 12 of the 16 fail alike
+decoder below its stated rate          tap run, seed 9, ``+rate``:  ``BENCH FAIL decoder rate: tile 0 loads in 134 cycles,
+                                       five tiles, no stalls        limit 127; tile 1 loads in 264 cycles, limit 223; tile 2
+                                                                    loads in 2040 cycles, limit 853; tile 2 takes 6793
+                                                                    cycles, limit 5700; tile 3 loads in 22493 cycles, limit
+                                                                    18770``
+one-cycle lane reset                   lane bench, reset runs       ``BENCH FAIL in_ready 1 at edge 1 of a reset, with the
+                                       (seeds 6 and 7)              lane's logic in reset and an entry offered``; with the
+                                                                    episodes reordered, ``out_valid high ... at edge 1 of a
+                                                                    1-cycle reset``
+head-latency assertion at a closed     core reset run, seed 5:      ``%Error: sfc_top.sv:489: Assertion failed in
+write port                             edge 3 at 4 to 0 cycles      sfc_tb.dut: head latency: first payload beat not out
+                                       before the first beat        within 10 cycles`` (at 1 cycle before the beat)
+=====================================  ===========================  ==========================================================
+
+The rate limits in the table were those of the first form of the test. On
+the repaired decoder the limits of the two tiles of two-entry fibres were
+set to their beat counts (205 and 835), and that of the one-entry rows to
+the row walk's 1,025 cycles.
+
+The ``crd1`` beat
+   At the tile's close, the partial payload beat of the last entry has
+   priority, so a full ``crd1`` beat could still be waiting when the close
+   fired. The close loaded the ``crd1`` (and ``crd0``) beat register with its
+   flush value whenever it fired, which for an array that ended on a full
+   beat is zero. The close now opens a coordinate beat register only for a
+   partial array.
+
+The decoder's rates
+   The segment queue's free-space test now counts the pops of the same
+   cycle, and a row or fibre that ends at a payload beat's boundary is
+   popped with that beat. The next slice's end is compared ahead, so that a
+   fibre of the next slice is pushed without the two-cycle wait of the
+   registered compare, and the slice walk steps in the cycle that the fibre
+   walk leaves the slice. A ``crd1`` or ``ptr0`` beat is taken in the cycle
+   in which the waiting walk frees a window slot.
+
+The lane's reset
+   ``in_ready`` now clears at the first edge that samples ``rst_n`` low, a
+   cycle before the registered reset acts, and ``out_valid`` is gated with
+   the registered reset.
+
+The head-latency check
+   The count and the assertion end while ``port_open`` is low.
+
+Rates before and after, top bench (``signoff run signoff/sfc_top.toml --only
+design,bench``), with neither stream stalled:
+
+=====================================================  =====  ===============  ==============  ============  ===========
+tile                                                   beats  load, before     load, after     tile, before  tile, after
+=====================================================  =====  ===============  ==============  ============  ===========
+2-D, 200 rows of two entries                           127    134              127             not recorded  938
+3-D, 33 slices of 8 fibres of two entries              205    264              205             not recorded  1,377
+3-D, 512 slices of 2 fibres of two entries             835    2,040            835             6,793         5,578
+3-D, one slice of 30,000 fibres, two of four entries   7,505  22,493           18,744          not recorded  18,808
+2-D, 2,048 rows of one entry                           770    1,276            1,023           not recorded  5,749
+workload tile 1 (3-D, 907 fibres)                      744    795              773             5,537         5,515
+workload tile 3 (3-D, 320 fibres)                      600    618              600             5,359         5,341
+=====================================================  =====  ===============  ==============  ============  ===========
+
+The workload's exact totals were taken again from that run (5,283, 5,515,
+5,312 and 5,341), and ``bench_tile_cycles`` went from 5,374 to 5,364. The
+decoder's worst register-to-register arrival, synthesized alone and timed at
+SS with a 1,000 ps clock, went from 860.3 to 875.9 ps (11,318 to 12,295
+cells); ABC's estimate went from 792.4 to 788.9 ps.
+
+Function sign-off of the repaired RTL at commit 1bf0cc1 (``--only
+lock,design,bench,mutants,coverage``) passed at both levels::
+
+   PASS  bench        16 of 16 items passed, 48 s
+   PASS  coverage     3 of 3 items passed, 52 s
+   PASS  mutants      2 of 2 items passed, 290 s
+           note: survivor 31 (all): rtl/sfc_decoder.sv:769: u_decoder.lane_last[1] stuck at 0 in
+           'if (entry_load[k] | last_load[k]) begin', in the logic of u_decoder.lane_last
+
+The top's four survivors are 6, 13 and 107 of release 1.1, and 31 is new.
+Mutant 31 holds a lane link's ``last`` flag only while the lane is not
+ready, and no legal traffic at the top leaves a lane not ready for the
+decoder's next transfer: the lanes take entries at one a cycle and the next
+tile starts only after every lane's ``out_last``. This rests on reading the
+RTL; no probe measured it. The lane's run had no survivor.
+
+Checks that were weaker than the specification
+----------------------------------------------
+
+``scan_en``
+   Both shift constraint files held ``scan_en`` at 1 by case analysis, and
+   the mission files hold it at 0, so its own net to every scan flop, clock
+   gate and ``scan_out`` gate was timed in no mode, and the lane's and top's
+   Liberty views had ``scan_en`` as a pin with no arc. The shift files now
+   give it the scan ports' 2.5 ns input delay at the top and the lane's
+   3.0 ns (60% of the shift period outside), and the view script leaves it
+   free. The lane's SS view of the first repaired lane has for ``scan_en`` a
+   setup arc of 1,164 to 1,192 ps and a hold arc of 85 to 107 ps.
+
+Peak power
+   ``scripts/power_peak.tcl`` printed PASS whichever window was the larger.
+   It now fails when BIST on all 20 macros is the peak, since the IR drop
+   limits of both levels are the specification's 3% rescaled to the
+   workload's power. ``make sta-bad`` runs it once with the two windows
+   swapped (``power_bist_peak``), which must fail on that message.
+
+First layout of the repaired lane
+---------------------------------
+
+``bash scripts/signoff_all.sh`` (``make signoff``) was started at commit
+f1a55ea in a build folder whose lane had been built by ``make`` from the
+same lane inputs before that commit was made; the lane took 65 minutes at 8
+threads beside the benches. The lane's sign-off failed three checks::
+
+   FAIL  clocks       8 of 10 items passed, 431 s
+           fail slew/func/TT: 60.99 ps (at most 60), stitch_lockup_417/CLK; 1 of 5147 pins over
+   FAIL  rebuilt      0 of 4 items passed, 0 s
+   FAIL  record       12 of 15 items passed, 0 s
+           fail exceptions: 5, recorded as 6 (within 0.02)
+           fail timed_endpoints: 24735, recorded as 20204 (within 404)
+           fail wire_length_um: 1.3544e+05, recorded as 1.3073e+05 (within 2.61e+03)
+
+``rebuilt`` and ``record`` compare with release 1.1's views and recorded
+figures, which the repair changes: ``scan_en``'s arcs are new in the views,
+the shift mode without the case analysis times 4,531 more endpoints, and the
+count of exceptions falls from 6 to 5 with it.
+
+The slew miss is at the far end of ``clknet_leaf_45_clk_regs``, whose
+driver the clock sink ECO had already given the SLVT flavor::
+
+   [WARNING FLW-0183] stitch_lockup_417/CLK stays at 61.0 ps at TT
+
+The net carries 36 fF, 25 fF of it the clock pin of ``u_ram2``, which the
+tree stage hangs on the nearest leaf after the tree is built. In OpenSTA on
+the final database and its SPEF, a BUFx10 driver gave 56.0 ps, BUFx12 53.8
+ps and BUFx16f 49.9 ps; taking the leaf's dummy load (``clkload33``, INVx5)
+down to INVx1 gave only 59.6 ps. The lane's clock stage now runs
+``flow/lib/eco_clock_drivers.tcl`` after the SLVT swap, which steps such a
+driver up to the first size that brings every clock pin of its net under
+57 ps, legalizes it with every other cell locked and routes its nets again::
+
+   [INFO FLW-0192] clkbuf_leaf_45_clk_regs from BUFx8_ASAP7_75t_SL to BUFx10_ASAP7_75t_SL, worst clock pin 61.0 to 56.0 ps at TT
+   [INFO FLW-0192] clkbuf_leaf_54_clk_regs from BUFx8_ASAP7_75t_SL to BUFx10_ASAP7_75t_SL, worst clock pin 59.1 to 54.2 ps at TT
+   [INFO FLW-0194] 2 clock drivers resized; 0 clock pins left over 57.0 ps at TT
+   [INFO FLW-0198] the nets of merge_count\[8\]$_DFF_P_ routed again for merge_count\[8\]$_DFF_P_/SE (attempt 1)
+
+The first route session stopped on a pin without access point
+(``DRT-1231`` on ``merge_count[8]/SE``, far from both drivers, whose nets
+were not touched); with the nets of every cell within 0.3 um of a driver
+routed again as well, as in the hold ECO, it stopped on the same pin. The
+second session, with that cell's nets also routed again, ended clean. The
+stage took about 30 minutes.
+
+``make lane-gds lane-views handoff-lane`` in a clone of 79c688c whose build
+folder held copies of that lane's stages redid the lane from its clock stage
+alone, and ``signoff run signoff/sfc_lane.toml`` there passed 27 checks and
+failed only ``rebuilt`` and ``record`` as above:
+
+====================  =====================  ======================
+figure                repaired lane          with the driver ECO
+====================  =====================  ======================
+setup, SS             +10.85 ps              +11.20 ps
+hold, FF              +17.40 ps              +15.43 ps
+worst clock slew, TT  60.99 ps               under 60 ps
+clock skew            not read               41.4 ps
+power                 14.963 mW              14.965 mW
+IR drop               not read               0.14%
+cell area             3,775.1 um2 (54.33%)   3,775.1 um2 (54.33%)
+====================  =====================  ======================
+
+The lane's Liberty views changed by the resize (the two leaves' parents
+carry a larger input), by about 0.15 ps on its arcs and 0.06 um2 of area,
+so a top built on the lane before the ECO is not the top of the flow as
+committed.
+
+The lane's worst shift setup path is now ``scan_en``: 339 ps of slack at SS
+at 200 MHz, through two hold buffers and a string of 27 BUFx16f and BUFx4f
+buffers that the flow's slew repair made of its net while it was untimed
+(1.39 ns from the port to ``u_merge.next_b[24]/SE``).
+
+First layout of the repaired top
+--------------------------------
+
+The top of the same ``make signoff`` was built on the lane from before the
+clock driver ECO, with 12 threads. Its stages, with the flow's own figures
+(SS setup, FF hold, in ps):
+
+================  ======================================================================
+stage             figures
+================  ======================================================================
+``5_1_grt``       repair from -127.5 at ``u_bist_ctrl.part[0]`` to setup +5.24, hold +20.01, no overflow;
+                  one slew miss left at ``_56691_`` (464.9 ps against 320), the buffer of the constant
+                  output ``m_axis_tuser[3]``, placed beside its tie cell in the south channel
+``5_2_route``     51 minutes; 1 marker left after 64 iterations
+``5_3_eco``       65 flavor swaps, setup -62.06 to -1.21 (``u_merge4.head_data[0][31]`` to
+                  ``g_lane_link[2].u_out_slice.out_ready``), hold +12.22
+``5_4_wires``     the marker's cell (``clkbuf_0_jtag_tck``) stepped away from the keep-out, 28 nets
+                  routed again
+``5_4_hold``      func: 552 hold buffers and 6 clock delay buffers, setup -5.58 to +7.62, hold +12.21
+                  to +20.00 on the old extraction
+================  ======================================================================
+
+``scan_en`` at the top misses the shift period. Timed with the shift
+constraints at SS on the hold stage's database and its extraction
+(OpenROAD, ``report_checks``), the worst shift setup paths are::
+
+   u_lane0/scan_en (sfc_lane)           3795.54 4763.29 -967.75 (VIOLATED)
+   u_lane2/scan_en (sfc_lane)           3818.85 4765.33 -946.48 (VIOLATED)
+   scan_out[14] (output)                2836.83 3127.88 -291.05 (VIOLATED)
+
+The top's ``scan_en`` net is a string of 30 buffers (BUFx16f and BUFx4f)
+from the port to ``u_lane0``, 1.78 ns at SS, which the slew repair made of it
+while it was untimed, and the lane's view asks for 1,192 ps of setup at its
+pin for its own string. The flow repairs shift paths for hold alone, so no
+stage shortened either string. ``scan_out`` is the AND of ``scan_en`` and
+the chain's last flop, a path from port to port, and with 2.5 ns of input
+delay on ``scan_en`` and 2.5 ns of output delay on ``scan_out`` it has none of
+the 5 ns period left. Neither miss was mended in this build: a mend needs
+``scan_en`` built as a tree for its timing at both levels, and for the
+port-to-port path either a written exception with its proof or a
+``scan_out`` that does not depend on ``scan_en`` within the cycle. Both
+stand as misses with these figures.

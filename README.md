@@ -112,8 +112,8 @@ for the generator line, so the release build's history at three commits is
 not why the second machine's rebuild failed `rebuilt`; what on that machine
 makes its top route differ is not settled. That build's layout digests are
 committed as `views/layout_digests.txt`, and `make signoff` compares every
-rebuild with them. Release 1.1.1 is not cut: no clean `make signoff` has
-yet run at a commit that holds the digests.
+rebuild with them. Release 1.1.1 was not cut, and the repair below takes
+its place.
 
 ### How a release is rebuilt
 
@@ -121,10 +121,55 @@ yet run at a commit that holds the digests.
   and `make signoff`. Its build too was finished in one clone at several
   commits (`runs/clean_rebuild.rst`), and no second rebuild of b19b9fd from
   an empty folder was made, so that its layout repeats is not shown.
-- Release 1.1.1, once cut: a fresh clone checked out at its commit, an empty
+- The next release, once cut: a fresh clone checked out at its commit, an empty
   build folder, the default thread counts (`LANE_THREADS` 8, `TOP_THREADS`
   12), and `make signoff`, whose step `digests` compares the rebuilt layout
   with `views/layout_digests.txt` and fails on any difference.
+
+## Repair of release 1.1
+
+Four RTL defects are mended, each with a test in the project's benches that
+fails on release 1.1's RTL and passes on the repaired one
+(`runs/rtl_repair.rst`):
+
+- the last `crd1` beat of some 3-D tiles was written as zeros, when a full
+  beat still waited at the tile's close;
+- the decoder read tiles of two-entry rows and fibres below its stated rate
+  (the 2,048-entry tile of 512 slices loaded in 2,040 cycles for its 835
+  beats, and now loads in 835);
+- after a one-cycle reset a lane took an entry and lost it, and let an entry
+  of the lost tile out;
+- the head-latency assertion fired when a core reset closed the write port.
+
+`scan_en` is now timed in shift, with the scan ports' 2.5 ns at the top and
+3.0 ns at the lane, and the lane and top views carry its arcs. The peak power
+check fails when BIST on all 20 macros is the larger window. Function
+sign-off (`signoff run --only lock,design,bench,mutants,coverage`) passes at
+both levels on the repaired RTL, and `make ci` passed all 17 steps at
+commit 79c688c.
+
+The repaired design is not signed off. Its first lane failed the clock slew
+limit on one pin (60.99 ps against 60 ps at TT), and the lane's clock stage
+now sizes up the driver of such a pin; on a copy of that lane, with the new
+stage, the lane's sign-off passed every check but `rebuilt` and `record`,
+which compare with release 1.1 (setup +11.20 ps, hold +15.43 ps, 14.965 mW).
+The top of the same build, made on the lane from before that stage, misses
+the shift period on `scan_en`: its net is a string of 30 buffers (1.78 ns at
+SS) into the lanes, whose views ask for 1.19 ns of setup at their pin, so the
+worst shift setup is -967.7 ps at `u_lane0/scan_en`; and `scan_out`, the AND
+of `scan_en` and each chain's last flop, is a path from port to port that
+the two 2.5 ns port budgets leave no time for (-291 ps). Both stand as
+misses until `scan_en` is built as a tree for its timing and the port path
+is settled (`runs/rtl_repair.rst`). The top's sign-off, the gate-level
+checks and the other steps of `make signoff` did not run to their end on
+this build.
+The views in `views/`, `views/layout_digests.txt`, `runs/signoff.csv`, the
+chain and TAP description in `doc/test/`, the integration tables, the
+layout picture and the targets below are still release 1.1's (release 1.0's
+where the table says so), so a build of the repaired design fails
+`rebuilt`, `record` and the digest step of `make signoff` until its views,
+digests and figures are committed from one build and a second clean build
+repeats them.
 
 ## Targets and results
 
@@ -140,7 +185,7 @@ a 10% derate and are estimates.
 | clock, lane | 1.0 GHz at SS | setup +19.3 ps (func SS), hold +13.5 ps (FF), both modes | lane sign-off, clean rebuild |
 | clock, top | 1.0 GHz at SS | setup +13.9 ps (func SS), hold +4.96 ps (func and shift FF) | top sign-off, clean rebuild |
 | sign-off verdict | SIGNOFF PASS at every level | lane PASS (30 checks), top PASS (32 checks), both also with `--release` | clean rebuild |
-| tile of 2,048 entries | about 5,600 cycles, at most 5,700 on every tile | 5,283 to 5,537 cycles a tile, 5,374 on average (`bench_tile_cycles`) | sign-off bench, clean rebuild |
+| tile of 2,048 entries | about 5,600 cycles, at most 5,700 on every tile | 5,283 to 5,515 cycles a tile, 5,364 on average (`bench_tile_cycles`) | sign-off bench on the repaired RTL, commit 1bf0cc1 |
 | head latency | 10 cycles | at most 10 cycles over 70 timed heads in the 12 bench runs (`make bench-head-latency`), no margin; asserted in every run | runs/known_risks.rst, commit 199977c |
 | merge decision in the lane | one cycle at 1.0 GHz | 51.7 ps of slack at SS over 21 stages (`make sta-merge`) | runs/known_risks.rst, clean rebuild |
 | cells per lane | about 24,000 | 23,945 synthesized, 27,163 placed with 228 spare cells | lane sign-off, clean rebuild |
@@ -184,6 +229,19 @@ tables generated by `make integration-tables` from the final layouts.
 
 Open:
 
+- The repaired design is not signed off, and its views, digests and
+  figures are not committed (see *Repair of release 1.1*).
+- Mutants that survive the top's benches: 6, 13 and 107 of release 1.1,
+  and 31, which holds a lane link's `last` flag only while the lane is not
+  ready, a state that no legal traffic at the top reaches (by reading the
+  RTL, not shown by a probe). The benches are no longer held at release
+  1.0, but the repair adds tests only for its four defects.
+- The lane's `scan_en` net is a string of 27 buffers, 1.39 ns from the port
+  to the farthest scan flop at SS, which the slew repair made of it while it
+  was untimed; it meets the 5 ns shift period with 339 ps to spare.
+- The clock driver ECO (`flow/lib/eco_clock_drivers.tcl`) repeats the hold
+  ECO's route session and its retry on a pin without access point instead of
+  sharing it, since the hold ECO is a stage input at both levels.
 - Release 1.1's layout does not repeat on every machine: a clean rebuild of
   a956d09 on a second machine failed the top's `rebuilt` check, while two
   clean builds on this machine agree stage by stage and repeat the release
@@ -248,9 +306,10 @@ Open:
   arming) changes only the BIST clock gate's enable; an RTL assertion fires
   on it, but sign-off's mutants run without assertions.
 - The spare cells lie within 69.4 um (lane) and 87.7 um (top) of every cell.
-- The decoder's worst path is about 50 ps deeper than before its rate change,
+- The decoder's worst register-to-register path, synthesized alone, is
+  875.9 ps at SS, 15.6 ps deeper than before the repair of its rates,
   and the top's logic is 49,685 cells against the corrected plan of 45,600.
-  Tiles of one entry a row still load at about 0.6 beats a cycle
+  Tiles of one entry a row load at about 0.75 beats a cycle
   (`doc/interface.rst`, read stream rate).
 - The workload check holds each workload tile to its exact cycle total. The
   totals are recorded figures, not limits, and must be taken again when the
@@ -277,7 +336,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make gates-description`, `gates-scan`, `gates-bist`, `gates-four-state`, `gates-bad` | the chain and TAP description and the gate-level benches on the final netlists, and their bad inputs |
 | `make views` | copies the hand-off's LEF and Liberty of both levels into `views/`, which sign-off compares with the rebuilt ones |
 | `make integration-tables`, `make sta-merge`, `make bench-head-latency` | the generated tables of the integration notes, the lane's merge decision path at every corner, and the largest head latency over every top bench run |
-| `make bench-compare`, `make bench-compare-bad` | the locked top and lane benches on release 1.0's RTL and on the working RTL, every output compared cycle by cycle, and the same with a one-cycle change that must fail |
+| `make bench-compare`, `make bench-compare-bad` | release 1.1's check that its RTL changes were cycle-exact: the benches on release 1.0's RTL and on the working RTL, every output compared cycle by cycle, and the same with a one-cycle change that must fail; it runs at commit f584b9b, and fails on the repaired RTL by design, whose benches hold new tests and whose decoder loads faster |
 | `make unit-cells`, `make clock-gates-lane`, `make clock-gates-top` | the top's synthesized cells, flops and gates by unit, and every clock gate's enable slack and branch arrival on the tree (`make test-clock-gates` for its bad input) |
 | `make power-groups` | the power of both levels by group (clock tree, registers, hold buffers, macros, lanes and others) on sign-off's workload activity, after `make signoff` (`runs/power_groups.rst`) |
 | `make pictures` | the layout pictures in `runs/` |
