@@ -163,6 +163,7 @@ misses until `scan_en` is built as a tree for its timing and the port path
 is settled (`runs/rtl_repair.rst`). The top's sign-off, the gate-level
 checks and the other steps of `make signoff` did not run to their end on
 this build.
+
 The views in `views/`, `views/layout_digests.txt`, `runs/signoff.csv`, the
 chain and TAP description in `doc/test/`, the integration tables, the
 layout picture and the targets below are still release 1.1's (release 1.0's
