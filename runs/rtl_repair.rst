@@ -213,7 +213,12 @@ stage             figures
 ``5_4_wires``     the marker's cell (``clkbuf_0_jtag_tck``) stepped away from the keep-out, 28 nets
                   routed again
 ``5_4_hold``      func: 552 hold buffers and 6 clock delay buffers, setup -5.58 to +7.62, hold +12.21
-                  to +20.00 on the old extraction
+                  to +20.00 on the old extraction; shift: 2 hold buffers, hold +1.72 to +17.15, shift
+                  setup -964.68 before and -974.00 after (``scan_en``, below)
+``5_5_clocks``    no clock pin over 57 ps at TT
+``5_6_last``      2 flavor swaps, setup +9.91 to +12.31, hold +17.55; the stitch check failed 1 of
+                  7,392 stitches (capture 25.6 ps after launch, ``u_recompress.middle_coord[3]`` to
+                  ``entry_data[53]``), and 4 stitches got lockup latches
 ================  ======================================================================
 
 ``scan_en`` at the top misses the shift period. Timed with the shift
