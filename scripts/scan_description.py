@@ -999,11 +999,16 @@ def shift_setup(sdc):
                    re.findall(r"create_clock\s+-name\s+\w+\s+-period\s+([\d.]+)\s+\[get_ports\s+(\w+)\]", text))
     if set(periods) != {"clk", "jtag_tck"} or len(set(periods.values())) != 1:
         raise NetlistError(f"{sdc} does not give clk and jtag_tck one shift period")
-    enable = re.search(r"set_case_analysis\s+([01])\s+\[get_ports\s+scan_en\]", text)
-    if not enable:
-        raise NetlistError(f"{sdc} does not hold scan_en")
+    # The shift constraints time scan_en as an input, so its level in shift is the one that the mission
+    # constraints do not hold.
+    if not re.search(r"set_input_delay\s[^\n]*\[get_ports\s+\{?[^\]\n]*\bscan_en\b", text):
+        raise NetlistError(f"{sdc} gives scan_en no input delay")
+    mission_sdc = sdc.replace("_shift.sdc", "_func.sdc")
+    mission = re.search(r"set_case_analysis\s+([01])\s+\[get_ports\s+scan_en\]", rtl_text(mission_sdc))
+    if mission_sdc == sdc or not mission:
+        raise NetlistError(f"{mission_sdc} does not hold scan_en")
     period_ns = periods["clk"] / 1000
-    return {"scan_en": int(enable.group(1)), "clocks": ["clk", "jtag_tck"], "period_ns": period_ns,
+    return {"scan_en": 1 - int(mission.group(1)), "clocks": ["clk", "jtag_tck"], "period_ns": period_ns,
             "frequency_mhz": round(1000 / period_ns, 3), "clocks_in_phase": True, "capture_edge": "rising",
             "scan_out_in_mission": 0}
 
