@@ -219,7 +219,24 @@ stage             figures
 ``5_6_last``      2 flavor swaps, setup +9.91 to +12.31, hold +17.55; the stitch check failed 1 of
                   7,392 stitches (capture 25.6 ps after launch, ``u_recompress.middle_coord[3]`` to
                   ``entry_data[53]``), and 4 stitches got lockup latches
+``6_final``       setup +12.33, hold +17.49 by the flow's final report; the top's build step
+                  (``make all`` after the lane) took 4 h 11 min, beside the lane's sign-off, the
+                  lane's ECO trials and two CI runs
 ================  ======================================================================
+
+The chain step of ``make signoff`` first failed, since the chain
+description took ``scan_en``'s shift level from the shift file's case
+analysis::
+
+   ERROR constraints/sfc_top_shift.sdc does not hold scan_en
+
+It now takes the level that the mission file does not hold, and requires
+an input delay on ``scan_en`` in the shift file (on a copy of the file
+without it: ``gives scan_en no input delay``). Run again by hand on this
+build, it traced 16 chains of 26,932 scan flops, 1,682 to 1,684 long
+(0.12%), matching both levels' stitching lists, and the four-state bench
+passed. The description it wrote is not committed, since the layout is
+not final.
 
 ``scan_en`` at the top misses the shift period. Timed with the shift
 constraints at SS on the hold stage's database and its extraction
