@@ -258,3 +258,22 @@ the 5 ns period left. Neither miss was mended in this build: a mend needs
 port-to-port path either a written exception with its proof or a
 ``scan_out`` that does not depend on ``scan_en`` within the cycle. Both
 stand as misses with these figures.
+
+The top's sign-off on this build (``signoff run signoff/sfc_top.toml -j 6``,
+step ``signoff_top`` of ``make signoff``) reported, among the checks that had
+ended when the record was written::
+
+   FAIL  rebuilt      1 of 4 items passed, 0 s
+   FAIL  electrical   10 of 13 items passed, 442 s
+           fail slew/func/SS: 3 pins over; worst _32580_/B1 0.3248 ns (at most 0.32), _41148_/B1 0.3215 ns (at most 0.32)
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_en
+   FAIL  slack        31 of 36 items passed, 448 s
+           fail setup/shift/SS: -0.97118 ns (at least 0), scan_en to u_lane0/scan_en; 2 of 29307 endpoints miss, by 1.921 ns in all
+           fail output_setup/shift/SS: -0.29631 ns (at least 0), scan_en to scan_out[14]; 16 of 16 endpoints miss, by 4.721 ns in all
+
+with placement, size, design, structure, crossings, grid, power, parasitics
+and corners passed. The two slew pins are the loads of ``_41144_``, an
+INVx1 at the keep-out's east edge whose net reaches ``_32580_`` 50 um west,
+past the keep-out. ``scan_en`` meets logic at its port because the flow
+buffers the ports while ``scan_en`` is held by case analysis, which
+``buffer_ports`` skips.
