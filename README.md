@@ -160,9 +160,13 @@ worst shift setup is -967.7 ps at `u_lane0/scan_en`; and `scan_out`, the AND
 of `scan_en` and each chain's last flop, is a path from port to port that
 the two 2.5 ns port budgets leave no time for (-291 ps). Both stand as
 misses until `scan_en` is built as a tree for its timing and the port path
-is settled (`runs/rtl_repair.rst`). The top's sign-off, the gate-level
-checks and the other steps of `make signoff` did not run to their end on
-this build.
+is settled (`runs/rtl_repair.rst`). The top's sign-off on that build also
+found 3 data pins over the slew limit at SS (0.3248 ns against 0.32, across
+the keep-out) and `scan_en` on logic with no port buffer. By the flow's own
+final report the top's mission setup is +12.33 ps at SS and hold +17.49 ps
+at FF; its chains trace to 16 of 1,682 to 1,684 flops, and its four-state
+bench passed. The rest of its sign-off and of `make signoff` did not run to
+their end on this build.
 
 The views in `views/`, `views/layout_digests.txt`, `runs/signoff.csv`, the
 chain and TAP description in `doc/test/`, the integration tables, the
