@@ -234,8 +234,11 @@ It now takes the level that the mission file does not hold, and requires
 an input delay on ``scan_en`` in the shift file (on a copy of the file
 without it: ``gives scan_en no input delay``). Run again by hand on this
 build, it traced 16 chains of 26,932 scan flops, 1,682 to 1,684 long
-(0.12%), matching both levels' stitching lists, and the four-state bench
-passed. The description it wrote is not committed, since the layout is
+(0.12%), matching both levels' stitching lists, and the scan shift
+(``PASS scan_shift: 16 chains, 1846 shift edges``), BIST (fail flags 00000,
+and 00200 with macro 9 stuck) and four-state benches passed on the final
+netlists. The bad inputs of those benches had run before the description
+existed and failed for that reason; they were run again after it. The description it wrote is not committed, since the layout is
 not final.
 
 ``scan_en`` at the top misses the shift period. Timed with the shift
@@ -271,8 +274,9 @@ ended when the record was written::
            fail setup/shift/SS: -0.97118 ns (at least 0), scan_en to u_lane0/scan_en; 2 of 29307 endpoints miss, by 1.921 ns in all
            fail output_setup/shift/SS: -0.29631 ns (at least 0), scan_en to scan_out[14]; 16 of 16 endpoints miss, by 4.721 ns in all
 
-with placement, size, design, structure, crossings, grid, power, parasitics
-and corners passed. The two slew pins are the loads of ``_41144_``, an
+with placement, size, design, structure, crossings, grid, power,
+parasitics, corners, bench, coverage, LVS, exceptions, clocks, constrained,
+SDC and IR drop passed. The two slew pins are the loads of ``_41144_``, an
 INVx1 at the keep-out's east edge whose net reaches ``_32580_`` 50 um west,
 past the keep-out. ``scan_en`` meets logic at its port because the flow
 buffers the ports while ``scan_en`` is held by case analysis, which

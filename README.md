@@ -164,8 +164,9 @@ is settled (`runs/rtl_repair.rst`). The top's sign-off on that build also
 found 3 data pins over the slew limit at SS (0.3248 ns against 0.32, across
 the keep-out) and `scan_en` on logic with no port buffer. By the flow's own
 final report the top's mission setup is +12.33 ps at SS and hold +17.49 ps
-at FF; its chains trace to 16 of 1,682 to 1,684 flops, and its four-state
-bench passed. The rest of its sign-off and of `make signoff` did not run to
+at FF; its chains trace to 16 of 1,682 to 1,684 flops, and the scan shift
+through all 16 chains, BIST of all 20 macros through the TAP and the
+four-state bench passed on its final netlists. The rest of its sign-off and of `make signoff` did not run to
 their end on this build.
 
 The views in `views/`, `views/layout_digests.txt`, `runs/signoff.csv`, the
