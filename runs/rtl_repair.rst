@@ -118,7 +118,11 @@ Peak power
    It now fails when BIST on all 20 macros is the peak, since the IR drop
    limits of both levels are the specification's 3% rescaled to the
    workload's power. ``make sta-bad`` runs it once with the two windows
-   swapped (``power_bist_peak``), which must fail on that message.
+   swapped (``power_bist_peak``), which must fail on that message. Neither
+   the changed check nor that case has run yet: on the first repaired build
+   the activity simulation of the final netlists had not ended when the
+   record was written, so the check is not yet seen to fail on its bad
+   input.
 
 First layout of the repaired lane
 ---------------------------------
@@ -281,3 +285,9 @@ INVx1 at the keep-out's east edge whose net reaches ``_32580_`` 50 um west,
 past the keep-out. ``scan_en`` meets logic at its port because the flow
 buffers the ports while ``scan_en`` is held by case analysis, which
 ``buffer_ports`` skips.
+
+Not run on this build: the top's DRC, equivalence, RTL comparison,
+gate-level bench, mutant and routing checks had not ended, nor flat timing,
+clock trees, Vt share, the final floorplan checks, the layout digests, peak
+power and the bad timing inputs of ``make signoff``, when the record was
+written.
