@@ -242,7 +242,12 @@ build, it traced 16 chains of 26,932 scan flops, 1,682 to 1,684 long
 (``PASS scan_shift: 16 chains, 1846 shift edges``), BIST (fail flags 00000,
 and 00200 with macro 9 stuck) and four-state benches passed on the final
 netlists. The bad inputs of those benches had run before the description
-existed and failed for that reason; they were run again after it. The description it wrote is not committed, since the layout is
+existed and failed for that reason; run again after it, 8 of 10 failed on
+their own messages (among them ``ERROR BIST_STATUS is 1010 in the RTL and
+1001 in the manual`` and ``ERROR chain lengths differ by 35.55%``), one
+(``scan_shift_reversed_order``) did not compile, because it read the chain
+list in ``doc/test`` after that list was set back to release 1.1's, whose
+flop names the repaired lane no longer has, and one had not ended. The description it wrote is not committed, since the layout is
 not final.
 
 ``scan_en`` at the top misses the shift period. Timed with the shift
