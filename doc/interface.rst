@@ -170,8 +170,9 @@ pointers (``ptr0`` of a 3-D tile) a cycle, empty rows and fibres included. It
 labels the entries of a payload beat in one cycle, or in two when three or
 four of them are the first entry of a row or fibre. A tile whose rows or
 fibres all hold two entries or more, and whose slices are fewer than its
-beats, is therefore read at one beat a cycle, and its load takes no cycle more
-than its beat count. On tiles with shorter rows or fibres ``s_axis_tready`` is
+beats, is therefore read at about one beat a cycle. The load of a 2-D tile
+takes no cycle more than its beat count, and that of a 3-D tile at most one
+cycle more for every eight fibres, rounded up. On tiles with shorter rows or fibres ``s_axis_tready`` is
 low for part of the load. One entry in every row of a 2-D tile gives about
 0.75 beats a cycle.
 

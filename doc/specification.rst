@@ -184,10 +184,11 @@ labels                                             1 a payload beat, 2 when thre
 =================================================  ===========================
 
 An entry starts a row or fibre when it is the first entry of it, and empty
-rows and fibres count as pointer values. The stream keeps one beat a cycle
-when every limit stays within the beat count, for example on a 2-D tile whose
-rows all hold two entries or more, and on a 3-D tile whose fibres all do and
-whose slices are fewer than its beats. The hold of three payload beats covers
+rows and fibres count as pointer values. The stream keeps about one beat a
+cycle when every limit stays within the beat count, for example on a 2-D tile
+whose rows all hold two entries or more, and on a 3-D tile whose fibres all do
+and whose slices are fewer than its beats. *Sailing-SFC interface*, Rate,
+bounds the cycles that such tiles take over their beat count. The hold of three payload beats covers
 the 3 cycles from a pointer beat that follows a payload beat to the entries of
 that beat, so the pointer beats that the later entries of a payload beat need
 cost no cycle.
