@@ -26,7 +26,8 @@ lane_3_1_global_inputs := $(LANE)/2_floorplan.odb $(lane_common) flow/lib/global
 $(LANE)/3_place.stamp: $(LANE)/3_1_global.odb
 lane_3_place_inputs := $(LANE)/3_1_global.odb $(lane_common) flow/lib/place.tcl flow/lib/spares.tcl flow/lib/stitch.tcl
 $(LANE)/3_scan.stamp: $(LANE)/3_place.odb
-lane_3_scan_inputs := $(LANE)/3_place.odb $(lane_common) flow/lib/straps.tcl flow/lib/scan_stitch.tcl flow/lib/stitch.tcl flow/sfc_lane/scan.tcl
+lane_3_scan_inputs := $(LANE)/3_place.odb $(lane_common) flow/lib/straps.tcl flow/lib/scan_stitch.tcl flow/lib/stitch.tcl flow/sfc_lane/scan.tcl \
+  flow/lib/scan_enable.tcl flow/lib/groups.tcl
 $(LANE)/4_cts.stamp: $(LANE)/3_scan.odb
 lane_4_cts_inputs := $(LANE)/3_scan.odb flow/lib/shift_hold.tcl constraints/sfc_lane_shift.sdc $(lane_common) flow/lib/cts.tcl flow/lib/restitch.tcl flow/lib/stitch.tcl \
   flow/lib/clock_branches.tcl flow/sfc_lane/cts.tcl
@@ -41,7 +42,7 @@ lane_5_4_hold_inputs := $(LANE)/5_3_eco.odb $(lane_common) flow/lib/extract.tcl 
   constraints/sfc_lane_shift.sdc
 $(LANE)/5_5_clocks.stamp: $(LANE)/5_4_hold.odb
 lane_5_5_clocks_inputs := $(LANE)/5_4_hold.odb $(lane_common) flow/lib/extract.tcl flow/lib/eco_clock_sinks.tcl \
-  flow/lib/eco_clock_drivers.tcl flow/lib/eco_route.tcl
+  flow/lib/eco_drivers.tcl flow/lib/eco_route.tcl
 $(LANE)/6_final.stamp: $(LANE)/5_5_clocks.odb
 lane_6_final_inputs := $(LANE)/5_5_clocks.odb $(lane_common) flow/lib/finish.tcl
 
@@ -93,13 +94,17 @@ $(LANE)/5_4_hold.odb: $(LANE)/5_4_hold.stamp
 	  MOVES_IN=$(LANE)/5_4_moves.txt DESIGN_OUT=$@ $(OPENROAD) -log $(LANE)/5_4_hold_shift.log flow/lib/eco_hold.tcl
 
 # clock pins over the slew limit at TT: their leaf drivers to the SLVT flavor, with no new wire, and
-# the drivers of pins still over it one size up, with their nets routed again
+# the drivers of pins still over it one size up, with their nets routed again; then the drivers of
+# data pins near the slew limit at SS one size up, on a new extraction
 $(LANE)/5_5_clocks.odb: $(LANE)/5_5_clocks.stamp
 	DESIGN_IN=$(LANE)/5_4_hold.odb SPEF_OUT=$(LANE)/5_4_hold.spef $(OPENROAD) -log $(LANE)/5_5_extract.log flow/lib/extract.tcl
 	$(lane_env) CORNERS=TT SPEF_IN=$(LANE)/5_4_hold.spef DESIGN_IN=$(LANE)/5_4_hold.odb DESIGN_OUT=$(LANE)/5_5_sinks.odb \
 	  $(OPENROAD) -log $(LANE)/5_5_clocks.log flow/lib/eco_clock_sinks.tcl
-	$(lane_env) CORNERS=TT SPEF_IN=$(LANE)/5_4_hold.spef DESIGN_IN=$(LANE)/5_5_sinks.odb DESIGN_OUT=$@ \
-	  $(OPENROAD) -log $(LANE)/5_5_drivers.log flow/lib/eco_clock_drivers.tcl
+	$(lane_env) CORNERS=TT KIND=clock STEP=5_5_drivers SPEF_IN=$(LANE)/5_4_hold.spef DESIGN_IN=$(LANE)/5_5_sinks.odb \
+	  DESIGN_OUT=$(LANE)/5_5_drivers.odb $(OPENROAD) -log $(LANE)/5_5_drivers.log flow/lib/eco_drivers.tcl
+	DESIGN_IN=$(LANE)/5_5_drivers.odb SPEF_OUT=$(LANE)/5_5_drivers.spef $(OPENROAD) -log $(LANE)/5_5_extract_drivers.log flow/lib/extract.tcl
+	$(lane_env) CORNERS=SS KIND=data STEP=5_5_data SPEF_IN=$(LANE)/5_5_drivers.spef DESIGN_IN=$(LANE)/5_5_drivers.odb DESIGN_OUT=$@ \
+	  $(OPENROAD) -log $(LANE)/5_5_data.log flow/lib/eco_drivers.tcl
 
 $(LANE)/6_final.odb: $(LANE)/6_final.stamp
 	$(lane_env) CORNERS="SS FF" DESIGN_IN=$(LANE)/5_5_clocks.odb $(OPENROAD) -log $(LANE)/6_final.log flow/lib/finish.tcl

@@ -52,10 +52,11 @@ top_3_1_global_inputs := $(TOP)/2_floorplan.odb $(top_views) $(top_common) flow/
 $(TOP)/3_place.stamp: $(TOP)/3_1_global.odb
 top_3_place_inputs := $(TOP)/3_1_global.odb $(top_views) $(top_common) flow/lib/place.tcl flow/lib/spares.tcl flow/lib/stitch.tcl flow/sfc_top/macro_logic.tcl
 $(TOP)/3_scan.stamp: $(TOP)/3_place.odb
-top_3_scan_inputs := $(TOP)/3_place.odb $(top_views) $(top_common) flow/lib/scan_stitch.tcl flow/lib/stitch.tcl flow/sfc_top/scan.tcl
+top_3_scan_inputs := $(TOP)/3_place.odb $(top_views) $(top_common) flow/lib/scan_stitch.tcl flow/lib/stitch.tcl flow/sfc_top/scan.tcl \
+  flow/lib/scan_enable.tcl flow/lib/groups.tcl
 $(TOP)/4_cts.stamp: $(TOP)/3_scan.odb $(all_views)
 top_4_cts_inputs := $(TOP)/3_scan.odb flow/lib/shift_hold.tcl constraints/sfc_top_shift.sdc $(all_views) $(top_common) flow/lib/cts.tcl flow/lib/restitch.tcl flow/lib/stitch.tcl \
-  flow/lib/clock_branches.tcl flow/sfc_top/cts.tcl flow/sfc_top/cts_after.tcl flow/lib/gate_leaves.tcl flow/lib/tree_detours.tcl flow/lib/routed_balance.tcl flow/lib/own_branch.tcl flow/sfc_top/route.tcl
+  flow/lib/clock_branches.tcl flow/sfc_top/cts.tcl flow/sfc_top/cts_after.tcl flow/lib/gate_leaves.tcl flow/lib/groups.tcl flow/lib/tree_detours.tcl flow/lib/routed_balance.tcl flow/lib/own_branch.tcl flow/sfc_top/route.tcl
 $(TOP)/5_1_grt.stamp: $(TOP)/4_cts.odb
 top_5_1_grt_inputs := $(TOP)/4_cts.odb $(all_views) $(top_common) flow/lib/route.tcl flow/lib/split_nets.tcl flow/sfc_top/route.tcl flow/lib/shift_hold.tcl constraints/sfc_top_shift.sdc
 $(TOP)/5_2_route.stamp: $(TOP)/5_1_grt.odb
@@ -66,7 +67,8 @@ $(TOP)/5_4_wires.stamp: $(TOP)/5_3_eco.odb
 top_5_4_wires_inputs := $(TOP)/5_3_eco.odb $(all_views) $(top_common) flow/lib/eco_wires.tcl flow/sfc_top/route.tcl flow/lib/extract.tcl flow/lib/eco_hold.tcl \
   constraints/sfc_top_shift.sdc flow/lib/stitch.tcl flow/lib/eco_route.tcl
 $(TOP)/5_5_clocks.stamp: $(TOP)/5_4_wires.odb
-top_5_5_clocks_inputs := $(TOP)/5_4_wires.odb $(all_views) $(top_common) flow/lib/extract.tcl flow/lib/eco_clock_sinks.tcl
+top_5_5_clocks_inputs := $(TOP)/5_4_wires.odb $(all_views) $(top_common) flow/lib/extract.tcl flow/lib/eco_clock_sinks.tcl \
+  flow/lib/eco_drivers.tcl flow/lib/eco_route.tcl flow/sfc_top/route.tcl
 $(TOP)/5_6_last.stamp: $(TOP)/5_5_clocks.odb
 top_5_6_last_inputs := $(TOP)/5_5_clocks.odb $(all_views) $(top_common) flow/lib/eco_last_setup.tcl scripts/check_stitches.tcl flow/lib/eco_stitch_latches.tcl \
   flow/lib/stitch.tcl flow/lib/eco_route.tcl flow/sfc_top/route.tcl
@@ -126,21 +128,28 @@ $(TOP)/5_1_grt_wires.rpt: $(TOP)/5_1_grt.odb flow/lib/eco_wires.tcl
 .PHONY: top-wires-report
 top-wires-report: $(TOP)/5_1_grt_wires.rpt
 
-# clock pins over the slew limit at TT: their drivers to the SLVT flavor, with no new wire
+# clock pins over the slew limit at TT: their drivers to the SLVT flavor, with no new wire, and the
+# drivers of pins still over it one size up, with their nets routed again; then the drivers of data
+# pins near the slew limit at SS one size up, on a new extraction
 $(TOP)/5_5_clocks.odb: $(TOP)/5_5_clocks.stamp
 	DESIGN_IN=$(TOP)/5_4_wires.odb SPEF_OUT=$(TOP)/5_4_wires.spef $(TOP_OPENROAD) -log $(TOP)/5_5_extract.log flow/lib/extract.tcl
-	$(top_env) CORNERS=TT SPEF_IN=$(TOP)/5_4_wires.spef DESIGN_IN=$(TOP)/5_4_wires.odb DESIGN_OUT=$@ \
+	$(top_env) CORNERS=TT SPEF_IN=$(TOP)/5_4_wires.spef DESIGN_IN=$(TOP)/5_4_wires.odb DESIGN_OUT=$(TOP)/5_5_sinks.odb \
 	  $(TOP_OPENROAD) -log $(TOP)/5_5_clocks.log flow/lib/eco_clock_sinks.tcl
+	$(top_env) CORNERS=TT KIND=clock STEP=5_5_drivers SPEF_IN=$(TOP)/5_4_wires.spef DESIGN_IN=$(TOP)/5_5_sinks.odb \
+	  DESIGN_OUT=$(TOP)/5_5_drivers.odb $(TOP_OPENROAD) -log $(TOP)/5_5_drivers.log flow/lib/eco_drivers.tcl
+	DESIGN_IN=$(TOP)/5_5_drivers.odb SPEF_OUT=$(TOP)/5_5_drivers.spef $(TOP_OPENROAD) -log $(TOP)/5_5_extract_drivers.log flow/lib/extract.tcl
+	$(top_env) CORNERS=SS KIND=data STEP=5_5_data SPEF_IN=$(TOP)/5_5_drivers.spef DESIGN_IN=$(TOP)/5_5_drivers.odb DESIGN_OUT=$@ \
+	  $(TOP_OPENROAD) -log $(TOP)/5_5_data.log flow/lib/eco_drivers.tcl
+	DESIGN_IN=$@ SPEF_OUT=$(TOP)/5_5_clocks.spef $(TOP_OPENROAD) -log $(TOP)/5_5_extract_data.log flow/lib/extract.tcl
 
-# last setup misses by flavor swaps, timed on the wire ECO's extraction (the clock stage moved no
-# wire), then lockup latches on the stitches that the final stitch check would fail, or nearly: that
-# check, run on the swapped database, lists every stitch with its clock arrivals, and the latch ECO
-# reads the list
+# last setup misses by flavor swaps, timed on the extraction after the driver ECOs, then lockup
+# latches on the stitches that the final stitch check would fail, or nearly: that check, run on the
+# swapped database, lists every stitch with its clock arrivals, and the latch ECO reads the list
 $(TOP)/5_6_last.odb: $(TOP)/5_6_last.stamp
-	$(top_env) CORNERS="SS FF" SPEF_IN=$(TOP)/5_4_wires.spef DESIGN_IN=$(TOP)/5_5_clocks.odb DESIGN_OUT=$(TOP)/5_6_setup.odb \
+	$(top_env) CORNERS="SS FF" SPEF_IN=$(TOP)/5_5_clocks.spef DESIGN_IN=$(TOP)/5_5_clocks.odb DESIGN_OUT=$(TOP)/5_6_setup.odb \
 	  $(TOP_OPENROAD) -log $(TOP)/5_6_setup.log flow/lib/eco_last_setup.tcl
 	rm -f $(TOP)/5_6_skews.txt
-	$(top_env) THREADS=4 CORNERS="SS FF" ODB=$(TOP)/5_6_setup.odb SPEF=$(TOP)/5_4_wires.spef SKEWS=$(TOP)/5_6_skews.txt \
+	$(top_env) THREADS=4 CORNERS="SS FF" ODB=$(TOP)/5_6_setup.odb SPEF=$(TOP)/5_5_clocks.spef SKEWS=$(TOP)/5_6_skews.txt \
 	  $(CHECK_STITCHES) > $(TOP)/5_6_check.log 2>&1; \
 	  grep -E '^(PASS|FAIL) stitch clocks +[0-9]+ stitches, ' $(TOP)/5_6_check.log && test -s $(TOP)/5_6_skews.txt || \
 	  { echo "the stitch check on the swapped database gave no stitch list, see $(TOP)/5_6_check.log"; exit 1; }

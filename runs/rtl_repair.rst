@@ -118,11 +118,17 @@ Peak power
    It now fails when BIST on all 20 macros is the peak, since the IR drop
    limits of both levels are the specification's 3% rescaled to the
    workload's power. ``make sta-bad`` runs it once with the two windows
-   swapped (``power_bist_peak``), which must fail on that message. Neither
-   the changed check nor that case has run yet: on the first repaired build
-   the activity simulation of the final netlists had not ended when the
-   record was written, so the check is not yet seen to fail on its bad
-   input.
+   swapped (``power_bist_peak``), which must fail on that message. On the
+   first repaired build's final netlists (``make sta-power`` and ``make
+   sta-bad``, with the lane's files of the top's own build), the check
+   passed with the workload as the peak::
+
+      peak: workload, 82.94 mW (workload 82.94 mW, BIST on all 20 macros 75.33 mW, macros at the estimate)
+      PASS power of both windows, peak is the workload
+
+   and every bad timing input failed on its own message, among them::
+
+      PASS power_bist_peak: FAIL BIST on all 20 macros is the peak, 82.94 mW against the workload's 75.33 mW, and the IR drop limits rest on the workload
 
 First layout of the repaired lane
 ---------------------------------
@@ -296,3 +302,55 @@ gate-level bench, mutant and routing checks had not ended, nor flat timing,
 clock trees, Vt share, the final floorplan checks, the layout digests, peak
 power and the bad timing inputs of ``make signoff``, when the record was
 written.
+
+Scan enable tree and data driver ECO
+------------------------------------
+
+``scan_en``
+   Stage ``3_scan`` of both levels now takes out the buffers that the slew
+   repair strung on ``scan_en`` and builds a tree of its own
+   (``flow/lib/scan_enable.tcl``): a port buffer beside the port, the
+   tree's root beside it, and levels cut by position below, each buffer at
+   its group's middle, with leaves of at most 24 loads within 24 um
+   (BUFx6f) and nodes of at most 6 (BUFx12f). At the top the 16 ``scan_out``
+   gates hang on the port buffer's net, ahead of the tree, and the gates,
+   their port buffers and the port buffer are SLVT cells sized for the
+   port-to-port path. The port buffer also gives ``scan_en`` the buffer that
+   sign-off's ``port_buffers`` asks for.
+
+   Trial at placement, stage ``3_scan`` run alone on the first repaired
+   build's ``3_place`` databases, timed with the shift constraints at SS on
+   placement parasitics with ideal clocks (OpenROAD ``report_checks``):
+
+   =====  ======================================  ===========================================
+   level  before (string)                         tree
+   =====  ======================================  ===========================================
+   lane   185 buffers, 1,131 ps to the farthest   4,591 loads, buffers 192, 32, 6, 1 by level;
+          load, slack +644.4 ps                   303.5 ps, slack +1,466.3 ps
+   top    352 buffers                             8,988 loads, 16 on the port buffer, buffers
+                                                  390, 65, 11, 2, 1; 448.5 ps to the farthest
+                                                  flop, slack +1,821.1 ps; ``u_lane0/scan_en``
+                                                  +515.1 ps on the lane view of the first
+                                                  repaired lane (1,192 ps of setup at its pin)
+   =====  ======================================  ===========================================
+
+   ``scan_en`` to ``scan_out[15]`` on the same top database: -283.0 ps with
+   RVT cells (port buffer BUFx12f, gate AND2x2, port buffer BUFx4), -273.5 to
+   -279.1 ps with larger RVT sizes, -251.2 ps in LVT and -227.5 ps in SLVT
+   with BUFx12f, AND2x4 and BUFx12f, the sizes the flow now places. The path
+   starts 2.5 ns into the 5 ns period and must end 2.5 ns before its end, and
+   the setup uncertainty takes 150 ps more, so its slack is -150 ps before
+   any cell: it stays a miss at any size.
+
+Data pins over the slew limit
+   The wire ECO reads slews at TT, and sign-off reads the data slew limit at
+   every corner, of which SS binds. The clock stage of both levels now runs
+   the driver ECO twice (``flow/lib/eco_drivers.tcl``): for clock pins at TT
+   as before, and on a new extraction for data pins over 300 ps at SS, whose
+   drivers step up the sizes of their own cell and flavor until every load
+   of the net is under it. Registers, latches and clock gates keep their
+   size. Run on the first repaired top's ``5_6_last`` database with its final
+   extraction, it resized 7 drivers (``_41144_``, whose loads sign-off found
+   at 0.3248 ns, from INVx1 to INVx2: 324.8 to 174.6 ps) and left 3 pins
+   between 300 and 320 ps behind a register that it does not resize (worst
+   306.9 ps).

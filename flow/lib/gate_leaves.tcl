@@ -14,6 +14,7 @@
 # moved.
 
 source [file dirname [info script]]/tree_detours.tcl
+source [file dirname [info script]]/groups.tcl
 
 set gate_cluster 14
 set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
@@ -25,23 +26,6 @@ set leaf_slew_limit 75.0
 set leaf_span 20.0
 set leaf_delay_cell BUFx2_ASAP7_75t_L
 set leaf_early 8.0
-
-# loads {x y item} cut into groups of at most size, and at most span um along either side, by halving
-# along the wider side
-proc position_groups {loads size {span 1e9}} {
-  set xs [lmap load $loads {lindex $load 0}]
-  set ys [lmap load $loads {lindex $load 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $loads] <= 1 || ([llength $loads] <= $size && max($width, $height) <= $span)} {
-    return [list $loads]
-  }
-  set loads [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
-  set groups [expr {max(2, int(ceil([llength $loads] / double($size))))}]
-  set cut [expr {round([llength $loads] * double(($groups + 1) / 2) / $groups)}]
-  return [concat [position_groups [lrange $loads 0 [expr {$cut - 1}]] $size $span] \
-    [position_groups [lrange $loads $cut end] $size $span]]
-}
 
 # Gates on a clock port's net whose loads are all scan flops leave the netlist, and a stand-in flop
 # on the gate's clock net takes the place of each cluster of their registers.

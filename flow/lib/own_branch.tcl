@@ -9,6 +9,8 @@
 # balance's target. The balance on the global route then delays the branch at its root, where one
 # buffer serves the whole group.
 
+source [file dirname [info script]]/groups.tcl
+
 # the load nearest to a point
 proc nearest_load {loads point} {
   set best {}

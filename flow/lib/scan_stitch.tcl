@@ -12,11 +12,14 @@ dict for {chain cells} $chains {
 }
 write_chains $build/scan_chains.txt $chains
 
-# port buffers and new nets
+# port buffers, the scan enable tree and new nets
 # New cells stand where their neighbours are and are legalized with the rest.
 global_connect
 estimate_parasitics -placement
 buffer_ports
+source [file dirname [info script]]/scan_enable.tcl
+scan_enable_tree $block [expr {[info exists scan_enable_port_loads] ? $scan_enable_port_loads : ""}] \
+  [expr {[info exists scan_enable_port_cell] ? $scan_enable_port_cell : "BUFx12f_ASAP7_75t_R"}]
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

@@ -92,15 +92,19 @@ foreach {lane place} $lanes {
 
 # scan outputs
 # Each lane's segment end reaches its port through a gate with scan_en, so that scan_out stays low in
-# mission mode, and a port buffer after the gate.
+# mission mode, and a port buffer after the gate. In shift, scan_en to scan_out runs from port to port
+# in the period that the two 2.5 ns port budgets and the 150 ps uncertainty leave, which is less than
+# none. Gate, port buffers and scan_en's own port buffer are therefore SLVT cells sized for that
+# path: at placement of the scan enable tree's first trial, sizes BUFx12f, AND2x4 and BUFx12f in SLVT
+# took the path from -283.0 ps (RVT BUFx12f, AND2x2, BUFx4) to -227.5 ps at SS.
 set scan_enable [[$block findBTerm scan_en] getNet]
 for {set chain 0} {$chain < 16} {incr chain} {
   set lane_inst [$block findInst u_lane[expr {$chain / 4}]]
   set lane_pin [$lane_inst findITerm scan_out\[[expr {$chain % 4}]\]]
   set port_net [free_output_port $block scan_out\[$chain\]]
   set location [bterm_center [$block findBTerm scan_out\[$chain\]]]
-  set gate [new_cell $block AND2x2_ASAP7_75t_R scan_out_gate_$chain $location]
-  set buffer [new_cell $block BUFx4_ASAP7_75t_R scan_out_buffer_$chain $location]
+  set gate [new_cell $block AND2x4_ASAP7_75t_SL scan_out_gate_$chain $location]
+  set buffer [new_cell $block BUFx12f_ASAP7_75t_SL scan_out_buffer_$chain $location]
   set gated [odb::dbNet_create $block scan_out_gated_$chain]
   [$gate findITerm A] connect [$lane_pin getNet]
   [$gate findITerm B] connect $scan_enable
@@ -109,3 +113,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   [$buffer findITerm Y] connect $port_net
   $buffer setDoNotTouch 1
 }
+# The gates hang on scan_en's port buffer, ahead of the enable's tree, since their path runs from port
+# to port within the shift period.
+set scan_enable_port_loads scan_out_gate_*
+set scan_enable_port_cell BUFx12f_ASAP7_75t_SL

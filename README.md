@@ -142,8 +142,14 @@ fails on release 1.1's RTL and passes on the repaired one
 - the head-latency assertion fired when a core reset closed the write port.
 
 `scan_en` is now timed in shift, with the scan ports' 2.5 ns at the top and
-3.0 ns at the lane, and the lane and top views carry its arcs. The peak power
-check fails when BIST on all 20 macros is the larger window. Function
+3.0 ns at the lane, and the lane and top views carry its arcs. Stage
+`3_scan` of both levels builds `scan_en` a tree of its own in place of the
+buffer string that the slew repair made of it, and the clock stage of both
+levels steps up the drivers of data pins near the slew limit at SS. The
+peak power check fails when BIST on all 20 macros is the larger window; on
+the first repaired build's final netlists the workload was the peak (82.94
+against 75.33 mW at TT), and `make sta-bad` saw the check fail with the two
+windows swapped (`runs/rtl_repair.rst`). Function
 sign-off (`signoff run --only lock,design,bench,mutants,coverage`) passes at
 both levels on the repaired RTL, and `make ci` passed all 17 steps at
 commit 79c688c.
@@ -158,11 +164,15 @@ the shift period on `scan_en`: its net is a string of 30 buffers (1.78 ns at
 SS) into the lanes, whose views ask for 1.19 ns of setup at their pin, so the
 worst shift setup is -967.7 ps at `u_lane0/scan_en`; and `scan_out`, the AND
 of `scan_en` and each chain's last flop, is a path from port to port that
-the two 2.5 ns port budgets leave no time for (-291 ps). Both stand as
-misses until `scan_en` is built as a tree for its timing and the port path
-is settled (`runs/rtl_repair.rst`). The top's sign-off on that build also
-found 3 data pins over the slew limit at SS (0.3248 ns against 0.32, across
-the keep-out) and `scan_en` on logic with no port buffer. By the flow's own
+the two 2.5 ns port budgets leave no time for (-291 ps). The top's sign-off
+on that build also found 3 data pins over the slew limit at SS (0.3248 ns
+against 0.32, across the keep-out) and `scan_en` on logic with no port
+buffer. The flow now builds `scan_en` a tree with a port buffer, and sizes
+up the drivers of such data pins; the port-to-port path stays a miss at any
+size, since the two port budgets and the 150 ps setup uncertainty leave it
+-150 ps before any cell, and it is listed in `signoff/pending`
+(`runs/rtl_repair.rst`). No layout of the flow with these stages has been
+signed off yet. By the flow's own
 final report the top's mission setup is +12.33 ps at SS and hold +17.49 ps
 at FF; its chains trace to 16 of 1,682 to 1,684 flops, and the scan shift
 through all 16 chains, BIST of all 20 macros through the TAP and the
@@ -222,11 +232,13 @@ Closed: the specification (`doc/`), the RTL, the reference model with its
 generated cases, the top testbench and a lane-level testbench, the
 constraints of both levels and modes, and the flow of both levels from
 synthesis to GDS: scan stitching in placement order with lockup latches,
-spare cells, clock trees, routing, ECO stages on the routed database
-(flavor swaps for setup and slew; at the top new wires for slew misses that
-swaps can't mend; hold repair after them; SLVT flavors for clock drivers
-over the slew limit; and at the top a last setup swap and lockup latches on
-the stitches that the final stitch check would fail), fill, GDS and the hand-off views (`make handoff`,
+spare cells, a tree of its own for `scan_en`, clock trees, routing, ECO
+stages on the routed database (flavor swaps for setup and slew; at the top
+new wires for slew misses that swaps can't mend; hold repair after them;
+SLVT flavors for clock drivers over the slew limit, and one size up for
+clock and data drivers still near it; and at the top a last setup swap and
+lockup latches on the stitches that the final stitch check would fail),
+fill, GDS and the hand-off views (`make handoff`,
 with a manifest; `make views` copies the LEF and Liberty into `views/`). The
 chain and TAP register description (`doc/test/`) is generated from the final
 netlists by `make gates-description`, and the gate-level benches take their
@@ -242,12 +254,11 @@ Open:
   ready, a state that no legal traffic at the top reaches (by reading the
   RTL, not shown by a probe). The benches are no longer held at release
   1.0, but the repair adds tests only for its four defects.
-- The lane's `scan_en` net is a string of 27 buffers, 1.39 ns from the port
-  to the farthest scan flop at SS, which the slew repair made of it while it
-  was untimed; it meets the 5 ns shift period with 339 ps to spare.
-- The clock driver ECO (`flow/lib/eco_clock_drivers.tcl`) repeats the hold
-  ECO's route session and its retry on a pin without access point instead of
-  sharing it, since the hold ECO is a stage input at both levels.
+- The driver ECO (`flow/lib/eco_drivers.tcl`, clock pins at TT and data
+  pins at SS) repeats the hold ECO's route session and its retry on a pin
+  without access point instead of sharing it, since the hold ECO is a stage
+  input at both levels. It leaves registers at their size, so a register
+  output over the data slew limit stays a miss that it only reports.
 - Release 1.1's layout does not repeat on every machine: a clean rebuild of
   a956d09 on a second machine failed the top's `rebuilt` check, while two
   clean builds on this machine agree stage by stage and repeat the release
