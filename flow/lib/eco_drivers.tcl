@@ -159,7 +159,7 @@ utl::info FLW 194 "[dict size $resized] $kind drivers resized; [llength $left] $
 if {[dict size $resized] == 0} {
   global_route -end_incremental
   write_db $::env(DESIGN_OUT)
-  return
+  exit
 }
 
 # legalize the resized drivers alone

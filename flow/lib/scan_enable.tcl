@@ -49,9 +49,11 @@ proc mean_point {group} {
 }
 
 # a buffer at location whose output net takes the given input pins
+# The net's name is not the buffer's: in SPEF, NAME:N names a pin of instance NAME before a node of
+# net NAME, so a net named as an instance loses its wires in the parasitics' reader.
 proc tree_buffer {block master name location iterms} {
   set inst [new_cell $block $master $name $location]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$inst findITerm Y] connect $net
   foreach iterm $iterms {
     $iterm connect $net
