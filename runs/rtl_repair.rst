@@ -354,3 +354,54 @@ Data pins over the slew limit
    at 0.3248 ns, from INVx1 to INVx2: 324.8 to 174.6 ps) and left 3 pins
    between 300 and 320 ps behind a register that it does not resize (worst
    306.9 ps).
+
+Second layout of the repaired lane
+----------------------------------
+
+The first lane built with the new stages (``make build/sfc_lane/6_final.gds
+lane-views`` at commit a3bcd5f, from the lane's scan stage on) showed two
+faults of the new code, both mended in cc3ccee before the lane was built
+again from its scan stage:
+
+- the tree's nets were named as their buffers, and the SPEF reader takes
+  ``NAME:N`` as a pin of instance ``NAME`` before a node of net ``NAME``, so
+  every session that read an extraction lost those nets' wires
+  (``STA-1652 ... pin scan_en_tree_1_12:72 not found``, past the message
+  limit); the nets are now ``NAME_net``;
+- the data driver ECO resized nothing and stopped the stage with an error,
+  since its early end used ``return`` at the script's top level.
+
+The second lane, built at cc3ccee with 8 threads (scan stage 22:59, route
+23:25, hold 23:58, final 00:17), took the tree of 192, 32, 6 and 1 buffers
+below its port buffer. Its clock stage gave two leaf drivers the SLVT
+flavor and then stepped one of them up::
+
+   [INFO FLW-0192] clkbuf_leaf_45_clk_regs from BUFx8_ASAP7_75t_SL to BUFx16f_ASAP7_75t_SL, worst clock pin 65.9 to 55.0 ps at TT
+   [INFO FLW-0194] 1 clock drivers resized; 0 clock pins left over 57.0 ps at TT
+   [INFO FLW-0194] 0 data drivers resized; 0 data pins left over 300.0 ps at SS
+
+Its sign-off (step ``signoff_lane`` of ``make signoff``, started at cc3ccee
+on that lane, ``signoff run signoff/sfc_lane.toml -j 4``) passed 28 checks
+and failed only ``rebuilt`` and ``record``, which compare with release 1.1's
+views and figures::
+
+   FAIL  record       12 of 15 items passed, 0 s
+           fail exceptions: 5, recorded as 6 (within 0.02)
+           fail timed_endpoints: 24737, recorded as 20204 (within 404)
+           fail wire_length_um: 1.3711e+05, recorded as 1.3073e+05 (within 2.61e+03)
+   SIGNOFF FAIL sfc_lane (not signed off): 28 passed; failed: rebuilt, record; not applicable: frozen, antenna, levels, faults
+
+=========================  ===========================================
+figure (sign-off)          second repaired lane
+=========================  ===========================================
+setup, func SS             +13.32 ps
+hold, func FF              +16.38 ps
+setup, shift SS            +1,297.5 ps (+339 ps on the first repaired lane, with the buffer string)
+clock skew                 41.5 ps
+worst clock slew           55.55 ps
+power, TT                  14.969 mW
+IR drop                    0.153%
+cell area, utilization     3,754.4 um2, 54.16%
+wire length                137,106 um
+placed cells               26,240
+=========================  ===========================================

@@ -41,6 +41,7 @@ top, fifth, clock stage    sfc_top     sign-off PASS      +9.51     0         +1
 top, sixth 1.1 build       sfc_top     sign-off PASS      +11.20    0         +14.00      0         0      58,454 (83%, lanes in)
 lane, repaired RTL         sfc_lane    sign-off FAIL      +10.85    0         +17.40      0         0      6,584 (54.3%)
 lane, clock driver ECO     sfc_lane    sign-off FAIL      +11.20    0         +15.43      0         0      6,584 (54.3%)
+lane, scan_en tree         sfc_lane    sign-off FAIL      +13.32    0         +16.38      0         0      6,563 (54.2%)
 =========================  ==========  =================  ========  ========  ==========  ========  =====  ====================
 
 Records: `first synthesis <first_synthesis.rst>`_, `lane placement <lane_placement.rst>`_,

@@ -1,17 +1,17 @@
 name,figure,value
-sfc_lane,bench_tile_cycles,5374
-sfc_lane,cell_area_um2,3773.07
+sfc_lane,bench_tile_cycles,5364
+sfc_lane,cell_area_um2,3754.44
 sfc_lane,core_area_um2,12213.4
 sfc_lane,die_area_um2,12469.7
 sfc_lane,excepted_endpoints,76
-sfc_lane,exceptions,6
-sfc_lane,hold_slack_ns,0.019026
+sfc_lane,exceptions,5
+sfc_lane,hold_slack_ns,0.016383
 sfc_lane,period_ns,1
-sfc_lane,power_mw,15.0167
-sfc_lane,setup_slack_ns,0.018331
-sfc_lane,synth_cells,23640
-sfc_lane,timed_endpoints,20204
-sfc_lane,wire_length_um,130731
+sfc_lane,power_mw,14.9695
+sfc_lane,setup_slack_ns,0.013315
+sfc_lane,synth_cells,23650
+sfc_lane,timed_endpoints,24737
+sfc_lane,wire_length_um,137106
 sfc_top,bench_tile_cycles,5374
 sfc_top,cell_area_um2,6467.99
 sfc_top,core_area_um2,70551.7

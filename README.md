@@ -156,11 +156,14 @@ commit 79c688c.
 
 The repaired design is not signed off. Its first lane failed the clock slew
 limit on one pin (60.99 ps against 60 ps at TT), and the lane's clock stage
-now sizes up the driver of such a pin; on a copy of that lane, with the new
-stage, the lane's sign-off passed every check but `rebuilt` and `record`,
-which compare with release 1.1 (setup +11.20 ps, hold +15.43 ps, 14.965 mW).
-The top of the same build, made on the lane from before that stage, misses
-the shift period on `scan_en`: its net is a string of 30 buffers (1.78 ns at
+now sizes up the driver of such a pin. The second repaired lane, built at
+commit cc3ccee with the `scan_en` tree and the driver stages, passed 28
+checks of its sign-off and failed only `rebuilt` and `record`, which compare
+with release 1.1: setup +13.32 ps, hold +16.38 ps, shift setup +1,297.5 ps,
+14.969 mW, IR drop 0.153% (`runs/rtl_repair.rst`). Its views and recorded
+figures are committed; the top on it was being built when this was
+written. The first repaired top, made on the first lane from before the
+driver stage, misses the shift period on `scan_en`: its net is a string of 30 buffers (1.78 ns at
 SS) into the lanes, whose views ask for 1.19 ns of setup at their pin, so the
 worst shift setup is -967.7 ps at `u_lane0/scan_en`; and `scan_out`, the AND
 of `scan_en` and each chain's last flop, is a path from port to port that
@@ -171,21 +174,22 @@ buffer. The flow now builds `scan_en` a tree with a port buffer, and sizes
 up the drivers of such data pins; the port-to-port path stays a miss at any
 size, since the two port budgets and the 150 ps setup uncertainty leave it
 -150 ps before any cell, and it is listed in `signoff/pending`
-(`runs/rtl_repair.rst`). No layout of the flow with these stages has been
-signed off yet. By the flow's own
+(`runs/rtl_repair.rst`). No top of the flow with these stages has been
+built to its end yet. On the first repaired top, by the flow's own
 final report the top's mission setup is +12.33 ps at SS and hold +17.49 ps
 at FF; its chains trace to 16 of 1,682 to 1,684 flops, and the scan shift
 through all 16 chains, BIST of all 20 macros through the TAP and the
 four-state bench passed on its final netlists. The rest of its sign-off and of `make signoff` did not run to
 their end on this build.
 
-The views in `views/`, `views/layout_digests.txt`, `runs/signoff.csv`, the
-chain and TAP description in `doc/test/`, the integration tables, the
-layout picture and the targets below are still release 1.1's (release 1.0's
-where the table says so), so a build of the repaired design fails
-`rebuilt`, `record` and the digest step of `make signoff` until its views,
-digests and figures are committed from one build and a second clean build
-repeats them.
+The lane's views in `views/`, its rows of `runs/signoff.csv` and its layout
+picture are the second repaired lane's. The top's views and rows,
+`views/layout_digests.txt`, the chain and TAP description in `doc/test/`,
+the integration tables, the top's picture and the targets below are still
+release 1.1's (release 1.0's where the table says so), so a build of the
+repaired design fails the top's `rebuilt` and `record` and the digest step
+of `make signoff` until the top's views, digests and figures are committed
+from the same build and a second clean build repeats them.
 
 ## Targets and results
 
