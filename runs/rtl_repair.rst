@@ -405,3 +405,28 @@ cell area, utilization     3,754.4 um2, 54.16%
 wire length                137,106 um
 placed cells               26,240
 =========================  ===========================================
+
+Second repaired top, in progress
+--------------------------------
+
+``make signoff`` at commit cc3ccee went on to the top once the second lane
+was built (00:20). On the second lane's views, its scan stage took out 348
+buffers of ``scan_en`` and built 385, 65, 11, 2 and 1 below the port buffer
+(8,988 loads, the 16 ``scan_out`` gates on the port buffer). By the flow's
+own reports, the tree stage ended at -55.11 ps of mission setup at SS
+(``m_axis_tready`` to ``u_outbuf.skid_data[10]``, through two hold buffers
+on the input that the route stage's protected inputs take out again) and
++13.04 ps of hold, and its shift session at -228.15 ps of shift setup, the
+port-to-port path. Timed by hand on the tree stage's database (``4_cts``)
+with the shift constraints at SS, propagated clocks and placement
+parasitics (OpenROAD ``report_checks``, 2 threads)::
+
+   u_lane0/scan_en (sfc_lane)           4765.75 3454.15 1311.60 (MET)
+   u_tap.u_sync.meta[2]$_DFF_P_/SE      4941.82 3461.22 1480.60 (MET)
+   scan_out[11] (output)                2861.55 3089.70 -228.15 (VIOLATED)
+
+so ``scan_en`` into the lanes, which missed by 967.7 ps on the first
+repaired top, now has 1.31 ns to spare, and the shortest ``scan_en`` path
+(to ``scan_out[0]``) keeps 47.12 ps of hold. The build had reached the
+global route stage when this was written; the stages that followed, the top's sign-off and the checks of
+``make signoff`` after it had not run.
