@@ -428,5 +428,7 @@ parasitics (OpenROAD ``report_checks``, 2 threads)::
 so ``scan_en`` into the lanes, which missed by 967.7 ps on the first
 repaired top, now has 1.31 ns to spare, and the shortest ``scan_en`` path
 (to ``scan_out[0]``) keeps 47.12 ps of hold. The build had reached the
-global route stage when this was written; the stages that followed, the top's sign-off and the checks of
+global route stage's setup repair when this was written, which started
+from -124.56 ps at ``u_merge4.head_data[2][18]`` (847 endpoints; the first
+repaired top's started from -127.5 ps); the stages that followed, the top's sign-off and the checks of
 ``make signoff`` after it had not run.
