@@ -391,6 +391,13 @@ views and figures::
            fail wire_length_um: 1.3711e+05, recorded as 1.3073e+05 (within 2.61e+03)
    SIGNOFF FAIL sfc_lane (not signed off): 28 passed; failed: rebuilt, record; not applicable: frozen, antenna, levels, faults
 
+With the second lane's views and ``--record`` figures committed (6c31be9),
+the same sign-off, step ``signoff_lane`` of ``make signoff`` at commit
+74591ce on the same lane, passed (1,258 s)::
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS sfc_lane: 30 passed; not applicable: frozen, antenna, levels, faults
+
 =========================  ===========================================
 figure (sign-off)          second repaired lane
 =========================  ===========================================

@@ -157,11 +157,11 @@ clean clone of commit 6c31be9.
 The repaired design is not signed off. Its first lane failed the clock slew
 limit on one pin (60.99 ps against 60 ps at TT), and the lane's clock stage
 now sizes up the driver of such a pin. The second repaired lane, built at
-commit cc3ccee with the `scan_en` tree and the driver stages, passed 28
-checks of its sign-off and failed only `rebuilt` and `record`, which compare
-with release 1.1: setup +13.32 ps, hold +16.38 ps, shift setup +1,297.5 ps,
-14.969 mW, IR drop 0.153% (`runs/rtl_repair.rst`). Its views and recorded
-figures are committed. The top on it was being built when this was
+commit cc3ccee with the `scan_en` tree and the driver stages, is signed
+off: with its views and recorded figures committed (6c31be9), step
+`signoff_lane` of `make signoff` at commit 74591ce gave `SIGNOFF PASS
+sfc_lane: 30 passed`, with setup +13.32 ps, hold +16.38 ps, shift setup
++1,297.5 ps, 14.969 mW and IR drop 0.153% (`runs/rtl_repair.rst`). The top on it was being built when this was
 written: on its tree stage's database, timed at SS with placement
 parasitics, `u_lane0/scan_en` has +1,311.6 ps of shift setup (-967.7 ps on
 the first repaired top) and `scan_out[11]` -228.15 ps. The first repaired top, made on the first lane from before the
