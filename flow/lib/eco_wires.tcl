@@ -380,25 +380,55 @@ foreach name [dict keys $touched] {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $build/5_4_wires_drc.rpt -verbose 1
-set markers 0
-if {[file exists $build/5_4_wires_drc.rpt]} {
-  set report [open $build/5_4_wires_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $report]]
-  close $report
-}
-if {$markers > 0} {
-  utl::error FLW 98 "$markers routing markers after the wire ECO, see $build/5_4_wires_drc.rpt"
-}
-set open {}
-foreach name [dict keys $touched] {
-  if {[[$block findNet $name] getWire] eq "NULL"} {
-    lappend open $name
+
+# The route runs in a session of its own (flow/lib/eco_route.tcl), which checks the markers and the
+# touched nets' wires and writes the stage's database. Routed in this session, the second repaired
+# top stopped in the router's first pass on a flop's scan enable pin (DRT-1231 on
+# u_merge4.store[974]/SE), as the hold and driver ECOs' routes had stopped before they got sessions
+# of their own. On that stop the nets of the pin's own cell are routed again too, and the session
+# runs again, up to three times.
+proc unroute_cell {inst} {
+  foreach name [signal_nets $inst] {
+    dict set ::touched $name 1
+    set wire [[$::block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
-if {[llength $open]} {
-  utl::error FLW 99 "[llength $open] touched nets have no wires after routing: [lrange $open 0 4]"
+set design_out $::env(DESIGN_OUT)
+for {set attempt 0} {1} {incr attempt} {
+  set unrouted $build/5_4_wires_unrouted.odb
+  set nets_file $build/5_4_wires_nets.txt
+  set route_log $build/5_4_wires_route.log
+  write_db $unrouted
+  set out [open $nets_file w]
+  puts $out [join [dict keys $touched] "\n"]
+  close $out
+  set ::env(DESIGN_IN) $unrouted
+  set ::env(NETS_IN) $nets_file
+  set ::env(DRC_OUT) $build/5_4_wires_drc.rpt
+  set ::env(DESIGN_OUT) $design_out
+  if {![catch {exec openroad -exit -no_init -threads $::env(THREADS) -log $route_log \
+         [file dirname [info script]]/eco_route.tcl >/dev/null 2>@1} message]} {
+    break
+  }
+  set text [read [open $route_log]]
+  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+    utl::error FLW 209 "the wire ECO's route session stopped, see $route_log"
+  }
+  # the database keeps the bus brackets of a name escaped, as the router prints it
+  set pin_inst [$block findInst [file dirname $pin_name]]
+  if {$pin_inst eq "NULL"} {
+    set pin_inst [$block findInst [string map {\\ ""} [file dirname $pin_name]]]
+  }
+  if {$pin_inst eq "NULL"} {
+    utl::error FLW 210 "the wire ECO's route stopped on $pin_name, whose cell is not found"
+  }
+  global_route -start_incremental
+  unroute_cell $pin_inst
+  global_route -end_incremental
+  utl::info FLW 211 "the nets of [$pin_inst getName] routed again for $pin_name (attempt [expr {$attempt + 1}])"
 }
 utl::info FLW 96 "[dict size $touched] nets routed again, $added split buffers, [expr {[dict size $moved] - $added}] cells moved"
 write_clock_moves $clock_moves
-write_db $::env(DESIGN_OUT)
