@@ -413,8 +413,8 @@ wire length                137,106 um
 placed cells               26,240
 =========================  ===========================================
 
-Second repaired top, in progress
---------------------------------
+Second repaired top
+-------------------
 
 ``make signoff`` at commit cc3ccee went on to the top once the second lane
 was built (00:20). On the second lane's views, its scan stage took out 348
@@ -434,8 +434,36 @@ parasitics (OpenROAD ``report_checks``, 2 threads)::
 
 so ``scan_en`` into the lanes, which missed by 967.7 ps on the first
 repaired top, now has 1.31 ns to spare, and the shortest ``scan_en`` path
-(to ``scan_out[0]``) keeps 47.12 ps of hold. The build had reached the
-global route stage's setup repair when this was written, which started
-from -124.56 ps at ``u_merge4.head_data[2][18]`` (847 endpoints; the first
-repaired top's started from -127.5 ps); the stages that followed, the top's sign-off and the checks of
-``make signoff`` after it had not run.
+(to ``scan_out[0]``) keeps 47.12 ps of hold.
+
+The global route stage (``5_1_grt``, 02:02 to 04:57 with the lane's
+sign-off beside it) started its setup repair from -124.56 ps at
+``u_merge4.head_data[2][18]`` (847 endpoints; the first repaired top's
+started from -127.5 ps) and ended at +5.10 ps of mission setup by its own
+report, with shift setup at -232.47 ps, the port-to-port path. The detailed
+route (``5_2_route``) took 56 minutes at 12 threads and ended with 0
+violations. The route ECO (``5_3_eco``) made 65 flavor swaps, from -19.01 to
++0.02 ps of setup at SS with hold at +12.12 ps.
+
+The wire ECO of stage ``5_4`` routed its nets in its own session at commit
+cc3ccee, and stopped there in the router's first pass with ``[ERROR
+DRT-1231] Pin u_merge4.store\[974\]$_DFF_P_/SE does not have access point``;
+no cell within 1.5 um of that flop had moved in the stage (its neighbours'
+positions read from ``5_3_eco`` and from the ECO's unrouted database are the
+same). Commit e935b28 gives the wire ECO's route a session of its own
+(``flow/lib/eco_route.tcl``), as the hold and driver ECOs have, with their
+retry: on such a stop the nets of the pin's cell are routed again and the
+session runs again. In the next run the first session stopped on the same
+pin, the second on ``u_decoder.hold_word[98]/SE``, and the third routed::
+
+   [INFO FLW-0211] the nets of u_merge4.store\[974\]$_DFF_P_ routed again for u_merge4.store\[974\]$_DFF_P_/SE (attempt 1)
+   [INFO FLW-0211] the nets of u_decoder.hold_word\[98\]$_DFF_P_ routed again for u_decoder.hold_word\[98\]$_DFF_P_/SE (attempt 2)
+   [INFO FLW-0096] 50 nets routed again, 0 split buffers, 1 cells moved
+
+The ECO's own session then stopped on its last line, ``invalid command name
+"kets"``, since its script file had been changed on disk while it ran and
+put back before it ended. The route session had written the stage's routed
+database and the ECO its list of moved registers before that line, so the
+stage's other commands (the extraction and the two hold ECOs) were run by
+hand with make's own command lines (``make -n``), and ``make signoff`` went
+on from the stage after it.
