@@ -5,8 +5,8 @@
 # read the final files and each write a folder of their own, run side by side in four groups: the
 # top's sign-off; the gate-level benches (the chain description first, then the three benches and
 # the bad inputs together); the timing reports, the final floorplan checks and the digests; and the
-# peak power, then the bad timing inputs. Every step runs even when an earlier one fails, and each
-# prints its wall time.
+# peak power, then the bad timing inputs. Every step runs even when an earlier one fails, except
+# that nothing runs after a failed build, and each prints its wall time.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -68,6 +68,13 @@ lane_checks=$!
 step build make all
 wait $lane_checks
 built=$SECONDS
+
+# The checks read the final layouts, and some make targets behind them would build the top again
+# from the stage that failed: after a failed build they are not run, and the run fails.
+if grep -q '^FAIL' "$out/build.status"; then
+    echo "failed: build; the checks after it were not run"
+    exit 1
+fi
 
 step signoff_top verdict sfc_top 6 &
 gates &

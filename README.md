@@ -357,7 +357,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 |---|---|
 | `make ci` | the test command: model self-test, case check, the layout digest script's test on small layouts (`tests/test_layout_digest.py`), `signoff run --only lock,design,bench,mutants,coverage` at both levels, the head latency probe and its bad budget, the lane flow through global placement and its bad-input cases, `signoff run --early` at both levels, placement and scan stitching of both levels and the floorplan and chain checks with their bad inputs |
 | `make` | both levels to GDS, with their netlists, DEF, SPEF and SDC in `build/LEVEL/6_final.*`, the lane's abstract and Liberty at SS, TT and FF in `build/lane_views` and the top's in `build/top_views`, and the hand-off in `build/handoff` (`make handoff`, with its manifest) |
-| `make signoff` | both levels to GDS and their hand-off; `signoff run` at the lane while the top is built; then, side by side in four groups, the top's `signoff run`, the gate-level checks (chains, then scan shift, BIST, four-state and the bad inputs together, three bad inputs at a time), flat timing, clock trees, Vt share, the floorplan checks on the final layouts and the layout digests, and peak power (its two activity windows side by side) followed by the bad timing inputs; 17 steps, each with its wall time; it lists the steps that failed |
+| `make signoff` | both levels to GDS and their hand-off; `signoff run` at the lane while the top is built; then, side by side in four groups, the top's `signoff run`, the gate-level checks (chains, then scan shift, BIST, four-state and the bad inputs together, three bad inputs at a time), flat timing, clock trees, Vt share, the floorplan checks on the final layouts and the layout digests, and peak power (its two activity windows side by side) followed by the bad timing inputs; 17 steps, each with its wall time; it lists the steps that failed, and after a failed build it runs none of the checks, since some of their make targets would build the top again |
 | `make digests`, `digests-check`, `digests-bad`, `digests-commit` | SHA-256 digests of each level's final DEF and netlist and of each GDS layer's shapes (sorted, so dates and shape order do not count, `scripts/layout_digest.py`); their comparison with `views/layout_digests.txt`; the comparison on a copy of the lane's GDS with one M3 shape moved, which must fail on that layer alone; and the copy of the built digests into `views/` |
 | `scripts/compare_builds.sh BUILD_A BUILD_B` | two build folders compared stage by stage, every database, DEF, netlist, SPEF (without its date), view and stitching list, with the first file that differs in each folder |
 | `make lane-place`, `make lane-scan`, `make lane-cts`, `make lane-route`, `make lane-final`, `make lane-gds` | one stage of the lane and those before it (`top-...` for the top) |
