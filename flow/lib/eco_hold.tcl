@@ -197,7 +197,8 @@ global_route -end_incremental
 # in its second pass, with that pin's net and its neighbours' nets routed anew), and a second
 # detailed_route in the same session then did not converge. So the route runs in a session of its
 # own. On that stop, the new cells beside the pin, or else the pin's own cell, step two sites away,
-# with their neighbours' nets unrouted, and the route session runs again, up to three times.
+# with their neighbours' nets unrouted, and the route session runs again, up to three times; and so
+# do the cells of a marker's nets beside it, when the route leaves a marker.
 set mode [expr {$shift ? "shift" : "func"}]
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set routed 0
@@ -218,35 +219,77 @@ for {set attempt 0} {[llength $added] > 0} {incr attempt} {
     break
   }
   set text [read [open $route_log]]
-  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+  # cells to step, each with its direction, and the boxes whose cells' nets are routed again
+  set steps {}
+  set boxes {}
+  if {$attempt < 3 && [regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+    # the database keeps the bus brackets of a name escaped, as the router prints it
+    set pin_inst [$block findInst [file dirname $pin_name]]
+    if {$pin_inst eq "NULL"} {
+      set pin_inst [$block findInst [string map {\\ ""} [file dirname $pin_name]]]
+    }
+    if {$pin_inst eq "NULL"} {
+      utl::error FLW 138 "the ECO's route stopped on $pin_name, whose cell is not found"
+    }
+    set pin_box [$pin_inst getBBox]
+    lappend boxes $pin_box
+    foreach other [cells_near $pin_box [ord::microns_to_dbu 1.0]] {
+      if {[dict exists $existing [$other getName]]} continue
+      dict set steps $other [expr {[[$other getBBox] xMin] >= [$pin_box xMin] && $other ne $pin_inst ? 1 : -1}]
+    }
+    if {![dict size $steps]} {
+      dict set steps $pin_inst -1
+    }
+    set reason $pin_name
+  } elseif {$attempt < 3 && [string match {*FLW-0131*} $text] && [file exists $::env(DRC_OUT)]} {
+    # A marker that the router left: on the second repaired top, M4 spacing between a wire of
+    # net3863 and the keep-out's obstruction, beside the net's driver, which abutted the keep-out
+    # and whose net was routed again as a neighbour of a hold buffer. The cells of the marked nets
+    # within 1 um of each marker step two sites away from it.
+    set nets {}
+    set report [open $::env(DRC_OUT)]
+    foreach line [split [read $report] "\n"] {
+      if {[regexp {^\s*srcs:} $line]} {
+        set nets [regexp -all -inline {net:(\S+)} $line]
+      } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+        lassign [lmap v [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $v}] x1 y1 x2 y2
+        set reach [ord::microns_to_dbu 1.0]
+        set middle [expr {($x1 + $x2) / 2}]
+        foreach {- name} $nets {
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ ""} $name]]
+          }
+          if {$net eq "NULL"} continue
+          foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+            set box [$inst getBBox]
+            if {[$box xMax] < $x1 - $reach || [$box xMin] > $x2 + $reach || [$box yMax] < $y1 - $reach || [$box yMin] > $y2 + $reach} continue
+            dict set steps $inst [expr {([$box xMin] + [$box xMax]) / 2 < $middle ? -1 : 1}]
+            lappend boxes $box
+          }
+        }
+        set nets {}
+      }
+    }
+    close $report
+    if {![dict size $steps]} {
+      utl::error FLW 137 "the ECO's route left markers with no cell of their nets beside them, see $::env(DRC_OUT)"
+    }
+    set reason "a routing marker"
+  } else {
     utl::error FLW 137 "the ECO's route session stopped, see $route_log"
   }
-  # the database keeps the bus brackets of a name escaped, as the router prints it
-  set pin_inst [$block findInst [file dirname $pin_name]]
-  if {$pin_inst eq "NULL"} {
-    set pin_inst [$block findInst [string map {\\ ""} [file dirname $pin_name]]]
-  }
-  if {$pin_inst eq "NULL"} {
-    utl::error FLW 138 "the ECO's route stopped on $pin_name, whose cell is not found"
-  }
   global_route -start_incremental
-  set pin_box [$pin_inst getBBox]
-  set steps [lmap other [cells_near $pin_box [ord::microns_to_dbu 1.0]] {
-    if {[dict exists $existing [$other getName]]} continue
-    set other
-  }]
-  if {![llength $steps]} {
-    set steps [list $pin_inst]
-  }
-  foreach inst $steps {
+  dict for {inst direction} $steps {
     lassign [$inst getLocation] x y
-    set direction [expr {[[$inst getBBox] xMin] >= [$pin_box xMin] && $inst ne $pin_inst ? 1 : -1}]
     $inst setLocation [expr {$x + $direction * 2 * $site}] $y
-    utl::info FLW 139 "[$inst getName] steps two sites away from $pin_name (attempt [expr {$attempt + 1}])"
+    utl::info FLW 139 "[$inst getName] steps two sites away from $reason (attempt [expr {$attempt + 1}])"
   }
   set locked {}
   foreach inst [$block getInsts] {
-    if {[lsearch -exact $steps $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $steps $inst] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -255,7 +298,11 @@ for {set attempt 0} {[llength $added] > 0} {incr attempt} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  foreach inst [concat $steps [cells_near $pin_box [ord::microns_to_dbu 1.0]]] {
+  set again [dict keys $steps]
+  foreach box $boxes {
+    lappend again {*}[cells_near $box [ord::microns_to_dbu 1.0]]
+  }
+  foreach inst $again {
     unroute $inst touched
   }
   global_route -end_incremental
