@@ -467,3 +467,46 @@ database and the ECO its list of moved registers before that line, so the
 stage's other commands (the extraction and the two hold ECOs) were run by
 hand with make's own command lines (``make -n``), and ``make signoff`` went
 on from the stage after it.
+
+The stage's hold ECO in mission mode then found 576 endpoints under its
+hold margin, added 597 hold buffers and routed 7,000 nets of their
+neighbours again in its route session, which ran 64 iterations (90 minutes)
+and ended with one marker, so the stage failed::
+
+   violation type: Metal Spacing
+           srcs: obstruction: ... net:net3863
+           bbox = (163.4750, 102.4320) - (163.5460, 102.4560) on Layer M4
+   [ERROR FLW-0131] 1 routing markers after the ECO's route, see build/sfc_top/5_4_hold_func_drc.rpt
+
+``net3863`` runs from ``place3863`` (BUFx2, x 163.134 to 163.404 um), which
+abuts the keep-out's obstruction on M1 to M7 (from x 163.546 um), to a load
+47 um east of it, beyond the keep-out; it was routed again as a neighbour of
+a new hold buffer. Commit 3974b19 gives the hold ECO's route the retry that
+it has for a pin without access point for such a marker too: the cells of
+the marked nets within 1 um of the marker step two sites away from it,
+their nets and their neighbours' are routed again, and the session runs
+again. That retry has not yet run on the top; since the hold ECO is a stage
+input of the lane too, the lane's stages from ``5_4_hold`` on are redone by
+their stamps, and were being redone when this was written.
+
+Second build from an empty folder
+---------------------------------
+
+Beside the first, a fresh clone of 74591ce with an empty build folder ran
+``make all`` at the lowest priority (``nice -n 19``), with the default thread
+counts, and was pulled to e935b28 before its top reached stage ``5_4``.
+``scripts/compare_builds.sh`` on the two folders:
+
+- synthesis, every file of the lane (``6_final`` with its DEF, netlist and
+  SPEF among them) and the lane views are equal byte for byte;
+- the top's databases are equal through ``3_scan``, and differ from
+  ``4_1_cts`` on. The two tree stages' logs are equal up to the mirroring
+  after the last detailed placement, ``[INFO DPL-0020] Mirrored 14475
+  instances`` against 14474, and after it differ by 0.02 ps in latency and
+  0.46 ps of TNS; both stages end at -55.11 ps of setup and +13.04 ps of
+  hold, and their shift sessions at -228.15 ps.
+
+So the top's layout does not repeat from one build to the next on this
+machine once the tree stage's mirroring differs; why one instance more is
+mirrored in one build was not found. The second build was stopped in its
+detailed route stage.
