@@ -292,9 +292,10 @@ Open:
   RTL, not shown by a probe). The benches are no longer held at release
   1.0, but the repair adds tests only for its four defects.
 - The driver ECO (`flow/lib/eco_drivers.tcl`, clock pins at TT and data
-  pins at SS) repeats the hold ECO's route session and its retry on a pin
-  without access point instead of sharing it, since the hold ECO is a stage
-  input at both levels. It leaves registers at their size, so a register
+  pins at SS), the wire ECO (`flow/lib/eco_wires.tcl`) and the stitch latch
+  stage repeat the hold ECO's route session and its retry on a pin without
+  access point instead of sharing it (`duplicates` lists the three pairs),
+  since each is a stage input and a change rebuilds the stages after it. It leaves registers at their size, so a register
   output over the data slew limit stays a miss that it only reports.
 - Release 1.1's layout does not repeat on every machine: a clean rebuild of
   a956d09 on a second machine failed the top's `rebuilt` check, while two
