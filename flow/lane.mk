@@ -29,7 +29,7 @@ $(LANE)/3_scan.stamp: $(LANE)/3_place.odb
 lane_3_scan_inputs := $(LANE)/3_place.odb $(lane_common) flow/lib/straps.tcl flow/lib/scan_stitch.tcl flow/lib/stitch.tcl flow/sfc_lane/scan.tcl \
   flow/lib/scan_enable.tcl flow/lib/groups.tcl
 $(LANE)/4_cts.stamp: $(LANE)/3_scan.odb
-lane_4_cts_inputs := $(LANE)/3_scan.odb flow/lib/shift_hold.tcl constraints/sfc_lane_shift.sdc $(lane_common) flow/lib/cts.tcl flow/lib/restitch.tcl flow/lib/stitch.tcl \
+lane_4_cts_inputs := $(LANE)/3_scan.odb flow/lib/shift_hold.tcl constraints/sfc_lane_shift.sdc $(lane_common) flow/lib/cts.tcl flow/lib/mirror.tcl flow/lib/restitch.tcl flow/lib/stitch.tcl \
   flow/lib/clock_branches.tcl flow/sfc_lane/cts.tcl
 $(LANE)/5_1_grt.stamp: $(LANE)/4_cts.odb
 lane_5_1_grt_inputs := $(LANE)/4_cts.odb $(lane_common) flow/lib/route.tcl flow/sfc_lane/route.tcl flow/lib/split_nets.tcl flow/lib/shift_hold.tcl constraints/sfc_lane_shift.sdc

@@ -55,7 +55,7 @@ $(TOP)/3_scan.stamp: $(TOP)/3_place.odb
 top_3_scan_inputs := $(TOP)/3_place.odb $(top_views) $(top_common) flow/lib/scan_stitch.tcl flow/lib/stitch.tcl flow/sfc_top/scan.tcl \
   flow/lib/scan_enable.tcl flow/lib/groups.tcl
 $(TOP)/4_cts.stamp: $(TOP)/3_scan.odb $(all_views)
-top_4_cts_inputs := $(TOP)/3_scan.odb flow/lib/shift_hold.tcl constraints/sfc_top_shift.sdc $(all_views) $(top_common) flow/lib/cts.tcl flow/lib/restitch.tcl flow/lib/stitch.tcl \
+top_4_cts_inputs := $(TOP)/3_scan.odb flow/lib/shift_hold.tcl constraints/sfc_top_shift.sdc $(all_views) $(top_common) flow/lib/cts.tcl flow/lib/mirror.tcl flow/lib/restitch.tcl flow/lib/stitch.tcl \
   flow/lib/clock_branches.tcl flow/sfc_top/cts.tcl flow/sfc_top/cts_after.tcl flow/lib/gate_leaves.tcl flow/lib/groups.tcl flow/lib/tree_detours.tcl flow/lib/routed_balance.tcl flow/lib/own_branch.tcl flow/sfc_top/route.tcl
 $(TOP)/5_1_grt.stamp: $(TOP)/4_cts.odb
 top_5_1_grt_inputs := $(TOP)/4_cts.odb $(all_views) $(top_common) flow/lib/route.tcl flow/lib/split_nets.tcl flow/sfc_top/route.tcl flow/lib/shift_hold.tcl constraints/sfc_top_shift.sdc

@@ -118,7 +118,27 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 15 -allow_setup_violations
 detailed_placement
-optimize_mirroring
+# mirroring in a session of its own
+# On the top's tree database, byte-equal in four runs, optimize_mirroring in this session gave two
+# results (14,475 and 14,474 instances turned, differing in three clock buffers); in six fresh
+# sessions on the written database it gave one result. Its orientations are applied here.
+write_db $build/4_1_placed.odb
+set ::env(MIRROR_IN) $build/4_1_placed.odb
+set ::env(MIRROR_OUT) $build/4_1_mirrored.txt
+exec openroad -exit -no_init -threads 1 -log $build/4_1_mirror.log [file dirname [info script]]/mirror.tcl
+set mirrored 0
+set in [open $build/4_1_mirrored.txt]
+while {[gets $in line] >= 0} {
+  lassign $line name orient
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [llength $line] != 2} {
+    utl::error FLW 212 "unreadable mirroring line: $line"
+  }
+  $inst setLocationOrient $orient
+  incr mirrored
+}
+close $in
+utl::info FLW 213 "$mirrored instances mirrored in a session of their own"
 check_placement -verbose
 estimate_parasitics -placement
 
