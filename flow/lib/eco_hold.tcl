@@ -245,7 +245,8 @@ for {set attempt 0} {[llength $added] > 0} {incr attempt} {
     # A marker that the router left: on the second repaired top, M4 spacing between a wire of
     # net3863 and the keep-out's obstruction, beside the net's driver, which abutted the keep-out
     # and whose net was routed again as a neighbour of a hold buffer. The cells of the marked nets
-    # within 1 um of each marker step two sites away from it.
+    # within 1 um of each marker step two sites away from it; where none is that near, the marked
+    # nets' nearest cell does (in a second run the same marker lay 1.76 um below the driver).
     set nets {}
     set report [open $::env(DRC_OUT)]
     foreach line [split [read $report] "\n"] {
@@ -253,8 +254,11 @@ for {set attempt 0} {[llength $added] > 0} {incr attempt} {
         set nets [regexp -all -inline {net:(\S+)} $line]
       } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
         lassign [lmap v [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $v}] x1 y1 x2 y2
-        set reach [ord::microns_to_dbu 1.0]
+        set marker_reach [ord::microns_to_dbu 1.0]
         set middle [expr {($x1 + $x2) / 2}]
+        set found 0
+        set nearest {}
+        set nearest_distance {}
         foreach {- name} $nets {
           set net [$block findNet $name]
           if {$net eq "NULL"} {
@@ -265,10 +269,24 @@ for {set attempt 0} {[llength $added] > 0} {incr attempt} {
             set inst [$iterm getInst]
             if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
             set box [$inst getBBox]
-            if {[$box xMax] < $x1 - $reach || [$box xMin] > $x2 + $reach || [$box yMax] < $y1 - $reach || [$box yMin] > $y2 + $reach} continue
+            set dx [expr {max([$box xMin] - $x2, $x1 - [$box xMax], 0)}]
+            set dy [expr {max([$box yMin] - $y2, $y1 - [$box yMax], 0)}]
+            if {$nearest_distance eq {} || $dx + $dy < $nearest_distance} {
+              set nearest $inst
+              set nearest_distance [expr {$dx + $dy}]
+            }
+            if {$dx > $marker_reach || $dy > $marker_reach} continue
             dict set steps $inst [expr {([$box xMin] + [$box xMax]) / 2 < $middle ? -1 : 1}]
             lappend boxes $box
+            set found 1
           }
+        }
+        if {!$found && $nearest ne {}} {
+          set box [$nearest getBBox]
+          dict set steps $nearest [expr {([$box xMin] + [$box xMax]) / 2 < $middle ? -1 : 1}]
+          lappend boxes $box
+          utl::info FLW 214 [format "no cell of the marked nets within 1 um of the marker at (%.3f, %.3f); the nearest, %s, is %.3f um away" \
+            [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1] [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
         }
         set nets {}
       }
