@@ -510,3 +510,60 @@ So the top's layout does not repeat from one build to the next on this
 machine once the tree stage's mirroring differs; why one instance more is
 mirrored in one build was not found. The second build was stopped in its
 detailed route stage.
+
+Third run of the second repaired top
+------------------------------------
+
+``make signoff`` at commit cd7c91d (its flow is that of 3974b19) in the
+first build's folder redid no lane stage (step ``build_lane``, 9 s) and
+passed the lane's sign-off again (``signoff_lane``, 1,468 s). The top went
+on from stage ``5_4``:
+
+- The wire ECO's route stopped on the same two pins as before and routed
+  on its third session, with the same ``FLW-0211`` and ``FLW-0096`` lines
+  (50 nets routed again).
+- The hold ECO in mission mode again found 576 endpoints and added 597 hold
+  buffers, routed 7,000 neighbour nets again (71 minutes of route session)
+  and left the same marker, M4 spacing between ``net3863`` and the keep-out's
+  obstruction at (163.475, 102.432) um.
+- The retry of 3974b19 looked for cells of ``net3863`` within 1 um of the
+  marker and found none: ``place3863`` (y 104.22 to 104.49 um) lies 1.84 um
+  above it, and the net's load 47 um east. The stage failed with ``[ERROR
+  FLW-0137] the ECO's route left markers with no cell of their nets beside
+  them``, and ``make signoff`` ran no checks (step ``build``, 6,835 s).
+
+Commit 4193b0a steps the marked nets' nearest cell where none lies within
+1 um (``FLW-0214``). Its branch, run alone on this stage's report and its
+unrouted database, printed ``no cell of the marked nets within 1 um of the
+marker at (163.475, 102.432); the nearest, place3863, is 1.835 um away``
+and stepped ``place3863`` one way, west. It has not yet run in a whole
+stage.
+
+The tree stage's mirroring
+--------------------------
+
+Two reruns of the top's tree stage (``flow/lib/cts.tcl`` at 4 threads, at
+the lowest priority) from the first build's ``3_scan`` database, each
+writing its database just before ``optimize_mirroring`` and just after it:
+
+- the databases before the mirroring are equal byte for byte;
+- after it, one run turned 14,475 instances and the other 14,474, and the
+  two databases equal, byte for byte, the first and the second build's
+  ``4_1_cts.odb``; they differ in the orientation of three clock buffers
+  (``delaybuf_2_clk``, ``delaybuf_3_clk``, ``freeleaf_55883``);
+- ``optimize_mirroring`` on the written database in a fresh session gave
+  one result in four runs at 1 thread and two through the stage's new
+  lines at 4 threads (14,475 instances, the two delay buffers as in the
+  second build and ``freeleaf_55883`` as in the first). On the already mirrored database, eight
+  fresh runs at 1 and 4 threads gave one result too.
+
+So the mirroring depends on the state of the session that built the tree,
+and not on its database; the cause inside the tool was not traced. Commit
+2d5bff9 writes the placed database, mirrors it in a session of its own
+(``flow/lib/mirror.tcl``) and applies the orientations that it changed. On
+the lane, the stage's database with it equals the one built before byte for
+byte, so the lane's later stages stand. The top is built again from its
+tree stage with both commits; that build had not reached its detailed route
+when this was written. The placement stage's mirroring
+(``flow/lib/place.tcl``) is unchanged; its databases were equal in both
+builds.

@@ -175,16 +175,20 @@ router violation, and failed in stage `5_4`:
   (DRT-1231). That route now runs in a session of its own with the retry
   that the hold and driver ECOs have, and passed on its third session.
 - The hold ECO's route then left one M4 spacing marker against the
-  keep-out's obstruction, beside a buffer that abuts it, and the stage
-  failed. The hold ECO now steps the cells of a marker's nets away from it
-  and routes again (3974b19). That retry has not run on the top yet; the
-  lane's stages from its hold ECO on, whose input it is, were being redone
-  when this was written.
+  keep-out's obstruction, and the stage failed. It did so again in a
+  second run, where the retry of 3974b19 found no cell of the marked net
+  within 1 um of the marker (its driver stands 1.84 um away). The hold ECO
+  now steps the marked nets' nearest cell in that case (4193b0a); that
+  branch has run alone on the failed stage's report, not in a whole stage.
 - A second build from an empty folder repeated the lane byte for byte, but
-  not the top: from the tree stage on, its databases differ, after the
-  detailed placement's mirroring turned one instance fewer (14,474 against
-  14,475). Why was not found, so the top's layout does not yet repeat from
-  build to build, which the `rebuilt` check and the layout digests ask for.
+  not the top: from the tree stage on, its databases differ. Two reruns of
+  that stage from one database showed why: the database before the
+  detailed placer's mirroring is equal, and the mirroring in the stage's
+  session turns three clock buffers differently from run to run, while in
+  a fresh session it gave one result every time. The tree stage now
+  mirrors in a session of its own (2d5bff9); the lane's tree stage gives
+  the same database with it, and the top is being built again from that
+  stage (`runs/rtl_repair.rst`, *The tree stage's mirroring*).
 
 The first repaired top, made on the first lane from before the
 driver stage, misses the shift period on `scan_en`: its net is a string of 30 buffers (1.78 ns at
@@ -277,11 +281,13 @@ Open:
 
 - The repaired design is not signed off. The lane is signed off on its
   second layout, whose views and figures are committed. The top on it
-  failed its stage `5_4` on a routing marker that the hold ECO now routes
-  again, a change not yet run on the top; its views, digests and figures
-  are still release 1.1's. The top's tree stage does not repeat from build
-  to build on this machine (one mirrored instance), so a second build would
-  not yet repeat the first (see *Repair of release 1.1*).
+  failed its stage `5_4` twice on one routing marker, which the hold ECO
+  now routes again by stepping the nearest cell of its nets, a change not
+  yet run in a whole stage; its views, digests and figures are still
+  release 1.1's. The top is being built again from its tree stage, whose
+  mirroring now runs in a session of its own, and no second build from an
+  empty folder has yet shown that the top repeats (see *Repair of release
+  1.1*).
 - `scan_en` to `scan_out` in shift runs from port to port, and the two
   2.5 ns port budgets of the requirements and the 150 ps setup uncertainty
   leave it -150 ps in the 5 ns period before any cell; it is listed in
