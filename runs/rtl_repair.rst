@@ -562,8 +562,15 @@ and not on its database; the cause inside the tool was not traced. Commit
 2d5bff9 writes the placed database, mirrors it in a session of its own
 (``flow/lib/mirror.tcl``) and applies the orientations that it changed. On
 the lane, the stage's database with it equals the one built before byte for
-byte, so the lane's later stages stand. The top is built again from its
-tree stage with both commits; that build had not reached its detailed route
-when this was written. The placement stage's mirroring
+byte, so the lane's later stages stand (the lane's hold ECO, an input of
+which 4193b0a changed, was redone by its stamp and gave a byte-equal
+``5_4_hold.odb``). The top's tree stage, run again in the first build's
+folder at 12 threads, mirrored 14,475 instances in the new session
+(``FLW-0213``), and its ``4_1_cts.odb`` equals byte for byte those of the two
+trials of the new lines on the written database. It ends at -55.11 ps of
+setup and +13.04 ps of hold, and its shift session at -228.15 ps, as both
+builds did. The top's later stages are being built again from it; they had
+not reached the detailed route when this was written, and no second build
+from an empty folder has been made with the new lines. The placement stage's mirroring
 (``flow/lib/place.tcl``) is unchanged; its databases were equal in both
 builds.
