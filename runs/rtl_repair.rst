@@ -569,8 +569,12 @@ folder at 12 threads, mirrored 14,475 instances in the new session
 (``FLW-0213``), and its ``4_1_cts.odb`` equals byte for byte those of the two
 trials of the new lines on the written database. It ends at -55.11 ps of
 setup and +13.04 ps of hold, and its shift session at -228.15 ps, as both
-builds did. The top's later stages are being built again from it; they had
-not reached the detailed route when this was written, and no second build
-from an empty folder has been made with the new lines. The placement stage's mirroring
+builds did. The top's later stages are being built again from it. Its
+global route stage (18:57 to 20:03 by the folder's dates, 12 threads)
+started its setup repair from -124.56 ps at ``u_merge4.head_data[2][18]``
+(847 endpoints) and ended at +5.10 ps of mission setup by its own log, as in
+the first build; its detailed route had started and not ended when this was
+written. No second build from an empty folder has been made with the new
+lines. The placement stage's mirroring
 (``flow/lib/place.tcl``) is unchanged; its databases were equal in both
 builds.
