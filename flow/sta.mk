@@ -33,7 +33,7 @@ sta-flat:
 	      fi; \
 	      $(sta_env) LANE_VIEW=$$view MODE=$$mode CORNER=$$corner OUT=$(STA)/flat \
 	        $(STA_RUN) scripts/flat_timing.tcl > $(STA)/flat/$$stem.log 2>&1 || status=1; \
-	      grep -E '^(PASS|FAIL) ' $(STA)/flat/$$stem.log || { echo "FAIL $$stem: no verdict, see $(STA)/flat/$$stem.log"; status=1; }; \
+	      grep -E '^(PASS|FAIL|OPEN) ' $(STA)/flat/$$stem.log || { echo "FAIL $$stem: no verdict, see $(STA)/flat/$$stem.log"; status=1; }; \
 	    done; echo $$status > $(STA)/flat/$$name.status ) & \
 	done; done; wait; \
 	cat $(STA)/flat/sfc_top_*.txt 2>/dev/null; \

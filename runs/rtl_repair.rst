@@ -578,3 +578,100 @@ written. No second build from an empty folder has been made with the new
 lines. The placement stage's mirroring
 (``flow/lib/place.tcl``) is unchanged; its databases were equal in both
 builds.
+
+Fourth run of the second repaired top
+-------------------------------------
+
+``make signoff`` at commit ce0b82a, in the first build's folder, redid no
+lane stage (``build_lane``, 2 s), passed the lane's sign-off again
+(``signoff_lane``, 1,019 s, ``SIGNOFF PASS sfc_lane: 30 passed``) and built
+the top from its detailed route on the tree stage of 2d5bff9 (step
+``build``, 12,473 s, 12 threads). By the stages' logs:
+
+================  ======================================================================
+stage             figures
+================  ======================================================================
+``5_2_route``     41 minutes; 1 marker left, M4 spacing of ``net4453`` against the keep-out's
+                  obstruction at (163.475, 106.992) um
+``5_3_eco``       51 flavor swaps, setup -19.25 to -2.42 ps (``u_merge4.head_data[0][28]``
+                  to ``g_lane_link[0].u_out_slice.out_ready``, every cell between them already
+                  SLVT), hold +12.31 ps
+``5_4_wires``     the marker's net routed again, two clock gates moved to their sinks'
+                  middle; its route stopped on three pins without access point and passed on
+                  its fourth session (91 nets)
+``5_4_hold``      func: 594 hold buffers and 2 clock delay buffers, among them one ahead of
+                  ``g_lane_link[0].u_out_slice.out_ready`` (setup -2.36 to +12.03 ps); setup
+                  -2.36 to +9.88, hold +12.31 to +20.00 on the old extraction; its route
+                  passed on its third session after two cells stepped away from SI pins, with
+                  no marker, so the branch of 4193b0a was not needed. Shift: 2 hold buffers,
+                  hold +11.63 to +15.80 ps
+``5_5_clocks``    2 clock drivers to SLVT and ``clkbuf_2_2__f_jtag_tck`` to BUFx24; three
+                  clock gate pins of ``u_tap`` stay at 60.3 to 62.4 ps at TT behind it (it
+                  stands at the keep-out's west edge, 30 um north of them); 5 data drivers
+                  one size up
+``5_6_last``      3 flavor swaps, setup +9.85 to +11.64 ps; 9 lockup latches
+``6_final``       setup +11.59, hold +17.34 ps by the flow's final report
+================  ======================================================================
+
+Of the checks after it, the three gate-level benches, the chain
+description, the bad gate-level inputs, the clock tree report, the SLVT
+share, the peak power and the bad timing inputs passed. These failed:
+
+- The top's sign-off, ``SIGNOFF FAIL sfc_top: 26 passed; failed: equiv,
+  rtl, crossings, slack, rebuilt, record``:
+
+  - ``equiv`` and ``rtl``: the next states of three registers,
+    ``u_bist_ctrl.req_sync``, ``u_recompress.crd0_beat[57]`` and
+    ``u_tap.rst_n_sync``, differ from the RTL's. Stage ``5_6_last`` had put
+    three of its latches in front of a cell that fed both the stitch and
+    functional loads: ``stitch_latch_1`` drove ``hold9403``, a hold buffer
+    that the hold ECO had put on the QN net of
+    ``u_bist_ctrl.u_sync_req.meta`` and that feeds both the stitch and
+    ``_33854_``, on the way to ``req_sync``; ``stitch_latch_9`` did the
+    same behind ``u_tap.u_sync.meta[0]``, and ``stitch_latch_8`` behind
+    ``u_recompress.crd0_slot[57]``. The latch ECO looked for the stitch's
+    first pin on the QN net, without asking whether the cells after it
+    served the stitch alone.
+  - ``crossings``: two of those latches hang on a synchronizer's first
+    stage (``u_bist_ctrl.u_sync_req.meta`` and ``u_tap.u_sync.meta[0]``),
+    which must feed its second stage alone. The tree stage leaves such a
+    stitch to its hold buffers; the latch ECO had no such rule.
+  - ``slack``: ``scan_en`` to ``scan_out`` misses shift setup at every
+    corner (-230.85 ps at SS, -211.27 ps at TT, -201.31 ps at FF), and
+    ``signoff/pending`` listed the SS corner alone. Shift setup into the
+    lanes now passes (the pending row for it is reported as holding no
+    miss), with mission setup +11.59 ps at SS and hold +15.78 ps.
+  - ``rebuilt`` and ``record`` compare with release 1.1's views and
+    figures, as expected; the clock check passed.
+- ``flat_timing``: the same port-to-port path at both shift corners and in
+  both sessions (-230.89 ps flat at SS); every other endpoint met setup and
+  hold.
+- ``floorplan_top``: ``stitch clock to QN``, least clock to QN at FF 30.6
+  ps against the 31.0 ps that the top's 8 ps allowance assumes, at
+  ``lane_bist_sel[0]``, whose own stitch (8.47 ps) meets hold without its
+  buffer by +5.78 ps.
+- ``digests``: the committed digests are release 1.1's, as expected.
+
+What changed after it:
+
+- ``flow/lib/eco_stitch_latches.tcl`` puts the latch in front of the first
+  cell of the stitch that serves the stitch alone (at the cell that drives
+  it), and gives a synchronizer's first stage no latch, as the tree stage
+  does (``FLW-0226``).
+- ``scripts/check_stitches.tcl`` lists a stitch from a synchronizer's first
+  stage over the allowance apart (``stitch synchronizers``) and passes it
+  only if it meets hold with its buffers; the bad case
+  ``tests/cases/stitches/synchronizer_late.tcl`` makes it fail on the lane
+  (``make check-stitches-bad``).
+- ``signoff/pending`` lists the port-to-port miss at TT and FF too, and no
+  longer lists shift setup into the lanes.
+- ``scripts/flat_timing.tcl`` reports the ``scan_en`` to ``scan_out``
+  endpoints as open while ``signoff/pending`` lists that miss at the
+  session's corner, and fails on any other setup miss; the bad case
+  ``flat_scan_out_not_listed`` of ``make sta-bad`` runs the shift FF
+  session with a list that holds nothing and must fail.
+
+``make all`` then redid the top from stage ``5_6_last`` alone: the latch
+ECO left the two synchronizer stitches to their hold buffers (``FLW-0226``,
+22.8 and 30.0 ps, with 3 buffers each) and put 7 latches; the flow's final
+report gave setup +11.66 and hold +17.39 ps.

@@ -42,6 +42,11 @@ if {[catch {
   exit 1
 }
 
+# the first stage of a synchronizer: the register meta of sfc_sync and sfc_reset_sync
+proc synchronizer_first {name} {
+  return [regexp {(^|\.)meta(\\\[[0-9]+\\\])?\$} $name]
+}
+
 proc clock_edges {pin} {
   global stitch_corner
   set early {}
@@ -120,6 +125,8 @@ if {[catch {
   set worst_name {}
   set skews {}
   set least_clock_to_q 1e9
+  set held {}
+  set held_failing 0
   set edges {}
   set drivers {}
   foreach inst [$block getInsts] {
@@ -161,7 +168,13 @@ if {[catch {
     set qn_arrival [expr {min([get_property $qn arrival_min_rise], [get_property $qn arrival_min_fall])}]
     set si_arrival [expr {min([get_property $si arrival_min_rise], [get_property $si arrival_min_fall])}]
     set unbuffered [expr {[get_property $si slack_min] - ($si_arrival - $qn_arrival)}]
-    if {$skew > $allowance && $unbuffered < 0} {
+    if {$skew > $allowance && $unbuffered < 0 && [synchronizer_first [$launch getName]]} {
+      lappend held [format "%s to %s %.1f ps, hold %.1f ps with its %d buffers, %.1f ps without" [$launch getName] [$inst getName] \
+        $skew [get_property $si slack_min] $buffers $unbuffered]
+      if {[get_property $si slack_min] < 0} {
+        incr held_failing
+      }
+    } elseif {$skew > $allowance && $unbuffered < 0} {
       lappend over [format "%s to %s %.1f ps, hold %.1f ps without its %d buffers" [$launch getName] [$inst getName] $skew $unbuffered $buffers]
     }
     if {[info exists ::env(SKEWS)]} {
@@ -187,6 +200,13 @@ if {[catch {
   result [expr {[llength $over] == 0}] "stitch clocks" \
     [format "%d stitches, %d over the %.0f ps allowance that miss hold without their buffers, latest capture %.1f ps after launch (%s) %s" \
     $stitches [llength $over] $allowance $worst $worst_name [lrange $over 0 2]]
+  # A synchronizer's first stage takes no lockup latch (flow/lib/restitch.tcl and
+  # flow/lib/eco_stitch_latches.tcl), since sign-off's crossing check requires it to feed the second
+  # stage alone besides the next SI, so its stitch is left to its hold buffers. Such a stitch over the
+  # allowance is listed here by name, and it passes only if it meets hold with its buffers.
+  result [expr {$held_failing == 0}] "stitch synchronizers" \
+    [format "%d stitches from a synchronizer's first stage over the allowance, left to their hold buffers, %d missing hold with them %s" \
+    [llength $held] $held_failing $held]
   result [expr {$least_clock_to_q >= $allowance + $offset}] "stitch clock to QN" \
     [format "least clock to QN at %s %.1f ps, at least the allowance of %.0f ps and %.1f ps for hold time, uncertainty and wire" \
     $stitch_corner $least_clock_to_q $allowance $offset]

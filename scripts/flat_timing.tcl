@@ -383,7 +383,39 @@ if {$level eq "sfc_top" && $session eq "flat" && [dict size $chosen]} {
 if {abs($setup) > 1e9 || abs($hold) > 1e9} {
   lappend failures "no path is timed"
 }
-if {$setup < 0} {
+# scan_en to scan_out in shift runs from port to port, and the two 2.5 ns port budgets and the 150 ps
+# setup uncertainty leave it -150 ps in the 5 ns period before any cell. While sign-off's pending list
+# holds that miss at this corner, its endpoints are reported here as open, by count and worst slack,
+# and every other endpoint must still meet setup.
+# PENDING names another list, for the bad case that lists nothing.
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "[file normalize [file dirname [info script]]/..]/signoff/pending"}]
+set pending_row "$level:slack:output_setup/$mode/$corner"
+set listed 0
+if {[file exists $pending_file]} {
+  foreach line [split [read [open $pending_file]] "\n"] {
+    if {[lindex [regexp -all -inline {\S+} $line] 0] eq $pending_row} {
+      set listed 1
+    }
+  }
+}
+set open_misses {}
+set setup_misses {}
+foreach row $failing {
+  lassign $row check slack endpoint start kind
+  if {$check ne "setup"} continue
+  if {$listed && $mode eq "shift" && $start eq "scan_en" && [string match {scan_out\[*\]} $endpoint]} {
+    lappend open_misses $slack
+  } else {
+    lappend setup_misses $slack
+  }
+}
+if {[llength $open_misses]} {
+  puts [format "OPEN %s: %d endpoints from port scan_en to port scan_out miss setup, worst %.2f ps, as listed under %s in signoff/pending" \
+    $stem [llength $open_misses] [tcl::mathfunc::min {*}$open_misses] $pending_row]
+}
+if {[llength $setup_misses]} {
+  lappend failures "setup slack is [format %.2f [tcl::mathfunc::min {*}$setup_misses]] ps"
+} elseif {$setup < 0 && ![llength $open_misses]} {
   lappend failures "setup slack is [format %.2f $setup] ps"
 }
 if {$hold < 0} {

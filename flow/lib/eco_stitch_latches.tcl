@@ -25,19 +25,47 @@ set stitch_guard 3.0
 set lockup_cell DLLx1_ASAP7_75t_R
 
 proc stitch_input_on {inst net} {
-  # the load pin on the launch's QN net from which the stitch runs on, through buffers, to SI
+  # the pins of the stitch, from SI back through buffers and inverters to a load pin on the launch's
+  # QN net
+  set pins {}
   set iterm [$inst findITerm SI]
   for {set depth 0} {$depth < 64} {incr depth} {
-    if {[$iterm getNet] eq $net} {
-      return $iterm
-    }
+    lappend pins $iterm
+    if {[$iterm getNet] eq $net} break
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
       return NULL
     }
     set iterm [[$driver getInst] findITerm A]
   }
-  return NULL
+  if {[[lindex $pins end] getNet] ne $net} {
+    return NULL
+  }
+  # The latch goes in front of the first cell of the stitch that serves it alone. On the second
+  # repaired top an inverter on QN fed both the stitch and the flop's functional loads (the second
+  # stage of two synchronizers, and a beat register), and a latch in front of it put those loads
+  # behind the latch, which sign-off's equivalence checks failed on three registers.
+  set chosen [lindex $pins 0]
+  for {set index 0} {$index < [llength $pins] - 1} {incr index} {
+    set out_net [[lindex $pins $index] getNet]
+    set loads 0
+    foreach load [$out_net getITerms] {
+      if {[$load isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1 || [$out_net getBTermCount] > 0} break
+    set chosen [lindex $pins [expr {$index + 1}]]
+  }
+  return $chosen
+}
+
+# The first stage of a synchronizer (the register meta of sfc_sync and sfc_reset_sync) takes no latch,
+# as in the tree stage: sign-off's crossing check requires it to feed the second stage alone, besides
+# the next SI, and failed the second repaired top on two such latches. Its stitch is left to its hold
+# buffers.
+proc synchronizer_first {name} {
+  return [regexp {(^|\.)meta(\\\[[0-9]+\\\])?\$} $name]
 }
 
 # the nets of a cell, unrouted once
@@ -113,16 +141,24 @@ foreach candidate $candidates {
   if {$launch eq "NULL" || $capture eq "NULL"} {
     utl::error FLW 192 "stitch $launch_name to $capture_name: cell not found"
   }
+  if {[synchronizer_first $launch_name]} {
+    utl::warn FLW 226 [format "%s to %s gets no latch, since %s is a synchronizer's first stage (capture %.1f ps after launch, hold %.1f ps without its %d buffers)" \
+      $launch_name $capture_name $launch_name $skew $unbuffered $buffers]
+    continue
+  }
   set qn_net [[$launch findITerm QN] getNet]
   set input [stitch_input_on $capture $qn_net]
   if {$input eq "NULL"} {
     utl::error FLW 193 "stitch $launch_name to $capture_name does not run from QN through buffers to SI"
   }
+  # the latch stands at the cell that drives its input: the launch flop, or the last cell that the
+  # stitch shares with other loads
+  set d_net [$input getNet]
   set name stitch_latch_[expr {[llength $added] + 1}]
-  lassign [$launch getLocation] x y
+  lassign [[[$d_net getFirstOutput] getInst] getLocation] x y
   set latch [new_cell $block $lockup_cell $name [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
   [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
-  [$latch findITerm D] connect $qn_net
+  [$latch findITerm D] connect $d_net
   set net [odb::dbNet_create $block ${name}_net]
   [$latch findITerm Q] connect $net
   $input disconnect
