@@ -663,12 +663,15 @@ What changed after it:
   only if it meets hold with its buffers; the bad case
   ``tests/cases/stitches/synchronizer_late.tcl`` makes it fail on the lane
   (``make check-stitches-bad``).
-- ``signoff/pending`` lists the port-to-port miss at TT and FF too, and no
-  longer lists shift setup into the lanes.
+- ``signoff/pending`` no longer lists shift setup into the lanes. Rows for
+  the port-to-port miss at TT and FF were tried and failed the lock check
+  at both levels (``2 pending rows are not on the locked list``): the
+  locked list holds that miss at SS alone, so the top's sign-off fails on
+  it at TT and FF, and the lane's sign-off passes.
 - ``scripts/flat_timing.tcl`` reports the ``scan_en`` to ``scan_out``
   endpoints as open while ``signoff/pending`` lists that miss at the
   session's corner, and fails on any other setup miss; the bad case
-  ``flat_scan_out_not_listed`` of ``make sta-bad`` runs the shift FF
+  ``flat_scan_out_not_listed`` of ``make sta-bad`` runs the shift SS
   session with a list that holds nothing and must fail.
 
 ``make all`` then redid the top from stage ``5_6_last`` alone: the latch
