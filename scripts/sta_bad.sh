@@ -33,9 +33,11 @@ run_case flat_unconstrained "unconstrained endpoints, for example out_valid" \
     CORNER=SS LEVEL=sfc_lane MODE=func SDC=$cases/unconstrained.sdc $sta_run scripts/flat_timing.tcl
 run_case flat_negative_slack "setup slack is -[0-9.]+ ps" \
     CORNER=SS LEVEL=sfc_lane MODE=func SDC=$cases/negative_slack.sdc $sta_run scripts/flat_timing.tcl
-# scan_en to scan_out in shift with a pending list that does not hold that miss
+# scan_en to scan_out in shift with a pending list that does not hold that miss, in the session with
+# the lanes as views, which needs no port reference from another session
 run_case flat_scan_out_not_listed "setup slack is -[0-9.]+ ps" \
-    CORNER=SS MODE=shift PENDING=$cases/no_pending.txt $sta_run scripts/flat_timing.tcl
+    CORNER=SS MODE=shift LANE_VIEW=${LANE_VIEWS:-build/lane_views}/sfc_lane_ss.lib PENDING=$cases/no_pending.txt \
+    $sta_run scripts/flat_timing.tcl
 run_case flat_no_parasitics "loaded drivers have no parasitics" \
     CORNER=FF LEVEL=sfc_lane MODE=func LANE_SPEF=$cases/empty.spef $sta_run scripts/flat_timing.tcl
 run_case flat_missing_spef "missing-file.spef is missing" \
