@@ -12,17 +12,17 @@ sfc_lane,setup_slack_ns,0.013315
 sfc_lane,synth_cells,23650
 sfc_lane,timed_endpoints,24737
 sfc_lane,wire_length_um,137106
-sfc_top,bench_tile_cycles,5374
-sfc_top,cell_area_um2,6467.99
+sfc_top,bench_tile_cycles,5364
+sfc_top,cell_area_um2,6520.28
 sfc_top,core_area_um2,70551.7
 sfc_top,die_area_um2,70551.7
-sfc_top,excepted_endpoints,267
-sfc_top,exceptions,16
-sfc_top,hold_slack_ns,0.014003
+sfc_top,excepted_endpoints,282
+sfc_top,exceptions,15
+sfc_top,hold_slack_ns,0.014021
 sfc_top,max_delays_ns,6
 sfc_top,period_ns,1
-sfc_top,power_mw,82.2927
-sfc_top,setup_slack_ns,0.011202
-sfc_top,synth_cells,32945
-sfc_top,timed_endpoints,39853
-sfc_top,wire_length_um,298265
+sfc_top,power_mw,81.2561
+sfc_top,setup_slack_ns,-0.230854
+sfc_top,synth_cells,34341
+sfc_top,timed_endpoints,49378
+sfc_top,wire_length_um,302770
