@@ -678,3 +678,43 @@ What changed after it:
 ECO left the two synchronizer stitches to their hold buffers (``FLW-0226``,
 22.8 and 30.0 ps, with 3 buffers each) and put 7 latches; the flow's final
 report gave setup +11.66 and hold +17.39 ps.
+
+``make signoff`` on that folder, with the tree of eda19c6 but for the
+pending rows of TT and FF, which it still read at its start, redid no stage
+and ran every check:
+
+- passed: the lane's floorplan checks, the chain description (16 chains of
+  1,682 to 1,684 flops, 26,932 scan flops), the scan shift, BIST (fail
+  flags 00000, and 00200 with a stuck bit in macro 9) and four-state
+  benches, the bad gate-level inputs, the clock tree report, the SLVT share
+  (0.4% lane, 2.0% top), the peak power (the workload, 82.67 against 75.07
+  mW at TT) and the digests (against the new digests, copied in by then);
+- failed: the lane's sign-off and the top's, on the lock check that
+  refused the two pending rows; ``flat_timing``, at shift FF on the
+  port-to-port miss (at shift SS it was reported open, and the other
+  endpoints met setup); ``floorplan_top``, on ``stitch clock to QN`` alone
+  (30.6 ps, as before), while ``stitch clocks`` and ``stitch
+  synchronizers`` passed (the two synchronizer stitches meet hold by +27.6
+  and +23.1 ps with their buffers); ``sta_bad``, whose new case
+  ``flat_scan_out_not_listed`` failed for the wrong reason (the flat
+  session had no port reference in the case's folder). That case now runs
+  the session with the lanes as views, and run alone it failed as it
+  should, at -230.85 ps.
+
+``signoff run signoff/sfc_top.toml --record`` on the same build, after
+``make views`` and ``make digests-commit``, wrote the top's rows of
+``runs/signoff.csv``: ``SIGNOFF FAIL sfc_top (not signed off): 29 passed;
+failed: slack, levels``. ``equiv``, ``rtl`` and ``crossings`` pass with the
+new latches, ``rebuilt`` passes on the new views, and:
+
+- ``slack`` fails only on ``scan_en`` to ``scan_out`` at TT (-211.27 ps)
+  and FF (-201.31 ps); at SS it is open under the pending row (-230.85 ps).
+  Mission setup is +11.66 ps at SS, hold +14.02 ps (shift, SS) and +18.49
+  ps (func, FF);
+- ``levels`` read the lane's report of the ``make signoff`` above, which the
+  lock check had failed; the lane's sign-off was run again with the pending
+  list as committed;
+- figures: 81.26 mW, IR drop 1.69% (VDD) and 1.49% (VSS), clock skew 89.0
+  ps, worst clock pin slew 56.38 ps at TT, 0 DRC markers beyond the stock
+  rules, LVS clean, lines 99.8% and branches 99.6%, mutants 27 of 30 and 19
+  of 20 (survivors 6, 13, 31 and 107).

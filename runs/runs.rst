@@ -42,6 +42,8 @@ top, sixth 1.1 build       sfc_top     sign-off PASS      +11.20    0         +1
 lane, repaired RTL         sfc_lane    sign-off FAIL      +10.85    0         +17.40      0         0      6,584 (54.3%)
 lane, clock driver ECO     sfc_lane    sign-off FAIL      +11.20    0         +15.43      0         0      6,584 (54.3%)
 lane, scan_en tree         sfc_lane    sign-off FAIL      +13.32    0         +16.38      0         0      6,563 (54.2%)
+top, repaired, full run    sfc_top     sign-off FAIL      +11.59    0         +15.78      0         0      58,506 (83%, lanes in)
+top, repaired, latch fix   sfc_top     sign-off FAIL      +11.66    0         +14.02      0         0      58,506 (83%, lanes in)
 =========================  ==========  =================  ========  ========  ==========  ========  =====  ====================
 
 Records: `first synthesis <first_synthesis.rst>`_, `lane placement <lane_placement.rst>`_,

@@ -10,7 +10,7 @@ is built in ASAP7 at 1.0 GHz with 20 SRAM macros and production test: a
 
 ![sfc_top after routing](runs/sfc_top_routed.png)
 
-The picture (`make pictures`, release 1.1 build) shows the routed top at 333.72 x 211.41 um: the four lanes
+The picture (`make pictures`, the repaired design's build) shows the routed top at 333.72 x 211.41 um: the four lanes
 (blue, as hardened blocks), the band of top logic between them, the keep-out
 (red) and the four top macros at the east end of the band.
 
@@ -147,8 +147,8 @@ fails on release 1.1's RTL and passes on the repaired one
 buffer string that the slew repair made of it, and the clock stage of both
 levels steps up the drivers of data pins near the slew limit at SS. The
 peak power check fails when BIST on all 20 macros is the larger window; on
-the first repaired build's final netlists the workload was the peak (82.94
-against 75.33 mW at TT), and `make sta-bad` saw the check fail with the two
+the repaired design's final netlists the workload is the peak (82.67
+against 75.07 mW at TT, `make sta-power`), and `make sta-bad` saw the check fail with the two
 windows swapped (`runs/rtl_repair.rst`). Function
 sign-off (`signoff run --only lock,design,bench,mutants,coverage`) passes at
 both levels on the repaired RTL, and `make ci` passed all 17 steps on a
@@ -163,100 +163,79 @@ off: with its views and recorded figures committed (6c31be9), step
 sfc_lane: 30 passed`, with setup +13.32 ps, hold +16.38 ps, shift setup
 +1,297.5 ps, 14.969 mW and IR drop 0.153% (`runs/rtl_repair.rst`).
 
-The top on that lane has been built through its detailed route, with no
-router violation, and failed in stage `5_4`:
+The top on that lane has been built to its end in one build folder (its
+detailed route and later stages at commit ce0b82a, at 12 threads, and
+stage `5_6_last` again at 1b30fc4). Its views, its rows of
+`runs/signoff.csv`, `views/layout_digests.txt` and the chain and TAP
+description in `doc/test/` are that build's. Its sign-off (`signoff run
+signoff/sfc_top.toml --record` on it, at eda19c6's tree) fails on one
+path alone, at TT and FF:
 
-- On its tree stage's database, timed at SS with placement parasitics,
-  `u_lane0/scan_en` has +1,311.6 ps of shift setup (-967.7 ps on the first
-  repaired top) and `scan_out[11]` -228.15 ps. Its global route stage ended
-  at +5.10 ps of mission setup by its own report, and its route ECO at
-  +0.02 ps with hold at +12.12 ps.
-- The wire ECO's route stopped on a pin without access point
-  (DRT-1231). That route now runs in a session of its own with the retry
-  that the hold and driver ECOs have, and passed on its third session.
-- The hold ECO's route then left one M4 spacing marker against the
-  keep-out's obstruction, and the stage failed. It did so again in a
-  second run, where the retry of 3974b19 found no cell of the marked net
-  within 1 um of the marker (its driver stands 1.84 um away). The hold ECO
-  now steps the marked nets' nearest cell in that case (4193b0a); that
-  branch has run alone on the failed stage's report, not in a whole stage.
-- A second build from an empty folder repeated the lane byte for byte, but
-  not the top: from the tree stage on, its databases differ. Two reruns of
-  that stage from one database showed why: the database before the
-  detailed placer's mirroring is equal, and the mirroring in the stage's
-  session turns three clock buffers differently from run to run, while in
-  a fresh session it gave one result every time. The tree stage now
-  mirrors in a session of its own (2d5bff9); the lane's tree stage gives
-  the same database with it, and the top is being built again from that
-  stage (`runs/rtl_repair.rst`, *The tree stage's mirroring*).
+- `scan_en` to `scan_out` in shift runs from port to port: the AND of
+  `scan_en` and each chain's last flop. The two 2.5 ns port budgets of the
+  requirements and the 150 ps setup uncertainty leave it -150 ps in the 5 ns
+  period before any cell, at every corner. Sign-off reads -230.85 ps at SS,
+  -211.27 ps at TT and -201.31 ps at FF. The locked pending list holds the
+  miss at SS alone, so `signoff/pending` lists SS, and the top's sign-off
+  fails at TT and FF (`runs/rtl_repair.rst`, *Fourth run of the second
+  repaired top*).
 
-The first repaired top, made on the first lane from before the
-driver stage, misses the shift period on `scan_en`: its net is a string of 30 buffers (1.78 ns at
-SS) into the lanes, whose views ask for 1.19 ns of setup at their pin, so the
-worst shift setup is -967.7 ps at `u_lane0/scan_en`; and `scan_out`, the AND
-of `scan_en` and each chain's last flop, is a path from port to port that
-the two 2.5 ns port budgets leave no time for (-291 ps). The top's sign-off
-on that build also found 3 data pins over the slew limit at SS (0.3248 ns
-against 0.32, across the keep-out) and `scan_en` on logic with no port
-buffer. The flow now builds `scan_en` a tree with a port buffer, and sizes
-up the drivers of such data pins; the port-to-port path stays a miss at any
-size, since the two port budgets and the 150 ps setup uncertainty leave it
--150 ps before any cell, and it is listed in `signoff/pending`
-(`runs/rtl_repair.rst`). No top of the flow with these stages has been
-built to its end yet. On the first repaired top, by the flow's own
-final report the top's mission setup is +12.33 ps at SS and hold +17.49 ps
-at FF; its chains trace to 16 of 1,682 to 1,684 flops, and the scan shift
-through all 16 chains, BIST of all 20 macros through the TAP and the
-four-state bench passed on its final netlists. The rest of its sign-off and of `make signoff` did not run to
-their end on this build.
+Shift setup into the lanes, which the first repaired top missed by
+-967.7 ps, now passes: `scan_en` has a tree of its own with a port buffer at
+both levels. Mission setup is +11.66 ps at SS and hold +14.02 ps (shift,
+SS) by sign-off.
 
-The lane's views in `views/`, its rows of `runs/signoff.csv` and its layout
-picture are the second repaired lane's. The top's views and rows,
-`views/layout_digests.txt`, the chain and TAP description in `doc/test/`,
-the integration tables, the top's picture and the targets below are still
-release 1.1's (release 1.0's where the table says so), so a build of the
-repaired design fails the top's `rebuilt` and `record` and the digest step
-of `make signoff` until the top's views, digests and figures are committed
-from the same build and a second clean build repeats them.
+The first full run of that top failed sign-off's equivalence and crossing
+checks on the lockup latches of its last stage, which stood in front of
+hold buffers shared with functional loads and on two synchronizers' first
+stages; stage `5_6_last` now puts a latch only in front of cells that serve
+the stitch alone, and none on a synchronizer's first stage, as the tree
+stage does. The top's layout was not yet built twice from an empty folder
+with the tree stage's mirroring in a session of its own (2d5bff9), so that
+it repeats is not shown (`runs/rtl_repair.rst`, *The tree stage's
+mirroring*).
 
 ## Targets and results
 
-Figures are those of release 1.0, from its clean rebuild, on the routed
-levels with extracted
-parasitics, unless the row names another run. Setup is at SS (0.63 V,
-100 C) and hold at FF, with the specification's uncertainty, derates and port
-budgets. Paths through the SRAM macros rest on their typical-only views with
-a 10% derate and are estimates.
+Figures are those of the repaired design: the lane's second layout and the
+top of `runs/rtl_repair.rst`, *Fourth run of the second repaired top*, with
+its stage `5_6_last` redone at 1b30fc4. The checks are those of `make
+signoff` on that build folder at eda19c6's tree (lane: its step
+`signoff_lane` at 74591ce; top: `signoff run signoff/sfc_top.toml --record`),
+unless the row names another run. Setup is at SS (0.63 V, 100 C) and hold
+at FF, with the specification's uncertainty, derates and port budgets.
+Paths through the SRAM macros rest on their typical-only views with a 10%
+derate and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, lane | 1.0 GHz at SS | setup +19.3 ps (func SS), hold +13.5 ps (FF), both modes | lane sign-off, clean rebuild |
-| clock, top | 1.0 GHz at SS | setup +13.9 ps (func SS), hold +4.96 ps (func and shift FF) | top sign-off, clean rebuild |
-| sign-off verdict | SIGNOFF PASS at every level | lane PASS (30 checks), top PASS (32 checks), both also with `--release` | clean rebuild |
-| tile of 2,048 entries | about 5,600 cycles, at most 5,700 on every tile | 5,283 to 5,515 cycles a tile, 5,364 on average (`bench_tile_cycles`) | sign-off bench on the repaired RTL, commit 1bf0cc1 |
+| clock, lane | 1.0 GHz at SS | setup +13.32 ps (func SS), hold +16.38 ps, both modes | lane sign-off |
+| clock, top | 1.0 GHz at SS | setup +11.66 ps (func SS), hold +14.02 ps (shift SS), +18.49 ps (func FF); shift setup into the lanes met; `scan_en` to `scan_out` -230.85 ps (SS), -211.27 ps (TT), -201.31 ps (FF), port to port | top sign-off |
+| sign-off verdict | SIGNOFF PASS at every level | lane PASS (30 checks); top FAIL on `scan_en` to `scan_out` at TT and FF (SS is open in `signoff/pending`), 29 checks passed | lane and top sign-off |
+| tile of 2,048 entries | about 5,600 cycles, at most 5,700 on every tile | 5,364 cycles on the sign-off bench's tile (`bench_tile_cycles`) | top sign-off |
 | head latency | 10 cycles | at most 10 cycles over 70 timed heads in the 12 bench runs (`make bench-head-latency`), no margin; asserted in every run | runs/known_risks.rst, commit 199977c |
-| merge decision in the lane | one cycle at 1.0 GHz | 51.7 ps of slack at SS over 21 stages (`make sta-merge`) | runs/known_risks.rst, clean rebuild |
-| cells per lane | about 24,000 | 23,945 synthesized, 27,163 placed with 228 spare cells | lane sign-off, clean rebuild |
-| cells in all | about 111,000 | 53,003 placed at the top and 27,163 in each lane, 161,655 in all (no taps or fill); 133,724 logic cells without buffers (`all_levels_cells`) | top sign-off, clean rebuild |
-| lane utilization | 54% | 53.7% on the routed lane, taps and fill left out (`make check-final-lane`), 54.1% by sign-off's `utilisation_pct` | clean rebuild |
-| lane outline | about 160 x 75 um | 160.92 x 77.49 um, 12,470 um2 (goal at most 12,700) | lane sign-off, clean rebuild |
-| lane clock skew | 50 ps at SS over the lane's registers | 47.0 ps (sign-off's `clock_skew_ns`); 64.7 ps with the macros' clock pins (`make sta-clocks`); 2,500 hold buffers, 1,815 of them on scan stitches | clean rebuild, runs/closure.rst |
-| top outline | about 332 x 207 um, 1.6:1 | 333.72 x 211.41 um, 1.579:1, 70,552 um2 (goal at most 71,500) | top sign-off and `make check-final-top`, clean rebuild |
-| channels between lanes | at most 12 um | 11.88 um | `make check-final-top`, clean rebuild |
-| macros face their logic | pin edge toward the logic | margins of 10.3, 7.9, 10.3 and 13.8 um at the top, 19.5, 7.3, 3.5 and 20.8 um in the lane | `make check-final-top`, `make check-final-lane`, clean rebuild |
-| lane pins clear of the top's straps | by construction | 0 of 620 lane M5 pins in a strap column | `make check-final-top`, clean rebuild |
-| spare cells | about 1% at each level | 228 in the lane (0.84%), 480 at the top (0.91%), tied and outside the chains | `make check-final-...`, clean rebuild |
-| SLVT share | at most 25% | 0.6% (lane), 0.8% (top) | `make sta-vt`, clean rebuild |
-| scan chains | 16, within 2%, stitches in a lane at most 25 um | 16 chains of 1,681 to 1,683 cells (0.12%), 26,919 scan flops, longest lane stitch 11.8 um | `make gates-description`, `make check-final-lane`, clean rebuild |
-| IR drop | 0.5% lane, 1.9% top (shares of 3% at 1.25 x peak) | lane 0.13%, top 1.72% | sign-off, clean rebuild |
-| DRC, LVS | no error beyond a stock block's | 0 markers and clean at both levels, no router markers | sign-off, clean rebuild |
-| BIST of all 20 macros through the TAP, final netlist | pass | pass, fail flags 00000; a stuck bit in macro 9 gives 00200 | `make gates-bist`, clean rebuild |
-| scan shift through all 16 chains, final netlist | pass | pass | `make gates-scan`, clean rebuild |
-| four-state simulation, no control output unknown after reset | pass | pass | `make gates-four-state`, clean rebuild |
-| flat timing of the top with the four routed lanes | setup and hold met at SS and FF | met in all four sessions: setup +13.87 ps (func SS), hold +4.96 ps (func FF, shift FF), +11.95 ps (shift SS), +42.83 ps (func SS) | `make sta-flat`, clean rebuild |
-| peak power | workload or BIST on all 20 macros, the larger | the workload, 93.71 mW at TT with the macros at the specification's estimates, against 87.04 mW for BIST on all 20 macros (92.36 mW by sign-off's power check) | top sign-off and `make sta-power`, clean rebuild |
-| coverage | 90% of lines and branches | top 99.8% and 99.6%, lane 100% and 100% | sign-off, clean rebuild |
-| mutants | 26 of 30 and 14 of 20 caught | lane 28/30 and 19/20 at the release (30/30 and 20/20 with the lane-level bench), top 29/30 and 20/20 | sign-off `--release`, clean rebuild |
+| merge decision in the lane | one cycle at 1.0 GHz | 51.7 ps of slack at SS over 21 stages (`make sta-merge`) | release 1.0's clean rebuild; not run on the repaired lane |
+| cells per lane | about 24,000 | 23,650 synthesized, 26,240 placed without taps and fill, 228 of them spare | lane sign-off, `make sta-vt` |
+| cells in all | about 111,000 | 42,681 placed at the top and 26,240 in each lane, 147,641 in all (no taps or fill); 119,647 by sign-off's `all_levels_cells` | `make sta-vt`, top sign-off |
+| lane utilization | 54% | 53.7% on the routed lane, taps and fill left out | `make check-final-lane` |
+| lane outline | about 160 x 75 um | 160.92 x 77.49 um, 12,470 um2 (goal at most 12,700) | lane sign-off |
+| lane clock skew | 50 ps at SS over the lane's registers | 41.5 ps (sign-off's `clock_skew_ns`); 44.5 ps over the registers at SS by `make sta-clocks` | lane sign-off, `make sta-clocks` |
+| top outline | about 332 x 207 um, 1.6:1 | 333.72 x 211.41 um, 1.579:1, 70,552 um2 (goal at most 71,500) | top sign-off, `make check-final-top` |
+| channels between lanes | at most 12 um | 11.88 um | `make check-final-top` |
+| macros face their logic | pin edge toward the logic | margins of 9.1, 8.5, 12.1 and 12.8 um at the top, 25.6, 6.6, 5.5 and 17.9 um in the lane | `make check-final-top`, `make check-final-lane` |
+| lane pins clear of the top's straps | by construction | 0 of 620 lane M5 pins in a strap column | `make check-final-top` |
+| spare cells | about 1% at each level | 228 in the lane (0.87%), 432 at the top (1.01%), tied and outside the chains | `make check-final-...` |
+| SLVT share | at most 25% | 0.4% (lane), 2.0% (top), 0.9% in all | `make sta-vt` |
+| scan chains | 16, within 2%, stitches in a lane at most 25 um | 16 chains of 1,682 to 1,684 flops (0.12%), 26,932 scan flops, longest lane stitch 20.3 um | `make gates-description`, `make check-final-lane` |
+| IR drop | 0.5% lane, 1.9% top (shares of 3% at 1.25 x peak) | lane 0.153%, top 1.69% (VDD) and 1.49% (VSS) | lane and top sign-off |
+| DRC, LVS | no error beyond a stock block's | 0 markers and clean at both levels, no router markers | lane and top sign-off |
+| BIST of all 20 macros through the TAP, final netlist | pass | pass, fail flags 00000; a stuck bit in macro 9 gives 00200 | `make gates-bist` |
+| scan shift through all 16 chains, final netlist | pass | pass | `make gates-scan` |
+| four-state simulation, no control output unknown after reset | pass | pass | `make gates-four-state` |
+| flat timing of the top with the four routed lanes | setup and hold met at SS and FF | mission mode met (setup +11.66 ps at SS, hold +11.31 ps at FF); shift hold met (+11.31 ps at FF); shift setup met but for `scan_en` to `scan_out` (-230.89 ps at SS, open; -201.31 ps at FF, fails) | `make sta-flat` |
+| peak power | workload or BIST on all 20 macros, the larger | the workload, 82.67 mW at TT with the macros at the specification's estimates, against 75.07 mW for BIST on all 20 macros (81.26 mW by sign-off's power check) | `make sta-power`, top sign-off |
+| coverage | 90% of lines and branches | top 99.8% and 99.6% | top sign-off |
+| mutants | 26 of 30 and 14 of 20 caught | top 27/30 and 19/20 (survivors 6, 13, 31 and 107) | top sign-off |
 
 ## Status
 
@@ -280,18 +259,34 @@ tables generated by `make integration-tables` from the final layouts.
 Open:
 
 - The repaired design is not signed off. The lane is signed off on its
-  second layout, whose views and figures are committed. The top on it
-  failed its stage `5_4` twice on one routing marker, which the hold ECO
-  now routes again by stepping the nearest cell of its nets, a change not
-  yet run in a whole stage; its views, digests and figures are still
-  release 1.1's. The top is being built again from its tree stage, whose
-  mirroring now runs in a session of its own, and no second build from an
-  empty folder has yet shown that the top repeats (see *Repair of release
-  1.1*).
-- `scan_en` to `scan_out` in shift runs from port to port, and the two
-  2.5 ns port budgets of the requirements and the 150 ps setup uncertainty
-  leave it -150 ps in the 5 ns period before any cell; it is listed in
-  `signoff/pending` (-228.15 ps on the second repaired top's tree stage).
+  second layout. The top fails sign-off only on `scan_en` to `scan_out`, a
+  path from port to port that the requirements' two 2.5 ns port budgets and
+  the 150 ps shift uncertainty leave -150 ps before any cell, at every
+  corner (-230.85 ps at SS, -211.27 ps at TT, -201.31 ps at FF). The
+  locked pending list holds it at SS alone, so sign-off fails at TT and FF,
+  and so does `make sta-flat` in its shift FF sessions; a limit that
+  misstates the requirements.
+- The top's layout has not been built twice from an empty folder since the
+  tree stage's mirroring runs in a session of its own, so that it repeats
+  is not shown; its views and digests come from one build folder, whose
+  stages from the detailed route on ran at ce0b82a and stage `5_6_last`
+  again at 1b30fc4.
+- The final top's least clock to QN of a scan flop at FF is 30.6 ps, at
+  `lane_bist_sel[0]`, against the 31.0 ps that the top's stitch allowance
+  of 8 ps assumes, so `make check-final-top` fails its `stitch clock to QN`
+  line; that flop's own stitch meets hold without its buffer (+5.78 ps).
+  The allowance was not lowered, since the tree stage and the latch stage
+  use it too, and a change rebuilds the top from its tree stage.
+- Two stitches from a synchronizer's first stage (`u_tap.u_sync.meta[0]`
+  and `u_bist_ctrl.u_sync_req.meta`) arrive 30.0 and 22.8 ps late and meet
+  hold through three hold buffers each, since such a stage takes no lockup
+  latch.
+- Three clock gate pins of `u_tap` are at 60.3 to 62.4 ps of slew at TT by
+  the flow (its clock stage aims at 57 ps), behind `clkbuf_2_2__f_jtag_tck`,
+  which the tree builder left at the keep-out's west edge 30 um from its
+  loads. Sign-off's clock check reads 56.38 ps as the worst of its 9,896
+  clock pins at TT and passes; whether it reads those gate pins was not
+  traced.
 - Mutants that survive the top's benches: 6, 13 and 107 of release 1.1,
   and 31, which holds a lane link's `last` flag only while the lane is not
   ready, a state that no legal traffic at the top reaches (by reading the
