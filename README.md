@@ -169,7 +169,11 @@ stage `5_6_last` again at 1b30fc4). Its views, its rows of
 `runs/signoff.csv`, `views/layout_digests.txt` and the chain and TAP
 description in `doc/test/` are that build's. Its sign-off (`signoff run
 signoff/sfc_top.toml --record` on it, at eda19c6's tree) fails on one
-path alone, at TT and FF:
+path alone, at TT and FF, besides `levels`, which read a lane report
+that a refused pending row had failed; with the lane's sign-off run again
+(`SIGNOFF PASS sfc_lane: 30 passed`), `signoff run --only levels` of the
+top passes. The integration tables (`make integration-tables`) are that
+build's too:
 
 - `scan_en` to `scan_out` in shift runs from port to port: the AND of
   `scan_en` and each chain's last flop. The two 2.5 ns port budgets of the
