@@ -166,14 +166,13 @@ sfc_lane: 30 passed`, with setup +13.32 ps, hold +16.38 ps, shift setup
 The top on that lane has been built to its end in one build folder (its
 detailed route and later stages at commit ce0b82a, at 12 threads, and
 stage `5_6_last` again at 1b30fc4). Its views, its rows of
-`runs/signoff.csv`, `views/layout_digests.txt` and the chain and TAP
-description in `doc/test/` are that build's. Its sign-off (`signoff run
-signoff/sfc_top.toml --record` on it, at eda19c6's tree) fails on one
-path alone, at TT and FF, besides `levels`, which read a lane report
-that a refused pending row had failed; with the lane's sign-off run again
-(`SIGNOFF PASS sfc_lane: 30 passed`), `signoff run --only levels` of the
-top passes. The integration tables (`make integration-tables`) are that
-build's too:
+`runs/signoff.csv`, `views/layout_digests.txt`, the chain and TAP
+description in `doc/test/` and the integration tables are that build's.
+Its sign-off (`signoff run signoff/sfc_top.toml --record` on it, at
+eda19c6's tree) failed `levels`, which read a lane report that a refused
+pending row had failed (with the lane's sign-off run again, `SIGNOFF PASS
+sfc_lane: 30 passed`, `signoff run --only levels` of the top passes), and
+`slack` on one path alone, at TT and FF:
 
 - `scan_en` to `scan_out` in shift runs from port to port: the AND of
   `scan_en` and each chain's last flop. The two 2.5 ns port budgets of the
