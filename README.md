@@ -152,7 +152,9 @@ against 75.07 mW at TT, `make sta-power`), and `make sta-bad` saw the check fail
 windows swapped (`runs/rtl_repair.rst`). Function
 sign-off (`signoff run --only lock,design,bench,mutants,coverage`) passes at
 both levels on the repaired RTL, and `make ci` passed all 17 steps on a
-clean clone of commit 770f563.
+clean clone of commit eda19c6 (`bash .ci/run` with an empty home folder,
+17 passed, 0 failed; later commits change a bad case of `make sta-bad`,
+which CI does not run, the build's views and records, and documents).
 
 The repaired design is not signed off. Its first lane failed the clock slew
 limit on one pin (60.99 ps against 60 ps at TT), and the lane's clock stage
