@@ -4,11 +4,13 @@ Sailing-SFC design review
 The plan of Sailing-SFC, the sparse tensor format converter with four sort
 lanes under one top, was reviewed against its requirements before design work
 started. Every finding is a failing case worked step by step through the plan,
-and every one was fixed without easing a requirement. R1 to R12 come from that
-review. R13 to R17 come from the same kind of review of later changes to the
-design, R18 and R19 from the first full pass through layout, and R20 to R24
-from the review of the power and area recovery of release 1.1. The fixes are
-part of *Sailing-SFC specification* and *Sailing-SFC interface*.
+and every one was fixed without easing a requirement, except R25, which has
+no fix. R1 to R12 come from that review. R13 to R17 come from the same kind
+of review of later changes to the design, R18 and R19 from the first full
+pass through layout, R20 to R24 from the review of the power and area
+recovery of release 1.1, and R25 from the timing of ``scan_en`` in ``shift``
+in the repair of release 1.1. The fixes are part of *Sailing-SFC
+specification* and *Sailing-SFC interface*.
 
 Bench runs are named by the plusarg of the top testbench. The status column
 says where the covering check runs, or that it has not been run yet.
@@ -309,3 +311,24 @@ says where the covering check runs, or that it has not been run yet.
        passes at both levels; that build is the fifth build's folder
        brought to the release commit by ``make``, which redid the top from
        stage ``5_6_last``, not a second rebuild from an empty folder
+   * - R25
+     - In ``shift`` ``scan_en`` is timed as an input, and ``scan_out`` is the
+       AND of ``scan_en`` and the chain's last flop. That path runs from port
+       to port, and the two 2.5 ns scan port budgets and the 150 ps setup
+       uncertainty leave it -150 ps of the 5 ns period before any cell, at
+       every corner.
+     - high
+     - None. The mission constraints hold ``scan_en`` low by case analysis
+       and give ``scan_out`` the same 2.5 ns budget against the 1 ns period,
+       so ``scan_out`` must be held by ``scan_en`` through logic alone. A
+       register in front of the port would miss by more than 1.5 ns in
+       ``func``. A multicycle path would need a tester that raises
+       ``scan_en`` a cycle before its first strobe, which the requirements
+       do not give. The gate and both port buffers are SLVT cells sized for
+       the path, and the path stays a listed miss.
+     - sign-off ``slack`` (``output_setup/shift`` at SS, TT and FF),
+       ``make sta-flat``
+     - open: -230.85 ps (SS), -211.27 ps (TT) and -201.31 ps (FF) by the
+       top's sign-off on the fourth run of the second repaired top; the
+       locked pending list holds SS alone, so the top's sign-off fails at TT
+       and FF

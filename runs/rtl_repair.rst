@@ -271,11 +271,11 @@ pin for its own string. The flow repairs shift paths for hold alone, so no
 stage shortened either string. ``scan_out`` is the AND of ``scan_en`` and
 the chain's last flop, a path from port to port, and with 2.5 ns of input
 delay on ``scan_en`` and 2.5 ns of output delay on ``scan_out`` it has none of
-the 5 ns period left. Neither miss was mended in this build: a mend needs
-``scan_en`` built as a tree for its timing at both levels, and for the
-port-to-port path either a written exception with its proof or a
-``scan_out`` that does not depend on ``scan_en`` within the cycle. Both
-stand as misses with these figures.
+the 5 ns period left. Neither miss was mended in this build. The first
+needs ``scan_en`` built as a tree for its timing at both levels. The second
+has no mend, because the mission constraints need the gate on ``scan_en``
+to hold ``scan_out`` (*Sailing-SFC design review*, R25). Both stand as
+misses with these figures.
 
 The top's sign-off on this build (``signoff run signoff/sfc_top.toml -j 6``,
 step ``signoff_top`` of ``make signoff``) reported, among the checks that had

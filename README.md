@@ -267,10 +267,14 @@ Open:
   second layout. The top fails sign-off only on `scan_en` to `scan_out`, a
   path from port to port that the requirements' two 2.5 ns port budgets and
   the 150 ps shift uncertainty leave -150 ps before any cell, at every
-  corner (-230.85 ps at SS, -211.27 ps at TT, -201.31 ps at FF). The
-  locked pending list holds it at SS alone, so sign-off fails at TT and FF,
-  and so does `make sta-flat` in its shift FF sessions; a limit that
-  misstates the requirements.
+  corner (-230.85 ps at SS, -211.27 ps at TT, -201.31 ps at FF). It has
+  no fix: the mission constraints hold `scan_en` low by case analysis and
+  give `scan_out` a 2.5 ns budget against the 1 ns period, so only a gate on
+  `scan_en` holds `scan_out` in that mode, and a register before the port
+  would miss there by more than 1.5 ns (*Sailing-SFC design review*, R25).
+  The locked pending list holds the miss at SS alone and refuses rows for
+  TT and FF, so sign-off fails at TT and FF, and so does `make sta-flat` in
+  its shift FF sessions.
 - The top's layout has not been built twice from an empty folder since the
   tree stage's mirroring runs in a session of its own, so that it repeats
   is not shown; its views and digests come from one build folder, whose
