@@ -328,7 +328,6 @@ says where the covering check runs, or that it has not been run yet.
        the path, and the path stays a listed miss.
      - sign-off ``slack`` (``output_setup/shift`` at SS, TT and FF),
        ``make sta-flat``
-     - open: -230.85 ps (SS), -211.27 ps (TT) and -201.31 ps (FF) by the
-       top's sign-off on the fourth run of the second repaired top; the
-       locked pending list holds SS alone, so the top's sign-off fails at TT
-       and FF
+     - open, listed in ``signoff/pending`` at SS, TT and FF: -230.85 ps
+       (SS), -211.27 ps (TT) and -201.31 ps (FF) by the top's sign-off on
+       the fourth run of the second repaired top
