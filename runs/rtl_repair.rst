@@ -718,3 +718,69 @@ new latches, ``rebuilt`` passes on the new views, and:
   ps, worst clock pin slew 56.38 ps at TT, 0 DRC markers beyond the stock
   rules, LVS clean, lines 99.8% and branches 99.6%, mutants 27 of 30 and 19
   of 20 (survivors 6, 13, 31 and 107).
+
+Clean run of the pending list's commit
+--------------------------------------
+
+``signoff/pending`` now lists ``scan_en`` to ``scan_out`` in shift at SS,
+TT and FF (commit 3034274), the three rows that the locked list holds.
+``signoff run signoff/sfc_top.toml --only lock`` and the same for
+``sfc_lane`` pass with it. ``make ci`` passed all 17 steps on a clean
+clone of 3034274 (``bash .ci/run`` with an empty home folder, 4,112 s).
+
+``make signoff`` of 3034274 then ran in a fresh clone with an empty build
+folder (8 threads for the lane, 12 for the top). It was stopped in the
+top's tree stage, so the top's sign-off, ``make sta-flat`` and ``make
+sta-clocks`` did not run on a new layout, and the README's figures of the
+top remain those of *Fourth run of the second repaired top*. What it
+showed before it was stopped:
+
+- ``build_lane`` passed (7,893 s). ``scripts/layout_digest.py compare`` of
+  the lane's rows of ``views/layout_digests.txt`` against the new lane,
+  run by hand: ``PASS layout digests: all 37 rows equal``, so the lane's
+  layout repeated from an empty folder.
+- ``signoff_lane`` passed (1,671 s): ``SIGNOFF PASS sfc_lane: 30 passed;
+  not applicable: frozen, antenna, levels, faults``, setup +13.32 ps, hold
+  +16.38 ps, 14.969 mW, as before. ``floorplan_lane`` passed (14 checks).
+- The top's synthesis gave 34,349 cells, 8,616 flops and 352 clock gates;
+  floorplan, placement and scan stitching took 35 minutes.
+- The top's tree stage, by its log (12 threads)::
+
+     [INFO FLW-0154] leaf groups from -13.4 to 21.1 ps of the gated mean (median 0.6), 657 delay buffers
+     [INFO FLW-0087] 1 buffers ahead of 1 gates; branch means about 448.5 ps, spread 7.1 ps
+     [INFO FLW-0172] 300 registers of u_merge4.* on a branch of their own: 23 leaves; 108 old leaf buffers removed
+     [INFO FLW-0174] branch of u_merge4.* behind clknet_0_clk_regs: mean 409.4 ps, predicted 461.1, target 467.3 (latest other leaf 488.3)
+     [INFO FLW-0163] global route: 8534 registers, leaf means 374.4 to 494.3 ps, mean 468.8 ps
+     [INFO FLW-0164] a delay buffer adds 31.3 ps on the global route; target 478.3 ps
+     [INFO FLW-0165] round 1: 576 delay buffers in all; leaf means 452.3 to 490.0 ps, mean 471.4 ps
+
+The top's register spread
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the final layout of *Fourth run of the second repaired top*, ``make
+sta-clocks`` puts the top's 9,791 register clock pins from 402 to 468 ps
+at SS (``doc/integration/clocks.rst``), about 66 ps, against the 48 ps
+target and release 1.1's 53.4 ps. At the tree stage above, the balance on
+the global route leaves the leaf means 37.7 ps apart (452.3 to 490.0 ps);
+release 1.1's fifth build left them 33.2 ps apart and ended at 53.3 ps on
+its final layout. The registers under one leaf and the stages after the
+tree add the rest; how much each stage adds was not measured.
+
+The balance took its buffer step, 31.3 ps, from one leaf, and a step that
+large leaves a leaf up to half a step from its target by rounding. One
+change was tried on the tree stage alone, in a copy of the build folder at
+3 threads (``runs/tree_step_trial.patch``, not applied): the step as the
+median over the nine earliest free leaves, the target half a step below
+the latest leaf (at least 8 ps), and the merge's branch 8 ps below it in
+place of 16. Its lines up to the balance equal the 12-thread run's; then::
+
+     [INFO FLW-0164] a delay buffer adds 30.6 ps on the global route (median of 9 leaves, 29.9 to 31.2 ps); target 479.0 ps
+     [INFO FLW-0165] round 1: 675 delay buffers in all; leaf means 457.5 to 490.0 ps, mean 472.7 ps
+
+The step was not mis-measured: a BUFx2 ahead of a leaf adds about 30 ps
+on the global route at SS on every leaf tried, where release 1.1's fourth
+build measured 17.9 ps. The change narrowed the leaf means by 5.2 ps for
+99 more delay buffers, too little to bring the registers from about 66 ps
+to 48 ps, so it was not carried to a layout and the spread stays a listed
+miss. A finer step (a smaller delay cell, or leaf drivers sized to the
+target after the delay buffers) was not tried.

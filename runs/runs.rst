@@ -44,6 +44,7 @@ lane, clock driver ECO     sfc_lane    sign-off FAIL      +11.20    0         +1
 lane, scan_en tree         sfc_lane    sign-off FAIL      +13.32    0         +16.38      0         0      6,563 (54.2%)
 top, repaired, full run    sfc_top     sign-off FAIL      +11.59    0         +15.78      0         0      58,506 (83%, lanes in)
 top, repaired, latch fix   sfc_top     sign-off FAIL      +11.66    0         +14.02      0         0      58,506 (83%, lanes in)
+lane, clean run 3034274    sfc_lane    sign-off PASS      +13.32    0         +16.38      0         0      6,563 (54.2%)
 =========================  ==========  =================  ========  ========  ==========  ========  =====  ====================
 
 Records: `first synthesis <first_synthesis.rst>`_, `lane placement <lane_placement.rst>`_,

@@ -152,9 +152,9 @@ against 75.07 mW at TT, `make sta-power`), and `make sta-bad` saw the check fail
 windows swapped (`runs/rtl_repair.rst`). Function
 sign-off (`signoff run --only lock,design,bench,mutants,coverage`) passes at
 both levels on the repaired RTL, and `make ci` passed all 17 steps on a
-clean clone of commit eda19c6 (`bash .ci/run` with an empty home folder,
-17 passed, 0 failed; later commits change a bad case of `make sta-bad`,
-which CI does not run, the build's views and records, and documents).
+clean clone of commit 3034274 (`bash .ci/run` with an empty home folder,
+17 passed, 0 failed, 4,112 s; later commits change records and
+documents).
 
 The repaired design is not signed off. Its first lane failed the clock slew
 limit on one pin (60.99 ps against 60 ps at TT), and the lane's clock stage
@@ -174,16 +174,21 @@ Its sign-off (`signoff run signoff/sfc_top.toml --record` on it, at
 eda19c6's tree) failed `levels`, which read a lane report that a refused
 pending row had failed (with the lane's sign-off run again, `SIGNOFF PASS
 sfc_lane: 30 passed`, `signoff run --only levels` of the top passes), and
-`slack` on one path alone, at TT and FF:
+`slack` on one path alone, at TT and FF, the two corners that
+`signoff/pending` did not list then:
 
 - `scan_en` to `scan_out` in shift runs from port to port: the AND of
   `scan_en` and each chain's last flop. The two 2.5 ns port budgets of the
   requirements and the 150 ps setup uncertainty leave it -150 ps in the 5 ns
   period before any cell, at every corner. Sign-off reads -230.85 ps at SS,
-  -211.27 ps at TT and -201.31 ps at FF. The locked pending list holds the
-  miss at SS alone, so `signoff/pending` lists SS, and the top's sign-off
-  fails at TT and FF (`runs/rtl_repair.rst`, *Fourth run of the second
-  repaired top*).
+  -211.27 ps at TT and -201.31 ps at FF (`runs/rtl_repair.rst`, *Fourth run
+  of the second repaired top*). `signoff/pending` now lists the miss at SS,
+  TT and FF, the three rows that the locked list holds, and `signoff run
+  --only lock` passes at both levels with it. No finished run has yet shown
+  the top's sign-off and `make sta-flat` open on these rows alone: the
+  clean `make signoff` of the list's commit, 3034274, from an empty build
+  folder did not finish (`runs/rtl_repair.rst`, *Clean run of the pending
+  list's commit*).
 
 Shift setup into the lanes, which the first repaired top missed by
 -967.7 ps, now passes: `scan_en` has a tree of its own with a port buffer at
@@ -216,7 +221,7 @@ derate and are estimates.
 |---|---|---|---|
 | clock, lane | 1.0 GHz at SS | setup +13.32 ps (func SS), hold +16.38 ps, both modes | lane sign-off |
 | clock, top | 1.0 GHz at SS | setup +11.66 ps (func SS), hold +14.02 ps (shift SS), +18.49 ps (func FF); shift setup into the lanes met; `scan_en` to `scan_out` -230.85 ps (SS), -211.27 ps (TT), -201.31 ps (FF), port to port | top sign-off |
-| sign-off verdict | SIGNOFF PASS at every level | lane PASS (30 checks); top FAIL on `scan_en` to `scan_out` at TT and FF (SS is open in `signoff/pending`), 29 checks passed | lane and top sign-off |
+| sign-off verdict | SIGNOFF PASS at every level | lane PASS (30 checks); top FAIL on `scan_en` to `scan_out` at TT and FF, which `signoff/pending` did not list then (SS was open), 29 checks passed; with the three rows now listed the top's sign-off is expected to end open on them alone, which no finished run has shown | lane and top sign-off |
 | tile of 2,048 entries | about 5,600 cycles, at most 5,700 on every tile | 5,364 cycles on the sign-off bench's tile (`bench_tile_cycles`) | top sign-off |
 | head latency | 10 cycles | at most 10 cycles over 70 timed heads in the 12 bench runs (`make bench-head-latency`), no margin; asserted in every run | runs/known_risks.rst, commit 199977c |
 | merge decision in the lane | one cycle at 1.0 GHz | 51.7 ps of slack at SS over 21 stages (`make sta-merge`) | release 1.0's clean rebuild; not run on the repaired lane |
@@ -224,6 +229,7 @@ derate and are estimates.
 | cells in all | about 111,000 | 42,681 placed at the top and 26,240 in each lane, 147,641 in all (no taps or fill); 119,647 by sign-off's `all_levels_cells` | `make sta-vt`, top sign-off |
 | lane utilization | 54% | 53.7% on the routed lane, taps and fill left out | `make check-final-lane` |
 | lane outline | about 160 x 75 um | 160.92 x 77.49 um, 12,470 um2 (goal at most 12,700) | lane sign-off |
+| top registers' spread | at most 48 ps at SS over the top's own registers (release 1.1's target) | 402 to 468 ps, about 66 ps, over 9,791 register clock pins: a miss | `make sta-clocks` (`doc/integration/clocks.rst`) |
 | lane clock skew | 50 ps at SS over the lane's registers | 41.5 ps (sign-off's `clock_skew_ns`); 44.5 ps over the registers at SS by `make sta-clocks` | lane sign-off, `make sta-clocks` |
 | top outline | about 332 x 207 um, 1.6:1 | 333.72 x 211.41 um, 1.579:1, 70,552 um2 (goal at most 71,500) | top sign-off, `make check-final-top` |
 | channels between lanes | at most 12 um | 11.88 um | `make check-final-top` |
@@ -237,7 +243,7 @@ derate and are estimates.
 | BIST of all 20 macros through the TAP, final netlist | pass | pass, fail flags 00000; a stuck bit in macro 9 gives 00200 | `make gates-bist` |
 | scan shift through all 16 chains, final netlist | pass | pass | `make gates-scan` |
 | four-state simulation, no control output unknown after reset | pass | pass | `make gates-four-state` |
-| flat timing of the top with the four routed lanes | setup and hold met at SS and FF | mission mode met (setup +11.66 ps at SS, hold +11.31 ps at FF); shift hold met (+11.31 ps at FF); shift setup met but for `scan_en` to `scan_out` (-230.89 ps at SS, open; -201.31 ps at FF, fails) | `make sta-flat` |
+| flat timing of the top with the four routed lanes | setup and hold met at SS and FF | mission mode met (setup +11.66 ps at SS, hold +11.31 ps at FF); shift hold met (+11.31 ps at FF); shift setup met but for `scan_en` to `scan_out` (-230.89 ps at SS, -201.31 ps at FF); that run failed its shift FF session on the path, which `signoff/pending` now lists at FF and `make sta-flat` reads, and it has not run with that row | `make sta-flat` |
 | peak power | workload or BIST on all 20 macros, the larger | the workload, 82.67 mW at TT with the macros at the specification's estimates, against 75.07 mW for BIST on all 20 macros (81.26 mW by sign-off's power check) | `make sta-power`, top sign-off |
 | coverage | 90% of lines and branches | top 99.8% and 99.6% | top sign-off |
 | mutants | 26 of 30 and 14 of 20 caught | top 27/30 and 19/20 (survivors 6, 13, 31 and 107) | top sign-off |
@@ -272,9 +278,10 @@ Open:
   give `scan_out` a 2.5 ns budget against the 1 ns period, so only a gate on
   `scan_en` holds `scan_out` in that mode, and a register before the port
   would miss there by more than 1.5 ns (*Sailing-SFC design review*, R25).
-  The locked pending list holds the miss at SS alone and refuses rows for
-  TT and FF, so sign-off fails at TT and FF, and so does `make sta-flat` in
-  its shift FF sessions.
+  `signoff/pending` lists it at SS, TT and FF, as the locked list does, and
+  `make sta-flat` reads the FF row; neither the top's sign-off nor `make
+  sta-flat` has run on a layout with these rows, since the clean `make
+  signoff` of commit 3034274 did not finish.
 - The top's layout has not been built twice from an empty folder since the
   tree stage's mirroring runs in a session of its own, so that it repeats
   is not shown; its views and digests come from one build folder, whose
@@ -319,10 +326,14 @@ Open:
   one commit at both levels, while its DEF, guides and access points are
   equal and the detailed route after it is equal; what differs was not
   found.
-- Release 1.1 misses one of its targets: the top's own registers spread
-  over 53.4 ps at SS (`make sta-clocks`), against release 1.0's 48 ps. The
-  balance on the global route leaves leaves up to 16 ps behind its target,
-  and its buffer step was 31.5 ps (`runs/recovery.rst`, *Fifth build*).
+- The repaired top misses the registers' spread target: its own 9,791
+  register clock pins lie 402 to 468 ps from its clock pin at SS, about
+  66 ps (`make sta-clocks` on the final layout of *Fourth run of the second
+  repaired top*), against the 48 ps target and release 1.1's listed
+  53.4 ps. No path fails on it in sign-off. The clock tree was not changed
+  for it: a balance with a finer rounding, tried on the tree stage alone,
+  narrowed the leaf means by 5.2 ps, since a delay buffer adds about 30 ps
+  there (`runs/rtl_repair.rst`, *The top's register spread*).
 - The release build is the fifth build's folder brought to the release
   commit by `make`, which redid the top from its stage `5_6_last`; no second
   rebuild from an empty folder was made at the release commit.
