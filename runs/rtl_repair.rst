@@ -730,7 +730,7 @@ clone of 3034274 (``bash .ci/run`` with an empty home folder, 4,112 s).
 
 ``make signoff`` of 3034274 then ran in a fresh clone with an empty build
 folder (8 threads for the lane, 12 for the top). It was stopped in the
-top's tree stage, so the top's sign-off, ``make sta-flat`` and ``make
+top's global route stage (``5_1_grt``), so the top's sign-off, ``make sta-flat`` and ``make
 sta-clocks`` did not run on a new layout, and the README's figures of the
 top remain those of *Fourth run of the second repaired top*. What it
 showed before it was stopped:
@@ -764,23 +764,53 @@ target and release 1.1's 53.4 ps. At the tree stage above, the balance on
 the global route leaves the leaf means 37.7 ps apart (452.3 to 490.0 ps);
 release 1.1's fifth build left them 33.2 ps apart and ended at 53.3 ps on
 its final layout. The registers under one leaf and the stages after the
-tree add the rest; how much each stage adds was not measured.
+tree add the rest; how much each stage after the tree adds was not
+measured.
 
-The balance took its buffer step, 31.3 ps, from one leaf, and a step that
-large leaves a leaf up to half a step from its target by rounding. One
-change was tried on the tree stage alone, in a copy of the build folder at
-3 threads (``runs/tree_step_trial.patch``, not applied): the step as the
+The tree stage's database (``4_1_cts.odb``), routed globally again with the
+stage's layer adjustment and timed at SS with a probe script outside the
+repository (the rising edge midway between early and late arrival, as
+``make sta-clocks`` takes it), puts the top's 9,784 register clock pins
+from 435.6 to 515.6 ps (80.0 ps; 449.7 to 509.6 ps between the 1st and
+99th percentile). The earliest are the merge's own branch (338 pins, 435.6
+to 487.4 ps, mean 461.3 ps), whose tap brought it 57.9 ps early of its target
+(FLW-0174 above) and which the balance can move only by whole steps of
+about 31 ps; the latest are gated
+leaves of the recompression and the output buffer (the gated registers,
+8,129 pins, 459.8 to 515.6 ps, mean 477.6 ps; the free ones, 1,317 pins,
+460.5 to 511.5 ps). So on that estimate the registers already spread wider
+at the end of the tree stage than the balance's leaf means (37.7 ps); how
+much of it lies within leaves and how much the stage's steps after the
+balance (restitch, repair, detailed placement) add was not separated, nor
+whether the same holds on the extracted layout.
+
+The balance took its buffer step, 31.3 ps, from one leaf, and aimed 16 ps
+below the latest leaf; a leaf ends up to half a step from the target by
+rounding. The tree stage was run once more, in a copy of the build folder
+at 3 threads, with the change that the next commit makes: the step as the
 median over the nine earliest free leaves, the target half a step below
-the latest leaf (at least 8 ps), and the merge's branch 8 ps below it in
-place of 16. Its lines up to the balance equal the 12-thread run's; then::
+the latest leaf (at least 8 ps), and the merge's branch aimed 8 ps below
+the latest leaf plus its margin in place of 16. Its lines up to the
+balance equal the 12-thread run's; then::
 
      [INFO FLW-0164] a delay buffer adds 30.6 ps on the global route (median of 9 leaves, 29.9 to 31.2 ps); target 479.0 ps
      [INFO FLW-0165] round 1: 675 delay buffers in all; leaf means 457.5 to 490.0 ps, mean 472.7 ps
 
-The step was not mis-measured: a BUFx2 ahead of a leaf adds about 30 ps
-on the global route at SS on every leaf tried, where release 1.1's fourth
-build measured 17.9 ps. The change narrowed the leaf means by 5.2 ps for
-99 more delay buffers, too little to bring the registers from about 66 ps
-to 48 ps, so it was not carried to a layout and the spread stays a listed
-miss. A finer step (a smaller delay cell, or leaf drivers sized to the
-target after the delay buffers) was not tried.
+A BUFx2 ahead of a leaf adds about 30 ps on the global route at SS on all
+nine leaves, so the one-leaf step was not off; the leaf means came 5.2 ps
+closer for 99 more delay buffers. Probed as above, its tree stage's
+database puts the top's 9,623 register clock pins from 455.4 to 505.4 ps
+(50.1 ps, against 80.0 ps; 461.6 to 492.1 ps between the 1st and 99th
+percentile), with the merge's branch at 463.1 to 503.4 ps (mean 482.1 ps),
+the gated registers at 455.4 to 505.4 ps and the free ones at 459.4 to
+503.4 ps. Which 161 register clock pins it has fewer than the run above
+was not traced. The thread count
+differs from the build's 12, so the figures are not those that ``make``
+gives.
+
+The change is committed for that gain at the tree stage. No layout has
+been built with it: the top's final layout, views, digests and tables stay
+those of *Fourth run of the second repaired top*, whose tree stage ran
+at 2d5bff9, and its spread of about 66 ps stays the listed miss until a
+layout with the new tree is built and ``make sta-clocks`` reads it. Its
+cost in power, setup and hold after the tree stage is not known.

@@ -7,8 +7,8 @@
 # every branch whose registers all come early of the target takes delay buffers ahead of its
 # highest cell that serves no lane, so that one buffer serves a whole branch where it can, and
 # the lanes then follow the registers' mean. Branches that come late are left as they are; the
-# target sits late_allowance below the latest leaf's mean, so that few buffers are needed and no
-# register comes later than the latest leaf does.
+# target sits half a buffer's step below the latest leaf's mean, and at least late_allowance, so
+# that no register comes later than the latest leaf does.
 
 # the clock pin of a tree cell
 proc tree_input {inst} {
@@ -149,7 +149,7 @@ proc routed_measure {root_net} {
   return [list [expr {$count ? $sum / $count : 0.0}] [lindex $values 0] [lindex $values end] $count]
 }
 
-proc balance_on_global_route {block clock_port max_layer adjustment late_allowance delay_cell lane_cell} {
+proc balance_on_global_route {block clock_port max_layer adjustment late_allowance delay_cell lane_cell {step_probes 9}} {
   set root_net [[$block findBTerm $clock_port] getNet]
   set_global_routing_layer_adjustment M2-$max_layer $adjustment
   global_route -allow_congestion
@@ -164,26 +164,37 @@ proc balance_on_global_route {block clock_port max_layer adjustment late_allowan
   set lanes_before [lmap pin $lane_pins { clock_latency $pin }]
   utl::info FLW 163 [format "global route: %d registers, leaf means %.1f to %.1f ps, mean %.1f ps" \
     $registers $low $high $mean_before]
-  set target [expr {$high - $late_allowance}]
-
-  # the step of one delay buffer, from the earliest leaf
-  set earliest {}
-  dict for {leaf value} $::routed_mean {
-    if {$earliest eq {} || $value < [dict get $::routed_mean $earliest]} {
-      set earliest $leaf
-    }
+  # the step of one delay buffer: the median over up to step_probes of the earliest free leaves, each
+  # given a buffer of its own, so that no one leaf sets it (on the clean run of 3034274 nine leaves
+  # gave 29.9 to 31.2 ps). The target then lies half a step, and at least late_allowance, below the
+  # latest leaf, so that a leaf's nearest whole count of buffers leaves it within one step of the
+  # latest leaf.
+  set probes {}
+  foreach {leaf value} [lsort -real -stride 2 -index 1 $::routed_mean] {
+    if {[llength $probes] >= $step_probes || $high - $value < 3.0 * $late_allowance} break
+    if {[dict exists $::routed_blocks $leaf]} continue
+    lappend probes $leaf
   }
-  set pin_name "$earliest/[[[tree_input [$block findInst $earliest]] getMTerm] getName]"
+  if {![llength $probes]} {
+    utl::error FLW 167 [format "no free leaf lies %.1f ps early of the latest to measure a delay buffer's step" \
+      [expr {3.0 * $late_allowance}]]
+  }
+  set probe_pins [lmap leaf $probes {string cat $leaf / [[[tree_input [$block findInst $leaf]] getMTerm] getName]}]
   global_route -start_incremental -allow_congestion
-  set before [clock_latency $pin_name]
-  routed_delay $block $earliest 1 $delay_cell
+  set before [lmap pin_name $probe_pins {clock_latency $pin_name}]
+  foreach leaf $probes {
+    routed_delay $block $leaf 1 $delay_cell
+  }
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
-  set step [expr {[clock_latency $pin_name] - $before}]
-  utl::info FLW 164 [format "a delay buffer adds %.1f ps on the global route; target %.1f ps" $step $target]
+  set steps [lsort -real [lmap pin_name $probe_pins value $before {expr {[clock_latency $pin_name] - $value}}]]
+  set step [lindex $steps [expr {[llength $steps] / 2}]]
+  set target [expr {$high - max($late_allowance, $step / 2.0)}]
+  utl::info FLW 164 [format "a delay buffer adds %.1f ps on the global route (median of %d leaves, %.1f to %.1f ps); target %.1f ps" \
+    $step [llength $steps] [lindex $steps 0] [lindex $steps end] $target]
 
   # two rounds: the branches, then the leaves again on their new routes
-  set added 1
+  set added [llength $probes]
   for {set round 0} {$round < 2} {incr round} {
     routed_measure $root_net
     global_route -start_incremental -allow_congestion

@@ -49,14 +49,16 @@ source [file dirname [info script]]/../lib/own_branch.tcl
 source [file dirname [info script]]/../lib/routed_balance.tcl
 source [file dirname [info script]]/route.tcl
 own_branch $block clk {u_merge4.*} mergebranch BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_L 16 20.0 \
-  $max_route_layer $route_adjustment 16.0 5.0
+  $max_route_layer $route_adjustment 8.0 5.0
 
 # the tree on its global route
 # The balance above reads placement parasitics; the tree is routed globally once and balanced again
-# on that route (flow/lib/routed_balance.tcl). Leaves may stay up to 16 ps behind the latest leaf,
-# which with one BUFx2 step of rounding below and 4.7 ps of routed spread on either side keeps the
-# registers within the 48 ps of release 1.0. The gated mean that the macros' leaves are sized to
-# moves with the registers.
-set moved [balance_on_global_route $block clk $max_route_layer $route_adjustment 16.0 BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L]
+# on that route (flow/lib/routed_balance.tcl). Its target lies half a delay buffer's step below the
+# latest leaf, and at least 8 ps, and the merge's branch aims 8 ps below the latest leaf plus its
+# margin. With a target 16 ps below the latest leaf, the top's registers of the clean run of 3034274
+# spread over 80.0 ps at the end of this stage on its global route at SS, and with these targets over
+# 50.1 ps (runs/rtl_repair.rst, The top's register spread). The gated mean that the macros' leaves
+# are sized to moves with the registers.
+set moved [balance_on_global_route $block clk $max_route_layer $route_adjustment 8.0 BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L]
 dict set leaf_targets clk [expr {[dict get $leaf_targets clk] + $moved}]
 estimate_parasitics -placement

@@ -153,8 +153,8 @@ windows swapped (`runs/rtl_repair.rst`). Function
 sign-off (`signoff run --only lock,design,bench,mutants,coverage`) passes at
 both levels on the repaired RTL, and `make ci` passed all 17 steps on a
 clean clone of commit 3034274 (`bash .ci/run` with an empty home folder,
-17 passed, 0 failed, 4,112 s; later commits change records and
-documents).
+17 passed, 0 failed, 4,112 s; later commits change the top's tree
+stage, which CI does not run, records and documents).
 
 The repaired design is not signed off. Its first lane failed the clock slew
 limit on one pin (60.99 ps against 60 ps at TT), and the lane's clock stage
@@ -330,10 +330,15 @@ Open:
   register clock pins lie 402 to 468 ps from its clock pin at SS, about
   66 ps (`make sta-clocks` on the final layout of *Fourth run of the second
   repaired top*), against the 48 ps target and release 1.1's listed
-  53.4 ps. No path fails on it in sign-off. The clock tree was not changed
-  for it: a balance with a finer rounding, tried on the tree stage alone,
-  narrowed the leaf means by 5.2 ps, since a delay buffer adds about 30 ps
-  there (`runs/rtl_repair.rst`, *The top's register spread*).
+  53.4 ps. No path fails on it in sign-off. The balance on the global
+  route now aims half a delay buffer's step below the latest leaf, with
+  the step taken over nine leaves; on the tree stage alone, at 3 threads,
+  that took the top's registers from 80.0 to 50.1 ps on the global route
+  (`runs/rtl_repair.rst`, *The top's register spread*). No layout has been
+  built with the new tree, so the views, digests, tables and figures above
+  are those of the layout whose tree stage ran at 2d5bff9, and the spread
+  stays this miss until a layout of the new tree is read by `make
+  sta-clocks`.
 - The release build is the fifth build's folder brought to the release
   commit by `make`, which redid the top from its stage `5_6_last`; no second
   rebuild from an empty folder was made at the release commit.
